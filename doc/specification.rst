@@ -1,0 +1,380 @@
+.. ---------------------------------------------------------------------
+.. specification.rst
+.. Callandera-FTC block specification
+.. ---------------------------------------------------------------------
+
+=========================================
+Callandera-FTC feedthrough canceller
+=========================================
+
+1 Design
+========
+
+Callandera-FTC is the write-to-read feedthrough canceller of a 16-track tape
+channel chip, in IHP SG13G2 at 150 MHz. During read-while-write verify every
+writer couples into the readers near it. For each track and each core cycle the
+block subtracts a learned replica of that coupling from the reader's 8-bit ADC
+sample and sends a 10-bit residual to the detectors.
+
+The replica of a reader has a near part and a far part. The near part comes from
+the writers at offsets -1, 0 and +1. It is looked up in one SRAM table per writer,
+addressed by the writer's last five bits and the shared transition phase. The far
+part covers the writers at offsets -3, -2, +2 and +3 and is computed by a linear
+filter over their last ``FAR_TAPS`` bits. Both parts adapt by sign-error LMS.
+
+The block is built in two levels. The channel-group partition ``ftc_group``
+handles four tracks and is hardened once and placed four times, as ``u_group0``
+to ``u_group3``. The top level ``ftc_top`` holds the write-stream aligner, the
+write broadcast, the sample and residual pipelines, the 16 residual power
+monitors, the AHB-Lite slave with its register file, and the core clock H-tree.
+Ports and registers are given in the interface specification.
+
+2 Normal operation
+==================
+
+Both streams advance on every rising edge of ``core_clk``. Edges are numbered,
+and a value "taken at edge n" is the value on the pins just before edge n.
+
+The write stream (``wr_bits``, ``wr_phase``, ``wr_valid``) is delayed by the
+aligner by a programmable ``DELAY`` of 0 to 255 samples and broadcast to the four
+groups. The ADC samples (``adc_data``, ``adc_valid``) pass through six register
+stages to ``res_data``. The pairing of the two streams is fixed:
+
+    The write word taken at edge n is subtracted from the ADC samples taken at
+    edge n + DELAY + 8.
+
+The residual of the ADC samples taken at edge m is on ``res_data`` after edge
+m + 5, together with ``res_valid`` equal to the ``adc_valid`` taken at edge m.
+The latency is therefore six cycles on every track, against the limit of nine.
+
+An update of the near tables and of the far coefficients of a group is made for
+a sample pair only when the ADC valid and the aligned write valid are both high,
+the group's ``ADAPT`` bit is set and the group's clear has ended. A write word
+whose aligned valid is low gives a zero replica, near and far, for every reader.
+
+3 Number formats
+================
+
+All values are two's complement unless stated otherwise. The formats are listed
+in the table below.
+
+============================  ======  ===========================================
+Quantity                      Bits    Unit
+============================  ======  ===========================================
+ADC sample ``x``              8       ADC LSB
+Near field ``f``              10      1/4 ADC LSB (the replica LSB)
+Far coefficient ``c``         14      1/64 ADC LSB (1/16 replica LSB)
+Far sum ``F``                 20      1/16 replica LSB
+Replica ``y``                 17      replica LSB
+Residual ``e``                10      replica LSB
+Near step                     3       replica LSB, unsigned
+Far step                      4       coefficient LSB, unsigned
+============================  ======  ===========================================
+
+The operations are exact in the widths above, with these rules:
+
+- ``sat10(v)`` limits ``v`` to -512 to 511, and ``sat14(v)`` to -8192 to 8191.
+- A write bit ``b`` enters the far filter as ``s(b) = +1`` for 1 and ``-1`` for 0.
+  An absent writer contributes 0.
+- ``F = sum of s(b) * c`` over the reader's four far writers and their taps.
+- The far part of the replica is ``F >>> 4``, an arithmetic shift that rounds
+  towards minus infinity.
+- ``y = f(-1) + f(0) + f(+1) + (F >>> 4)`` when the aligned write valid is high,
+  and ``y = 0`` when it is low.
+- ``e = sat10(4 * x - y)``.
+- The residual sign ``g`` is -1 when bit 9 of ``e`` is set and +1 otherwise, so a
+  zero residual counts as positive.
+- Near update: ``f <- sat10(f + NEAR_STEP * g)``.
+- Far update: ``c <- sat14(c + FAR_STEP * g * s(b))``, where ``b`` is the same
+  write bit that multiplied ``c`` in the product being corrected.
+
+4 Write-stream aligner
+======================
+
+The aligner is a 256-word ring in one 256x32 two-port SRAM. Each word holds the
+16 write bits (bits 15:0), the phase (bits 18:16) and the valid (bit 19). Bits
+31:20 are written as zero.
+
+The write word taken at edge n is held in the write input register after edge n.
+At edge n + 1 it is written through port A at the write pointer ``P``, which
+advances by one every edge, and port B reads address ``P - DELAY`` (modulo 256)
+at the same edge. The read word is registered at edge n + 2 in the aligner output
+register.
+
+For ``DELAY`` = 0 the two addresses are equal and the SRAM read data is undefined.
+The aligner then takes the word being written from the forward register, which
+holds a copy of the write input register, instead of the SRAM. The output register
+after edge n + 2 therefore holds the word taken at edge n - DELAY for every
+setting.
+
+A restart happens at the release of the core reset and at every write of the
+``DELAY`` register. After a restart the output valid is held low, and the bits and
+phase are output as zero, for every word written before the restart: the word
+read at an edge is passed only when at least ``DELAY`` + 1 words have been written
+since the restart, counting the write at that edge. A fill counter of nine bits,
+cleared by the restart and saturating at 256, implements this. When the output
+valid is low for any reason, the output bits and phase are zero.
+
+5 Write broadcast and track mapping
+===================================
+
+The aligner output is registered once more at edge n + 3 in the broadcast
+register and reaches the group write input registers at edge n + 4.
+
+Each group sees its tracks in a local order 0 to 3. Groups ``u_group0`` and
+``u_group2`` are mirrored, so their local order runs against the track order.
+The mapping from local index ``k`` to track is given in the table below. It holds
+for readers, writers, ADC inputs, residual outputs and for the broadcast writers
+at local offsets -3 to +6.
+
+==========  =============  ==============
+Instance    Tracks         Local k is track
+==========  =============  ==============
+u_group0    0 to 3         3 - k
+u_group1    4 to 7         4 + k
+u_group2    8 to 11        11 - k
+u_group3    12 to 15       12 + k
+==========  =============  ==============
+
+A group receives ten writers at local indices -3 to +6 (port bit ``k + 3``).
+A writer whose track lies outside 0 to 15 is absent. Its bit is tied to 0 and its
+present flag to 0. Local offsets are taken in the group's local order, so a field
+or far offset at local offset ``o`` in a mirrored group lies at track offset
+``-o``. The host view of the register map is in track order and hides this.
+
+6 Channel group
+===============
+
+6.1 Pipeline
+------------
+
+A group handles readers and own writers 0 to 3. All stages of one write word are
+counted from the edge ``R`` at which port B of the near tables reads the entry
+addressed by that word. The group write input register holding the word taken
+at edge n is loaded at R - 2, which is edge n + DELAY + 4, so
+R = n + DELAY + 6. The ADC sample paired with it is in the group input register
+after R + 4. Every stage is listed in the table below.
+
+=======  ===================================================================
+Edge     Register loaded
+=======  ===================================================================
+R - 2    Write input register, which is stage 0 of the write history
+R - 1    Table address register of each own writer, valid and enables
+R        Port B of each near table reads the addressed entry
+R + 1    Read data register (raw SRAM output)
+R + 2    Bypassed field register. Far sum stage 1
+R + 3    Local field register and link field capture register. Far sum stage 2
+R + 4    Replica register. Group input register holds the paired ADC sample
+R + 5    Residual register, which drives ``res_data`` and the link residual
+R + 6    Link residual capture register and delayed local residual signs.
+         Far coefficients take their update
+R + 7    Table write data register, after the merge
+R + 8    Port A writes the updated entry
+=======  ===================================================================
+
+6.2 Write history and addresses
+-------------------------------
+
+Each of the ten writers has a shift register of write bits that shifts on every
+edge and is never clock-gated. Stage 0 is the write input register. The history
+is long enough that the far update at R + 6 multiplies by the same bit as the
+product at R + 1, so it holds ``FAR_TAPS`` + 7 bits.
+
+The table address of own writer ``w`` for the word taken at edge ``n`` is
+``{b(n), b(n-1), b(n-2), b(n-3), b(n-4), phase(n)}``: bits 7:3 hold the write
+window with the newest bit at bit 3, and bits 2:0 hold the phase.
+
+6.3 Near tables
+---------------
+
+Each own writer ``w`` has one 256x32 table. Bits 9:0, 19:10 and 29:20 of an
+entry hold the fields for the readers at local offsets -1, 0 and +1 from the
+writer, that is readers ``w - 1``, ``w`` and ``w + 1``. Bits 31:30 are zero.
+
+The near part of reader ``k`` is the sum of field +1 of writer ``k - 1``, field 0
+of writer ``k`` and field -1 of writer ``k + 1``. For reader 0 the first term
+comes from link P, and for reader 3 the last term comes from link Q.
+
+The forward read at R is registered at R + 1. At R + 2 the bypassed field
+register takes the data of the port-A write made at edge R when that write had
+the same address, because the SRAM read data is undefined in that case, and
+takes the read data otherwise. No later write is bypassed into the forward read.
+The forward replica therefore contains every update made for words at least 8
+samples older, and no update of a younger word.
+
+Until the clear of the group has ended, every near field of a read reads as zero.
+The flag is taken with the read at R: a read at R counts as cleared only if the
+last clear write was made before R.
+
+6.4 Table update
+----------------
+
+The update of writer ``w``'s entry for a read at R is written through port A at
+R + 8. Each of its three fields moves by the near step in the direction of the
+sign of its reader's residual for the same word. The residual signs of the end
+readers of the neighbours arrive over the links at R + 6, and the local signs
+are delayed to R + 6 to match. A field whose reader is absent (the far side of a
+tied-off link) keeps its value.
+
+The merge stage beside port A computes the new entry in the cycle before R + 7.
+It compares the update's address with every port-A write made after the forward
+read, at edges R + 1 to R + 6, and with the write in the write data register,
+which is made at R + 7. It takes the data of the newest matching write, or else
+the bypassed read data. It then applies the three saturating steps and loads the
+write data register at R + 7. Updates of one entry in consecutive cycles
+therefore chain without a lost step, and every update applies to the newest
+value of its entry.
+
+Clear writes, host writes and update writes are all port-A writes, and the bypass
+and merge treat them alike.
+
+6.5 Far filter and its update
+-----------------------------
+
+Reader ``k`` has four far writers at local offsets -3, -2, +2 and +3, each with
+``FAR_TAPS`` coefficients ``c[k][o][j]``, where tap ``j`` multiplies the writer's
+bit of the word ``j`` samples older than the current one. The products are
+formed in the cycle before R + 2 from the coefficients held after R + 1. Stage 1
+at R + 2 holds the sum of each writer's products, and stage 2 at R + 3 holds
+``F``. The replica register at R + 4 adds ``F >>> 4`` to the three near fields.
+
+Each coefficient takes its update at R + 6 from the residual register of its own
+reader. An update made at R + 6 is first used by the product formed after R + 6,
+so the product for a word contains every far update for words at least 5
+samples older. Coefficients of an absent writer are neither used nor updated.
+
+6.6 Clear
+---------
+
+After the release of the core reset each group writes zero to entries 0 to 255 of
+all four tables through port A, one entry per edge, in 256 cycles. The clear
+starts at the first edge after the group leaves reset. The status bit
+``CLEAR_DONE`` is set after the last clear write. Until then near fields read as
+zero, no update is made and host table and coefficient access is answered with
+ERROR.
+
+6.7 Links
+---------
+
+Link P serves local reader 0's neighbour and link Q local reader 3's neighbour.
+Over link P a group sends field -1 of own writer 0, taken from the bypassed field
+register (R + 2), and receives field +1 of the neighbour's writer for its own
+reader 0, which it captures at R + 3. It also sends the residual of reader 0 from
+the residual register (R + 5) and captures the neighbour's end residual at R + 6.
+Link Q does the same with own writer 3's field +1 and reader 3. Every link signal
+goes from one flip-flop at the sender's pin to one flip-flop at the receiver's pin
+within one cycle.
+
+The links join ``u_group0`` P to ``u_group1`` P, ``u_group1`` Q to ``u_group2`` Q
+and ``u_group2`` P to ``u_group3`` P. The Q links of ``u_group0`` and ``u_group3``
+are tied off at the top, with their present flag low: their inputs read as zero
+and the fields that would serve them are not updated.
+
+6.8 Host access
+---------------
+
+Host access to a table goes through port A, and to a coefficient directly to its
+register. Either is allowed only when the clear has ended, the group's ``ADAPT``
+bit is clear and its update pipeline has drained (``DRAINED`` set). Otherwise it is
+answered with ERROR and changes nothing. ``DRAINED`` is set when ``ADAPT`` is clear
+and no table or coefficient update is in flight.
+
+7 Residual power monitors
+========================
+
+Each track has one monitor on its residual as driven on ``res_data``. A shared
+counter counts samples with ``res_valid`` high. Each valid sample adds ``e * e``
+to the track's accumulator. The sample that completes a window of ``2^WINDOW``
+samples loads ``(sum of the window) >> WINDOW`` into the track's 19-bit result
+register and starts the next window from zero. The counter and accumulators
+restart at the core reset and at every write of the ``MON`` register. The
+accumulators are clock-gated by ``res_valid``.
+
+8 Clocks, resets and crossings
+==============================
+
+8.1 Clocks
+----------
+
+``core_clk`` runs at 150 MHz (6.666 ns) and clocks everything but the AHB
+slave. ``fabric_clk`` runs at 80 MHz (12.5 ns), asynchronous to the core, and
+clocks the AHB slave and the fabric side of its crossing. In the shift mode both
+clocks run at 25 MHz (40 ns).
+
+8.2 Resets
+----------
+
+Each domain has an active-low asynchronous reset with a synchronous release
+through a two-stage reset synchronizer. The clocks keep running during reset.
+The minimum lengths are given in the table below.
+
+================  ====================  ===============================================
+Reset             Minimum low time      Reason
+================  ====================  ===============================================
+``core_rst_n``    50 ns (4 fabric       The core reset status must be seen by the
+                  cycles)               fabric side's two-stage synchronizer.
+``fabric_rst_n``  25 ns (2 fabric       Covers the fabric reset synchronizer. The
+                  cycles)               crossing needs no clearing from this side.
+================  ====================  ===============================================
+
+A core reset clears the datapath, the aligner, the tables' clear state, the far
+coefficients, the monitors and the core register file. The synchronized core
+reset passes through two more pipeline stages to every group, so that all groups
+leave reset in the same cycle. While the core is in reset ``res_valid`` is low,
+and the fabric side answers every access with ERROR. A core reset starts a new
+clear in every group.
+
+A fabric reset clears the AHB slave and its request flag. The core keeps
+streaming with its registers unchanged. The held address, write data and
+direction have no reset, and they are never loaded while the fabric side is in
+reset, so a request that has already entered the core's synchronizer completes
+with its own data. While the fabric side is in reset ``ahb_hreadyout`` is low and
+no transfer is accepted. After the release the slave answers with a two-cycle
+ERROR response, which ends any data phase that the reset interrupted, before it
+accepts a new transfer.
+
+8.3 Crossings
+-------------
+
+The crossings are listed in the table below. Each crossing's data path is bounded
+by ``set_max_delay`` of one core period.
+
+==================================  ==============  ==========================================
+Signal                              Scheme          Destination
+==================================  ==============  ==========================================
+request flag                        synchronizer    core, two stages
+acknowledge flag                    synchronizer    fabric, two stages, reset value 1
+held address, write data, direction qualified       core, enabled by the synchronized request
+returned read data and response     qualified       fabric, enabled by the synchronized ack
+core reset status                   synchronizer    fabric, two stages on both edges
+``core_rst_n``, ``fabric_rst_n``    reset           reset synchronizers
+==================================  ==============  ==========================================
+
+The core reset status is the inverted synchronized core reset. It is passed to
+the fabric side through two fabric flip-flops on both edges before the slave uses
+it, so a core reset that starts close to a fabric edge cannot be seen by part of
+the slave's state only. The core's returned data and response registers have no
+reset, so a core reset cannot change a value that the fabric side is capturing.
+
+After its own reset the core acts only on a request that it has first seen low.
+The fabric side raises a request only when its synchronized acknowledge is low
+and its synchronized core reset status is clear.
+
+9 Test
+======
+
+The design has full scan. Every flip-flop lies in a chain, except the SRAM
+contents. Each group has two chains and the top has four, one of them on
+``fabric_clk``, so the top has 12 chain ports. Chains never mix clock domains, so
+no lockup latch is needed, and no chain ends on a synchronizer's first stage.
+In the shift mode ``scan_mode`` and ``scan_en`` are 1, and in the functional mode
+both are 0.
+
+Every reset net has a bypass that ``scan_mode`` selects after the last pipeline
+stage. Inside a group it selects ``scan_rst_n``, which the top drives from the
+``core_rst_n`` pin, and at the top it selects the reset pin of the domain. Shift
+data therefore never reaches a reset.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``ftc_clock_gate``, with the test
+enable on ``scan_en``. They gate the far coefficients and the monitors'
+accumulators, and never the write history.
