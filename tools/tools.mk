@@ -1,0 +1,74 @@
+# ---------------------------------------------------------------------
+# tools.mk
+# Tool invocations of the flow
+# ---------------------------------------------------------------------
+
+# =====================================================================
+# Commands
+# =====================================================================
+# Synthesis reads its settings from the environment of the recipe
+SYNTH       := gatesyn tools/synth.tcl
+
+# Place and route runs one stage script a call, with a pinned thread count
+PNR         := laypnr -threads $(THREADS) -no_splash -exit
+
+EQCHECK     := eqcheck
+
+# =====================================================================
+# Synthesis of one level
+# =====================================================================
+# $(call synthesize,TOP,OUT,RTL,SDC,BLACKBOX): the netlist, the stages for
+# the equivalence check, the reference and the reports in OUT
+define synthesize
+	rm -rf $(2)/stages
+	mkdir -p $(2)
+	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_RTL='$(3)' SYNTH_SDC='$(4)' \
+	  SYNTH_BLACKBOX='$(5)' $(SYNTH) > $(2)/synth.log 2>&1 \
+	  || { tail -n 40 $(2)/synth.log; exit 1; }
+endef
+
+# =====================================================================
+# Place and route stage
+# =====================================================================
+# $(call pnr_stage,SCRIPT,LOG,ENVIRONMENT): the stage script reads its
+# input, output and level from the environment
+define pnr_stage
+	mkdir -p $(dir $(2))
+	$(3) $(PNR) $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+endef
+
+# =====================================================================
+# Equivalence of a synthesized netlist with its RTL
+# =====================================================================
+# The checker refuses links and inputs in its working folder, so it runs in
+# the real synthesis folder's parent with the inputs one folder below. The
+# glitch rule on clocks and resets is off, because the clock gates' enables
+# come from registers that the check does not pair one to one and the top
+# has two clocks. The clock gates are latch-based cells, so their outputs
+# are glitch-free by construction.
+# $(call equivalence,LEVEL_DIR,TOP,CLOCKS)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+define equivalence
+	cd $(realpath $(1))/.. && { \
+	  echo "input_paths:"; \
+	  echo "  - ['$(notdir $(1))/reference.v', '$(notdir $(1))/reference.v.boxes']"; \
+	  echo "  - ['$(notdir $(1))/netlist.v', '$(notdir $(1))/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: ['$(STDCELL_LIB_SLOW)', '$(SRAM_LIB_SLOW)']"; \
+	  echo "mode: replace"; \
+	  echo "control_rule: off"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma)$(space),$(strip $(3)))]"; \
+	  echo "hints: ['$(notdir $(1))/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: '$(notdir $(1))/equivalence.json'"; \
+	} > $(notdir $(1))/equivalence.yaml \
+	&& $(EQCHECK) --config $(notdir $(1))/equivalence.yaml > $(notdir $(1))/equivalence.log 2>&1 \
+	|| { tail -n 40 $(notdir $(1))/equivalence.log; exit 1; }
+endef
