@@ -1,0 +1,121 @@
+# ---------------------------------------------------------------------
+# Makefile
+# Build targets of the feedthrough canceller
+# ---------------------------------------------------------------------
+
+# Runs repeat exactly only at the same thread count
+THREADS ?= 4
+BUILD   := build
+
+.PHONY: all ci help cell-count
+all: group-abstract top-place
+
+# Continuous integration: both netlists proved against their RTL, and the
+# partition placed with its views written
+ci: group-equiv top-equiv cell-count group-abstract
+
+help:
+	@echo "All             all ci"
+	@echo "Synthesis       group-synth top-synth cell-count"
+	@echo "Equivalence     group-equiv top-equiv"
+	@echo "Partition       group-floorplan group-pdn group-place group-abstract"
+	@echo "Settings        THREADS=$(THREADS)"
+
+# =====================================================================
+# PDK
+# =====================================================================
+export PDK_ROOT         ?= /opt/pdk
+KIT                     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM                    := RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export TECH_LEF         := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export STDCELL_LEF      := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export STDCELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export STDCELL_LIB_TYP  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export STDCELL_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_LEF         := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+export SRAM_LIB_SLOW    := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export SRAM_LIB_TYP     := $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+export SRAM_LIB_FAST    := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+export SDC_INCLUDE_DIR  := /opt/signoff
+export THREADS
+
+include tools/tools.mk
+
+# =====================================================================
+# Content stamps
+# =====================================================================
+# A stamp holds the hash of its prerequisites and of the words given. It is
+# rewritten only when that hash changes, so a stage is redone when the
+# content of its inputs changes, not their dates.
+.PHONY: FORCE
+FORCE:
+
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^) && echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# =====================================================================
+# RTL
+# =====================================================================
+RTL_BASE  := rtl/ftc_pkg.sv rtl/ftc_sram_256x32.sv rtl/ftc_clock_gate.sv \
+             rtl/ftc_sync.sv rtl/ftc_reset_sync.sv
+GROUP_RTL ?= $(RTL_BASE) $(sort $(wildcard rtl/ftc_group*.sv rtl/ftc_near_*.sv rtl/ftc_far_*.sv))
+TOP_RTL   ?= $(RTL_BASE) $(sort $(filter-out $(RTL_BASE),$(wildcard rtl/*.sv)))
+
+# =====================================================================
+# Synthesis
+# =====================================================================
+# The partition is synthesized alone. The top sees it as a black box, so
+# its netlist instantiates the hardened partition four times.
+SYNTH_DIR := $(BUILD)/synth
+
+.PHONY: group-synth top-synth group-equiv top-equiv
+group-synth: $(SYNTH_DIR)/ftc_group/netlist.v
+top-synth: $(SYNTH_DIR)/ftc_top/netlist.v
+
+$(SYNTH_DIR)/ftc_group/inputs.sha: $(GROUP_RTL) constraints/ftc_group.func.sdc tools/synth.tcl FORCE
+	$(call stamp,$(THREADS) $(GROUP_RTL))
+
+$(SYNTH_DIR)/ftc_group/netlist.v: $(SYNTH_DIR)/ftc_group/inputs.sha
+	$(call synthesize,ftc_group,$(@D),$(GROUP_RTL),constraints/ftc_group.func.sdc,)
+	python3 flow/common/count_cells.py --lef $(STDCELL_LEF) --lef $(SRAM_LEF) \
+	  --level ftc_group $@ > $(@D)/cells.rpt
+
+$(SYNTH_DIR)/ftc_top/inputs.sha: $(TOP_RTL) constraints/ftc_top.func.sdc tools/synth.tcl FORCE
+	$(call stamp,$(THREADS) $(TOP_RTL))
+
+$(SYNTH_DIR)/ftc_top/netlist.v: $(SYNTH_DIR)/ftc_top/inputs.sha
+	$(call synthesize,ftc_top,$(@D),$(TOP_RTL),constraints/ftc_top.func.sdc,ftc_group)
+	python3 flow/common/count_cells.py --lef $(STDCELL_LEF) --lef $(SRAM_LEF) \
+	  --level ftc_top $@ > $(@D)/cells.rpt
+
+# Cell counts of both levels, with and without buffers
+cell-count: $(SYNTH_DIR)/cells.rpt
+$(SYNTH_DIR)/cells.rpt: $(SYNTH_DIR)/ftc_group/netlist.v $(SYNTH_DIR)/ftc_top/netlist.v
+	python3 flow/common/count_cells.py --lef $(STDCELL_LEF) --lef $(SRAM_LEF) \
+	  --level ftc_group $(SYNTH_DIR)/ftc_group/netlist.v \
+	  --level ftc_top $(SYNTH_DIR)/ftc_top/netlist.v > $@
+	cat $@
+
+# A proof is kept until the netlist is written again
+group-equiv: $(SYNTH_DIR)/ftc_group/equivalence.pass
+top-equiv: $(SYNTH_DIR)/ftc_top/equivalence.pass
+
+$(SYNTH_DIR)/ftc_group/equivalence.pass: $(SYNTH_DIR)/ftc_group/netlist.v
+	rm -f $@
+	$(call equivalence,$(@D),ftc_group,core_clk)
+	touch $@
+
+$(SYNTH_DIR)/ftc_top/equivalence.pass: $(SYNTH_DIR)/ftc_top/netlist.v
+	rm -f $@
+	$(call equivalence,$(@D),ftc_top,core_clk fabric_clk)
+	touch $@
+
+# =====================================================================
+# Levels
+# =====================================================================
+include flow/group.mk
+include flow/top.mk

@@ -1,0 +1,80 @@
+# ---------------------------------------------------------------------
+# settings.tcl
+# Physical settings of the channel-group partition
+# ---------------------------------------------------------------------
+
+# =====================================================================
+# Cells
+# =====================================================================
+# Clock gates stay where the RTL put them, and the rest have no use here
+set dont_use_cells {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+  sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
+}
+
+# =====================================================================
+# Floorplan
+# =====================================================================
+# Utilization is the scan cell area over the core less the macros
+set utilization        0.62
+set row_site           CoreSite
+set core_margin_x      10.08
+set core_margin_y      11.34
+
+# =====================================================================
+# Macros
+# =====================================================================
+set sram_master        RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_halo         10.0
+set macro_pair_gap     7.56
+set macro_west_channel 40.32
+
+# =====================================================================
+# Pins
+# =====================================================================
+set pin_layer_side     Metal3
+set pin_layer_north    Metal4
+set link_pin_tracks    4
+set link_corner_offset 20.0
+set pin_end_margin     5.0
+
+# =====================================================================
+# Power grid
+# =====================================================================
+set rail_width         0.44
+set strap_layer        TopMetal1
+set strap_width        2.20
+set strap_pitch        75.60
+set strap_offset       13.60
+set macro_strap_layer  Metal5
+set macro_strap_width  2.00
+set macro_strap_pitch  20.16
+set macro_strap_offset 5.04
+
+# =====================================================================
+# Routing
+# =====================================================================
+# Metal1 holds the rails and is reached by the router for pin access only
+set min_routing_layer  Metal2
+set max_routing_layer  Metal5
+
+# =====================================================================
+# Placement
+# =====================================================================
+set place_density      0.70
+set place_seed         1
+
+# =====================================================================
+# Scan
+# =====================================================================
+set scan_chains        2
+set scan_strip_height  40.0
+# First stages of the synchronizers, which must never end a chain
+set scan_first_stage   {(^|\.)stage1($|\$)}
+set scan_buffer_cell   sg13g2_buf_4
+
+# =====================================================================
+# SRAM inputs
+# =====================================================================
+set sram_delay_cell    sg13g2_dlygate4sd3_1
