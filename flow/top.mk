@@ -1,0 +1,69 @@
+# ---------------------------------------------------------------------
+# top.mk
+# Stage targets and floorplan checks of the top level
+# ---------------------------------------------------------------------
+
+TOP_DIR     := $(BUILD)/ftc_top
+TOP_NETLIST := $(SYNTH_DIR)/ftc_top/netlist.v
+TOP_SDC     := constraints/ftc_top.func.sdc
+
+# Environment of every stage script, with the partition's abstract and
+# slow timing view
+TOP_ENV = FLOW_LEVEL=ftc_top FLOW_SDC=$(TOP_SDC) STAGE_REPORTS=$(TOP_DIR)/reports \
+          EXTRA_LEFS=$(GROUP_LEF) EXTRA_LIBS=$(GROUP_LIB_SLOW)
+
+.PHONY: top-floorplan top-place top-check-floorplan group-check-floorplan test-check-floorplan
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-place:     $(TOP_DIR)/place.odb
+
+# =====================================================================
+# Floorplan
+# =====================================================================
+# Die, partitions, SRAM, pins, scan swap and power grid
+$(TOP_DIR)/floorplan.sha: $(TOP_NETLIST) $(TOP_SDC) $(GROUP_LEF) $(GROUP_LIB_SLOW) \
+    flow/top/settings.tcl flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl \
+    flow/common/load.tcl flow/common/scan_swap.tcl flow/common/save.tcl FORCE
+	$(call stamp,$(THREADS))
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sha
+	$(call pnr_stage,flow/top/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log,\
+	  $(TOP_ENV) STAGE_IN=$(TOP_NETLIST) STAGE_OUT=$(basename $@))
+
+# =====================================================================
+# Placement
+# =====================================================================
+# Scan chains, repair, legalization and the slow-corner timing report
+$(TOP_DIR)/place.sha: $(TOP_DIR)/floorplan.odb $(TOP_SDC) flow/top/settings.tcl \
+    flow/top/place.tcl flow/top/scan.tcl flow/common/load.tcl flow/common/sram_delay.tcl \
+    flow/common/report_place.tcl flow/common/save.tcl FORCE
+	$(call stamp,$(THREADS))
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.sha
+	$(call pnr_stage,flow/top/place.tcl,$(TOP_DIR)/logs/place.log,\
+	  $(TOP_ENV) STAGE_IN=$(TOP_DIR)/floorplan.odb STAGE_OUT=$(basename $@))
+
+# =====================================================================
+# Floorplan checks
+# =====================================================================
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py \
+                  --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(SRAM_LEF)
+
+top-check-floorplan: $(TOP_DIR)/place.odb
+	$(CHECK_FLOORPLAN) --lef $(GROUP_LEF) --level top \
+	  --settings flow/top/settings.tcl --def $(TOP_DIR)/place.def
+
+group-check-floorplan: $(BUILD)/ftc_group/place.odb
+	$(CHECK_FLOORPLAN) --level group \
+	  --settings flow/group/settings.tcl --def $(BUILD)/ftc_group/place.def
+
+# A small top level passes, and its copy with u_group1 unmirrored fails
+FLOORPLAN_CASE := tests/cases/floorplan
+test-check-floorplan:
+	@mkdir -p $(TOP_DIR)
+	$(CHECK_FLOORPLAN) --lef $(FLOORPLAN_CASE)/ftc_group.lef --level top \
+	  --settings flow/top/settings.tcl --def $(FLOORPLAN_CASE)/top.def
+	! $(CHECK_FLOORPLAN) --lef $(FLOORPLAN_CASE)/ftc_group.lef --level top \
+	  --settings flow/top/settings.tcl --def $(FLOORPLAN_CASE)/top_unmirrored.def \
+	  > $(TOP_DIR)/test_check_floorplan.log
+	grep -q "u_group1 orientation is N" $(TOP_DIR)/test_check_floorplan.log
+	@echo "test-check-floorplan: the unmirrored partition is caught"

@@ -1,0 +1,111 @@
+# ---------------------------------------------------------------------
+# settings.tcl
+# Physical settings of the top level
+# ---------------------------------------------------------------------
+
+# =====================================================================
+# Cells
+# =====================================================================
+# Clock gates stay where the RTL put them, delay cells come only from hold
+# repair and the SRAM input plan, and the rest have no use here
+set dont_use_cells {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate*
+  sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
+}
+
+# =====================================================================
+# Floorplan
+# =====================================================================
+# Utilization counts the top's cells and the aligner SRAM over the core
+# outside the partition array and its keep-out
+set utilization        0.64
+set row_site           CoreSite
+set core_margin        20.0
+set max_aspect_ratio   1.3
+set max_die_area_mm2   7.0
+
+# Cell area added between synthesis and the routed design by repair, the
+# clock tree and hold repair. Placement and its repair alone add about 18%.
+set area_growth        1.30
+
+# Strip depths around the array, relative to each other
+set strip_weights      {south 1.0 north 1.0 east 1.0 west 1.0}
+
+# Depth of strip, margin and halo taken by one wire running along a strip:
+# Metal2 half free beside the cells, Metal4 and TopMetal1 upright, or
+# Metal3 and Metal5 across
+set strip_wire_pitch   0.30
+
+# =====================================================================
+# Partitions
+# =====================================================================
+# Instance, column, row and orientation in the 2 x 2 array
+set group_master       ftc_group
+set group_slots        {u_group0 0 0 R0 u_group1 0 1 MX u_group2 1 1 R180 u_group3 1 0 MY}
+set group_channel      40.0
+set group_halo         10.0
+
+# =====================================================================
+# Aligner SRAM
+# =====================================================================
+set sram_master        RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_orientation   MX
+set macro_halo         10.0
+set sram_pin_channel   30.0
+set sram_pin_density   50
+set sram_delay_cell    sg13g2_dlygate4sd3_1
+
+# =====================================================================
+# Pins
+# =====================================================================
+set pin_layer_side     Metal3
+set pin_layer_edge     Metal2
+set pins_south         {adc_data* adc_valid}
+set pins_north         {res_data* res_valid}
+set pins_west          {wr_bits* wr_phase* wr_valid}
+set pins_east          {ahb_* fabric_clk fabric_rst_n scan_*}
+set pins_southwest     {core_clk core_rst_n}
+set pin_corner_span    60.0
+
+# =====================================================================
+# Power grid
+# =====================================================================
+# TopMetal2 straps wider than 5 um keep 5 um from their neighbours, the
+# kit's wide-line rule. The ring's lines stay at 5 um, so it fits the
+# core margin at the usual spacing.
+set ring_width         5.0
+set ring_spacing       2.5
+set ring_offset        2.5
+set rail_width         0.44
+set tm1_strap_width    4.0
+set tm1_strap_pitch    100.0
+set tm2_strap_width    10.0
+set tm2_strap_spacing  5.0
+set tm2_strap_pitch    90.0
+set macro_strap_layer  Metal5
+set macro_strap_width  2.0
+set macro_strap_pitch  20.16
+set macro_strap_offset 5.04
+
+# =====================================================================
+# Routing
+# =====================================================================
+set min_routing_layer  Metal2
+set max_routing_layer  TopMetal1
+
+# =====================================================================
+# Placement
+# =====================================================================
+set place_density      0.72
+set place_seed         1
+set setup_margin       0.05
+
+# =====================================================================
+# Scan
+# =====================================================================
+# Chain and clock of the top's own chains. Chains 0 to 7 pass through the
+# partitions.
+set scan_chains        {8 core_clk 9 core_clk 10 core_clk 11 fabric_clk}
+set scan_first_stage   {(^|\.)stage1($|\$)}
+set scan_buffer_cell   sg13g2_buf_4
