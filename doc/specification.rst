@@ -378,3 +378,111 @@ data therefore never reaches a reset.
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``ftc_clock_gate``, with the test
 enable on ``scan_en``. They gate the far coefficients and the monitors'
 accumulators, and never the write history.
+
+10 Memories
+===========
+
+The design has 17 instances of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+(702.83 um x 136.97 um, 0.0963 mm2 by its LEF), one in the aligner and four in
+each group, each behind ``ftc_sram_256x32``. The wrapper ties ``A_DLY`` and
+``B_DLY`` to 1, the BIST enables and inputs to 0 and the bit masks to all ones.
+Every signal pin lies on the bottom edge in Metal2, and the supply pins run
+upright in Metal4.
+
+The read access at the slow corner is 5.25 ns to 5.43 ns. With 5% OCV, a
+0.32 ns register setup and the 0.19 ns uncertainty the read needs 6.21 ns of
+the 6.666 ns period, so the read data goes straight into a register. The input
+hold times at the slow corner are 0.85 ns (address) and 1.03 ns (data), against
+about 0.43 ns of scan flip-flop clock-to-output. Each used SRAM input therefore
+gets one ``sg13g2_dlygate4sd3_1`` (0.66 ns slow, 0.29 ns fast), which counts as
+hold buffering.
+
+11 Floorplan
+============
+
+The four groups form a 2 x 2 array with plain channels of 40 um between them.
+The placement of each instance is given in the table below.
+
+==========  ==========  ===========
+Instance    Place       Orientation
+==========  ==========  ===========
+u_group0    southwest   R0
+u_group1    northwest   MX
+u_group2    northeast   R180
+u_group3    southeast   MY
+==========  ==========  ===========
+
+In R0 a group has link P on its north edge and link Q on its east edge, both at
+the northeast corner, its clock pin at the middle of its east edge and its other
+ports on its west edge. After mirroring every clock pin faces the vertical centre
+channel. The top's logic lies in strips around the array: south (sample input
+registers, and the aligner with its SRAM at the west end), north (residual
+output registers and monitors in track order), east (AHB slave and register
+file) and west (write-stream input and broadcast).
+
+A group is sized at 62% utilization from its synthesis. The top is sized at 64%,
+counted as the top's cells and the aligner SRAM over the core area outside the
+group footprints and the plain channels. The die must be rectangular with an
+aspect ratio of at most 1.3 and an area of at most 7 mm2.
+
+A group routes signals on Metal1 to Metal5, with its grid on Metal5 and
+TopMetal1 and its supply pins on TopMetal1. The top routes signals up to
+TopMetal1 and carries its power on TopMetal2, with 5 um between TopMetal2 lines
+wider than 5 um that run side by side for over 50 um. Static IR drop is shared as
+2.0% in a group and 1.0% at the top, within the 3% limit per rail.
+
+12 Clock distribution
+=====================
+
+``core_clk`` enters at the southwest corner pin. A scripted H-tree on Metal5
+(horizontal) and TopMetal1 (vertical) carries it through the south strip and up
+the vertical centre channel to the die centre, and from there north and south to
+one tap per group. The taps lie at equal distance from the centre, and their
+arrivals lie within 80 ps of each other. The top's own tree is rooted at the
+same centre point and balanced to the groups' internal insertion delay.
+
+The insertion delay at the slow corner is budgeted in the table below, against
+the limit of 5.1 ns.
+
+=============================================  ===========
+Segment                                        Budget (ns)
+=============================================  ===========
+Corner pin to centre, about 2.5 mm             1.6
+Centre to taps, about 0.6 mm                   0.4
+Group tree, farthest sink about 1.7 mm away    1.8
+Margin                                         1.3
+=============================================  ===========
+
+The skew limit of 0.7 ns covers every flip-flop and SRAM clock pin of both
+levels, and the design aims at 0.5 ns. SRAM clock pins may lead the flip-flops
+around them by at most 0.2 ns. Hold buffers, including the SRAM input delay cells
+and the link delay cells, stay under 2% of the cell area.
+
+Each link launches and captures on different H-tree arms. Below the centre the
+uncommon clock path is about 2.2 ns at the slow corner and 1.4 ns at the fast
+one. With 5% OCV on each side (0.14 ns at the fast corner), the 0.05 ns hold
+uncertainty, the 0.08 ns tap mismatch and the spread of the two groups' leaves,
+a link needs about 0.4 ns of data delay at the fast corner, built into each
+group's link inputs.
+
+13 Timing budgets
+=================
+
+The top's port budgets count from the mean clock arrival at the port registers,
+as given in the table below. The minimum delays are 0. Every port is driven by
+``sg13g2_buf_4`` and loaded with 20 fF. In the shift mode every port has 10 ns in
+and out.
+
+==============================  ==========  ==========  ===========
+Ports                           Clock       Input (ns)  Output (ns)
+==============================  ==========  ==========  ===========
+``adc_*``                       core_clk    2.5
+``wr_*``                        core_clk    3.4
+``res_*``                       core_clk                2.8
+``ahb_*``                       fabric_clk  5.0         6.0
+==============================  ==========  ==========  ===========
+
+Setup uncertainty is 0.19 ns and hold uncertainty 0.05 ns, and hold is met at
+the fast corner too, with 5% OCV at both corners. The partition's port budgets
+follow from the top's floorplan and stand in its own sign-off configuration.
+Flat timing with extracted parasitics across both levels closes them.

@@ -1,0 +1,132 @@
+.. ---------------------------------------------------------------------
+.. design_review.rst
+.. Review findings of the architecture plan
+.. ---------------------------------------------------------------------
+
+=====================================
+Callandera-FTC design review results
+=====================================
+
+1 Findings
+==========
+
+The architecture plan was reviewed against the requirements before design work
+started, by working concrete cases through it and recomputing its budgets. A
+second pass on the reset and crossing rules added R13 and R14. Each finding below
+gives the failing case, its severity, the fix now in the specification and the
+bench run (``+test=NAME`` in ``tb/ftc_tb.sv``) or flow check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a launch flop after the bypass register, reader track 3 summed
+       writer 4's field for sample n-1 with its local fields for sample n.
+       Random data hides nothing, constant data hides it.
+     - serious
+     - Stages counted from the port-B edge R. The bypassed field register (R+2)
+       is the link's launch flop, the neighbour captures at R+3, local fields
+       pass one more register (specification 6.1, 6.7).
+     - ``workload`` and ``links``, bit-exact on tracks 3, 4, 7, 8, 11 and 12
+   * - R2
+     - An 8-bit write history had lost the bits that an update three or four
+       cycles after its product needs, and gating the history by write valid
+       changed the lag across gaps.
+     - serious
+     - The history holds ``FAR_TAPS`` + 7 bits, shifts every cycle and is never
+       gated (specification 6.2, 6.5).
+     - ``workload`` with write-valid gaps, bit-exact on every track
+   * - R3
+     - One aligner delay reads the address being written, so all 20 aligned
+       bits are undefined every cycle. The kit's model hides it.
+     - serious
+     - The word being written is forwarded from a register at ``DELAY`` = 0
+       (specification 4).
+     - ``delay`` over every setting 0 to 255, and the aligner's assertion
+   * - R4
+     - A host table write in the first cycle after core reset was overwritten
+       by the clear, yet answered OKAY.
+     - serious
+     - Table and coefficient access is refused until the clear ends, and
+       ``CLEAR_DONE`` shows the end (specification 6.6).
+     - ``host`` and ``core_reset``
+   * - R5
+     - A request raised just before a core reset stalled through the reset and
+       was then executed and answered OKAY.
+     - serious
+     - The core reset status is synchronized into the fabric domain, the fabric
+       side drops the request with ERROR, and the core acts only on a request
+       first seen low (specification 8.2, 8.3).
+     - ``core_reset``
+   * - R6
+     - A fabric reset between the core's synchronizer stages cleared the held
+       address and data, so the core wrote 0 to register 0.
+     - serious
+     - The held address, data and direction have no reset. Only the request flag
+       is reset (specification 8.2).
+     - ``fabric_reset``, a fabric reset in each cycle of a write transfer
+   * - R7
+     - With the scan bypass at the top's synchronizer, the reset pipeline flops
+       carried shift data into the group resets mid-shift.
+     - serious
+     - The bypass sits after the last pipeline stage, inside each group, and
+       selects ``scan_rst_n`` (specification 9).
+     - Scan shift simulation through every chain (not built yet)
+   * - R8
+     - SRAM clocks 0.5 ns early left no skew margin, and 1.03 ns of data hold
+       still needed delay on every SRAM input.
+     - serious
+     - SRAM lead at most 0.2 ns, one delay cell on each used SRAM input, skew
+       aimed at 0.5 ns (specification 10, 12).
+     - Skew and hold-buffer scripts and sign-off hold (not run yet)
+   * - R9
+     - At 1,080 um square a group left 9 um2 per logic cell at 62% once its
+       scan flip-flops were placed.
+     - serious
+     - Each group is sized from its own synthesis (specification 11).
+     - Floorplan check, utilization per level
+   * - R10
+     - The top's 64% counted the plain channels, which put the strips at 75%.
+     - serious
+     - The top's utilization excludes the groups and the channels
+       (specification 11).
+     - Floorplan check, utilization at the top
+   * - R11
+     - Mirrored groups reverse the local order, so a preload in track order
+       landed on the wrong reader and field.
+     - minor
+     - The register map presents tables, fields and coefficients in track order
+       (interface 3).
+     - ``host``, preload and readback on all 16 tracks
+   * - R12
+     - A corner clock pin put the farthest group register 2.2 mm from it, and
+       understated the link's uncommon path.
+     - minor
+     - The clock pin sits at the middle of the R0 east edge, the group tree is
+       budgeted at 1.8 ns and the link carries 0.4 ns of delay (specification
+       12).
+     - Tap report, insertion-delay script and flat hold (not run yet)
+   * - R13
+     - During a fabric reset a slave that rests at ``hreadyout`` high lets the
+       master complete a write as OKAY and then loads its next address into the
+       held request, which the core then uses for the old write.
+     - serious
+     - ``ahb_hreadyout`` is low during the fabric reset, the held request is
+       never loaded then, and the interrupted data phase ends with a two-cycle
+       ERROR after release (specification 8.2).
+     - ``fabric_reset``
+   * - R14
+     - The core reset status asserted asynchronously into running AHB logic, so
+       a reset close to a fabric edge could leave part of the slave waiting and
+       part in its error state, and hang the bus.
+     - serious
+     - Both edges of the status pass two fabric flip-flops before use, the core
+       reset is at least 50 ns long, and the core's returned data and response
+       registers have no reset (specification 8.2, 8.3).
+     - ``core_reset`` and ``resets_min``

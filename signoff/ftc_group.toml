@@ -1,0 +1,78 @@
+# ------------------------------------------------------------------
+# ftc_group.toml
+# Sign-off configuration of the channel-group partition
+# ------------------------------------------------------------------
+
+include = "signoff/ftc_group.limits.toml"
+design  = "designs/ftc_group.json"
+patience = 3
+
+[files]
+synth = "build/synth/ftc_group/netlist.v"
+def   = "build/ftc_group/place.def"
+
+# ==================================================================
+# Modes
+# ==================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/ftc_group.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ftc_group.shift.sdc"]
+
+# ==================================================================
+# Views
+# ==================================================================
+# The layout is built on the kit's own LEFs, whose via rules the
+# flow's platform copy names differently.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ==================================================================
+# Port budgets
+# ==================================================================
+# Derived from the top floorplan in constraints/ftc_group.func.sdc:
+# a link is flop to flop between two partitions across a channel, and
+# every other port is flop to flop with a top transport register.
+[[timing.port]]
+name = "lnk_*_in*"
+modes = ["func"]
+input_ns = [-0.3, 3.3]
+
+[[timing.port]]
+name = "lnk_*_out*"
+modes = ["func"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# ==================================================================
+# Scan
+# ==================================================================
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped after the floorplan and stitched after placement"
