@@ -82,7 +82,8 @@
   "spec": "doc/specification.rst",
   "model": "model/ftc_model.py",
   "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "ftc_group"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
