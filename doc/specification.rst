@@ -49,7 +49,10 @@ The latency is therefore six cycles on every track, against the limit of nine.
 
 An update of the near tables and of the far coefficients of a group is made for
 a sample pair only when the ADC valid and the aligned write valid are both high,
-the group's ``ADAPT`` bit is set and the group's clear has ended. A write word
+the group's ``ADAPT`` bit is set and the group's clear has ended. ``ADAPT`` is
+taken with the table address of the write word, at R - 1 (section 6.1). A near
+field is updated by the ``ADAPT`` bit of the group that owns its table, and a far
+coefficient by that of its reader's group. A write word
 whose aligned valid is low gives a zero replica, near and far, for every reader.
 
 3 Number formats
@@ -159,7 +162,8 @@ after R + 4. Every stage is listed in the table below.
 Edge     Register loaded
 =======  ===================================================================
 R - 2    Write input register, which is stage 0 of the write history
-R - 1    Table address register of each own writer, valid and enables
+R - 1    Table address register of each own writer, valid, ``ADAPT`` and the
+         clear state
 R        Port B of each near table reads the addressed entry
 R + 1    Read data register (raw SRAM output)
 R + 2    Bypassed field register. Far sum stage 1
@@ -182,7 +186,7 @@ product at R + 1, so it holds ``FAR_TAPS`` + 7 bits.
 
 The table address of own writer ``w`` for the word taken at edge ``n`` is
 ``{b(n), b(n-1), b(n-2), b(n-3), b(n-4), phase(n)}``: bits 7:3 hold the write
-window with the newest bit at bit 3, and bits 2:0 hold the phase.
+window with the newest bit at bit 7, and bits 2:0 hold the phase.
 
 6.3 Near tables
 ---------------
