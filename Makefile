@@ -7,15 +7,42 @@
 THREADS ?= 4
 BUILD   := build
 
-.PHONY: all ci help cell-count
+.PHONY: all ci ci-bench ci-flow ci-early ci-floorplan ci-equiv help cell-count
 all: group-abstract top-place
 
-# Continuous integration: both netlists proved against their RTL, and the
-# partition placed with its views written
-ci: group-equiv top-equiv cell-count group-abstract
+# =====================================================================
+# Continuous integration
+# =====================================================================
+# The bench, coverage and mutants at both levels, the flow at full size
+# as far as it goes, the constraints on each placed level, the floorplan
+# and scan targets, and the netlists proved against the RTL. A miss fails
+# unless signoff/pending lists it.
+SIGNOFF := signoff
+
+ci: ci-bench ci-flow ci-early ci-floorplan ci-equiv
+	@echo "ci: 5 passed, 0 failed"
+
+ci-bench:
+	$(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) --only lock,design,bench,mutants \
+	  --out $(BUILD)/signoff/ci_ftc_top
+	$(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) --only lock,design,bench,mutants \
+	  --out $(BUILD)/signoff/ci_ftc_group
+
+ci-flow: group-abstract top-place cell-count
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) --early $(BUILD)/ftc_group/place.def \
+	  --out $(BUILD)/signoff/early_ftc_group
+	$(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) --early $(BUILD)/ftc_top/place.def \
+	  --out $(BUILD)/signoff/early_ftc_top
+
+ci-floorplan: ci-flow
+	$(MAKE) group-check-floorplan top-check-floorplan test-check-floorplan
+
+ci-equiv: group-equiv top-equiv
 
 help:
-	@echo "All             all ci"
+	@echo "All             all ci ci-bench ci-flow ci-early ci-floorplan ci-equiv"
 	@echo "Synthesis       group-synth top-synth cell-count"
 	@echo "Equivalence     group-equiv top-equiv"
 	@echo "Partition       group-floorplan group-pdn group-place group-abstract"

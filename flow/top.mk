@@ -49,11 +49,11 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py \
                   --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(SRAM_LEF)
 
 top-check-floorplan: $(TOP_DIR)/place.odb
-	$(CHECK_FLOORPLAN) --lef $(GROUP_LEF) --level top \
+	$(CHECK_FLOORPLAN) --pending signoff/pending --lef $(GROUP_LEF) --level top \
 	  --settings flow/top/settings.tcl --def $(TOP_DIR)/place.def
 
 group-check-floorplan: $(BUILD)/ftc_group/place.odb
-	$(CHECK_FLOORPLAN) --level group \
+	$(CHECK_FLOORPLAN) --pending signoff/pending --level group \
 	  --settings flow/group/settings.tcl --def $(BUILD)/ftc_group/place.def
 
 # A small top level passes, and its copy with u_group1 unmirrored fails

@@ -299,7 +299,7 @@ class Check:
                      max(e[2] for e in extents), max(e[3] for e in extents))
 
     def miss(self, text):
-        self.misses.append(text)
+        self.misses.append((self.item, text))
 
     def setting(self, name):
         if name not in self.settings:
@@ -602,39 +602,59 @@ class Check:
         return f"{flop} (clock loop)"
 
 
+def read_pending(path, prefix):
+    if path is None:
+        return {}
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#") and words[0].startswith(prefix):
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and its flow settings to the floorplan targets.")
     parser.add_argument("--level", choices=sorted(TARGETS), required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--pending", help="list of open items; a listed miss does not fail")
     args = parser.parse_args()
 
     try:
         masters, layers, sites = read_lef(args.lef)
         check = Check(args.level, read_def(args.def_path), masters, layers, sites, read_settings(args.settings))
         if args.level == "top":
-            check.die()
-            check.array()
-            check.pin_sides()
+            items = [check.die, check.array, check.pin_sides]
         else:
-            check.group_clock()
-        check.utilization()
-        check.keep_outs()
-        check.sram_edges()
-        check.routing_layers()
-        check.scan()
+            items = [check.group_clock]
+        items += [check.utilization, check.keep_outs, check.sram_edges, check.routing_layers, check.scan]
+        for item in items:
+            check.item = f"floorplan_{args.level}_{item.__name__}"
+            item()
     except (Miss, OSError, KeyError, IndexError, ValueError) as error:
         print(f"check_floorplan: FAIL, can't check {args.def_path}: {error!r}")
         return 1
 
     for note in check.notes:
         print(f"check_floorplan: {note}")
-    for miss in check.misses:
-        print(f"check_floorplan: miss: {miss}")
-    verdict = "FAIL" if check.misses else "PASS"
-    print(f"check_floorplan: {verdict}, {args.level} level, {len(check.misses)} misses")
-    return 1 if check.misses else 0
+    # Listed misses
+    listed = read_pending(args.pending, f"floorplan_{args.level}_")
+    failing = []
+    for key, miss in check.misses:
+        if key in listed:
+            print(f"check_floorplan: listed miss: {key}: {miss}")
+        else:
+            print(f"check_floorplan: miss: {key}: {miss}")
+            failing.append(key)
+    stale = sorted(set(listed) - {key for key, _ in check.misses})
+    for key in stale:
+        print(f"check_floorplan: pending row {key} has nothing failing under it")
+    verdict = "FAIL" if failing or stale else "PASS"
+    print(f"check_floorplan: {verdict}, {args.level} level, {len(check.misses)} misses, {len(failing)} not listed")
+    return 1 if failing or stale else 0
 
 
 if __name__ == "__main__":

@@ -38,7 +38,6 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "ftc_group"
 lef  = "build/ftc_group/abstract/ftc_group.lef"
-lib  = { slow = "build/ftc_group/abstract/ftc_group_slow.lib" }
 
 # ==================================================================
 # Scan
