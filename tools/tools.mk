@@ -72,3 +72,48 @@ define equivalence
 	&& $(EQCHECK) --config $(notdir $(1))/equivalence.yaml > $(notdir $(1))/equivalence.log 2>&1 \
 	|| { tail -n 40 $(notdir $(1))/equivalence.log; exit 1; }
 endef
+
+# =====================================================================
+# Equivalence of a placed netlist with scan
+# =====================================================================
+# $(call scan_reference,DIR,TOP,RTL,BLACKBOX): the RTL as the reference,
+# without the scan outputs, which the RTL ties low
+define scan_reference
+	mkdir -p $(1)
+	gatesyn ref --top $(2) --lib $(STDCELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
+	  $(if $(4),--blackbox $(4)) --remove-port scan_out \
+	  --findings $(1)/reference.findings -o $(1)/reference.v $(3) > $(1)/reference.log 2>&1 \
+	  || { tail -n 40 $(1)/reference.log; exit 1; }
+endef
+
+# $(call netlist,STAGE_DB,OUT): the Verilog netlist of a stage's database
+define netlist
+	mkdir -p $(dir $(2))
+	STAGE_IN=$(1) STAGE_OUT=$(2) $(PNR) flow/common/netlist.tcl > $(2).log 2>&1 \
+	  || { tail -n 40 $(2).log; exit 1; }
+endef
+
+# $(call scan_equivalence,DIR,TOP,CLOCKS,STAGES): the functional mode,
+# with scan_en and scan_mode held at 0
+define scan_equivalence
+	cd $(realpath $(1))/.. && { \
+	  echo "input_paths:"; \
+	  echo "  - ['$(notdir $(1))/reference.v', '$(notdir $(1))/reference.v.boxes']"; \
+	  echo "  - ['$(notdir $(1))/netlist.v', '$(notdir $(1))/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: ['$(STDCELL_LIB_SLOW)', '$(SRAM_LIB_SLOW)']"; \
+	  echo "mode: replace"; \
+	  echo "control_rule: off"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma)$(space),$(strip $(3)))]"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "hints: ['$(realpath $(4))']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: '$(notdir $(1))/equivalence.json'"; \
+	} > $(notdir $(1))/equivalence.yaml \
+	&& $(EQCHECK) --config $(notdir $(1))/equivalence.yaml > $(notdir $(1))/equivalence.log 2>&1 \
+	|| { tail -n 40 $(notdir $(1))/equivalence.log; exit 1; }
+endef
