@@ -39,7 +39,36 @@ ci-early: ci-flow
 ci-floorplan: ci-flow
 	$(MAKE) group-check-floorplan top-check-floorplan test-check-floorplan
 
-ci-equiv: group-equiv top-equiv
+ci-equiv: group-equiv top-equiv group-equiv-placed top-equiv-placed
+
+# =====================================================================
+# Equivalence of the placed netlists
+# =====================================================================
+# The last netlist of the flow, scan chains included, against the RTL in
+# the functional mode
+EQUIV_DIR := $(BUILD)/equiv
+group-equiv-placed: $(EQUIV_DIR)/ftc_group/equivalence.pass
+top-equiv-placed: $(EQUIV_DIR)/ftc_top/equivalence.pass
+
+$(EQUIV_DIR)/%/netlist.v: $(BUILD)/%/place.odb scripts/drop_scan_outputs.py
+	$(call netlist,$<,$(@D)/placed.v)
+	python3 scripts/drop_scan_outputs.py $(@D)/placed.v $@
+
+$(EQUIV_DIR)/ftc_group/reference.v: $(GROUP_RTL)
+	$(call scan_reference,$(@D),ftc_group,$(GROUP_RTL),)
+
+$(EQUIV_DIR)/ftc_top/reference.v: $(TOP_RTL)
+	$(call scan_reference,$(@D),ftc_top,$(TOP_RTL),ftc_group)
+
+$(EQUIV_DIR)/ftc_group/equivalence.pass: $(EQUIV_DIR)/ftc_group/netlist.v $(EQUIV_DIR)/ftc_group/reference.v
+	rm -f $@
+	$(call scan_equivalence,$(@D),ftc_group,core_clk,$(SYNTH_DIR)/ftc_group/stages)
+	touch $@
+
+$(EQUIV_DIR)/ftc_top/equivalence.pass: $(EQUIV_DIR)/ftc_top/netlist.v $(EQUIV_DIR)/ftc_top/reference.v
+	rm -f $@
+	$(call scan_equivalence,$(@D),ftc_top,core_clk fabric_clk,$(SYNTH_DIR)/ftc_top/stages)
+	touch $@
 
 help:
 	@echo "All             all ci ci-bench ci-flow ci-early ci-floorplan ci-equiv"
