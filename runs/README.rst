@@ -1,0 +1,32 @@
+.. ---------------------------------------------------------------------
+.. README.rst
+.. Table of the implementation runs
+.. ---------------------------------------------------------------------
+
+======================
+Implementation runs
+======================
+
+Every run that decided something is listed in the table below, with a
+record of its own. Slacks are setup slacks at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.19 ns of uncertainty, on ideal clocks
+and estimated wires, since no run has reached the clock tree yet. Hold,
+overflow and DRC counts are given only where the run measured them. Area
+is the standard-cell area without the SRAMs and partitions.
+
+=====  ==========  ============  ========  =======  ========  ==========  =====  ===========
+Run    Level       Stage         WNS (ns)  TNS      Hold      Overflow    DRC    Area (um2)
+=====  ==========  ============  ========  =======  ========  ==========  =====  ===========
+S1     both        synthesis     n/a       n/a      n/a       n/a         n/a    546,610 (group, 8 taps)
+P1     ftc_group   placement     +0.331    0        not run   not run     n/a    see record
+T1     ftc_top     placement     +0.225    0        not run   6,143 (1)   n/a    see record
+P2     ftc_group   placement     +0.359    0        not run   not run     n/a    450,035
+T2     ftc_top     placement     +0.180    0        not run   not run     n/a    283,819
+=====  ==========  ============  ========  =======  ========  ==========  =====  ===========
+
+(1) Congested global-route edges in a trial global route, not a full run.
+
+The records are:
+
+- ``sizing.rst``: S1, the trial synthesis and the choice of ``FAR_TAPS``.
+- ``placement.rst``: P1, T1, P2 and T2, the first placements of both levels.
