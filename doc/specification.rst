@@ -490,3 +490,33 @@ Setup uncertainty is 0.19 ns and hold uncertainty 0.05 ns, and hold is met at
 the fast corner too, with 5% OCV at both corners. The partition's port budgets
 follow from the top's floorplan and stand in its own sign-off configuration.
 Flat timing with extracted parasitics across both levels closes them.
+
+14 Sizes and margins
+====================
+
+The sizing parameter ``FAR_TAPS`` is 4, the value within 2 to 12 that brings
+the partition nearest its estimate of 21,000 cells. The main sizes of the
+current implementation are derived in the table below.
+
+==========================================  =====================================================
+Quantity                                    Derivation and value
+==========================================  =====================================================
+Partition cells                             21,986 synthesized, 26,159 placed with scan,
+                                            port buffers, SRAM delay cells and repair
+Partition outline                           Scan cell area at 62% beside four SRAMs,
+                                            1050.72 um x 1054.62 um
+Top cells                                   12,213 synthesized, 17,132 placed, against the
+                                            estimate of 30,000
+Die                                         Array of 2 x 2 partitions with 40 um channels,
+                                            strips sized from the top's area at 64%, the
+                                            south strip at least the SRAM and its pin
+                                            channel: 2277.60 um x 2426.76 um, 5.53 mm2,
+                                            aspect ratio 1.065
+Top utilization                             58.4%, below 64% because the top's logic is 41%
+                                            of its estimate and the south strip depth is set
+                                            by the SRAM
+SRAM read margin                            6.666 - 6.21 = 0.46 ns at the slow corner
+Link hold delay                             About 0.4 ns at the fast corner (section 12)
+Insertion delay margin                      5.1 - 3.8 = 1.3 ns (section 12)
+Static IR drop                              2.0% partition plus 1.0% top = 3.0% per rail
+==========================================  =====================================================

@@ -6,11 +6,26 @@
 # =====================================================================
 # Libraries
 # =====================================================================
-# Placement and its reports work at the slow corner
-read_liberty $::env(STDCELL_LIB_SLOW)
-read_liberty $::env(SRAM_LIB_SLOW)
-foreach library [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : ""}] {
-  read_liberty $library
+# Placement and its reports work at the slow corner alone. A stage that
+# names its corners in load_corners (slow, typ, fast) before sourcing this
+# file gets each corner's views, with the hardened blocks' from
+# EXTRA_LIBS_SLOW, _TYP and _FAST.
+if {![info exists load_corners]} {
+  read_liberty $::env(STDCELL_LIB_SLOW)
+  read_liberty $::env(SRAM_LIB_SLOW)
+  foreach library [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : ""}] {
+    read_liberty $library
+  }
+} else {
+  define_corners {*}$load_corners
+  foreach corner $load_corners {
+    set key [string toupper $corner]
+    read_liberty -corner $corner $::env(STDCELL_LIB_$key)
+    read_liberty -corner $corner $::env(SRAM_LIB_$key)
+    foreach library [expr {[info exists ::env(EXTRA_LIBS_$key)] ? $::env(EXTRA_LIBS_$key) : ""}] {
+      read_liberty -corner $corner $library
+    }
+  }
 }
 
 # =====================================================================

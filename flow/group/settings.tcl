@@ -28,7 +28,7 @@ set core_margin_y      11.34
 set sram_master        RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_halo         10.0
 set macro_pair_gap     7.56
-set macro_west_channel 40.32
+set macro_west_channel 60.48
 
 # =====================================================================
 # Pins
@@ -58,12 +58,26 @@ set macro_strap_offset 5.04
 # Metal1 holds the rails and is reached by the router for pin access only
 set min_routing_layer  Metal2
 set max_routing_layer  Metal5
+# Share of each layer that global routing leaves to detailed routing
+set route_adjustments  {Metal2-Metal5 0.0}
+set antenna_cell       sg13g2_antennanp
+set antenna_margin     30
+# Plain fill only, because the kit's decap cells break rule M1.b
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # =====================================================================
 # Placement
 # =====================================================================
 set place_density      0.70
 set place_seed         1
+
+# =====================================================================
+# Clock tree and repair
+# =====================================================================
+set cts_cluster_size   8
+set cts_max_skew       0.15
+# Hold into the SRAMs needs this much over the library's checks
+set hold_margin        0.10
 
 # =====================================================================
 # Scan

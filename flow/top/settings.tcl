@@ -109,3 +109,32 @@ set setup_margin       0.05
 set scan_chains        {8 core_clk 9 core_clk 10 core_clk 11 fabric_clk}
 set scan_first_stage   {(^|\.)stage1($|\$)}
 set scan_buffer_cell   sg13g2_buf_4
+
+# =====================================================================
+# Clock H-tree
+# =====================================================================
+# A Metal5 stage of 800 um at twice the width loads a buffer with about
+# 0.2 pF. TopMetal1 has a fifth of the resistance, so its stages can be
+# three times as long.
+set htree_clock        core_clk
+set htree_buffer       sg13g2_buf_16
+set htree_layers       Metal5-TopMetal1
+set htree_stage_length {Metal5 800.0 TopMetal1 2400.0}
+set htree_ndr_width    {Metal5 *2}
+set htree_ndr_spacing  {Metal5 *2 TopMetal1 *1}
+
+# =====================================================================
+# Clock trees
+# =====================================================================
+# The kit's fanout limit of 8 binds the clock nets too
+set clock_gate_cells   sg13g2_*lgcp_*
+set cts_cluster_size   8
+set cts_max_skew       0.15
+
+# The top's registers are brought within this much of the partitions'
+# by buffers at the centre
+set balance_pad_cell   sg13g2_buf_4
+set balance_tolerance  0.05
+set balance_pad_limit  20
+
+set hold_margin        0.05
