@@ -63,7 +63,8 @@
       "tests/cases/monitor.hex",
       "tests/cases/core_reset.hex",
       "tests/cases/fabric_reset.hex",
-      "tests/cases/resets_min.hex"
+      "tests/cases/resets_min.hex",
+      "tests/cases/test_mode.hex"
     ],
     "seconds": 10,
     "plusargs": [
@@ -76,7 +77,8 @@
       "+test=monitor",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=resets_min +verilator+rand+reset+2"
+      "+test=resets_min +verilator+rand+reset+2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,8 +13,12 @@ TOP_ENV = FLOW_LEVEL=ftc_top FLOW_SDC=$(TOP_SDC) STAGE_REPORTS=$(TOP_DIR)/report
           EXTRA_LEFS=$(GROUP_LEF) EXTRA_LIBS=$(GROUP_LIB_SLOW)
 
 .PHONY: top-floorplan top-place top-check-floorplan group-check-floorplan test-check-floorplan
+.PHONY: top-cts top-route top-final
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-place:     $(TOP_DIR)/place.odb
+top-cts:       $(TOP_DIR)/cts.odb
+top-route:     $(TOP_DIR)/route.odb
+top-final:     $(TOP_DIR)/final.odb
 
 # =====================================================================
 # Floorplan
@@ -41,6 +45,51 @@ $(TOP_DIR)/place.sha: $(TOP_DIR)/floorplan.odb $(TOP_SDC) flow/top/settings.tcl 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sha
 	$(call pnr_stage,flow/top/place.tcl,$(TOP_DIR)/logs/place.log,\
 	  $(TOP_ENV) STAGE_IN=$(TOP_DIR)/floorplan.odb STAGE_OUT=$(basename $@))
+
+# =====================================================================
+# Clock trees
+# =====================================================================
+# From the clock tree on, every stage times the slow, typical and fast
+# corners, each with the routed partition's own timing view
+TOP_GROUP_LIB_SLOW ?= $(GROUP_VIEW_LIB_SLOW)
+TOP_GROUP_LIB_TYP  ?= $(GROUP_VIEW_LIB_TYP)
+TOP_GROUP_LIB_FAST ?= $(GROUP_VIEW_LIB_FAST)
+TOP_GROUP_LIBS     := $(TOP_GROUP_LIB_SLOW) $(TOP_GROUP_LIB_TYP) $(TOP_GROUP_LIB_FAST)
+
+TOP_CORNER_ENV = $(TOP_ENV) EXTRA_LIBS_SLOW=$(TOP_GROUP_LIB_SLOW) \
+                 EXTRA_LIBS_TYP=$(TOP_GROUP_LIB_TYP) EXTRA_LIBS_FAST=$(TOP_GROUP_LIB_FAST)
+TOP_CORNER_COMMON := $(TOP_SDC) $(TOP_GROUP_LIBS) flow/top/settings.tcl flow/top/corners.tcl \
+                     flow/top/clock_report.tcl flow/top/report_timing.tcl flow/common/save.tcl
+
+# H-tree, the top's own and the fabric trees, balance and repair
+$(TOP_DIR)/cts.sha: $(TOP_DIR)/place.odb $(TOP_CORNER_COMMON) flow/top/cts.tcl flow/top/htree.tcl FORCE
+	$(call stamp,$(THREADS))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha
+	$(call pnr_stage,flow/top/cts.tcl,$(TOP_DIR)/logs/cts.log,\
+	  $(TOP_CORNER_ENV) STAGE_IN=$(TOP_DIR)/place.odb STAGE_OUT=$(basename $@))
+
+# =====================================================================
+# Routing
+# =====================================================================
+# Partition diodes, fill cells, global route with repair, detailed route
+$(TOP_DIR)/route.sha: $(TOP_DIR)/cts.odb $(TOP_CORNER_COMMON) flow/top/route.tcl FORCE
+	$(call stamp,$(THREADS))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha
+	$(call pnr_stage,flow/top/route.tcl,$(TOP_DIR)/logs/route.log,\
+	  $(TOP_CORNER_ENV) STAGE_IN=$(TOP_DIR)/cts.odb STAGE_OUT=$(basename $@))
+
+# =====================================================================
+# Final layout
+# =====================================================================
+# Checks, extracted timing and the final database and DEF
+$(TOP_DIR)/final.sha: $(TOP_DIR)/route.odb $(TOP_CORNER_COMMON) flow/top/final.tcl FORCE
+	$(call stamp,$(THREADS))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.sha
+	$(call pnr_stage,flow/top/final.tcl,$(TOP_DIR)/logs/final.log,\
+	  $(TOP_CORNER_ENV) STAGE_IN=$(TOP_DIR)/route.odb STAGE_OUT=$(basename $@))
 
 # =====================================================================
 # Floorplan checks

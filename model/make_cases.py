@@ -23,6 +23,14 @@ from ftc_model import (  # noqa: E402
 CORE_PERIOD_NS = 6.666
 FIRST_EDGE_NS = CORE_PERIOD_NS / 2
 RESET_ASSERT_NS = 1.0
+POWER_UP_NS = 0.5
+FABRIC_PERIOD_NS = 12.5
+FABRIC_PHASE_NS = 2.371
+FABRIC_RESET_ASSERT_NS = 2.0
+
+# A reset pin that acts directly in the test mode is released at least
+# this far from an edge of its clock, so that the first edge is certain.
+RELEASE_MARGIN_NS = 1.0
 
 # Core edges from the pin release of the core reset to the first edge at
 # which the block runs: two synchronizer stages, two pipeline stages and a
@@ -81,8 +89,9 @@ class Cycle:
 class Case:
     """Stimulus, host operations and expected results of one bench run."""
 
-    def __init__(self, name, seed, core_reset_ns=200.0, fabric_reset_ns=100.0):
+    def __init__(self, name, seed, core_reset_ns=200.0, fabric_reset_ns=100.0, test_mode=False):
         self.name = name
+        self.test_mode = test_mode
         self.rng = random.Random(seed)
         self.cycles = []
         self.ops = []
@@ -147,6 +156,13 @@ class Case:
             cycle = Cycle(adc_valid=adc_valid, bits=bits, phase=phase, wr_valid=1)
             cycle.adc = self._coupled_adc()
             return cycle
+
+        return make
+
+    def resume_at(self, edge, traffic):
+        """Quiet inputs up to the given edge, then the given traffic."""
+        def make():
+            return self.quiet() if len(self.cycles) < edge else traffic()
 
         return make
 
@@ -292,17 +308,27 @@ def simulate(case, late):
     release_offset = RELEASE_LATE if late else RELEASE_EARLY
     clear_offset = CLEAR_LATE if late else CLEAR_EARLY
 
+    # In the test mode the reset pins act directly on every register, so
+    # the core runs and the clear starts at the first edge after the pin
+    # release, and the inputs need be quiet only while the pin is low.
+    if case.test_mode:
+        release_offset = clear_offset = 0
+        check_test_mode_timing(case)
+
+    def quiet_end(pin_release):
+        return pin_release - 1 if case.test_mode else pin_release + RELEASE_LATE + 12
+
     def schedule_reset(assert_edge, length_ns):
         pin_release = case.release_edge(assert_edge, length_ns)
         release = pin_release + release_offset
         after.setdefault(assert_edge, []).append(("reset_assert",))
         before.setdefault(release, []).append(("reset_release", release + clear_offset))
-        quiet_spans.append((assert_edge + 1, pin_release + RELEASE_LATE + 12))
+        quiet_spans.append((assert_edge + 1, quiet_end(pin_release)))
 
     power_release = int((case.core_reset_ns - FIRST_EDGE_NS) / CORE_PERIOD_NS) + 1
     release = power_release + release_offset
     before.setdefault(release, []).append(("reset_release", release + clear_offset))
-    quiet_spans.append((0, power_release + RELEASE_LATE + 12))
+    quiet_spans.append((0, quiet_end(power_release)))
 
     results = [None] * len(case.ops)
     for number, op in enumerate(case.ops):
@@ -353,6 +379,45 @@ def simulate(case, late):
     return outputs, results
 
 
+def edge_distance(time_ns, phase_ns, period_ns):
+    """Distance from a time to the nearest rising edge of a clock."""
+    offset = (time_ns - phase_ns) % period_ns
+    return min(offset, period_ns - offset)
+
+
+def fabric_release_clear(case, length_ns):
+    """A fabric reset started with a core reset after the next edge is released clear of a fabric edge."""
+    release_ns = FIRST_EDGE_NS + (case.now + 1) * CORE_PERIOD_NS + RESET_ASSERT_NS + length_ns
+    return edge_distance(release_ns, FABRIC_PHASE_NS, FABRIC_PERIOD_NS) >= RELEASE_MARGIN_NS
+
+
+def check_test_mode_timing(case):
+    """Every reset release of a test-mode case lies clear of the edges of its clock."""
+    releases = [(POWER_UP_NS + case.core_reset_ns, "core"), (POWER_UP_NS + case.fabric_reset_ns, "fabric")]
+    for op in case.ops:
+        kind = op["kind"]
+        length_ns = op["param"] / 1000
+        assert_ns = FIRST_EDGE_NS + (op["start"] + 1) * CORE_PERIOD_NS + RESET_ASSERT_NS
+        if kind in (OP_CORE_RESET, OP_BOTH_RESET):
+            releases.append((assert_ns + length_ns, "core"))
+        if kind == OP_BOTH_RESET:
+            releases.append((assert_ns + op["alt"] / 1000, "fabric"))
+        elif kind == OP_FABRIC_RESET:
+            begin_ns = FIRST_EDGE_NS + op["start"] * CORE_PERIOD_NS + CORE_PERIOD_NS / 2
+            fabric_edges = (begin_ns - FABRIC_PHASE_NS) // FABRIC_PERIOD_NS + 1
+            edge_ns = FABRIC_PHASE_NS + fabric_edges * FABRIC_PERIOD_NS
+            releases.append((edge_ns + FABRIC_RESET_ASSERT_NS + length_ns, "fabric"))
+        elif kind in (OP_ACCESS_CORE_RESET, OP_WRITE_FABRIC_RESET):
+            raise ValueError(f"{case.name}: op {kind} has no fixed release time for the test mode")
+    for release_ns, clock in releases:
+        if clock == "core":
+            distance = edge_distance(release_ns, FIRST_EDGE_NS, CORE_PERIOD_NS)
+        else:
+            distance = edge_distance(release_ns, FABRIC_PHASE_NS, FABRIC_PERIOD_NS)
+        if distance < RELEASE_MARGIN_NS:
+            raise ValueError(f"{case.name}: {clock} reset released {distance:.3f} ns from an edge at {release_ns:.3f} ns")
+
+
 # =====================================================================
 # Output files
 # =====================================================================
@@ -365,7 +430,8 @@ def words_of(case, outputs, early_results, late_results):
     header = (field(MAGIC, 0, 32) | field(len(case.cycles), 32, 32) | field(len(case.ops), 64, 32)
               | field(case.marker, 96, 32) | field(int(case.core_reset_ns * 1000), 128, 32)
               | field(int(case.fabric_reset_ns * 1000), 160, 32) | field(case.figure_window[0], 192, 32)
-              | field(case.figure_window[1], 224, 32) | field(1 if case.figure_window[1] else 0, 256, 32))
+              | field(case.figure_window[1], 224, 32) | field(1 if case.figure_window[1] else 0, 256, 32)
+              | field(1 if case.test_mode else 0, 288, 32))
     words = {0: header}
 
     for number, op in enumerate(case.ops):
@@ -1012,6 +1078,80 @@ def case_saturate():
     return case
 
 
+def case_test_mode():
+    case = Case("test_mode", seed=1111, test_mode=True)
+    rng = case.rng
+    release = power_release_edge(case)
+
+    # Traffic from the first edge after the release, adapting from the
+    # first word that the end of the clear lets through
+    case.traffic = case.resume_at(release, case.random_traffic(wr_valid=0.95))
+    case.run(release + RELEASE_LATE + 14 - len(case.cycles))
+    case.read(PARAM)
+    case.read(STATUS)
+    case.write(STEP, 2 | 3 << 8)
+    case.write(CTRL, 0xF)
+    word = (rng.getrandbits(16), rng.randrange(8))
+    case.run(release + 220 - len(case.cycles))
+    case.traffic = case.constant_traffic([word])
+    case.run(80)
+    case.traffic = case.random_traffic(wr_valid=0.95, phases=2)
+    case.run(300)
+    case.read(STATUS)
+    case.traffic = case.random_traffic(wr_valid=0.0, gap=0.0)
+    case.run(20)
+    quiet_write(case, CTRL, 0x0, via="write")
+    case.traffic = case.random_traffic(wr_valid=0.9)
+    case.run(8)
+    entries = [table_address(writer, (0xF8 if (word[0] >> writer) & 1 else 0) | word[1]) for writer in range(3, 9)]
+    case.chain_reads(entries + [coef_address(reader, 1, 0) for reader in range(4, 8)])
+
+    # Core reset in mid-traffic, released clear of an edge, and a second
+    # clear with a restart of the aligner in it
+    length = 102.0
+    release = case.release_edge(case.now + 1, length)
+    case.traffic = case.resume_at(release, case.random_traffic(wr_valid=0.95))
+    reset = case.core_reset(length)
+    case.after_reset(reset, refused=True)
+    case.run(release + RELEASE_LATE + 14 - len(case.cycles))
+    case.write(CTRL, 0x6)
+    case.write(STEP, 3 | 2 << 8)
+    set_delay(case, 4)
+    word = (rng.getrandbits(16), rng.randrange(8))
+    case.run(release + 220 - len(case.cycles))
+    case.traffic = case.constant_traffic([word])
+    case.run(80)
+    case.traffic = case.random_traffic(wr_valid=0.95, phases=2)
+    case.run(200)
+
+    # Fabric reset alone, with an access in the first cycle after it
+    reset = case.fabric_reset(25.0)
+    case.after_reset(reset, addr=STEP)
+    case.run(40)
+    case.traffic = case.random_traffic(wr_valid=0.0, gap=0.0)
+    case.run(20)
+    quiet_write(case, CTRL, 0x0, via="write")
+    read_regs(case)
+    read_results(case)
+
+    # Both resets at their minimum lengths
+    case.traffic = case.random_traffic(wr_valid=0.95)
+    case.run(60)
+    while not fabric_release_clear(case, 25.0):
+        case.run(1)
+    release = case.release_edge(case.now + 1, 50.0)
+    case.traffic = case.resume_at(release, case.random_traffic(wr_valid=0.95))
+    reset = case.both_reset(50.0, 25.0)
+    case.after_reset(reset, refused=True)
+    case.run(release + RELEASE_LATE + 14 - len(case.cycles))
+    case.read(STATUS)
+    wait_clear(case, release)
+    read_regs(case)
+    case.read(entries[0])
+    case.run(16)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "constant": case_constant,
@@ -1023,6 +1163,7 @@ CASES = {
     "fabric_reset": case_fabric_reset,
     "resets_min": case_resets_min,
     "saturate": case_saturate,
+    "test_mode": case_test_mode,
 }
 
 

@@ -26,6 +26,8 @@ set core_margin_y      11.34
 # Macros
 # =====================================================================
 set sram_master        RM_IHPSG13_2P_256x32_c2_bm_bist
+# Cells of the SRAM layout that hold no shapes
+set sram_empty_cells   {RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr)}
 set macro_halo         10.0
 set macro_pair_gap     7.56
 set macro_west_channel 60.48
@@ -78,6 +80,8 @@ set cts_cluster_size   8
 set cts_max_skew       0.15
 # Hold into the SRAMs needs this much over the library's checks
 set hold_margin        0.10
+# Setup slack kept on routed wires, against the extraction at sign-off
+set routed_setup_margin 0.10
 
 # =====================================================================
 # Scan

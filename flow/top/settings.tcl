@@ -93,6 +93,12 @@ set macro_strap_offset 5.04
 # =====================================================================
 set min_routing_layer  Metal2
 set max_routing_layer  TopMetal1
+set route_adjustments  {Metal2 0.3 Metal3 0.3 Metal4 0.2 Metal5 0.2 TopMetal1 0.1}
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Diodes beside partition pins further than this from a row are left out
+set antenna_cell       sg13g2_antennanp
+set antenna_reach      40.0
 
 # =====================================================================
 # Placement
