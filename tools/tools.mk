@@ -117,3 +117,17 @@ define scan_equivalence
 	&& $(EQCHECK) --config $(notdir $(1))/equivalence.yaml > $(notdir $(1))/equivalence.log 2>&1 \
 	|| { tail -n 40 $(notdir $(1))/equivalence.log; exit 1; }
 endef
+
+# =====================================================================
+# Simulation of a prepared file list
+# =====================================================================
+# Four states, cells without delays, and the kit's SRAM model on its
+# functional core. The log and the exit status stay in DIR for the
+# project's verdict, which also judges runs that must fail.
+# $(call simulation,DIR,TOP,SEED)
+SIM := poppy sim
+
+define simulation
+	cd $(1) && { $(SIM) +define+FUNCTIONAL -f files.f --top $(2) --seed $(3) -nospecify \
+	  --threads $(THREADS) > simulation.log 2>&1; echo $$? > simulation.status; }
+endef
