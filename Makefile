@@ -175,3 +175,81 @@ $(SYNTH_DIR)/ftc_top/equivalence.pass: $(SYNTH_DIR)/ftc_top/netlist.v
 # =====================================================================
 include flow/group.mk
 include flow/top.mk
+
+# =====================================================================
+# Scan shift and four-state simulations
+# =====================================================================
+# A pattern is shifted through every chain of each level's last netlist
+# with the resets inactive, and the control outputs are checked for
+# unknown values after reset, on the RTL and on the netlists. The -cut
+# and -undriven targets pass only when a damaged copy fails as it must.
+SIM_DIR       := $(BUILD)/simulation
+SIM_GROUP     ?= $(EQUIV_DIR)/ftc_group/placed.v
+SIM_TOP       ?= $(EQUIV_DIR)/ftc_top/placed.v
+SIM_GROUP_RPT := $(BUILD)/ftc_group/reports/scan_chains.rpt
+SIM_TOP_RPT   := $(BUILD)/ftc_top/reports/scan_chains.rpt
+SIM_MODELS    := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                 $(KIT)/sg13g2_sram/verilog/$(SRAM).v
+SIM_VIEWS     := --liberty $(STDCELL_LIB_SLOW) --liberty $(SRAM_LIB_SLOW) $(addprefix --model ,$(SIM_MODELS))
+
+.PHONY: simulations scan-shift group-scan-shift top-scan-shift group-scan-shift-cut
+.PHONY: xcheck xcheck-placed xcheck-undriven
+simulations: scan-shift xcheck xcheck-placed xcheck-undriven
+scan-shift: group-scan-shift top-scan-shift group-scan-shift-cut
+group-scan-shift: $(SIM_DIR)/scan_ftc_group/shift.pass
+top-scan-shift: $(SIM_DIR)/scan_ftc_top/shift.pass
+xcheck: $(SIM_DIR)/xcheck_rtl/xcheck.pass
+xcheck-placed: $(SIM_DIR)/xcheck_placed/xcheck.pass
+
+# The placed netlists are written beside their equivalence copies
+$(EQUIV_DIR)/%/placed.v: $(EQUIV_DIR)/%/netlist.v ;
+
+$(SIM_DIR)/scan_ftc_group/shift.pass: $(SIM_GROUP) $(SIM_GROUP_RPT) scripts/scan_shift.py
+	rm -f $@
+	python3 scripts/scan_shift.py prepare --top ftc_group --netlist $(SIM_GROUP) $(SIM_VIEWS) \
+	  --report $(SIM_GROUP_RPT) --out $(@D)
+	$(call simulation,$(@D),scan_shift_tb,1)
+	python3 scripts/scan_shift.py verdict --out $(@D)
+	touch $@
+
+# Chains 0 to 7 of the top run through the partition's netlist
+$(SIM_DIR)/scan_ftc_top/shift.pass: $(SIM_TOP) $(SIM_GROUP) $(SIM_GROUP_RPT) $(SIM_TOP_RPT) scripts/scan_shift.py
+	rm -f $@
+	python3 scripts/scan_shift.py prepare --top ftc_top --netlist $(SIM_TOP) --partition $(SIM_GROUP) \
+	  $(SIM_VIEWS) --partition-report $(SIM_GROUP_RPT) --report $(SIM_TOP_RPT) --out $(@D)
+	$(call simulation,$(@D),scan_shift_tb,1)
+	python3 scripts/scan_shift.py verdict --out $(@D)
+	touch $@
+
+# Chain 1 of a partition copy takes a constant in place of one link
+group-scan-shift-cut: $(SIM_GROUP) scripts/scan_shift.py
+	rm -rf $(SIM_DIR)/scan_cut
+	python3 scripts/scan_shift.py prepare --top ftc_group --netlist $(SIM_GROUP) $(SIM_VIEWS) \
+	  --cut 1 --out $(SIM_DIR)/scan_cut
+	$(call simulation,$(SIM_DIR)/scan_cut,scan_shift_tb,1)
+	python3 scripts/scan_shift.py verdict --out $(SIM_DIR)/scan_cut --expect-broken 1
+
+$(SIM_DIR)/xcheck_rtl/xcheck.pass: $(TOP_RTL) design.json tb/ftc_xcheck_tb.sv scripts/xcheck.py
+	rm -f $@
+	python3 scripts/xcheck.py prepare $(addprefix --model ,$(SIM_MODELS)) --out $(@D)
+	$(call simulation,$(@D),ftc_xcheck_tb,1)
+	python3 scripts/xcheck.py verdict --out $(@D)
+	touch $@
+
+$(SIM_DIR)/xcheck_placed/xcheck.pass: $(SIM_GROUP) $(SIM_TOP) tb/ftc_xcheck_tb.sv scripts/xcheck.py
+	rm -f $@
+	python3 scripts/xcheck.py prepare $(addprefix --model ,$(SIM_MODELS)) \
+	  --netlist $(SIM_GROUP) --netlist $(SIM_TOP) --out $(@D)
+	$(call simulation,$(@D),ftc_xcheck_tb,1)
+	python3 scripts/xcheck.py verdict --out $(@D)
+	touch $@
+
+# A bench copy leaves adc_valid undriven, which must reach res_valid
+xcheck-undriven: tb/ftc_xcheck_tb.sv scripts/xcheck.py
+	rm -rf $(SIM_DIR)/xcheck_undriven
+	python3 scripts/xcheck.py prepare $(addprefix --model ,$(SIM_MODELS)) --undriven adc_valid \
+	  --out $(SIM_DIR)/xcheck_undriven
+	$(call simulation,$(SIM_DIR)/xcheck_undriven,ftc_xcheck_tb,1)
+	python3 scripts/xcheck.py verdict --out $(SIM_DIR)/xcheck_undriven --expect-unknown res_valid

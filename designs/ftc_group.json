@@ -56,7 +56,17 @@
     "seconds": 10,
     "instance": "dut.u_group0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=constant",
+      "+test=links",
+      "+test=saturate",
+      "+test=delay",
+      "+test=host",
+      "+test=monitor",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=resets_min +verilator+rand+reset+2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -54,6 +54,16 @@ The stimulus is shaped for this. No update can be made near a write of
 restart edge of a ``DELAY`` write are sent invalid, and the inputs are quiet
 from a core reset to a few cycles after its release.
 
+In the test mode (``scan_mode`` = 1 with ``scan_en`` = 0) both reset pins act
+directly on every register, as the block specification gives in section 9.
+The core then runs, and the clear starts, at the first core edge after the
+pin release, and the fabric slave leaves reset at the first fabric edge. A
+case in the test mode is generated with these edges exact, so the inputs need
+be quiet only while the core reset is low, and every release lies at least
+1 ns from an edge of its clock. The master then also requires the first cycle
+of the ERROR response in the first fabric cycle after each fabric reset
+release.
+
 The core period is taken from ``+period_ns``. ``fabric_clk`` runs at 12.5 ns,
 offset by 2.371 ns. A watchdog ends a run that exceeds its case length by 3,000
 core cycles. The last line of a passing run is ``BENCH PASS``. With ``+trace``
@@ -108,6 +118,14 @@ Run               Cycles  Host   Coverage
 ``resets_min``    2619    38     Both resets at their minimum lengths from a random
                                  start state, then each alone and both together in
                                  mid-traffic, with an access after each.
+``test_mode``     3727    57     The test mode throughout. Streaming from the first
+                                 edge after each core reset release, and every
+                                 group adapting across the end of its clear, so
+                                 that the first update after the clear counts. A
+                                 core reset in mid-traffic with a second clear and
+                                 an aligner restart in it, a fabric reset with an
+                                 access after it, and both resets at their minimum
+                                 lengths.
 ================  ======  =====  ===================================================
 
 The ``resets_min`` run is given ``+verilator+rand+reset+2`` as well, so that it
@@ -134,7 +152,7 @@ Figure                   Result    Measurement
                                    observed on ``res_data``.
 =======================  ========  ============================================
 
-All ten runs take about 8 s of simulation together.
+All eleven runs take about 8 s of simulation together.
 
 5 Limits of the plan
 ====================
@@ -142,5 +160,93 @@ All ten runs take about 8 s of simulation together.
 ``DRAINED`` is clear with ``ADAPT`` clear only for the few cycles in which
 the last updates complete, at a time that the host cannot place. Access
 refused for ``DRAINED`` alone is therefore not tested, and the ERROR while
-``DRAINED`` is clear is tested with ``ADAPT`` set. The scan ports are held in
-the functional mode.
+``DRAINED`` is clear is tested with ``ADAPT`` set.
+
+The testbench holds ``scan_en`` at 0. The RTL has no chains, and with
+``scan_en`` at 1 it would open every clock gate and go on computing, while in
+the netlist every flip-flop takes its chain input. The shift mode is therefore
+checked on the netlists alone (section 6).
+
+Some mutants of the RTL change no output under any input sequence in the
+functional or the test mode, and are left as survivors:
+
+- The saturation of a far coefficient of an absent writer, such as the bank at
+  local offset +3 of reader 3 in ``u_group0`` (track 0, track offset -3). The
+  bank's clock gate opens for an update only when its writer is present, so
+  its coefficients change only at a reset or a host write. A host write adds a
+  zero step to the bank's other taps, so their sum never overflows.
+- A bit of the write history of an absent writer inverted or stuck, as bit 3
+  of a tied-off writer in ``u_group0`` or ``u_group3``. That history reaches
+  only the writer's far banks, whose partial sums are forced to zero and whose
+  coefficients take no update.
+- The request space register of a group's access unit without its reset. It
+  is loaded on every edge together with the request flag, which is reset, and
+  it is read only while that flag is set, so no value that it holds after a
+  reset is used.
+
+6 Scan shift and four-state simulations
+=======================================
+
+Two more checks run the simulator in four states, with the kit's cell and
+SRAM models and without cell delays. The event-driven run keeps the order of
+the chains through clock gates and a clock tree, which was tried on a
+partition with its tree built, and it shows an unknown value where a
+two-state model would hide it behind a random one. The whole top, with the
+four copies of the partition, takes under 10 s.
+
+6.1 Scan shift
+--------------
+
+``scripts/scan_shift.py`` traces each chain of a netlist from ``scan_in`` to
+``scan_out``, through buffers, inverters and, at the top, the partition's
+chains, and compares each length with the one that placement reported. A
+chain that forks, ends elsewhere or mixes clocks fails at this step. The
+script then writes a harness that holds ``core_rst_n``, ``fabric_rst_n`` and
+``scan_rst_n`` high, ``scan_mode`` and ``scan_en`` at 1 and every other input
+at 0, runs both clocks at the shift period of 40 ns and shifts its own
+pseudo-random pattern of 256 bits into every chain at once, after a flush of
+one chain length. A chain of length L passes when the bit taken at edge t is
+on its ``scan_out`` after edge t + L - 1 for every bit of the pattern, so a
+chain that is one flip-flop longer or shorter fails as a broken one does.
+
+6.2 Unknown values after reset
+------------------------------
+
+The testbench ``ftc_xcheck_tb`` drives every input of ``ftc_top`` from time
+zero, applies both resets, releases the fabric reset at 100 ns and the core
+reset at 200 ns, and then sends random samples, write words, valids and scan
+inputs in the functional mode. Its host reads and writes the registers, is
+refused table and coefficient access during the clear and while a group
+adapts, and reads and writes a table entry and a coefficient of every group
+after it. For 1,000 core cycles after the release, ``res_valid``,
+``ahb_hreadyout``, ``ahb_hresp`` and each group's ``cfg_ack``,
+``cfg_error``, ``cfg_clear_done`` and ``cfg_drained`` must be 0 or 1 at every
+falling edge of their clock. The run counts only when every group has
+answered an access and one has refused one. ``scripts/xcheck.py`` writes the
+file list for the RTL or the netlists and reads the log.
+
+6.3 Targets
+-----------
+
+The netlists are those of placement today, set by ``SIM_GROUP`` and
+``SIM_TOP``, and will be the routed ones. The targets are listed in the table
+below, with their time on one machine. The two damaged copies are made under
+the build folder from the real netlist and bench, and their targets pass only
+when the copy fails in the way given.
+
+========================  ====================================  ======  ==========================
+Target                    Design                                Time    Result
+========================  ====================================  ======  ==========================
+``group-scan-shift``      Partition netlist                     3 s     2 chains of 1,884
+``top-scan-shift``        Top netlist with four partitions      7 s     8 chains of 1,884, 3 of
+                                                                        727 and 1 of 89
+``group-scan-shift-cut``  Partition copy whose middle           3 s     Chain 1 broken, chain 0
+                          flip-flop of chain 1 takes a 0 as             intact
+                          its scan input
+``xcheck``                RTL                                   1 s     No unknown output
+``xcheck-placed``         Top and partition netlists            3 s     No unknown output
+``xcheck-undriven``       RTL, with ``adc_valid`` left          1 s     ``res_valid`` unknown
+                          undriven in a copy of the bench
+========================  ====================================  ======  ==========================
+
+``make simulations`` runs them all.
