@@ -7,7 +7,7 @@
 THREADS ?= 4
 BUILD   := build
 
-.PHONY: all ci ci-bench ci-flow ci-early ci-floorplan ci-equiv help cell-count
+.PHONY: all ci ci-bench ci-flow ci-early ci-floorplan ci-equiv ci-simulation help cell-count
 all: group-abstract top-place
 
 # =====================================================================
@@ -19,8 +19,8 @@ all: group-abstract top-place
 # unless signoff/pending lists it.
 SIGNOFF := signoff
 
-ci: ci-bench ci-flow ci-early ci-floorplan ci-equiv
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-bench ci-flow ci-early ci-floorplan ci-equiv ci-simulation
+	@echo "ci: 6 passed, 0 failed"
 
 ci-bench:
 	$(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) --only lock,design,bench,mutants \
@@ -40,6 +40,9 @@ ci-floorplan: ci-flow
 	$(MAKE) group-check-floorplan top-check-floorplan test-check-floorplan
 
 ci-equiv: group-equiv top-equiv group-equiv-placed top-equiv-placed
+
+ci-simulation: ci-equiv
+	$(MAKE) simulations
 
 # =====================================================================
 # Equivalence of the placed netlists
@@ -71,7 +74,8 @@ $(EQUIV_DIR)/ftc_top/equivalence.pass: $(EQUIV_DIR)/ftc_top/netlist.v $(EQUIV_DI
 	touch $@
 
 help:
-	@echo "All             all ci ci-bench ci-flow ci-early ci-floorplan ci-equiv"
+	@echo "All             all ci ci-bench ci-flow ci-early ci-floorplan ci-equiv ci-simulation"
+	@echo "Simulations     simulations scan-shift xcheck xcheck-placed xcheck-undriven"
 	@echo "Synthesis       group-synth top-synth cell-count"
 	@echo "Equivalence     group-equiv top-equiv"
 	@echo "Partition       group-floorplan group-pdn group-place group-abstract"
