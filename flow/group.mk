@@ -116,7 +116,8 @@ $(GROUP_FINAL).sha: $(GROUP_DIR)/route.odb $(GROUP_SDC) $(GROUP_COMMON) \
     flow/group/final.tcl flow/group/report.tcl FORCE
 	$(call stamp,$(THREADS))
 
-$(GROUP_FINAL).odb: $(GROUP_FINAL).sha
+$(GROUP_FINAL).odb $(GROUP_FINAL).def $(GROUP_FINAL).gds $(GROUP_FINAL).v $(GROUP_FINAL).spef &: \
+    $(GROUP_FINAL).sha
 	$(call pnr_stage,flow/group/final.tcl,$(GROUP_LOGS)/final.log,\
 	  $(GROUP_ENV) $(GROUP_GDS_ENV) FLOW_SDC=$(GROUP_SDC) \
 	  STAGE_IN=$(GROUP_DIR)/route.odb STAGE_OUT=$(basename $@))
@@ -139,7 +140,7 @@ $(GROUP_LEF) $(GROUP_LIB_SLOW) &: $(GROUP_DIR)/abstract.sha
 	  $(GROUP_ENV) FLOW_SDC=$(GROUP_DIR)/abstract/views.sdc VIEW_CORNER=slow \
 	  STAGE_IN=$(GROUP_DIR)/place.odb STAGE_OUT=$(GROUP_DIR)/abstract/ftc_group)
 
-$(GROUP_VIEWS).sha: $(GROUP_FINAL).odb $(GROUP_DIR)/abstract/views.sdc \
+$(GROUP_VIEWS).sha: $(GROUP_FINAL).odb $(GROUP_FINAL).spef $(GROUP_DIR)/abstract/views.sdc \
     $(GROUP_COMMON) flow/group/abstract.tcl FORCE
 	$(call stamp,$(THREADS))
 

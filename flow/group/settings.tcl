@@ -30,6 +30,9 @@ set sram_master        RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_empty_cells   {RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr)}
 set macro_halo         10.0
 set macro_pair_gap     7.56
+# The west channel carries the wires between the two logic bands. At
+# 40.32 um it held the most crowded gcells of global routing beside the
+# SRAM pair, and the routed setup slack was 0.1 ns lower.
 set macro_west_channel 60.48
 
 # =====================================================================
@@ -60,7 +63,9 @@ set macro_strap_offset 5.04
 # Metal1 holds the rails and is reached by the router for pin access only
 set min_routing_layer  Metal2
 set max_routing_layer  Metal5
-# Share of each layer that global routing leaves to detailed routing
+# Global routing may use every track. A share kept back on the lower
+# layers (0.65 on Metal2, 0.5 on Metal3, 0.15 above) overflowed beside
+# the SRAM pair, and detailed routing closes in seconds without it.
 set route_adjustments  {Metal2-Metal5 0.0}
 set antenna_cell       sg13g2_antennanp
 set antenna_margin     30
@@ -81,7 +86,7 @@ set cts_max_skew       0.15
 # Hold into the SRAMs needs this much over the library's checks
 set hold_margin        0.10
 # Setup slack kept on routed wires, against the extraction at sign-off
-set routed_setup_margin 0.10
+set route_setup_margin 0.10
 
 # =====================================================================
 # Scan
