@@ -9,7 +9,8 @@ patience = 3
 
 [files]
 synth = "build/synth/ftc_group/netlist.v"
-def   = "build/ftc_group/place.def"
+def   = "build/ftc_group/final.def"
+gds   = "build/ftc_group/final.gds"
 
 # ==================================================================
 # Modes
@@ -76,3 +77,15 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped after the floorplan and stitched after placement"
+
+# ==================================================================
+# Structure
+# ==================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["lnk_p_res_in[0]", "lnk_p_res_in[1]", "lnk_p_res_in[2]", "lnk_p_res_in[3]",
+          "lnk_p_res_in[4]", "lnk_p_res_in[5]", "lnk_p_res_in[6]", "lnk_p_res_in[7]",
+          "lnk_p_res_in[8]", "lnk_q_res_in[0]", "lnk_q_res_in[1]", "lnk_q_res_in[2]",
+          "lnk_q_res_in[3]", "lnk_q_res_in[4]", "lnk_q_res_in[5]", "lnk_q_res_in[6]",
+          "lnk_q_res_in[7]", "lnk_q_res_in[8]"]
+reason = "the link carries the neighbour's whole 10-bit residual, as the specification fixes it, and the table update reads only its sign bit"
