@@ -51,7 +51,8 @@
       "tests/cases/monitor.hex",
       "tests/cases/core_reset.hex",
       "tests/cases/fabric_reset.hex",
-      "tests/cases/resets_min.hex"
+      "tests/cases/resets_min.hex",
+      "tests/cases/test_mode.hex"
     ],
     "seconds": 10,
     "instance": "dut.u_group0",

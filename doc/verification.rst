@@ -115,9 +115,11 @@ Run               Cycles  Host   Coverage
                                  first cycle after it, and a fabric reset in each
                                  of 26 cycles of a register write and of a table
                                  write, with the register file read after each.
-``resets_min``    2619    38     Both resets at their minimum lengths from a random
+``resets_min``    6647    119    Both resets at their minimum lengths from a random
                                  start state, then each alone and both together in
-                                 mid-traffic, with an access after each.
+                                 mid-traffic, with an access after each. Entry 0 of
+                                 every table, filled before each core reset, streamed
+                                 with ``ADAPT`` clear and read after each clear.
 ``test_mode``     3727    57     The test mode throughout. Streaming from the first
                                  edge after each core reset release, and every
                                  group adapting across the end of its clear, so
@@ -129,7 +131,11 @@ Run               Cycles  Host   Coverage
 ================  ======  =====  ===================================================
 
 The ``resets_min`` run is given ``+verilator+rand+reset+2`` as well, so that it
-starts from random register contents. The other runs start from zero.
+starts from random register and SRAM contents. The other runs start from zero.
+Entry 0 takes the first clear write, at the first edge after the release, so
+the run checks it in every table. It streams zero write bits with phase 0 and
+zero samples, which must give a zero residual on every track, and reads the
+entries back.
 
 After a fabric reset that interrupts a write, the written register may hold
 either value, as the interface specification allows. The bench then accepts
@@ -167,8 +173,9 @@ The testbench holds ``scan_en`` at 0. The RTL has no chains, and with
 the netlist every flip-flop takes its chain input. The shift mode is therefore
 checked on the netlists alone (section 6).
 
-Some mutants of the RTL change no output under any input sequence in the
-functional or the test mode, and are left as survivors:
+Some mutants of the RTL change no output under any input sequence that the
+specifications allow, in the functional or the test mode, and are left as
+survivors:
 
 - The saturation of a far coefficient of an absent writer, such as the bank at
   local offset +3 of reader 3 in ``u_group0`` (track 0, track offset -3). The
@@ -183,6 +190,26 @@ functional or the test mode, and are left as survivors:
   is loaded on every edge together with the request flag, which is reset, and
   it is read only while that flag is set, so no value that it holds after a
   reset is used.
+- The clock gate of a far bank held open, by its test enable inverted or by
+  the reset term of its enable stuck high, where the bank's writer is present.
+  Outside an update and a host write the step is zero, and the next value of
+  every tap equals the held one. The partition's survivors of this kind lie at
+  reader 0, local offset -3, and reader 1, local offset +2, whose writers are
+  present in all four groups. A bank of an absent writer would take updates,
+  which the ``links`` run reads.
+- Port A's enable or write flag of a near table, or the request flag of a
+  group's access unit, without its reset. Such a register is then loaded on
+  every edge. While the partition is in reset the clear sequencer asks for the
+  write of entry 0 and the top raises no request, so the first edge in reset
+  loads the reset value. A core reset of the minimum length spans seven core
+  edges, and in the functional mode the distribution stages hold the groups in
+  reset for four edges after the release. Only a core reset pulse in the test
+  mode that contains no core edge, far below the minimum length, leaves entry 0
+  uncleared and so shows the flags of port A.
+- The partition's own refusal of a coefficient tap at or above ``FAR_TAPS``
+  stuck off. The register file refuses such an address itself and sends a
+  coefficient request to a group only for a tap below ``FAR_TAPS``, and the
+  refusal is read only with a request.
 
 6 Scan shift and four-state simulations
 =======================================

@@ -564,6 +564,21 @@ def read_results(case):
     case.chain([("read", RESULT + 4 * track) for track in range(TRACKS)])
 
 
+def check_entry_zero(case, count=40):
+    """Entry 0 of every table is zero after the clear, in the near replica and by host read."""
+    case.traffic = lambda: Cycle(adc_valid=1, wr_valid=1)
+    case.run(count)
+    case.traffic = case.quiet
+    case.chain_reads([table_address(writer, 0) for writer in range(TRACKS)])
+
+
+def preload_entry_zero(case):
+    rng = case.rng
+    writes = [("write", table_address(writer, 0), random_entry(rng)) for writer in range(TRACKS)]
+    for first in range(0, len(writes), 8):
+        case.chain(writes[first:first + 8])
+
+
 def random_entry(rng):
     return pack_entry([rng.randint(-512, 511) for _ in range(3)]) | rng.getrandbits(2) << 30
 
@@ -976,6 +991,11 @@ def case_resets_min():
     case = Case("resets_min", seed=909, core_reset_ns=50.0, fabric_reset_ns=25.0)
     rng = case.rng
     boot(case)
+
+    # The run starts from random SRAM contents. Entry 0 takes the first
+    # clear write, at the first edge after the release.
+    check_entry_zero(case)
+    preload_entry_zero(case)
     case.write(STEP, 1 | 2 << 8)
     case.write(table_address(4, 0), random_entry(rng))
     case.traffic = case.random_traffic(wr_valid=0.0, gap=0.0)
@@ -994,6 +1014,7 @@ def case_resets_min():
     case.read(STATUS)
     wait_clear(case, release)
     read_regs(case)
+    check_entry_zero(case)
     case.write(STEP, 2 | 1 << 8)
     case.traffic = case.random_traffic(wr_valid=0.0, gap=0.0)
     quiet_write(case, CTRL, 0x9, via="write")
@@ -1004,6 +1025,10 @@ def case_resets_min():
     case.after_reset(reset, addr=STEP)
     case.run(100)
     read_regs(case)
+    case.traffic = case.random_traffic(wr_valid=0.0, gap=0.0)
+    case.run(20)
+    quiet_write(case, CTRL, 0x0, via="write")
+    preload_entry_zero(case)
 
     case.traffic = case.quiet
     reset = case.both_reset(50.0, 25.0)
@@ -1014,6 +1039,7 @@ def case_resets_min():
     wait_clear(case, release)
     read_regs(case)
     case.read(table_address(4, 0))
+    check_entry_zero(case)
     case.run(16)
     return case
 
