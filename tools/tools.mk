@@ -14,6 +14,10 @@ PNR         := laypnr -threads $(THREADS) -no_splash -exit
 
 EQCHECK     := eqcheck
 
+# The top's clock stages take per-net layer ranges and tree options from
+# commands of the place-and-route tool beyond OpenROAD's
+export CLOCK_HOOKS := tools/clock_hooks.tcl
+
 # =====================================================================
 # Synthesis of one level
 # =====================================================================
@@ -130,4 +134,26 @@ SIM := poppy sim
 define simulation
 	cd $(1) && { $(SIM) +define+FUNCTIONAL -f files.f --top $(2) --seed $(3) -nospecify \
 	  --threads $(THREADS) > simulation.log 2>&1; echo $$? > simulation.status; }
+endef
+
+# =====================================================================
+# Own sign-off checks
+# =====================================================================
+# $(call final_views,STAGE_DB,OUT): netlist and parasitics of a routed
+# level, as OUT.v and OUT.spef
+define final_views
+	mkdir -p $(dir $(2))
+	STAGE_IN=$(1) STAGE_OUT=$(2) $(PNR) scripts/final_views.tcl > $(2).log 2>&1 \
+	  || { tail -n 40 $(2).log; exit 1; }
+endef
+
+# $(call flat_timing,MODE,CORNER,SDC,OUT): one session of flat timing on
+# the netlists and parasitics named by FLAT_TOP_NETLIST, FLAT_TOP_SPEF,
+# FLAT_GROUP_NETLIST and FLAT_GROUP_SPEF, with OUT.txt, OUT.rpt and OUT.log
+define flat_timing
+	mkdir -p $(dir $(4))
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_OUT=$(4) FLAT_TOP=ftc_top \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_GROUP_NETLIST=$(FLAT_GROUP_NETLIST) FLAT_GROUP_SPEF=$(FLAT_GROUP_SPEF) \
+	  $(PNR) scripts/flat_timing.tcl > $(4).log 2>&1 || { rm -f $(4).txt; tail -n 40 $(4).log; exit 1; }
 endef
