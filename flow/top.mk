@@ -10,7 +10,7 @@ TOP_SDC     := constraints/ftc_top.func.sdc
 # Environment of every stage script, with the partition's abstract and
 # slow timing view
 TOP_ENV = FLOW_LEVEL=ftc_top FLOW_SDC=$(TOP_SDC) STAGE_REPORTS=$(TOP_DIR)/reports \
-          EXTRA_LEFS=$(GROUP_LEF) EXTRA_LIBS=$(GROUP_LIB_SLOW)
+          EXTRA_LEFS=$(GROUP_VIEW_LEF) EXTRA_LIBS=$(GROUP_VIEW_LIB_SLOW)
 
 .PHONY: top-floorplan top-place top-check-floorplan group-check-floorplan test-check-floorplan
 .PHONY: top-cts top-route top-final
@@ -24,7 +24,7 @@ top-final:     $(TOP_DIR)/final.odb
 # Floorplan
 # =====================================================================
 # Die, partitions, SRAM, pins, scan swap and power grid
-$(TOP_DIR)/floorplan.sha: $(TOP_NETLIST) $(TOP_SDC) $(GROUP_LEF) $(GROUP_LIB_SLOW) \
+$(TOP_DIR)/floorplan.sha: $(TOP_NETLIST) $(TOP_SDC) $(GROUP_VIEW_LEF) $(GROUP_VIEW_LIB_SLOW) \
     flow/top/settings.tcl flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl \
     flow/common/load.tcl flow/common/scan_swap.tcl flow/common/save.tcl FORCE
 	$(call stamp,$(THREADS))
@@ -57,12 +57,16 @@ TOP_GROUP_LIB_FAST ?= $(GROUP_VIEW_LIB_FAST)
 TOP_GROUP_LIBS     := $(TOP_GROUP_LIB_SLOW) $(TOP_GROUP_LIB_TYP) $(TOP_GROUP_LIB_FAST)
 
 TOP_CORNER_ENV = $(TOP_ENV) EXTRA_LIBS_SLOW=$(TOP_GROUP_LIB_SLOW) \
-                 EXTRA_LIBS_TYP=$(TOP_GROUP_LIB_TYP) EXTRA_LIBS_FAST=$(TOP_GROUP_LIB_FAST)
+                 EXTRA_LIBS_TYP=$(TOP_GROUP_LIB_TYP) EXTRA_LIBS_FAST=$(TOP_GROUP_LIB_FAST) \
+                 CLOCK_HOOKS=$(CLOCK_HOOKS)
 TOP_CORNER_COMMON := $(TOP_SDC) $(TOP_GROUP_LIBS) flow/top/settings.tcl flow/top/corners.tcl \
                      flow/top/clock_report.tcl flow/top/report_timing.tcl flow/common/save.tcl
 
-# H-tree, the top's own and the fabric trees, balance and repair
-$(TOP_DIR)/cts.sha: $(TOP_DIR)/place.odb $(TOP_CORNER_COMMON) flow/top/cts.tcl flow/top/htree.tcl FORCE
+# H-tree, the top's own and the fabric trees, balance and repair. The
+# router's layer ranges and the tree builder's skew options come from the
+# tool's clock hooks.
+$(TOP_DIR)/cts.sha: $(TOP_DIR)/place.odb $(TOP_CORNER_COMMON) $(CLOCK_HOOKS) flow/top/cts.tcl \
+    flow/top/htree.tcl FORCE
 	$(call stamp,$(THREADS))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha
@@ -98,7 +102,7 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py \
                   --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(SRAM_LEF)
 
 top-check-floorplan: $(TOP_DIR)/place.odb
-	$(CHECK_FLOORPLAN) --pending signoff/pending --lef $(GROUP_LEF) --level top \
+	$(CHECK_FLOORPLAN) --pending signoff/pending --lef $(GROUP_VIEW_LEF) --level top \
 	  --settings flow/top/settings.tcl --def $(TOP_DIR)/place.def
 
 group-check-floorplan: $(BUILD)/ftc_group/place.odb

@@ -37,7 +37,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "ftc_group"
-lef  = "build/ftc_group/abstract/ftc_group.lef"
+lef  = "build/ftc_group/views/ftc_group.lef"
+gds  = "build/ftc_group/final.gds"
+lib  = { slow = "build/ftc_group/views/ftc_group_slow.lib", typical = "build/ftc_group/views/ftc_group_typ.lib", fast = "build/ftc_group/views/ftc_group_fast.lib" }
 
 # ==================================================================
 # Scan

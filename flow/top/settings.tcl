@@ -99,6 +99,7 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Diodes beside partition pins further than this from a row are left out
 set antenna_cell       sg13g2_antennanp
 set antenna_reach      40.0
+set antenna_margin     10
 
 # =====================================================================
 # Placement
@@ -106,6 +107,7 @@ set antenna_reach      40.0
 set place_density      0.72
 set place_seed         1
 set setup_margin       0.05
+set hold_margin        0.05
 
 # =====================================================================
 # Scan
@@ -132,15 +134,16 @@ set htree_ndr_spacing  {Metal5 *2 TopMetal1 *1}
 # =====================================================================
 # Clock trees
 # =====================================================================
-# The kit's fanout limit of 8 binds the clock nets too
+# The kit's fanout limit of 8 binds the clock nets too. No skew is built
+# on purpose, so the later repairs leave the tree as it stands. With skew
+# allowed they moved the aligner SRAM's clock 0.5 ns ahead of its
+# registers for the read path.
 set clock_gate_cells   sg13g2_*lgcp_*
 set cts_cluster_size   8
-set cts_max_skew       0.15
+set cts_max_skew       0
 
 # The top's registers are brought within this much of the partitions'
 # by buffers at the centre
 set balance_pad_cell   sg13g2_buf_4
-set balance_tolerance  0.05
+set balance_tolerance  0.08
 set balance_pad_limit  20
-
-set hold_margin        0.05

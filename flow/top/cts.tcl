@@ -1,0 +1,92 @@
+# ---------------------------------------------------------------------
+# cts.tcl
+# Top level H-tree, clock trees, balance and timing repair
+# ---------------------------------------------------------------------
+
+source flow/top/settings.tcl
+source flow/top/corners.tcl
+source $::env(CLOCK_HOOKS)
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+
+# =====================================================================
+# H-tree
+# =====================================================================
+source flow/top/htree.tcl
+detailed_placement
+
+# =====================================================================
+# Clock trees
+# =====================================================================
+# The tree builder takes the nets behind the clock gates first, then the
+# root net at the centre and the fabric clock. Built in this order, the
+# root's tree balances the gated branches against the free ones, which a
+# single call leaves 0.4 ns apart. The H-tree above the root is left as
+# it stands.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_cells [[$inst getMaster] getName]]} continue
+  lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+set fabric_net [[[$block findBTerm fabric_clk] getNet] getName]
+
+set cts_options [concat -sink_clustering_size $cts_cluster_size [tree_options $cts_max_skew]]
+clock_tree_synthesis -clk_nets $gated_nets {*}$cts_options
+clock_tree_synthesis -clk_nets [list [$root_net getName] $fabric_net] -root_buf $htree_buffer {*}$cts_options
+set_propagated_clock [all_clocks]
+
+# =====================================================================
+# Balance
+# =====================================================================
+# The top's registers should see the clock when the partitions' registers
+# do, that is the tap arrival plus the partition's own tree delay. Buffers
+# at the centre delay whichever side is early, the top's root or the arm.
+set report_stage cts_tree
+estimate_parasitics -placement
+source flow/top/clock_report.tcl
+
+unset_dont_touch [concat [get_cells htree_*] [get_nets htree_*]]
+set pads 0
+while {$pads < $balance_pad_limit} {
+  estimate_parasitics -placement
+  set internal [internal_latency slow]
+  set partition [mean [lmap pin $tap_pins {expr {[clock_arrival $pin slow max] + $internal}}]]
+  set top [mean [lmap pin $top_pins {clock_arrival $pin slow max}]]
+  set gap [expr {$partition - $top}]
+  puts [format "balance: top registers %.3f ns, partition registers %.3f ns" $top $partition]
+  if {abs($gap) < $balance_tolerance} break
+
+  set late_side [expr {$gap > 0 ? $root : $arm}]
+  set pad [insert_buffer -buffer_cell $balance_pad_cell -load_pins [sta::find_pin [$late_side getName]/A] \
+    -location [list $centre_x $centre_row_y] -buffer_name htree_pad_ -net_name htree_pad_]
+  centre_slot [$block findInst [get_full_name $pad]]
+  incr pads
+}
+set_dont_touch [concat [get_cells htree_*] [get_nets htree_*]]
+puts "balance: $pads pad buffers"
+
+# =====================================================================
+# Timing repair
+# =====================================================================
+# The port budgets count from the mean arrival at the registers, which is
+# known now that the tree stands
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# =====================================================================
+# Reports
+# =====================================================================
+set report_stage cts
+estimate_parasitics -placement
+source flow/top/clock_report.tcl
+source flow/top/report_timing.tcl
+source flow/common/save.tcl

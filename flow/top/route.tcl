@@ -1,0 +1,148 @@
+# ---------------------------------------------------------------------
+# route.tcl
+# Partition antenna diodes, fill cells, global and detailed routing
+# ---------------------------------------------------------------------
+
+# The tree stands, so the port budgets count from the registers' mean
+# clock arrival as soon as the constraints are read
+set ::clock_tree_built 1
+source flow/top/settings.tcl
+source flow/top/corners.tcl
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# =====================================================================
+# Partition antenna diodes
+# =====================================================================
+# The partition's abstract has no antenna values, so the router can't see
+# the gates behind its inputs or the drivers behind its outputs. A diode
+# stands beside each partition input and beside each gate that a
+# partition output drives. Pins in the channels have no rows nearby and
+# are left to the partitions' own diodes.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes  0
+set skipped 0
+
+proc add_diode {net x y} {
+  global block dbu diode_master diodes skipped antenna_reach
+  set width [expr {double([$diode_master getWidth]) / $dbu}]
+  set best {}
+  set best_distance inf
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_x [expr {min(max($x, [$box xMin] / double($dbu)), [$box xMax] / double($dbu) - $width)}]
+    set row_y [expr {[$box yMin] / double($dbu)}]
+    set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $row_x $row_y [$row getOrient]]
+    }
+  }
+  if {$best_distance > $antenna_reach} {
+    incr skipped
+    return
+  }
+  lassign $best row_x row_y orientation
+  set inst [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+  [$inst findITerm A] connect $net
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($row_x * $dbu)}] [expr {round($row_y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  incr diodes
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $group_master} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      add_diode $net {*}[pin_centre $iterm]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        add_diode $net {*}[pin_centre $load]
+      }
+    }
+  }
+}
+puts "route: $diodes partition antenna diodes, $skipped pins in the channels without one"
+global_connect
+detailed_placement
+check_placement
+
+# =====================================================================
+# Global routing
+# =====================================================================
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/route_congestion.rpt
+
+# Setup and hold are repaired once more on the global routes, and the
+# nets that the repair touched are routed again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+
+# Nets over the antenna ratio get diodes on their global routes, so that
+# the detailed router does not depend on curing them at its end
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement
+
+# =====================================================================
+# Fill cells
+# =====================================================================
+# Fill goes in after the last repair and before detailed routing, which
+# then routes around it. Decap cells are left out, because they break
+# Metal1 spacing here.
+filler_placement $fill_cells
+global_connect
+
+# =====================================================================
+# Detailed routing
+# =====================================================================
+detailed_route -output_drc $reports/route_drc.rpt -or_seed $place_seed
+
+# The database is written before extraction, which drops the router's
+# patches
+source flow/common/save.tcl
+
+# =====================================================================
+# Reports
+# =====================================================================
+extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set report_stage route
+source flow/top/clock_report.tcl
+source flow/top/report_timing.tcl
+
+# Overflowed gcells of the global route and markers left by the router
+proc count_markers {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set file [open $path]
+  set count [llength [regexp -all -inline -line {^violation type:} [read $file]]]
+  close $file
+  return $count
+}
+set summary [open $reports/route_summary.rpt a]
+puts $summary [format "overflow gcells     %8d" [count_markers $reports/route_congestion.rpt]]
+puts $summary [format "router violations   %8d" [count_markers $reports/route_drc.rpt]]
+close $summary
+puts [exec cat $reports/route_summary.rpt]
