@@ -8,7 +8,7 @@ THREADS ?= 4
 BUILD   := build
 
 .PHONY: all ci ci-bench ci-flow ci-early ci-floorplan ci-equiv ci-simulation help cell-count
-all: group-abstract top-place
+all: group-views top-final
 
 # =====================================================================
 # Continuous integration
@@ -28,7 +28,7 @@ ci-bench:
 	$(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) --only lock,design,bench,mutants \
 	  --out $(BUILD)/signoff/ci_ftc_group
 
-ci-flow: group-abstract top-place cell-count
+ci-flow: group-views top-place cell-count
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) --early $(BUILD)/ftc_group/place.def \
@@ -257,3 +257,172 @@ xcheck-undriven: tb/ftc_xcheck_tb.sv scripts/xcheck.py
 	  --out $(SIM_DIR)/xcheck_undriven
 	$(call simulation,$(SIM_DIR)/xcheck_undriven,ftc_xcheck_tb,1)
 	python3 scripts/xcheck.py verdict --out $(SIM_DIR)/xcheck_undriven --expect-unknown res_valid
+
+# =====================================================================
+# Own sign-off checks
+# =====================================================================
+# Targets of the specification that the sign-off command does not
+# measure, on the routed levels: flat timing across both levels with
+# extracted parasitics, the partition's port budgets against it, the
+# H-tree taps, insertion delay, skew and SRAM lead, hold buffering,
+# TopMetal2 spacing, clock-path slew and the floorplan. A miss fails
+# unless signoff/pending lists its key, and a listed key with nothing
+# failing under it fails too.
+OWN_DIR            := $(BUILD)/own
+OWN_TOP_DB         ?= $(TOP_DIR)/final.odb
+OWN_TOP_DEF        ?= $(basename $(OWN_TOP_DB)).def
+OWN_TOP_GDS        ?= $(basename $(OWN_TOP_DB)).gds
+OWN_GROUP_FINAL    ?= $(GROUP_FINAL)
+OWN_CHECK           = python3 scripts/own_checks.py --pending signoff/pending
+OWN_LEFS           := --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(SRAM_LEF)
+
+FLAT_TOP_NETLIST   := $(OWN_DIR)/ftc_top/final.v
+FLAT_TOP_SPEF      := $(OWN_DIR)/ftc_top/final.spef
+FLAT_GROUP_NETLIST := $(OWN_GROUP_FINAL).v
+FLAT_GROUP_SPEF    := $(OWN_GROUP_FINAL).spef
+FLAT_INPUTS        := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_GROUP_NETLIST) $(FLAT_GROUP_SPEF) \
+                      scripts/flat_timing.tcl
+FLAT_DIR           := $(OWN_DIR)/flat
+FLAT_FUNC          := $(FLAT_DIR)/func_slow.txt $(FLAT_DIR)/func_fast.txt
+FLAT_ALL           := $(FLAT_FUNC) $(FLAT_DIR)/shift_slow.txt $(FLAT_DIR)/shift_fast.txt
+
+OWN_CHECKS := own-flat-timing own-port-budgets own-taps own-insertion-delay own-skew \
+              own-hold-buffers own-tm2-spacing own-clock-slew own-floorplan own-cases
+
+.PHONY: signoff own-checks $(OWN_CHECKS)
+
+# Both levels by the sign-off command, the partition first, then the
+# own checks and the simulations, each run whatever the one before gave.
+# The sign-off runs stand on lines of their own, so that make -n, which
+# runs every line that calls make, does not start them.
+SIGNOFF_MISSES := $(OWN_DIR)/signoff.misses
+
+signoff:
+	@mkdir -p $(OWN_DIR) && rm -f $(SIGNOFF_MISSES) && touch $(SIGNOFF_MISSES)
+	$(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) || echo ftc_group >> $(SIGNOFF_MISSES)
+	$(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) || echo ftc_top >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory simulations || echo simulations >> $(SIGNOFF_MISSES)
+	@failed=$$(wc -l < $(SIGNOFF_MISSES)); echo "signoff: $$((4 - failed)) passed, $$failed failed"; \
+	  test $$failed -eq 0
+
+own-checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
+	echo "own-checks: $$(($(words $(OWN_CHECKS)) - failed)) passed, $$failed failed"; test $$failed -eq 0
+
+# Netlist and parasitics of the routed top
+$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) &: $(OWN_TOP_DB) scripts/final_views.tcl
+	$(call final_views,$(OWN_TOP_DB),$(basename $(FLAT_TOP_NETLIST)))
+
+# One session a mode and corner, with the top's constraints of the mode
+flat_mode   = $(word 1,$(subst _, ,$*))
+flat_corner = $(word 2,$(subst _, ,$*))
+
+$(FLAT_DIR)/%.txt: $(FLAT_INPUTS) constraints/ftc_top.func.sdc constraints/ftc_top.shift.sdc
+	$(call flat_timing,$(flat_mode),$(flat_corner),constraints/ftc_top.$(flat_mode).sdc,$(basename $@))
+
+own-flat-timing: $(FLAT_ALL) scripts/own_checks.py
+	$(OWN_CHECK) flat $(FLAT_ALL)
+
+own-port-budgets: $(FLAT_ALL) signoff/ftc_group.toml scripts/own_checks.py
+	$(OWN_CHECK) port-budgets --config signoff/ftc_group.toml $(FLAT_ALL)
+
+own-taps: $(FLAT_FUNC) scripts/own_checks.py
+	$(OWN_CHECK) taps $(FLAT_FUNC)
+
+own-insertion-delay: $(FLAT_FUNC) scripts/own_checks.py
+	$(OWN_CHECK) insertion $(FLAT_FUNC)
+
+own-skew: $(FLAT_FUNC) scripts/own_checks.py
+	$(OWN_CHECK) skew $(FLAT_FUNC)
+
+own-hold-buffers: $(FLAT_TOP_NETLIST) $(FLAT_GROUP_NETLIST) scripts/own_checks.py
+	$(OWN_CHECK) hold-buffers --lef $(STDCELL_LEF) --lef $(SRAM_LEF) \
+	  --group $(FLAT_GROUP_NETLIST) --top $(FLAT_TOP_NETLIST)
+
+# The top's GDS once the flow writes one, its DEF until then
+OWN_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+own-tm2-spacing: $(OWN_TOP_DB) scripts/own_checks.py
+	$(OWN_CHECK) tm2-spacing $(if $(wildcard $(OWN_TOP_GDS)),--gds $(OWN_TOP_GDS),\
+	  --def $(OWN_TOP_DEF) --layer-map $(OWN_LAYER_MAP) $(OWN_LEFS) --lef $(GROUP_LEF))
+
+own-clock-slew: $(FLAT_ALL) scripts/own_checks.py
+	$(OWN_CHECK) clock-slew $(FLAT_ALL) \
+	  --sdc func=constraints/ftc_top.func.sdc --sdc shift=constraints/ftc_top.shift.sdc \
+	  --partition-sdc func=constraints/ftc_group.func.sdc --partition-sdc shift=constraints/ftc_group.shift.sdc
+
+# The placed levels' floorplan checks on the routed layouts. Their open
+# items stand in signoff/pending with the prefix routed_, so that the
+# placed and the routed checks keep rows of their own.
+$(OWN_DIR)/floorplan/pending: signoff/pending
+	mkdir -p $(@D)
+	sed -n 's/^routed_//p' $< > $@
+
+own-floorplan: $(OWN_DIR)/floorplan/pending $(OWN_GROUP_FINAL).def $(OWN_TOP_DB)
+	@failed=0; \
+	$(CHECK_FLOORPLAN) --pending $< --level group --settings flow/group/settings.tcl \
+	  --def $(OWN_GROUP_FINAL).def || failed=1; \
+	$(CHECK_FLOORPLAN) --pending $< --lef $(GROUP_LEF) --level top --settings flow/top/settings.tcl \
+	  --def $(OWN_TOP_DEF) || failed=1; \
+	test $$failed -eq 0
+
+# =====================================================================
+# Own checks on damaged inputs
+# =====================================================================
+# Each check must fail on a copy of its input with a known fault, with
+# its own message: a 4 ns core clock, 4 ns more on one H-tree arm and 1 ns
+# on a register beside the aligner SRAM, a clock-path slew limit of 50 ps,
+# link budgets of 0.5 ns, 3,000 more hold buffers in the partition and a
+# TopMetal2 strap 3 um from a wide one. A flat record cut short must fail
+# as unreadable.
+CASE_DIR  := $(OWN_DIR)/cases
+CASE_MAKE  = python3 scripts/own_check_cases.py
+CASE_FAIL  = python3 scripts/own_checks.py
+
+CASE_SDCS := $(CASE_DIR)/short-period.sdc $(CASE_DIR)/late-tap.sdc $(CASE_DIR)/slew-limit.sdc
+
+own-cases: $(FLAT_DIR)/func_slow.txt $(CASE_SDCS) $(CASE_SDCS:.sdc=.txt) $(CASE_DIR)/tight.toml \
+    $(CASE_DIR)/group_hold.v $(CASE_DIR)/close_strap.def
+	! $(CASE_FAIL) flat $(CASE_DIR)/short-period.txt > $(CASE_DIR)/flat.log
+	grep -q "flat_setup_slow_func: .*(miss)" $(CASE_DIR)/flat.log
+	head -n 100 $(FLAT_DIR)/func_slow.txt > $(CASE_DIR)/truncated.txt
+	! $(CASE_FAIL) flat $(CASE_DIR)/truncated.txt > $(CASE_DIR)/truncated.log
+	grep -q "can't check: .* ends before its last record" $(CASE_DIR)/truncated.log
+	! $(CASE_FAIL) port-budgets --config $(CASE_DIR)/tight.toml $(FLAT_DIR)/func_slow.txt > $(CASE_DIR)/ports.log
+	grep -q "port_budget_func_input_lnk_in_late_slow: .*(miss)" $(CASE_DIR)/ports.log
+	! $(CASE_FAIL) taps --corners slow $(CASE_DIR)/late-tap.txt > $(CASE_DIR)/taps.log
+	grep -q "tap_spread_slow: .*(miss)" $(CASE_DIR)/taps.log
+	! $(CASE_FAIL) insertion $(CASE_DIR)/late-tap.txt > $(CASE_DIR)/insertion.log
+	grep -q "insertion_delay_slow: .*(miss)" $(CASE_DIR)/insertion.log
+	! $(CASE_FAIL) skew --corners slow $(CASE_DIR)/late-tap.txt > $(CASE_DIR)/skew.log
+	grep -q "skew_core_clk_slow: .*(miss)" $(CASE_DIR)/skew.log
+	grep -q "sram_lead_slow: .*(miss)" $(CASE_DIR)/skew.log
+	! $(CASE_FAIL) clock-slew --sdc func=$(CASE_DIR)/slew-limit.sdc $(CASE_DIR)/slew-limit.txt > $(CASE_DIR)/slew.log
+	grep -q "clock_slew_slow_func: .*(miss)" $(CASE_DIR)/slew.log
+	! $(CASE_FAIL) hold-buffers --lef $(STDCELL_LEF) --lef $(SRAM_LEF) --group $(CASE_DIR)/group_hold.v \
+	  --top $(FLAT_TOP_NETLIST) > $(CASE_DIR)/hold.log
+	grep -q "hold_buffers_group: .*(miss)" $(CASE_DIR)/hold.log
+	! $(CASE_FAIL) tm2-spacing --def $(CASE_DIR)/close_strap.def --layer-map $(OWN_LAYER_MAP) $(OWN_LEFS) \
+	  --lef $(GROUP_LEF) > $(CASE_DIR)/tm2.log
+	grep -q "tm2_spacing: .*(miss)" $(CASE_DIR)/tm2.log
+	@echo "own-cases: every check fails on its damaged input"
+
+$(CASE_DIR)/%.sdc: constraints/ftc_top.func.sdc scripts/own_check_cases.py
+	mkdir -p $(@D)
+	$(CASE_MAKE) $* $< $@
+
+$(CASE_DIR)/%.txt: $(CASE_DIR)/%.sdc $(FLAT_INPUTS)
+	$(call flat_timing,func,slow,$<,$(basename $@))
+
+$(CASE_DIR)/tight.toml: signoff/ftc_group.toml scripts/own_check_cases.py
+	mkdir -p $(@D)
+	$(CASE_MAKE) tight-links $< $@
+
+$(CASE_DIR)/group_hold.v: $(FLAT_GROUP_NETLIST) scripts/own_check_cases.py
+	mkdir -p $(@D)
+	$(CASE_MAKE) hold-buffers $< $@
+
+$(CASE_DIR)/close_strap.def: $(OWN_TOP_DB) scripts/own_check_cases.py
+	mkdir -p $(@D)
+	$(CASE_MAKE) close-strap $(OWN_TOP_DEF) $@

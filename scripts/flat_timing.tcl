@@ -1,0 +1,205 @@
+# ---------------------------------------------------------------------
+# flat_timing.tcl
+# Flat timing of both levels at one corner and mode
+# ---------------------------------------------------------------------
+
+# The session writes its worst paths to FLAT_OUT.rpt and its figures to
+# FLAT_OUT.txt, one record a line, which scripts/own_checks.py judges
+
+set corner [string toupper $::env(FLAT_CORNER)]
+set group_master ftc_group
+set group_clock  core_clk
+
+# =====================================================================
+# Libraries and netlists
+# =====================================================================
+read_liberty $::env(STDCELL_LIB_$corner)
+read_liberty $::env(SRAM_LIB_$corner)
+read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_GROUP_NETLIST)
+link_design -hier $::env(FLAT_TOP)
+
+set groups [lmap cell [get_cells -filter "ref_name == $group_master"] {get_full_name $cell}]
+if {![llength $groups]} {
+  error "flat_timing: no instance of $group_master in $::env(FLAT_TOP)"
+}
+
+# =====================================================================
+# Parasitics and constraints
+# =====================================================================
+# The constraints place the port budgets at the registers' mean clock
+# arrival, which needs the parasitics. Their set_load comes after the
+# parasitics, so those are read once more.
+proc read_parasitics {} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach group $::groups {
+    read_spef -path $group $::env(FLAT_GROUP_SPEF)
+  }
+}
+
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics
+
+set data [open $::env(FLAT_OUT).txt w]
+puts $data "session $::env(FLAT_MODE) $::env(FLAT_CORNER) [join $groups ,]"
+foreach clock [all_clocks] {
+  puts $data "period [get_name $clock] [get_property $clock period]"
+}
+
+# =====================================================================
+# Annotation
+# =====================================================================
+# A driver without loads, such as an unused SRAM output, has no
+# parasitics and is only counted
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set floating 0
+foreach line [split $text "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    error "flat_timing: can't read the annotation report line '$line'"
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  if {[llength $loads]} {
+    puts $data "unannotated $name"
+  } else {
+    incr floating
+  }
+}
+puts $data "floating $floating"
+
+# =====================================================================
+# Slack
+# =====================================================================
+foreach {side check} {max setup min hold} {
+  puts $data [format "slack %s %.4f %.4f %d" $check [sta::worst_slack -$side] \
+    [sta::total_negative_slack -$side] [sta::endpoint_violation_count $side]]
+}
+
+set paths [open $::env(FLAT_OUT).rpt w]
+foreach side {max min} {
+  with_output_to_variable text {
+    report_checks -path_delay $side -group_path_count 10 -sort_by_slack -digits 3 -fields {slew cap}
+  }
+  puts $paths $text
+}
+close $paths
+
+# =====================================================================
+# Clock arrivals
+# =====================================================================
+# Early and late latency of a clock's edge at a pin, whichever way the
+# pin itself switches
+proc latency {pin clock edge} {
+  with_output_to_variable text [list report_arrival -digits 5 $pin]
+  set mark [expr {$edge eq "rise" ? "^" : "v"}]
+  set edge_time [expr {$edge eq "rise" ? 0.0 : [sta::time_sta_ui [lindex [$clock waveform] 1]]}]
+  set head [string map {( \\( ) \\) ^ \\^} "([get_name $clock] $mark)"]
+  if {![regexp "$head r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
+    error "flat_timing: no [get_name $clock] arrival at [get_full_name $pin]"
+  }
+  foreach {early late} [list $rise_early $rise_late $fall_early $fall_late] {
+    if {[string is double -strict $early] && [string is double -strict $late]} {
+      return [list [expr {$early - $edge_time}] [expr {$late - $edge_time}]]
+    }
+  }
+  error "flat_timing: no [get_name $clock] arrival at [get_full_name $pin]"
+}
+
+proc owner {name} {
+  foreach group $::groups {
+    if {[string match $group/* $name]} {
+      return $group
+    }
+  }
+  return top
+}
+
+# Registers and SRAMs with their level, clock gates aside
+set clock_pin_of {}
+foreach clock [all_clocks] {
+  foreach edge {rise fall} {
+    foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
+      set cell [$pin instance]
+      set master [get_property $cell ref_name]
+      if {[string match sg13g2_*lgcp* $master]} continue
+      set kind [expr {[string match RM_* $master] ? "sram" : "flop"}]
+      set name [get_full_name $pin]
+      puts $data "clock [get_name $clock] $name $kind [owner $name] [join [latency $pin $clock $edge]]"
+      dict set clock_pin_of [get_full_name $cell] $name
+    }
+  }
+}
+
+# Partition taps, at the first cell behind each clock pin
+foreach group $groups {
+  set inner [get_nets [string map {[ \\[ ] \\]} $group/$group_clock]]
+  foreach pin [get_pins -of_objects $inner -filter "direction == input"] {
+    puts $data "tap $group [get_full_name $pin] [join [latency $pin [get_clocks $group_clock] rise]]"
+  }
+}
+
+# Registers that drive an SRAM's inputs or take its read data
+foreach sram [get_cells -hier -filter "ref_name =~ RM_*"] {
+  set inputs  [get_pins -of_objects $sram -filter "direction == input"]
+  set outputs [get_pins -of_objects $sram -filter "direction == output"]
+  set data_inputs [lmap pin $inputs {expr {[sta::is_clock $pin] ? [continue] : $pin}}]
+  set cells [concat \
+    [get_fanin -to $data_inputs -startpoints_only -only_cells -flat] \
+    [get_fanout -from $outputs -endpoints_only -only_cells -flat]]
+  foreach cell [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
+    if {[dict exists $clock_pin_of $cell] && $cell ne [get_full_name $sram]} {
+      puts $data "neighbour [get_full_name $sram] [dict get $clock_pin_of $cell]"
+    }
+  }
+}
+
+# =====================================================================
+# Partition ports
+# =====================================================================
+# An input is read at the cells behind the pin, an output at the cell
+# that drives it. Required times follow from arrival and slack.
+proc timing_value {pin property} {
+  set value [get_property $pin $property]
+  expr {[string is double -strict $value] ? $value : "-"}
+}
+
+foreach group $groups {
+  foreach port [get_pins $group/*] {
+    set name [get_full_name $port]
+    if {$name eq "$group/$group_clock"} continue
+    set direction [get_property $port direction]
+    set inner [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$inner eq ""} {
+      error "flat_timing: no net behind $name"
+    }
+    set side [expr {$direction eq "input" ? "input" : "output"}]
+    foreach pin [get_pins -of_objects $inner -filter "direction == $side"] {
+      set values {}
+      foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
+                        slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+        lappend values [timing_value $pin $property]
+      }
+      puts $data "port $group [string range $name [string length $group/] end] $direction [get_full_name $pin] [join $values]"
+    }
+  }
+}
+
+# =====================================================================
+# Clock network slews
+# =====================================================================
+foreach cell [get_cells -hier -filter "is_hierarchical == false" *] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {![sta::is_clock $pin]} continue
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    puts $data [format "slew %s %s %s %s" [get_full_name $pin] [timing_value $pin slew_max_rise] \
+      [timing_value $pin slew_max_fall] [expr {[llength $clocks] ? [join $clocks ,] : "-"}]]
+  }
+}
+
+puts $data "end"
+close $data
