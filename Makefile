@@ -7,7 +7,7 @@
 THREADS ?= 4
 BUILD   := build
 
-.PHONY: all ci ci-bench ci-flow ci-early ci-floorplan ci-equiv ci-simulation help cell-count
+.PHONY: all ci ci-bench ci-flow ci-slack ci-early ci-floorplan ci-equiv ci-simulation help cell-count
 all: group-views top-final
 
 # =====================================================================
@@ -19,8 +19,8 @@ all: group-views top-final
 # unless signoff/pending lists it.
 SIGNOFF := signoff
 
-ci: ci-bench ci-flow ci-early ci-floorplan ci-equiv ci-simulation
-	@echo "ci: 6 passed, 0 failed"
+ci: ci-bench ci-flow ci-slack ci-early ci-floorplan ci-equiv ci-simulation
+	@echo "ci: 7 passed, 0 failed"
 
 ci-bench:
 	$(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) --only lock,design,bench,mutants \
@@ -29,6 +29,13 @@ ci-bench:
 	  --out $(BUILD)/signoff/ci_ftc_group
 
 ci-flow: group-views top-place cell-count
+
+# Negative slack of the last stage of each level, unless listed
+ci-slack: ci-flow
+	python3 scripts/check_stage_slack.py --key flow_slack_ftc_group_final --pending signoff/pending \
+	  $(BUILD)/ftc_group/reports/final_summary.rpt
+	python3 scripts/check_stage_slack.py --key flow_slack_ftc_top_place --pending signoff/pending \
+	  $(BUILD)/ftc_top/reports/place_summary.rpt
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) --early $(BUILD)/ftc_group/place.def \
