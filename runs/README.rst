@@ -19,14 +19,26 @@ Run    Level       Stage         WNS (ns)  TNS      Hold      Overflow    DRC   
 =====  ==========  ============  ========  =======  ========  ==========  =====  ===========
 S1     both        synthesis     n/a       n/a      n/a       n/a         n/a    546,610 (group, 8 taps)
 P1     ftc_group   placement     +0.331    0        not run   not run     n/a    see record
-T1     ftc_top     placement     +0.225    0        not run   6,143 (1)   n/a    see record
+T1     ftc_top     placement     +0.225    0        not run   6,143       n/a    see record
 P2     ftc_group   placement     +0.359    0        not run   not run     n/a    450,035
 T2     ftc_top     placement     +0.180    0        not run   not run     n/a    283,819
+G3     ftc_group   global route  -0.277    n/a      n/a       0           n/a    see record
+G6     ftc_group   sign-off      +0.090    0        +0.144    0           0      460,125
+H4     ftc_top     route         -0.917    -11.43   +0.021    2,997       0      316,791
 =====  ==========  ============  ========  =======  ========  ==========  =====  ===========
 
-(1) Congested global-route edges in a trial global route, not a full run.
+T1's overflow counts congested edges in a trial global route, not a full
+run. H4's counts overflowing global-route cells, and its detailed routing
+still ended with no violation. H4 used development views of the partition,
+as its record says.
+G3's slack is before repair. From G6 on, slacks are from extracted
+parasitics and propagated clocks, hold at the fast corner.
 
 The records are:
 
 - ``sizing.rst``: S1, the trial synthesis and the choice of ``FAR_TAPS``.
 - ``placement.rst``: P1, T1, P2 and T2, the first placements of both levels.
+- ``group_backend.rst``: G1 to G6, the partition's clock tree, routing and
+  sign-off.
+- ``top_backend.rst``: H1 to H4, the top's H-tree, clock trees and routes.
+- ``own_checks.rst``: the project's own sign-off checks on H4.
