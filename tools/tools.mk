@@ -14,8 +14,11 @@ PNR         := laypnr -threads $(THREADS) -no_splash -exit
 
 EQCHECK     := eqcheck
 
-# The top's clock stages take per-net layer ranges and tree options from
-# commands of the place-and-route tool beyond OpenROAD's
+# Every stage takes the repairs, extraction rules, routing finish and GDS
+# writer that go beyond OpenROAD's commands from the place-and-route
+# hooks, and the top's clock stages per-net layer ranges and tree options
+# from the clock hooks
+export PNR_HOOKS   := tools/pnr_hooks.tcl
 export CLOCK_HOOKS := tools/clock_hooks.tcl
 
 # =====================================================================
