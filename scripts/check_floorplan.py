@@ -10,6 +10,8 @@ import re
 import subprocess
 import sys
 
+from pending import OpenItems
+
 # Floorplan targets of the specification
 TARGETS = {
     "top": {"utilization": 0.64, "max_routing_layer": "TopMetal1",
@@ -602,18 +604,6 @@ class Check:
         return f"{flop} (clock loop)"
 
 
-def read_pending(path, prefix):
-    if path is None:
-        return {}
-    rows = {}
-    with open(path) as handle:
-        for line in handle:
-            words = line.split(None, 1)
-            if words and not words[0].startswith("#") and words[0].startswith(prefix):
-                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
-    return rows
-
-
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and its flow settings to the floorplan targets.")
     parser.add_argument("--level", choices=sorted(TARGETS), required=True)
@@ -640,21 +630,12 @@ def main():
 
     for note in check.notes:
         print(f"check_floorplan: {note}")
+
     # Listed misses
-    listed = read_pending(args.pending, f"floorplan_{args.level}_")
-    failing = []
+    open_items = OpenItems("check_floorplan", args.pending, f"floorplan_{args.level}_")
     for key, miss in check.misses:
-        if key in listed:
-            print(f"check_floorplan: listed miss: {key}: {miss}")
-        else:
-            print(f"check_floorplan: miss: {key}: {miss}")
-            failing.append(key)
-    stale = sorted(set(listed) - {key for key, _ in check.misses})
-    for key in stale:
-        print(f"check_floorplan: pending row {key} has nothing failing under it")
-    verdict = "FAIL" if failing or stale else "PASS"
-    print(f"check_floorplan: {verdict}, {args.level} level, {len(check.misses)} misses, {len(failing)} not listed")
-    return 1 if failing or stale else 0
+        open_items.miss(key, miss)
+    return open_items.close(f"{args.level} level, {len(check.misses)} misses")
 
 
 if __name__ == "__main__":

@@ -11,6 +11,11 @@ import re
 import statistics
 import sys
 
+sys.path.append(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "common"))
+
+from count_cells import read_sizes
+from pending import OpenItems
+
 # Limits of the specification
 TAP_SPREAD_NS = 0.080
 INSERTION_DELAY_NS = 5.1
@@ -34,48 +39,21 @@ class Unreadable(Exception):
 # Verdict and open items
 # =====================================================================
 
-class Verdict:
+class Verdict(OpenItems):
     def __init__(self, check, prefixes, pending):
-        self.check = check
-        self.listed = read_pending(pending, prefixes)
-        self.judged, self.misses = set(), {}
-
-    def say(self, text):
-        print(f"{self.check}: {text}")
+        super().__init__(check, pending, prefixes, miss_form="{key}: {text} ({state})",
+                         skip_colon_keys=True, distinct=True)
+        self.judged = set()
 
     def judge(self, key, passed, text):
         self.judged.add(key)
         if passed:
             self.say(f"{key}: {text}")
         else:
-            self.misses[key] = text
-            self.say(f"{key}: {text} ({'listed miss' if key in self.listed else 'miss'})")
+            self.miss(key, text)
 
     def close(self, figure):
-        failing = sorted(set(self.misses) - set(self.listed))
-        stale = sorted(key for key in self.listed if key not in self.misses)
-        for key in stale:
-            if key in self.judged:
-                self.say(f"pending row {key} has nothing failing under it")
-            else:
-                self.say(f"pending row {key} names nothing that this check judges")
-        passed = not failing and not stale
-        self.say(f"{'PASS' if passed else 'FAIL'}, {figure}, {len(self.misses)} misses, {len(failing)} not listed")
-        return 0 if passed else 1
-
-
-def read_pending(path, prefixes):
-    rows = {}
-    if path is None:
-        return rows
-    with open(path) as handle:
-        for line in handle:
-            words = line.split(None, 1)
-            if not words or words[0].startswith("#") or ":" in words[0]:
-                continue
-            if words[0].startswith(prefixes):
-                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
-    return rows
+        return super().close(f"{figure}, {len(self.misses)} misses")
 
 
 # =====================================================================
@@ -416,22 +394,6 @@ STATEMENT = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[[^\]]*\]\s*)?([\w$]+)\s*;", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
-
-
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        master = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    master = words[1]
-                elif master and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[master] = float(words[1]) * float(words[3])
-                elif master and words[:2] == ["END", master]:
-                    master = None
-    return sizes
 
 
 def read_module(path, name):
