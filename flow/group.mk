@@ -7,7 +7,7 @@ GROUP_DIR      := $(BUILD)/ftc_group
 GROUP_NETLIST  := $(SYNTH_DIR)/ftc_group/netlist.v
 GROUP_SDC      := constraints/ftc_group.func.sdc
 GROUP_LOGS     := $(GROUP_DIR)/logs
-GROUP_COMMON   := flow/group/settings.tcl flow/common/load.tcl flow/common/save.tcl
+GROUP_COMMON   := flow/group/settings.tcl flow/common/load.tcl flow/common/save.tcl $(PNR_HOOKS)
 
 # Views of the placed partition, with which the top can start
 GROUP_LEF      := $(GROUP_DIR)/abstract/ftc_group.lef

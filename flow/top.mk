@@ -25,8 +25,8 @@ top-final:     $(TOP_DIR)/final.odb
 # =====================================================================
 # Die, partitions, SRAM, pins, scan swap and power grid
 $(TOP_DIR)/floorplan.sha: $(TOP_NETLIST) $(TOP_SDC) $(GROUP_VIEW_LEF) $(GROUP_VIEW_LIB_SLOW) \
-    flow/top/settings.tcl flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl \
-    flow/common/load.tcl flow/common/scan_swap.tcl flow/common/save.tcl FORCE
+    flow/top/settings.tcl flow/top/floorplan.tcl flow/top/strips.tcl flow/top/pins.tcl flow/top/pdn.tcl \
+    flow/common/load.tcl $(PNR_HOOKS) flow/common/scan_swap.tcl flow/common/save.tcl FORCE
 	$(call stamp,$(THREADS))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sha
@@ -38,7 +38,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sha
 # =====================================================================
 # Scan chains, repair, legalization and the slow-corner timing report
 $(TOP_DIR)/place.sha: $(TOP_DIR)/floorplan.odb $(TOP_SDC) flow/top/settings.tcl \
-    flow/top/place.tcl flow/top/scan.tcl flow/common/load.tcl flow/common/sram_delay.tcl \
+    flow/top/place.tcl flow/top/strips.tcl flow/top/sram_limits.tcl flow/top/blockages.tcl flow/top/scan.tcl flow/common/load.tcl $(PNR_HOOKS) flow/common/sram_delay.tcl \
     flow/common/report_place.tcl flow/common/save.tcl FORCE
 	$(call stamp,$(THREADS))
 
@@ -59,14 +59,14 @@ TOP_GROUP_LIBS     := $(TOP_GROUP_LIB_SLOW) $(TOP_GROUP_LIB_TYP) $(TOP_GROUP_LIB
 TOP_CORNER_ENV = $(TOP_ENV) EXTRA_LIBS_SLOW=$(TOP_GROUP_LIB_SLOW) \
                  EXTRA_LIBS_TYP=$(TOP_GROUP_LIB_TYP) EXTRA_LIBS_FAST=$(TOP_GROUP_LIB_FAST) \
                  CLOCK_HOOKS=$(CLOCK_HOOKS)
-TOP_CORNER_COMMON := $(TOP_SDC) $(TOP_GROUP_LIBS) flow/top/settings.tcl flow/top/corners.tcl \
+TOP_CORNER_COMMON := $(TOP_SDC) $(TOP_GROUP_LIBS) flow/top/settings.tcl flow/top/corners.tcl flow/top/sram_limits.tcl $(PNR_HOOKS) \
                      flow/top/clock_report.tcl flow/top/report_timing.tcl flow/common/save.tcl
 
 # H-tree, the top's own and the fabric trees, balance and repair. The
 # router's layer ranges and the tree builder's skew options come from the
 # tool's clock hooks.
 $(TOP_DIR)/cts.sha: $(TOP_DIR)/place.odb $(TOP_CORNER_COMMON) $(CLOCK_HOOKS) flow/top/cts.tcl \
-    flow/top/htree.tcl FORCE
+    flow/top/htree.tcl flow/top/blockages.tcl FORCE
 	$(call stamp,$(THREADS))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha
@@ -87,13 +87,24 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha
 # =====================================================================
 # Final layout
 # =====================================================================
-# Checks, extracted timing and the final database and DEF
-$(TOP_DIR)/final.sha: $(TOP_DIR)/route.odb $(TOP_CORNER_COMMON) flow/top/final.tcl FORCE
+# Checks, extracted timing and the final database and DEF, then the GDS:
+# the top's own cells and wires with the partition, SRAM and standard
+# cells taken from their layouts
+TOP_GDS_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(GROUP_VIEW_LEF)
+TOP_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM).gds $(GROUP_FINAL).gds
+TOP_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+$(TOP_DIR)/final.sha: $(TOP_DIR)/route.odb $(TOP_CORNER_COMMON) flow/top/final.tcl flow/top/gds.py \
+    $(GROUP_FINAL).gds FORCE
 	$(call stamp,$(THREADS))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.sha
 	$(call pnr_stage,flow/top/final.tcl,$(TOP_DIR)/logs/final.log,\
 	  $(TOP_CORNER_ENV) STAGE_IN=$(TOP_DIR)/route.odb STAGE_OUT=$(basename $@))
+	klayout -zz -r flow/top/gds.py -rd layout_def=$(TOP_DIR)/final.def -rd out=$(TOP_DIR)/final.gds \
+	  -rd lefs='$(TOP_GDS_LEFS)' -rd gds='$(TOP_GDS_CELLS)' -rd map=$(TOP_LAYER_MAP) -rd top=ftc_top \
+	  > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/gds.log; exit 1; }
 
 # =====================================================================
 # Floorplan checks

@@ -10,6 +10,8 @@
 # names its corners in load_corners (slow, typ, fast) before sourcing this
 # file gets each corner's views, with the hardened blocks' from
 # EXTRA_LIBS_SLOW, _TYP and _FAST.
+source $::env(PNR_HOOKS)
+
 if {![info exists load_corners]} {
   read_liberty $::env(STDCELL_LIB_SLOW)
   read_liberty $::env(SRAM_LIB_SLOW)
@@ -54,4 +56,4 @@ read_sdc $::env(FLOW_SDC)
 # Estimates follow the kit's extraction rules, which sign-off extracts
 # with. The plain layer values of the LEF read about a third of the wire
 # capacitance and hid over 1 ns on the long paths of the partition.
-set_extraction_rules_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+use_extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -17,7 +17,7 @@ write_verilog -remove_cells $fill_cells $::env(STAGE_OUT).v
 # The kit's cell layouts and the SRAM's are copied in unchanged. The SRAM
 # layout names edge and corner cells of its bit array that it leaves
 # empty.
-write_gds -tech $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt \
+write_layout_gds -tech $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt \
   -cells [list $::env(STDCELL_GDS) $::env(SRAM_GDS)] -allow_empty $sram_empty_cells \
   $::env(STAGE_OUT).gds
 

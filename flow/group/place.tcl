@@ -33,7 +33,7 @@ global_placement -timing_driven -skip_initial_place -density $place_density -ran
 # scan_en and the reset reach every register, so their trees come from
 # the design repair too
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_all
 repair_tie_fanout
 
 source flow/common/sram_delay.tcl

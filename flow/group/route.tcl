@@ -23,7 +23,7 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
 # =====================================================================
 # As at the clock tree, hold is repaired on the shift paths too
 unset_case_analysis [get_ports scan_en]
-repair_routed_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
+repair_extracted -setup_margin $route_setup_margin -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # =====================================================================
@@ -37,7 +37,7 @@ check_placement
 # =====================================================================
 # Checks
 # =====================================================================
-set route_violations [finish_route]
+set route_violations [finish_detailed_route]
 set antenna_violations [check_antennas -report_file $reports/route_antennas.rpt]
 drt::check_drc -output_file $reports/route_drc.rpt
 if {$route_violations > 0 || $antenna_violations > 0} {
@@ -51,6 +51,6 @@ source flow/common/save.tcl
 # =====================================================================
 # Reports
 # =====================================================================
-extract_parasitics -for_timing
+extract_for_timing
 set report_stage route
 source flow/group/report.tcl

@@ -24,17 +24,45 @@ proc clock_arrival {pin corner side} {
   return [expr {$side eq "max" ? $late : $early}]
 }
 
-# Clock tree delay inside the partition by its timing view of a corner
-proc internal_latency {corner} {
-  set view [lindex $::env(EXTRA_LIBS_[string toupper $corner]) 0]
-  set file [open $view]
-  set text [read $file]
-  close $file
-  if {![regexp {pin\("?core_clk"?\)\s*\{.*?timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(scalar\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)"} \
-      $text -> latency]} {
-    error "clock_report: $view gives no max_clock_tree_path on core_clk"
+# Clock tree delay inside the partition by its timing view of a corner,
+# at the rising clock slew on the partition's pin. The view gives it as a
+# scalar or as a table over the input slew, which is interpolated.
+proc internal_latency {corner pin} {
+  global internal_table
+  if {![info exists internal_table($corner)]} {
+    set view [lindex $::env(EXTRA_LIBS_[string toupper $corner]) 0]
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set pattern {pin\("?core_clk"?\)\s*\{.*?timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(\s*(\w+)\s*\)\s*\{([^\}]*)\}}
+    if {![regexp $pattern $text -> template body]} {
+      error "clock_report: $view gives no max_clock_tree_path on core_clk"
+    }
+    regexp {values\s*\(\s*"([^"]*)"} $body -> values
+    set slews {0.0}
+    if {$template ne "scalar" && ![regexp {index_1\s*\(\s*"([^"]*)"} $body -> slews]} {
+      if {![regexp "lu_table_template\\($template\\)\\s*\\{\[^\\}\]*index_1\\s*\\(\\s*\"(\[^\"\]*)\"" $text -> slews]} {
+        error "clock_report: $view has no index for $template"
+      }
+    }
+    set internal_table($corner) [list [split [string map {" " ""} $slews] ,] [split [string map {" " ""} $values] ,]]
   }
-  return $latency
+  lassign $internal_table($corner) slews values
+
+  with_output_to_variable text [list report_slews -scene $corner $pin]
+  if {![regexp {\^\s*[-0-9.eE]+:([-0-9.eE]+)} $text -> slew]} {
+    error "clock_report: no clock slew at [get_full_name $pin] in corner $corner"
+  }
+  set last [expr {[llength $slews] - 1}]
+  if {$last == 0} {
+    return [lindex $values 0]
+  }
+  for {set index 0} {$index < $last - 1 && $slew > [lindex $slews [expr {$index + 1}]]} {incr index} {}
+  set x0 [lindex $slews $index]
+  set x1 [lindex $slews [expr {$index + 1}]]
+  set y0 [lindex $values $index]
+  set y1 [lindex $values [expr {$index + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
 proc mean {values} {
@@ -93,10 +121,10 @@ foreach pin $tap_pins {
 
 foreach corner {slow typ fast} {
   set taps     [lmap pin $tap_pins {clock_arrival $pin $corner max}]
-  set internal [internal_latency $corner]
+  set internal [lmap pin $tap_pins {internal_latency $corner $pin}]
   set late     [lmap pin $top_pins {clock_arrival $pin $corner max}]
   set early    [lmap pin $top_pins {clock_arrival $pin $corner min}]
-  set inner    [lmap tap $taps {expr {$tap + $internal}}]
+  set inner    [lmap tap $taps delay $internal {expr {$tap + $delay}}]
   set all_late [concat $late $inner]
   set spread   [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
   set skew     [expr {[tcl::mathfunc::max {*}$all_late] - [tcl::mathfunc::min {*}[concat $early $inner]]}]
@@ -104,7 +132,7 @@ foreach corner {slow typ fast} {
   lappend lines ""
   lappend lines [format "%s corner" $corner]
   lappend lines [format "  tap spread            %8.3f ns" $spread]
-  lappend lines [format "  partition registers   %8.3f ns, %.3f ns behind the taps" [mean $inner] $internal]
+  lappend lines [format "  partition registers   %8.3f ns, %.3f ns behind the taps" [mean $inner] [mean $internal]]
   lappend lines [format "  top registers         %8.3f to %.3f ns, mean %.3f ns, %d registers" \
     [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [mean $late] [llength $late]]
   lappend lines [format "  top against partition %8.3f ns" [expr {[mean $late] - [mean $inner]}]]

@@ -5,6 +5,8 @@
 
 # Clock tree, repair and routing see the slow, typical and fast corners
 # at once, each with the partition's own timing view
+source $::env(PNR_HOOKS)
+
 define_corners slow typ fast
 foreach corner {slow typ fast} {
   set suffix [string toupper $corner]
@@ -19,4 +21,4 @@ read_db  $::env(STAGE_IN)
 read_sdc $::env(FLOW_SDC)
 
 # Estimates follow the kit's extraction rules, as at placement
-set_extraction_rules_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+use_extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -51,8 +51,7 @@ unset_dont_touch [concat [get_cells htree_*] [get_nets htree_*]]
 set pads 0
 while {$pads < $balance_pad_limit} {
   estimate_parasitics -placement
-  set internal [internal_latency slow]
-  set partition [mean [lmap pin $tap_pins {expr {[clock_arrival $pin slow max] + $internal}}]]
+  set partition [mean [lmap pin $tap_pins {expr {[clock_arrival $pin slow max] + [internal_latency slow $pin]}}]]
   set top [mean [lmap pin $top_pins {clock_arrival $pin slow max}]]
   set gap [expr {$partition - $top}]
   puts [format "balance: top registers %.3f ns, partition registers %.3f ns" $top $partition]
@@ -74,13 +73,20 @@ puts "balance: $pads pad buffers"
 # known now that the tree stands
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source flow/top/sram_limits.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Hold is repaired on the shift paths too. The functional mode holds
+# scan_en at 0, which hides every scan data input, so the case analysis
+# is lifted for the repair alone. scan_en has no input delay, so its own
+# paths stay untimed.
+unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-check_placement
+check_placement -verbose
 
 # =====================================================================
 # Reports

@@ -30,7 +30,7 @@ source flow/common/save.tcl
 # =====================================================================
 # Reports
 # =====================================================================
-extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+extract_for_timing -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set report_stage final
 source flow/top/clock_report.tcl
 source flow/top/report_timing.tcl

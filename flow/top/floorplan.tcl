@@ -88,6 +88,12 @@ foreach side {north east west} {
 }
 set least_depth(south) [expr {max($least, $sram_height + $sram_pin_channel)}]
 
+# The north strip holds the monitors and the output registers along the
+# array's width
+source flow/top/strips.tcl
+set north_area [cell_area [strip_cells $north_modules]]
+set least_depth(north) [expr {max($least, $north_area * $area_growth / $utilization / $array_width)}]
+
 set strip_area [expr {($cell_area * $area_growth + $sram_area) / $utilization}]
 array set weight $strip_weights
 set low 0.0
@@ -125,6 +131,7 @@ set aspect      [expr {max($die_width, $die_height) / min($die_width, $die_heigh
 puts [format "floorplan: partition %.2f x %.2f um, top cells %.0f um2 with scan, SRAM %.0f um2" \
   $group_width $group_height $cell_area $sram_area]
 puts [format "floorplan: %d partition side pins, strips at least %.2f um deep" $side_pins $least]
+puts [format "floorplan: north strip cells %.0f um2, at least %.2f um deep" $north_area $least_depth(north)]
 puts [format "floorplan: strips south %.2f north %.2f east %.2f west %.2f um" \
   $depth(south) $depth(north) $depth(east) $depth(west)]
 puts [format "floorplan: die %.2f x %.2f um, %.3f mm2, aspect ratio %.3f" \

@@ -90,35 +90,7 @@ proc nearest_site {x y width} {
   return $best
 }
 
-# Blockages that overlap a box are cut back around it, keeping their
-# kind, so that a cell placed there counts as legal
-proc clear_blockages {x0 y0 x1 y1} {
-  foreach blockage [$::block getBlockages] {
-    set box [$blockage getBBox]
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
-    if {$bx1 <= $x0 || $bx0 >= $x1 || $by1 <= $y0 || $by0 >= $y1} continue
-    set pieces [list \
-      [list $bx0 $by0 $bx1 [expr {min($by1, $y0)}]] \
-      [list $bx0 [expr {max($by0, $y1)}] $bx1 $by1] \
-      [list $bx0 [expr {max($by0, $y0)}] [expr {min($bx1, $x0)}] [expr {min($by1, $y1)}]] \
-      [list [expr {max($bx0, $x1)}] [expr {max($by0, $y0)}] $bx1 [expr {min($by1, $y1)}]]]
-    set soft    [$blockage isSoft]
-    set density [$blockage getMaxDensity]
-    set inst    [$blockage getInstance]
-    odb::dbBlockage_destroy $blockage
-    foreach piece $pieces {
-      lassign $piece px0 py0 px1 py1
-      if {$px1 <= $px0 || $py1 <= $py0} continue
-      set new [odb::dbBlockage_create $::block $px0 $py0 $px1 $py1 $inst]
-      if {$soft} {
-        $new setSoft
-      }
-      if {$density > 0} {
-        $new setMaxDensity $density
-      }
-    }
-  }
-}
+source flow/top/blockages.tcl
 
 proc fix_cell {inst x y} {
   set width [microns [[$inst getMaster] getWidth]]
@@ -191,16 +163,25 @@ for {set index $row_low} {$index < $row_high} {incr index} {
     [dict get $orientation_at $y] HORIZONTAL $sites [$site getWidth]
 }
 
-# Rails along the new rows, and a TopMetal1 pad under each strap with a
-# via stack from every rail of its net
+# Rails along the new rows, and for each net a TopMetal1 pad from its
+# lowest rail up to its strap, with a via stack from every rail of the
+# net. VSS takes the west end of the rows and VDD the east end, so that
+# each pad can span all the rows: with one pad under each strap, the rails
+# outside that strap's height were left without a via, and the cells on
+# them were cut off from the grid.
 set via_names {via1_2 via2_3 via3_4 via4_5 via5_6}
 set pad_width 4.0
-set pad_x [expr {$rows_x1 - $pad_width}]
+set pad_x_of [dict create VSS $rows_x0 VDD [expr {$rows_x1 - $pad_width}]]
+set slots_x0 [expr {$rows_x0 + ceil(($pad_width + $site_width) / $site_width) * $site_width}]
+set slots_x1 [dict get $pad_x_of VDD]
 foreach net_name {VDD VSS} {
   set net   [$block findNet $net_name]
   set swire [odb::dbSWire_create $net ROUTED]
   set strap [lindex $strap_pair [lsearch -index 1 $strap_pair $net_name]]
   lassign [lrange $strap 2 3] strap_low strap_high
+  set pad_x [dict get $pad_x_of $net_name]
+  set pad_low  $strap_low
+  set pad_high $strap_high
   for {set index $row_low} {$index <= $row_high} {incr index} {
     set y [database_units [expr {$row_origin_y + $index * $row_height}]]
     if {![dict exists $rail_net $y]} {
@@ -210,7 +191,8 @@ foreach net_name {VDD VSS} {
     if {$rail_name ne $net_name} continue
     odb::dbSBox_create $swire [$tech findLayer Metal1] [database_units $rows_x0] [expr {$y - $rail_width / 2}] \
       [database_units $rows_x1] [expr {$y + $rail_width / 2}] FOLLOWPIN
-    if {[microns $y] - [microns $rail_width] / 2 < $strap_low || [microns $y] + [microns $rail_width] / 2 > $strap_high} continue
+    set pad_low  [expr {min($pad_low, [microns [expr {$y - $rail_width}]])}]
+    set pad_high [expr {max($pad_high, [microns [expr {$y + $rail_width}]])}]
     foreach via_name $via_names {
       set via [$block findVia [format "%s_%d_%d_1_10_410_410" $via_name [database_units $pad_width] $rail_width]]
       if {$via eq "NULL"} {
@@ -222,8 +204,8 @@ foreach net_name {VDD VSS} {
       odb::dbSBox_create $swire $via [database_units [expr {$pad_x + $pad_width / 2}]] $y STRIPE
     }
   }
-  odb::dbSBox_create $swire [$tech findLayer TopMetal1] [database_units $pad_x] [database_units $strap_low] \
-    [database_units [expr {$pad_x + $pad_width}]] [database_units $strap_high] STRIPE
+  odb::dbSBox_create $swire [$tech findLayer TopMetal1] [database_units $pad_x] [database_units $pad_low] \
+    [database_units [expr {$pad_x + $pad_width}]] [database_units $pad_high] STRIPE
   set top_via [$block findVia [format "via6_7_%d_%d_5_2_1960_1960" [database_units $pad_width] \
     [database_units [expr {$strap_high - $strap_low}]]]]
   if {$top_via eq "NULL"} {
@@ -242,16 +224,16 @@ set centre_slots {}
 for {set index $row_low} {$index < $row_high} {incr index} {
   set y [expr {$row_origin_y + $index * $row_height}]
   if {abs($y - $centre_row_y) < $row_height / 2} continue
-  lappend centre_slots [list $y $rows_x0]
+  lappend centre_slots [list $y $slots_x0]
 }
 
 proc centre_slot {inst} {
-  global centre_slots pad_x site_width
+  global centre_slots slots_x1 site_width
   set width [microns [[$inst getMaster] getWidth]]
   set index 0
   foreach slot $centre_slots {
     lassign $slot y x
-    if {$x + $width <= $pad_x - $site_width} {
+    if {$x + $width <= $slots_x1 - $site_width} {
       lset centre_slots $index 1 [expr {$x + $width}]
       return [fix_cell $inst $x $y]
     }

@@ -9,6 +9,26 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # =====================================================================
+# Strips
+# =====================================================================
+# The monitors and the output registers keep to the north strip, above
+# the array and its halo. Without the region the placer spread them over
+# the south and west strips, and their wires overflowed the west strip.
+source flow/top/strips.tcl
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set array_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $group_master} {
+    set array_top [expr {max($array_top, [[$inst getBBox] yMax])}]
+  }
+}
+set north_box [list [expr {[$core xMin] / double($dbu)}] [expr {$array_top / double($dbu) + $group_halo}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+lassign [strip_region north_strip $north_box [strip_cells $north_modules]] north_region north_group
+
+# =====================================================================
 # Scan chains
 # =====================================================================
 # A first placement gives the register positions that order the chains
@@ -28,12 +48,110 @@ foreach port {scan_en scan_mode} {
 # =====================================================================
 # Placement
 # =====================================================================
+strip_adopt $north_group
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+
+# The region ends with global placement. Cells that the repairs and the
+# clock tree add join no group, and with the region standing they were
+# kept out of the strip and crowded its east end.
+odb::dbGroup_destroy $north_group
+odb::dbRegion_destroy $north_region
+
+# =====================================================================
+# SRAM read registers
+# =====================================================================
+# The aligner's read registers take the SRAM's data from its output
+# pins, whose delay tables end at 64 fF. Placement and its repairs pulled
+# them up to 700 um away towards their loads, and the read path then
+# missed by 0.27 ns through load buffers. Each is fixed in the pin channel
+# beside its pin, in the second row above the SRAM's halo and odd bits in
+# the third, and the channel's density blockage is cut back around it.
+# The first row is left to the H-tree's first buffer at the corner pin.
+# Any buffer that placement put in front of a register goes with it.
+source flow/top/blockages.tcl
+
+proc read_cells {net} {
+  global register_cells
+  set cells {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst   [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match $register_cells $master]} {
+      lappend cells $inst
+    } elseif {[string match sg13g2_buf_* $master]} {
+      lappend cells $inst {*}[read_cells [[$inst findITerm X] getNet]]
+    }
+  }
+  return $cells
+}
+
+proc row_beside {x y above} {
+  set best {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax]} continue
+    if {$above ? [$box yMin] < $y : [$box yMax] > $y} continue
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row]
+    }
+  }
+  return [lindex $best 1]
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set box   [$inst getBBox]
+  set halo  [expr {round($macro_halo * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    set pin   [$iterm getBBox]
+    set above [expr {[$pin yMin] - [$box yMin] > [$box yMax] - [$pin yMax]}]
+    set x     [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y     [expr {$above ? [$box yMax] + $halo + $row_height : [$box yMin] - $halo - $row_height}]
+    set bit   [lindex [regexp -inline {\[(\d+)\]} [[$iterm getMTerm] getName]] 1]
+    foreach cell [read_cells $net] {
+      if {![string match $register_cells [[$cell getMaster] getName]]} {
+        $cell setLocation $x $y
+        continue
+      }
+      set width [[$cell getMaster] getWidth]
+      set row   [row_beside $x $y $above]
+      if {$row eq ""} {
+        error "place: no row beside [$iterm getName] for [$cell getName]"
+      }
+      set site  [[$row getSite] getWidth]
+      set start [expr {min(max($x - $width / 2, [[$row getBBox] xMin]), [[$row getBBox] xMax] - $width)}]
+      set row_x [expr {[[$row getBBox] xMin] + ($start - [[$row getBBox] xMin]) / $site * $site}]
+      set row_y [[$row getBBox] yMin]
+      if {$bit ne "" && $bit % 2} {
+        set step [expr {[[$row getBBox] yMax] - $row_y}]
+        set row_y [expr {$above ? $row_y + $step : $row_y - $step}]
+      }
+      set orient [$row getOrient]
+      if {$bit ne "" && $bit % 2} {
+        set orient [expr {$orient eq "R0" ? "MX" : "R0"}]
+      }
+      $cell setOrient $orient
+      $cell setLocation $row_x $row_y
+      $cell setPlacementStatus FIRM
+      set cell_box [$cell getBBox]
+      clear_blockages [$cell_box xMin] [$cell_box yMin] [$cell_box xMax] [$cell_box yMax]
+      incr moved
+    }
+  }
+}
+puts "place: $moved SRAM read registers moved to their pins"
 
 # scan_en and the reset reach every register, so their trees come from
 # the design repair too
+source flow/top/sram_limits.tcl
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_all
 repair_tie_fanout
 
 source flow/common/sram_delay.tcl

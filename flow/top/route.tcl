@@ -16,6 +16,7 @@ file mkdir $reports
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+source flow/top/sram_limits.tcl
 
 # =====================================================================
 # Partition antenna diodes
@@ -24,7 +25,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # the gates behind its inputs or the drivers behind its outputs. A diode
 # stands beside each partition input and beside each gate that a
 # partition output drives. Pins in the channels have no rows nearby and
-# are left to the partitions' own diodes.
+# are left to the partitions' own diodes. The aligner SRAM's inputs get
+# one each too: after the router's repair, sign-off still read one of its
+# address nets at a ratio of 201 against 200.
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 set diodes  0
 set skipped 0
@@ -63,13 +66,13 @@ proc pin_centre {iterm} {
 }
 
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $group_master} continue
+  if {[[$inst getMaster] getName] ni [list $group_master $sram_master]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
     if {[$iterm isInputSignal]} {
       add_diode $net {*}[pin_centre $iterm]
-    } elseif {[$iterm isOutputSignal]} {
+    } elseif {[$iterm isOutputSignal] && [[$inst getMaster] getName] eq $group_master} {
       foreach load [$net getITerms] {
         if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
         add_diode $net {*}[pin_centre $load]
@@ -90,12 +93,18 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_report_file $reports/route_congestion.rpt
 
-# Setup and hold are repaired once more on the global routes, and the
-# nets that the repair touched are routed again
+# Slew, load, setup and hold are repaired once more on the global routes,
+# and the nets that the repair touched are routed again. The placement's
+# estimates left long nets over their limits: the scan enable at the
+# monitors, the register file's read data and the SRAM's read data. As at
+# the clock tree, the shift paths get hold repair with scan_en free.
 estimate_parasitics -global_routing
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design_all -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -106,18 +115,38 @@ repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_placement
 
 # =====================================================================
-# Fill cells
-# =====================================================================
-# Fill goes in after the last repair and before detailed routing, which
-# then routes around it. Decap cells are left out, because they break
-# Metal1 spacing here.
-filler_placement $fill_cells
-global_connect
-
-# =====================================================================
 # Detailed routing
 # =====================================================================
 detailed_route -output_drc $reports/route_drc.rpt -or_seed $place_seed
+
+# =====================================================================
+# Timing on extracted wires
+# =====================================================================
+# The global routes' estimates left long port and strip nets short of
+# setup once routed, a cell that the last sizing made smaller among them.
+# As before, hold is repaired on the shift paths too.
+unset_case_analysis [get_ports scan_en]
+repair_extracted -setup_margin $setup_margin -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# The router mends antennas itself only on a route without markers. Where
+# it leaves some, the repair and an incremental route follow.
+set antenna_faults [check_antennas]
+for {set round 0} {$antenna_faults > 0 && $round < $antenna_rounds} {incr round} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  detailed_route -output_drc $reports/route_drc.rpt -or_seed $place_seed
+  set antenna_faults [check_antennas]
+}
+
+# =====================================================================
+# Fill cells
+# =====================================================================
+# Decap cells are left out, because they break Metal1 spacing here
+filler_placement $fill_cells
+global_connect
+check_placement
+finish_detailed_route
+drt::check_drc -output_file $reports/route_drc.rpt
 
 # The database is written before extraction, which drops the router's
 # patches
@@ -126,7 +155,7 @@ source flow/common/save.tcl
 # =====================================================================
 # Reports
 # =====================================================================
-extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+extract_for_timing -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set report_stage route
 source flow/top/clock_report.tcl
 source flow/top/report_timing.tcl

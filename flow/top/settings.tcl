@@ -34,8 +34,15 @@ set strip_weights      {south 1.0 north 1.0 east 1.0 west 1.0}
 
 # Depth of strip, margin and halo taken by one wire running along a strip:
 # Metal2 half free beside the cells, Metal4 and TopMetal1 upright, or
-# Metal3 and Metal5 across
-set strip_wire_pitch   0.30
+# Metal3 and Metal5 across. At 0.30 um the west strip beside u_group0
+# and u_group1 overflowed in global routing.
+set strip_wire_pitch   0.40
+
+# Registers of the north strip by name, the monitors with their window
+# and restart registers. With their input logic they are
+# about 60% of the top's cells, so the strip is made deep enough to hold
+# them at the top's utilization, and placement keeps them there.
+set north_modules      {u_monitor.* u_pipeline.res_* u_regfile.window* u_regfile.monitor_restart*}
 
 # =====================================================================
 # Partitions
@@ -55,6 +62,10 @@ set macro_halo         10.0
 set sram_pin_channel   30.0
 set sram_pin_density   50
 set sram_delay_cell    sg13g2_dlygate4sd3_1
+# Last load of the output delay tables, in pF
+set sram_output_cap    0.064
+# Flip-flops, scan or not
+set register_cells     sg13g2_*dfr*
 
 # =====================================================================
 # Pins
@@ -100,6 +111,12 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell       sg13g2_antennanp
 set antenna_reach      40.0
 set antenna_margin     10
+set antenna_rounds     3
+
+# Slew and load kept in hand by the design repair on the global routes,
+# in percent of each limit
+set route_slew_margin  10
+set route_cap_margin   10
 
 # =====================================================================
 # Placement
