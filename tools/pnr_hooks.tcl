@@ -20,6 +20,15 @@ proc repair_extracted {args} {
   repair_routed_timing {*}$args
 }
 
+# The same, with a share of extra wire capacitance kept in hand near the
+# target and as much margin on the slew and load limits. The tool takes a
+# tenth of it as its fill share.
+proc repair_extracted_allowing {allowance args} {
+  set percent [expr {round($allowance * 100)}]
+  repair_routed_timing -fill_share [expr {$allowance / 10.0}] \
+    -design_args [list -cap_margin $percent -slew_margin $percent] {*}$args
+}
+
 # Last detailed routing passes; returns the violations left
 proc finish_detailed_route {} {
   finish_route
