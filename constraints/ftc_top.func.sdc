@@ -71,23 +71,13 @@ set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 # =====================================================================
 # The chain ports carry shift data only, and the limits give them no
 # functional budget. Functional mode holds scan_en low, so no register
-# takes scan_in, and nothing outside reads scan_out; the shift mode times
-# them against their clocks. They keep the shift mode's minimum of 0 here
-# against the clock of their chain, so that the layout's hold repair,
-# which lifts the case analysis on scan_en, sees the shift paths. Chains
-# 0 to 10 hold core registers and chain 11 the fabric registers.
-set core_scan_in    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
-set core_scan_out   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set fabric_scan_in  [get_ports {scan_in[11]}]
-set fabric_scan_out [get_ports {scan_out[11]}]
-set_input_delay  {*}$core_outside   -max 2.0 $core_scan_in
-set_input_delay  {*}$core_outside   -min 0.0 $core_scan_in
-set_output_delay {*}$core_outside   -max 2.0 $core_scan_out
-set_output_delay {*}$core_outside   -min 0.0 $core_scan_out
-set_input_delay  {*}$fabric_outside -max 2.0 $fabric_scan_in
-set_input_delay  {*}$fabric_outside -min 0.0 $fabric_scan_in
-set_output_delay {*}$fabric_outside -max 2.0 $fabric_scan_out
-set_output_delay {*}$fabric_outside -min 0.0 $fabric_scan_out
+# takes scan_in, and nothing outside reads scan_out. Their paths are
+# bounded by one core period and have no hold check, and the shift mode
+# times them against their clocks.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # =====================================================================
 # Resets

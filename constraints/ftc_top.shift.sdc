@@ -72,7 +72,9 @@ set_output_delay {*}$fabric_outside -min 0.0  $fabric_outputs
 # it shifts, which the scan shift simulation does too, so their release
 # has no hold check.
 set_input_delay {*}$core_outside   -max 10.0 [get_ports core_rst_n]
+set_input_delay {*}$core_outside   -min 0.0  [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside -max 10.0 [get_ports fabric_rst_n]
+set_input_delay {*}$fabric_outside -min 0.0  [get_ports fabric_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # =====================================================================

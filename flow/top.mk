@@ -13,7 +13,7 @@ TOP_ENV = FLOW_LEVEL=ftc_top FLOW_SDC=$(TOP_SDC) STAGE_REPORTS=$(TOP_DIR)/report
           EXTRA_LEFS=$(GROUP_VIEW_LEF) EXTRA_LIBS=$(GROUP_VIEW_LIB_SLOW)
 
 .PHONY: top-floorplan top-place top-check-floorplan group-check-floorplan test-check-floorplan
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-final top-picture
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-place:     $(TOP_DIR)/place.odb
 top-cts:       $(TOP_DIR)/cts.odb
@@ -59,7 +59,7 @@ TOP_GROUP_LIBS     := $(TOP_GROUP_LIB_SLOW) $(TOP_GROUP_LIB_TYP) $(TOP_GROUP_LIB
 TOP_CORNER_ENV = $(TOP_ENV) EXTRA_LIBS_SLOW=$(TOP_GROUP_LIB_SLOW) \
                  EXTRA_LIBS_TYP=$(TOP_GROUP_LIB_TYP) EXTRA_LIBS_FAST=$(TOP_GROUP_LIB_FAST) \
                  CLOCK_HOOKS=$(CLOCK_HOOKS)
-TOP_CORNER_COMMON := $(TOP_SDC) $(TOP_GROUP_LIBS) flow/top/settings.tcl flow/top/corners.tcl flow/top/sram_limits.tcl $(PNR_HOOKS) \
+TOP_CORNER_COMMON := $(TOP_SDC) $(TOP_GROUP_LIBS) flow/top/settings.tcl flow/top/corners.tcl flow/top/sram_limits.tcl flow/top/shift_hold.tcl $(PNR_HOOKS) \
                      flow/top/clock_report.tcl flow/top/report_timing.tcl flow/common/save.tcl
 
 # H-tree, the top's own and the fabric trees, balance and repair. The
@@ -105,6 +105,13 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/final.sha
 	klayout -zz -r flow/top/gds.py -rd layout_def=$(TOP_DIR)/final.def -rd out=$(TOP_DIR)/final.gds \
 	  -rd lefs='$(TOP_GDS_LEFS)' -rd gds='$(TOP_GDS_CELLS)' -rd map=$(TOP_LAYER_MAP) -rd top=ftc_top \
 	  > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/gds.log; exit 1; }
+
+# Picture of the routed top for the README, drawn from its final DEF
+top-picture: $(TOP_DIR)/final.odb scripts/layout_picture.tcl
+	PICTURE_LEFS='$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(GROUP_VIEW_LEF)' PICTURE_DEF=$(TOP_DIR)/final.def \
+	  PICTURE_OUT=doc/img/ftc_top_routed.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/picture.log; exit 1; }
 
 # =====================================================================
 # Floorplan checks

@@ -77,14 +77,12 @@ source flow/top/sram_limits.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Hold is repaired on the shift paths too. The functional mode holds
-# scan_en at 0, which hides every scan data input, so the case analysis
-# is lifted for the repair alone. scan_en has no input delay, so its own
-# paths stay untimed.
-unset_case_analysis [get_ports scan_en]
+# Hold is repaired on the shift paths too
+source flow/top/shift_hold.tcl
+open_shift_paths
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+close_shift_paths
 detailed_placement
 check_placement -verbose
 

@@ -17,6 +17,7 @@ file mkdir $reports
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 source flow/top/sram_limits.tcl
+source flow/top/shift_hold.tcl
 
 # =====================================================================
 # Partition antenna diodes
@@ -100,11 +101,11 @@ global_route -congestion_report_file $reports/route_congestion.rpt
 # the clock tree, the shift paths get hold repair with scan_en free.
 estimate_parasitics -global_routing
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+open_shift_paths
 repair_design_all -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+close_shift_paths
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -124,10 +125,12 @@ detailed_route -output_drc $reports/route_drc.rpt -or_seed $place_seed
 # =====================================================================
 # The global routes' estimates left long port and strip nets short of
 # setup once routed, a cell that the last sizing made smaller among them.
-# As before, hold is repaired on the shift paths too.
-unset_case_analysis [get_ports scan_en]
-repair_extracted -setup_margin $setup_margin -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+# Sign-off reads the slow corner's wire capacitance at 1.12 times the
+# extraction rules', so the repair keeps that much in hand near its
+# target. As before, hold is repaired on the shift paths too.
+open_shift_paths
+repair_extracted_allowing $wire_allowance -setup_margin $setup_margin -hold_margin $hold_margin
+close_shift_paths
 
 # The router mends antennas itself only on a route without markers. Where
 # it leaves some, the repair and an incremental route follow.
@@ -138,10 +141,103 @@ for {set round 0} {$antenna_faults > 0 && $round < $antenna_rounds} {incr round}
   set antenna_faults [check_antennas]
 }
 
+# Nets that the repair leaves, with wires over the partitions where no row
+# is near, get a diode in the nearest free sites beside each gate that
+# they drive, and are routed again
+proc free_site {x y width} {
+  global block dbu antenna_reach
+  set best {}
+  set best_distance inf
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y [expr {[$box yMin] / double($dbu)}]
+    if {abs($row_y - $y) > $antenna_reach} continue
+    set site [expr {[[$row getSite] getWidth] / double($dbu)}]
+    set row_x0 [expr {[$box xMin] / double($dbu)}]
+    set row_x1 [expr {[$box xMax] / double($dbu)}]
+    set taken {}
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {[$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} continue
+      if {[$cell xMax] / double($dbu) < $x - $antenna_reach || [$cell xMin] / double($dbu) > $x + $antenna_reach} continue
+      lappend taken [list [expr {[$cell xMin] / double($dbu)}] [expr {[$cell xMax] / double($dbu)}]]
+    }
+    set start $row_x0
+    foreach span [concat [lsort -real -index 0 $taken] [list [list $row_x1 $row_x1]]] {
+      lassign $span taken_x0 taken_x1
+      set gap_x1 [expr {min($taken_x0, $row_x1)}]
+      if {$gap_x1 - $start >= $width} {
+        set spot [expr {min(max($x, $start), $gap_x1 - $width)}]
+        set spot [expr {$row_x0 + ceil(($spot - $row_x0) / $site - 1e-6) * $site}]
+        if {$spot + $width <= $gap_x1 + 1e-6} {
+          set distance [expr {abs($spot - $x) + abs($row_y - $y)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $spot $row_y [$row getOrient]]
+          }
+        }
+      }
+      set start [expr {max($start, $taken_x1)}]
+    }
+  }
+  return $best
+}
+
+proc antenna_nets {report} {
+  set file [open $report]
+  set nets {}
+  set net ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[string match "*(VIOLATED)*" $line] && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  close $file
+  return $nets
+}
+
+set gate_diodes 0
+if {$antenna_faults > 0} {
+  check_antennas -report_file $reports/route_antennas.rpt
+  set width [expr {double([$diode_master getWidth]) / $dbu}]
+  foreach name [antenna_nets $reports/route_antennas.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "route: no net $name of the antenna report"
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[[$load getInst] getMaster] getName] eq $antenna_cell} continue
+      set spot [free_site {*}[pin_centre $load] $width]
+      if {$spot eq ""} continue
+      lassign $spot spot_x spot_y orientation
+      set inst [odb::dbInst_create $block $diode_master gate_diode_$gate_diodes]
+      [$inst findITerm A] connect $net
+      $inst setOrient $orientation
+      $inst setLocation [expr {round($spot_x * $dbu)}] [expr {round($spot_y * $dbu)}]
+      $inst setPlacementStatus FIRM
+      incr gate_diodes
+    }
+  }
+  global_connect
+  detailed_route -output_drc $reports/route_drc.rpt -or_seed $place_seed
+  set antenna_faults [check_antennas]
+}
+puts "route: $gate_diodes diodes beside the gates of nets that the repair left, $antenna_faults antenna nets left"
+
 # =====================================================================
 # Fill cells
 # =====================================================================
-# Decap cells are left out, because they break Metal1 spacing here
+# Decap cells are left out, because they break Metal1 spacing here. The
+# placement blockages go first: fill left the gaps under the SRAM's pin
+# channel and in the centre rows empty, and the NWell notches there broke
+# rule NW.b.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -118,6 +118,9 @@ set antenna_rounds     3
 set route_slew_margin  10
 set route_cap_margin   10
 
+# Extra wire capacitance kept in hand by the repair on extracted wires
+set wire_allowance     0.12
+
 # =====================================================================
 # Placement
 # =====================================================================
@@ -134,6 +137,12 @@ set hold_margin        0.05
 set scan_chains        {8 core_clk 9 core_clk 10 core_clk 11 fabric_clk}
 set scan_first_stage   {(^|\.)stage1($|\$)}
 set scan_buffer_cell   sg13g2_buf_4
+
+# Chain ports by clock, chains 0 to 10 on core_clk and 11 on fabric_clk
+set core_scan_in       {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}
+set core_scan_out      {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}
+set fabric_scan_in     {scan_in[11]}
+set fabric_scan_out    {scan_out[11]}
 
 # =====================================================================
 # Clock H-tree
