@@ -7,35 +7,62 @@
 THREADS ?= 4
 BUILD   := build
 
-.PHONY: all ci ci-bench ci-flow ci-slack ci-early ci-floorplan ci-equiv ci-simulation help cell-count
+.PHONY: all ci ci-bench ci-flow ci-slack test-check-stage ci-early ci-floorplan ci-equiv ci-simulation help cell-count
 all: group-views top-final
 
 # =====================================================================
 # Continuous integration
 # =====================================================================
 # The bench, coverage and mutants at both levels, the flow at full size
-# as far as it goes, the constraints on each placed level, the floorplan
-# and scan targets, and the netlists proved against the RTL. A miss fails
-# unless signoff/pending lists it.
+# through detailed routing at both levels, the constraints on each placed
+# level, the floorplan and scan targets, and the netlists proved against
+# the RTL. A miss fails unless signoff/pending lists it.
 SIGNOFF := signoff
 
 ci: ci-bench ci-flow ci-slack ci-early ci-floorplan ci-equiv ci-simulation
 	@echo "ci: 7 passed, 0 failed"
 
 ci-bench:
-	$(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ci_ftc_top
-	$(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ci_ftc_group
 
-ci-flow: group-views top-place cell-count
+ci-flow: group-views top-final cell-count
 
-# Negative slack of the last stage of each level, unless listed
-ci-slack: ci-flow
+# Negative slack, router and antenna violations and unrouted nets of the
+# routed levels, and the top's placement slack, unless listed
+ci-slack: ci-flow test-check-stage
 	python3 scripts/check_stage_slack.py --key flow_slack_ftc_group_final --pending signoff/pending \
-	  $(BUILD)/ftc_group/reports/final_summary.rpt
+	  --def $(BUILD)/ftc_group/final.def $(BUILD)/ftc_group/reports/final_summary.rpt
 	python3 scripts/check_stage_slack.py --key flow_slack_ftc_top_place --pending signoff/pending \
 	  $(BUILD)/ftc_top/reports/place_summary.rpt
+	python3 scripts/check_stage_slack.py --key flow_slack_ftc_top_final --pending signoff/pending \
+	  --def $(BUILD)/ftc_top/final.def $(BUILD)/ftc_top/reports/final_summary.rpt
+
+# A clean routed stage passes; router violations, antenna violations, an
+# unrouted net and a DEF without nets each fail, and a listed fault passes
+STAGE_CASE  := tests/cases/stage_check
+STAGE_LOGS  := $(BUILD)/stage_check
+CHECK_STAGE  = python3 scripts/check_stage_slack.py --key flow_slack_case_final
+test-check-stage:
+	@mkdir -p $(STAGE_LOGS)
+	$(CHECK_STAGE) --pending /dev/null --def $(STAGE_CASE)/routed.def $(STAGE_CASE)/summary.rpt
+	! $(CHECK_STAGE) --pending /dev/null $(STAGE_CASE)/router.rpt > $(STAGE_LOGS)/router.log
+	grep -q "^check_stage_slack: miss: flow_slack_case_final_router_violations 2$$" $(STAGE_LOGS)/router.log
+	! $(CHECK_STAGE) --pending /dev/null $(STAGE_CASE)/antenna.rpt > $(STAGE_LOGS)/antenna.log
+	grep -q "^check_stage_slack: miss: flow_slack_case_final_antenna_violations 3$$" $(STAGE_LOGS)/antenna.log
+	! $(CHECK_STAGE) --pending /dev/null --def $(STAGE_CASE)/unrouted.def $(STAGE_CASE)/summary.rpt \
+	  > $(STAGE_LOGS)/unrouted.log
+	grep -q "^check_stage_slack: miss: flow_slack_case_final_unrouted_nets 1 unrouted of 5 signal nets, such as mid$$" \
+	  $(STAGE_LOGS)/unrouted.log
+	! $(CHECK_STAGE) --pending /dev/null --def $(STAGE_CASE)/no_nets.def $(STAGE_CASE)/summary.rpt \
+	  > $(STAGE_LOGS)/no_nets.log
+	grep -q "^check_stage_slack: FAIL, can't check .*no NETS section" $(STAGE_LOGS)/no_nets.log
+	$(CHECK_STAGE) --pending $(STAGE_CASE)/pending --def $(STAGE_CASE)/routed.def $(STAGE_CASE)/router.rpt \
+	  > $(STAGE_LOGS)/listed.log
+	grep -q "^check_stage_slack: listed miss: flow_slack_case_final_router_violations 2$$" $(STAGE_LOGS)/listed.log
+	@echo "test-check-stage: router and antenna violations, an unrouted net and a missing NETS section are caught"
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) --early $(BUILD)/ftc_group/place.def \
@@ -352,7 +379,7 @@ own-hold-buffers: $(FLAT_TOP_NETLIST) $(FLAT_GROUP_NETLIST) scripts/own_checks.p
 OWN_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 own-tm2-spacing: $(OWN_TOP_DB) scripts/own_checks.py
 	$(OWN_CHECK) tm2-spacing $(if $(wildcard $(OWN_TOP_GDS)),--gds $(OWN_TOP_GDS),\
-	  --def $(OWN_TOP_DEF) --layer-map $(OWN_LAYER_MAP) $(OWN_LEFS) --lef $(GROUP_LEF))
+	  --def $(OWN_TOP_DEF) --layer-map $(OWN_LAYER_MAP) $(OWN_LEFS) --lef $(GROUP_VIEW_LEF))
 
 own-clock-slew: $(FLAT_ALL) scripts/own_checks.py
 	$(OWN_CHECK) clock-slew $(FLAT_ALL) \
@@ -370,7 +397,7 @@ own-floorplan: $(OWN_DIR)/floorplan/pending $(OWN_GROUP_FINAL).def $(OWN_TOP_DB)
 	@failed=0; \
 	$(CHECK_FLOORPLAN) --pending $< --level group --settings flow/group/settings.tcl \
 	  --def $(OWN_GROUP_FINAL).def || failed=1; \
-	$(CHECK_FLOORPLAN) --pending $< --lef $(GROUP_LEF) --level top --settings flow/top/settings.tcl \
+	$(CHECK_FLOORPLAN) --pending $< --lef $(GROUP_VIEW_LEF) --level top --settings flow/top/settings.tcl \
 	  --def $(OWN_TOP_DEF) || failed=1; \
 	test $$failed -eq 0
 
@@ -411,7 +438,7 @@ own-cases: $(FLAT_DIR)/func_slow.txt $(CASE_SDCS) $(CASE_SDCS:.sdc=.txt) $(CASE_
 	  --top $(FLAT_TOP_NETLIST) > $(CASE_DIR)/hold.log
 	grep -q "hold_buffers_group: .*(miss)" $(CASE_DIR)/hold.log
 	! $(CASE_FAIL) tm2-spacing --def $(CASE_DIR)/close_strap.def --layer-map $(OWN_LAYER_MAP) $(OWN_LEFS) \
-	  --lef $(GROUP_LEF) > $(CASE_DIR)/tm2.log
+	  --lef $(GROUP_VIEW_LEF) > $(CASE_DIR)/tm2.log
 	grep -q "tm2_spacing: .*(miss)" $(CASE_DIR)/tm2.log
 	@echo "own-cases: every check fails on its damaged input"
 
