@@ -67,15 +67,12 @@ set_output_delay {*}$fabric_outside -min 0.0  $fabric_outputs
 # Resets
 # =====================================================================
 # With the synchronizers bypassed each reset pin drives its registers
-# directly. Like every port of this mode, each reset has 10 ns in against
-# the clock of its registers. The tester holds the resets inactive while
-# it shifts, which the scan shift simulation does too, so their release
-# has no hold check.
+# directly, and like every port of this mode each has 10 ns in against
+# the clock of its registers, for recovery and removal
 set_input_delay {*}$core_outside   -max 10.0 [get_ports core_rst_n]
 set_input_delay {*}$core_outside   -min 0.0  [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside -max 10.0 [get_ports fabric_rst_n]
 set_input_delay {*}$fabric_outside -min 0.0  [get_ports fabric_rst_n]
-set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # =====================================================================
 # Crossings

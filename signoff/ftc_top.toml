@@ -9,7 +9,8 @@ patience = 4
 
 [files]
 synth = "build/synth/ftc_top/netlist.v"
-def   = "build/ftc_top/place.def"
+def   = "build/ftc_top/final.def"
+gds   = "build/ftc_top/final.gds"
 
 # ==================================================================
 # Modes
@@ -49,3 +50,44 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's scan flip-flops are swapped after the floorplan and stitched after placement"
+
+# ==================================================================
+# Structure
+# ==================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave treats SEQ as NONSEQ, so only htrans[1] decides a transfer, and no register of the map is wider than 30 bits"
+
+# ==================================================================
+# Crossings
+# ==================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.request", "u_host_core.acknowledge", "u_reset_core.top_stage_n"]
+reason = "the request and acknowledge flags and the core reset status each enter a two-stage synchronizer in the other clock's domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "each asynchronous reset pin is asserted at once and released through the two-stage reset synchronizer of its domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.held_addr", "u_ahb_slave.held_write", "u_ahb_slave.held_wdata"]
+to     = ["u_host_core.access_addr", "u_host_core.access_write", "u_host_core.access_wdata"]
+reason = "the held request is taken into the core domain only after the synchronized request flag, and stays stable until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host_core.return_rdata", "u_host_core.return_error"]
+reason = "the returned read data and response are taken into the fabric domain only after the synchronized acknowledge, and stay stable until the next request"
+
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_group*.scan_in"]
+modes  = ["func"]
+reason = "the chain inputs carry shift data only; in the functional mode scan_en holds every scan flip-flop on its functional input, so no register takes them, and the shift mode times them against their clocks"
