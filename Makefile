@@ -221,7 +221,7 @@ include flow/top.mk
 # with the resets inactive, and the control outputs are checked for
 # unknown values after reset, on the RTL and on the netlists. The -cut
 # and -undriven targets pass only when a damaged copy fails as it must.
-SIM_DIR       := $(BUILD)/simulation
+SIM_DIR       ?= $(BUILD)/simulation
 SIM_GROUP     ?= $(EQUIV_DIR)/ftc_group/placed.v
 SIM_TOP       ?= $(EQUIV_DIR)/ftc_top/placed.v
 SIM_GROUP_RPT := $(BUILD)/ftc_group/reports/scan_chains.rpt
@@ -326,17 +326,19 @@ OWN_CHECKS := own-flat-timing own-port-budgets own-taps own-insertion-delay own-
 .PHONY: signoff own-checks $(OWN_CHECKS)
 
 # Both levels by the sign-off command, the partition first, then the
-# own checks and the simulations, each run whatever the one before gave.
+# own checks and the simulations on the routed netlists, each run whatever
+# the one before gave.
 # The sign-off runs stand on lines of their own, so that make -n, which
 # runs every line that calls make, does not start them.
 SIGNOFF_MISSES := $(OWN_DIR)/signoff.misses
 
-signoff:
+signoff: group-views top-final
 	@mkdir -p $(OWN_DIR) && rm -f $(SIGNOFF_MISSES) && touch $(SIGNOFF_MISSES)
 	$(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) || echo ftc_group >> $(SIGNOFF_MISSES)
 	$(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) || echo ftc_top >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory simulations || echo simulations >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory simulations SIM_GROUP=$(GROUP_FINAL).v SIM_TOP=$(FLAT_TOP_NETLIST) \
+	  SIM_DIR=$(BUILD)/simulation_final || echo simulations >> $(SIGNOFF_MISSES)
 	@failed=$$(wc -l < $(SIGNOFF_MISSES)); echo "signoff: $$((4 - failed)) passed, $$failed failed"; \
 	  test $$failed -eq 0
 
