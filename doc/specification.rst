@@ -422,7 +422,9 @@ ports on its west edge. After mirroring every clock pin faces the vertical centr
 channel. The top's logic lies in strips around the array: south (sample input
 registers, and the aligner with its SRAM at the west end), north (residual
 output registers and monitors in track order), east (AHB slave and register
-file) and west (write-stream input and broadcast).
+file) and west (write-stream input and broadcast). The north strip holds over
+half of the top's cells, so it is made deep enough for them along the
+array's width, and placement keeps them there.
 
 A group is sized at 62% utilization from its synthesis. The top is sized at 64%,
 counted as the top's cells and the aligner SRAM over the core area outside the
@@ -501,22 +503,36 @@ current implementation are derived in the table below.
 ==========================================  =====================================================
 Quantity                                    Derivation and value
 ==========================================  =====================================================
-Partition cells                             21,986 synthesized, 26,159 placed with scan,
-                                            port buffers, SRAM delay cells and repair
+Partition cells                             21,986 synthesized, 25,699 placed with scan,
+                                            port buffers, SRAM delay cells and repair,
+                                            27,179 routed
 Partition outline                           Scan cell area at 62% beside four SRAMs,
-                                            1050.72 um x 1054.62 um
-Top cells                                   12,213 synthesized, 17,132 placed, against the
-                                            estimate of 30,000
+                                            1049.28 um x 1054.62 um
+Top cells                                   12,213 synthesized, 16,103 placed and 19,330
+                                            routed, against the estimate of 30,000
 Die                                         Array of 2 x 2 partitions with 40 um channels,
                                             strips sized from the top's area at 64%, the
                                             south strip at least the SRAM and its pin
-                                            channel: 2277.60 um x 2426.76 um, 5.53 mm2,
-                                            aspect ratio 1.065
-Top utilization                             58.4%, below 64% because the top's logic is 41%
-                                            of its estimate and the south strip depth is set
-                                            by the SRAM
+                                            channel, the north strip at least the monitors
+                                            and output registers: 2291.04 um x 2551.50 um,
+                                            5.846 mm2, aspect ratio 1.114
+Top utilization                             38.8% of the strips, below 64% because the
+                                            top's logic is 41% of its estimate and the
+                                            south and north strip depths are set by the
+                                            SRAM and by the monitors along the array
 SRAM read margin                            6.666 - 6.21 = 0.46 ns at the slow corner
 Link hold delay                             About 0.4 ns at the fast corner (section 12)
 Insertion delay margin                      5.1 - 3.8 = 1.3 ns (section 12)
 Static IR drop                              2.0% partition plus 1.0% top = 3.0% per rail
 ==========================================  =====================================================
+
+15 RTL freeze
+=============
+
+The RTL of both levels is frozen with the die outline of 2291.04 um x
+2551.50 um (5.846 mm2) and the partition outline of 1049.28 um x 1054.62 um
+that the utilization targets give. Both levels have been routed and streamed
+and have been through the sign-off command in both modes. A later change to
+the RTL needs a reason from a report, a review or a failing test, and is
+recorded with that reason.
+

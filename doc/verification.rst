@@ -255,9 +255,10 @@ file list for the RTL or the netlists and reads the log.
 6.3 Targets
 -----------
 
-The netlists are those of placement today, set by ``SIM_GROUP`` and
-``SIM_TOP``, and will be the routed ones. The targets are listed in the table
-below, with their time on one machine. The two damaged copies are made under
+The netlists are set by ``SIM_GROUP`` and ``SIM_TOP``. CI runs the targets
+on the placed netlists, and ``make signoff`` on the routed ones, with every
+hold buffer and diode of the final layouts. The targets are listed in the
+table below, with their time on one machine. The two damaged copies are made under
 the build folder from the real netlist and bench, and their targets pass only
 when the copy fails in the way given.
 
@@ -277,3 +278,18 @@ Target                    Design                                Time    Result
 ========================  ====================================  ======  ==========================
 
 ``make simulations`` runs them all.
+
+The routed netlists of run H7 gave the same results: every chain of both
+levels shifts its pattern intact, the cut chain is found, and no control
+output is unknown after reset.
+
+7 Continuous integration
+========================
+
+CI (``make ci``) runs the bench, the coverage check and the mutants at both
+levels through the sign-off command, and the flow at full size through
+detailed routing at both levels. It fails on an unlisted miss in any of
+them, on negative stage slack, router or antenna violations or unrouted
+nets that ``signoff/pending`` does not list, and on a failing equivalence
+proof or simulation. The coverage check runs without exclusions.
+

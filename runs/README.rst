@@ -25,12 +25,16 @@ T2     ftc_top     placement     +0.180    0        not run   not run     n/a   
 G3     ftc_group   global route  -0.277    n/a      n/a       0           n/a    see record
 G6     ftc_group   sign-off      +0.090    0        +0.144    0           0      460,125
 H4     ftc_top     route         -0.917    -11.43   +0.021    2,997       0      316,791
+H5     ftc_top     route         -0.041    -0.117   +0.074    1,873       0      293,857
+H6     ftc_top     route         +0.152    0        +0.070    2,723       1      310,132
+H7     ftc_top     sign-off      +0.346    0        +0.054    2,700       2      307,630
 =====  ==========  ============  ========  =======  ========  ==========  =====  ===========
 
 T1's overflow counts congested edges in a trial global route, not a full
 run. H4's counts overflowing global-route cells, and its detailed routing
 still ended with no violation. H4 used development views of the partition,
-as its record says.
+as its record says. H5 to H7 used the routed partition's views, and their
+DRC column counts the router's markers.
 G3's slack is before repair. From G6 on, slacks are from extracted
 parasitics and propagated clocks, hold at the fast corner.
 
@@ -40,5 +44,7 @@ The records are:
 - ``placement.rst``: P1, T1, P2 and T2, the first placements of both levels.
 - ``group_backend.rst``: G1 to G6, the partition's clock tree, routing and
   sign-off.
-- ``top_backend.rst``: H1 to H4, the top's H-tree, clock trees and routes.
+- ``top_backend.rst``: H1 to H7, the top's H-tree, clock trees, routes and
+  the changes that each sign-off of the top called for.
+- ``top_signoff.rst``: the sign-off command and the own checks on H7.
 - ``own_checks.rst``: the project's own sign-off checks on H4.

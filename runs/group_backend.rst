@@ -84,3 +84,20 @@ Sign-off reads +0.090 ns of setup at the slow corner, against +0.151 ns in the
 flow, because it scales the nominal extraction by 1.12 for the slow corner.
 Hold is +0.144 ns at the fast corner, static IR drop 0.149%, and power
 61.9 mW. Metal density was not checked, because the layout has no metal fill.
+
+5 Sign-off again on the rebuilt partition
+=========================================
+
+The partition was rebuilt at ``THREADS=4`` once the tool's own commands had
+moved into the flow's hooks. Its layout, views and figures came out as in
+G6, and the sign-off command gave SIGNOFF PASS again, the ``record`` check
+included (29 checks, 28 minutes with ``-j 4``):
+
+::
+
+    PASS  slack        39 of 39 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  record       17 of 17 items passed
+    figures: setup_slack_ns=0.090141 hold_slack_ns=0.14356 power_mw=61.909
+    SIGNOFF PASS ftc_group: 29 passed

@@ -69,3 +69,97 @@ congested southwest corner where monitor logic was also placed, and the top's
 register skew, which grows from 0.40 ns after the tree to 0.84 ns after
 routing against 0.7 ns. About 2,500 hold buffers were inserted at global
 route and are still to be counted against the 2% limit with the real views.
+
+3 Runs H5 to H7 on the routed partition's views
+===============================================
+
+From H5 on, the top is built on the routed partition's abstract and its
+slow, typical and fast views, each written in a session of its own. Both
+runs used ``THREADS=4``.
+
+=====  ========  ===============  ============  ========  ============  ======  ======================
+Run    Stage     Setup WNS / TNS  Hold slow /   Setup     Overflow      DRC     Cells, area (um2)
+                 (ns)             fast (ns)     fast
+=====  ========  ===============  ============  ========  ============  ======  ======================
+H5     route     -0.041 / -0.117  +0.097 /      +1.879    1,873 gcells  0       18,416, 293,857
+                                  +0.074
+H6     CTS       +0.116 / 0       +0.222 /      +2.198    n/a           n/a     17,028, 286,565
+                                  +0.051
+H6     route     +0.152 / 0       +0.315 /      +1.849    2,723 gcells  1       20,298, 310,132
+                                  +0.070
+H7     CTS       +0.395 / 0       +0.230 /      +2.091    n/a           n/a     16,686, 283,663
+                                  +0.050
+H7     route     +0.346 / 0       +0.304 /      +2.085    2,700 gcells  2       19,330, 307,630
+                                  +0.054
+=====  ========  ===============  ============  ========  ============  ======  ======================
+
+H5 sized the north strip for the monitors and output registers (175,552 um2
+of cells, 166.32 um deep), which a region held there during global
+placement. In H4 the placer had spread them over the south and west strips,
+where the aligner's paths and the monitor wires crowded the southwest
+corner. The die grew to 2291.04 um x 2551.50 um. A trial sign-off of H5
+failed four checks: six H-tree cells in the centre rows were cut off from
+the grid, one SRAM address net read an antenna ratio of 201 against 200, the
+SRAM read path missed by 0.054 ns, shift-mode recovery from ``core_rst_n``
+missed by 1.82 ns against a one-period bound, and the SRAM's read data and
+the scan enable at the monitors broke their load and slew limits.
+
+H6 holds the fixes for each of these:
+
+- The centre rows get one TopMetal1 pad per supply, each spanning every
+  row with a via stack on every rail of its net. H5 had via stacks only on
+  rails under their own TopMetal2 strap.
+- The SRAM outputs are held to 64 fF, the last load of their delay tables,
+  and the 20 read registers are fixed in the pin channel beside their data
+  pins. The repairs had pulled them up to 700 um away, and H6's first
+  routes missed by 0.27 ns through load buffers.
+- The SRAM's inputs get diodes, as the partitions' pins do.
+- Hold repair sees the shift paths, with ``scan_en`` free and the chain
+  ports timed at a minimum of 0 against their clocks.
+- In shift mode the resets are timed as 10 ns inputs against the shift
+  clock, like every other port of the mode.
+- Design repair runs on the global routes, and timing repair on the
+  extracted wires after detailed routing. Antenna repair rounds follow,
+  since the router mends antennas only on a route with no marker left.
+
+H6 meets setup and hold at every corner. Its tap spread is 1 ps at each
+corner, the insertion delay 2.81 ns (slow) and the SRAM leads its registers
+by 0.01 ns. Left open are the top's register skew, 0.751 ns at the slow
+corner against 0.7 ns (2.057 to 2.808 ns), four antenna nets that the repair
+could not mend (into a partition and beside the SRAM) and one router marker
+at ``u_group3/cfg_wdata[25]``. The marker is a Metal3 spacing between the
+top's wire and the abstract's obstruction that starts at the pin's own
+edge; the abstract gives the partition's inner metal no net.
+
+A sign-off of H6 failed five checks besides the record. Setup missed by
+0.215 ns on ``u_regfile.cfg_write`` to ``u_group1/cfg_write``, and one
+register output carried 314 fF against 300 fF, because the sign-off reads
+the slow corner's wire capacitance at 1.12 times the extraction rules'
+nominal value, which the flow had timed. The four antenna nets broke the
+rule, the rows next to the array dropped 2.39% of VDD against 1%, and 14
+NWell notches broke NW.b where fill had left gaps under the SRAM's pin
+channel and in the centre rows. The constraint check also refused
+budgets on the chain ports, which the limits do not give.
+
+H7 is the current flow, with these changes:
+
+- The repair on extracted wires keeps 12% of wire capacitance in hand
+  near its target, and as much margin on the slew and load limits.
+- Nets that the antenna rounds leave get diodes in free sites beside
+  their gates. None was left in H7.
+- The placement blockages are removed before fill, so that every gap in
+  the rows is filled.
+- The power grid's TopMetal1 obstruction covers the partitions and their
+  channels but not their halos, so that the straps reach the rows next to
+  the array.
+- The chain ports keep their functional bound, and the flow opens the
+  shift paths to its hold repair by itself.
+
+H7 meets setup at +0.346 ns and hold at +0.054 ns in the flow. Its taps
+lie within 1 ps, the insertion delay is 2.77 ns and the top's register
+skew 0.604 ns at the slow corner. The router leaves two Metal3 markers, at
+``u_group3/cfg_wdata[25]`` and the same pin of the mirrored ``u_group2``,
+where the top's wire meets the abstract's obstruction at the pin's own
+edge. The sign-off's DRC of the merged layout (run H6 and H7) finds no
+Metal3 fault there.
+
