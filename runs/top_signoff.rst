@@ -85,3 +85,20 @@ is met at both corners in both modes.
 ``make simulations`` on H7's routed netlists (every hold buffer and diode
 included) found every chain of both levels shifting its pattern intact, the
 cut chain of the damaged copy, and no control output unknown after reset.
+
+4 End to end
+============
+
+``make signoff`` from a clean checkout of commit ``c1263b6`` rebuilt both
+levels to GDS and ran both sign-offs, the own checks and the simulations in
+69 minutes with ``THREADS=4``. Its last lines:
+
+::
+
+    SIGNOFF PASS ftc_group: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS ftc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    own-checks: 10 passed, 0 failed
+    signoff: 4 passed, 0 failed
+
+The top's ``record`` check passed there against the figures of H7.
+

@@ -100,4 +100,8 @@ level. `build/` may be a link to a scratch disk.
 | `make cell-count` | Cell counts of both levels |
 | `python3 model/make_cases.py` | Regenerates the bench cases from the model |
 
-`.ci/run` installs what it needs and runs `make ci`.
+`.ci/run` installs what it needs and runs `make ci` (12 minutes from a
+clean checkout at commit `c1263b6`). `make signoff` ran from a clean
+checkout of the same commit in 69 minutes with `THREADS=4`: both sign-offs
+PASS, the own checks 10 passed (their misses listed), and the simulations on
+the routed netlists passed.
