@@ -33,6 +33,15 @@ set diode_master [[ord::get_db] findMaster $antenna_cell]
 set diodes  0
 set skipped 0
 
+proc place_diode {name net x y orientation status} {
+  global block dbu diode_master
+  set inst [odb::dbInst_create $block $diode_master $name]
+  [$inst findITerm A] connect $net
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus $status
+}
+
 proc add_diode {net x y} {
   global block dbu diode_master diodes skipped antenna_reach
   set width [expr {double([$diode_master getWidth]) / $dbu}]
@@ -52,12 +61,7 @@ proc add_diode {net x y} {
     incr skipped
     return
   }
-  lassign $best row_x row_y orientation
-  set inst [odb::dbInst_create $block $diode_master partition_diode_$diodes]
-  [$inst findITerm A] connect $net
-  $inst setOrient $orientation
-  $inst setLocation [expr {round($row_x * $dbu)}] [expr {round($row_y * $dbu)}]
-  $inst setPlacementStatus PLACED
+  place_diode partition_diode_$diodes $net {*}$best PLACED
   incr diodes
 }
 
@@ -213,12 +217,7 @@ if {$antenna_faults > 0} {
       if {![$load isInputSignal] || [[[$load getInst] getMaster] getName] eq $antenna_cell} continue
       set spot [free_site {*}[pin_centre $load] $width]
       if {$spot eq ""} continue
-      lassign $spot spot_x spot_y orientation
-      set inst [odb::dbInst_create $block $diode_master gate_diode_$gate_diodes]
-      [$inst findITerm A] connect $net
-      $inst setOrient $orientation
-      $inst setLocation [expr {round($spot_x * $dbu)}] [expr {round($spot_y * $dbu)}]
-      $inst setPlacementStatus FIRM
+      place_diode gate_diode_$gate_diodes $net {*}$spot FIRM
       incr gate_diodes
     }
   }
