@@ -14,9 +14,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # =====================================================================
 # Outline
 # =====================================================================
-# The core holds the macros and the standard cells at the planned
-# utilization, with every flip-flop counted at the size of its scan twin.
-# It is square, and the die adds the pin margins.
+# The core holds the macros and the routed standard cells at the planned
+# utilization: every flip-flop counted at the size of its scan twin, and
+# the sum raised by the growth from synthesis to the routed layout. The
+# core is square, and the die adds the pin margins.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -37,7 +38,7 @@ set site       [[$db findMaster sg13g2_inv_1] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_side [expr {sqrt($macro_area + $cell_area / $utilization)}]
+set core_side [expr {sqrt($macro_area + $cell_area * $area_growth / $utilization)}]
 set rows      [expr {int(ceil($core_side / $row_height))}]
 set sites     [expr {int(ceil($core_side / $site_width))}]
 

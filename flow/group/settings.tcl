@@ -16,8 +16,13 @@ set dont_use_cells {
 # =====================================================================
 # Floorplan
 # =====================================================================
-# Utilization is the scan cell area over the core less the macros
+# Utilization is the routed cell area over the core less the macros
 set utilization        0.62
+
+# Routed cell area over the synthesized scan cell area, for the outline.
+# Port buffers, SRAM delay cells, the clock tree and repair added 10.2%
+# in the routed partition of run G6.
+set area_growth        1.10
 set row_site           CoreSite
 set core_margin_x      10.08
 set core_margin_y      11.34
