@@ -370,8 +370,8 @@ own-taps: $(FLAT_FUNC) scripts/own_checks.py
 own-insertion-delay: $(FLAT_FUNC) scripts/own_checks.py
 	$(OWN_CHECK) insertion $(FLAT_FUNC)
 
-own-skew: $(FLAT_FUNC) scripts/own_checks.py
-	$(OWN_CHECK) skew $(FLAT_FUNC)
+own-skew: $(FLAT_ALL) scripts/own_checks.py
+	$(OWN_CHECK) skew $(FLAT_ALL)
 
 own-hold-buffers: $(FLAT_TOP_NETLIST) $(FLAT_GROUP_NETLIST) scripts/own_checks.py
 	$(OWN_CHECK) hold-buffers --lef $(STDCELL_LEF) --lef $(SRAM_LEF) \
@@ -411,7 +411,7 @@ own-floorplan: $(OWN_DIR)/floorplan/pending $(OWN_GROUP_FINAL).def $(OWN_TOP_DB)
 # on a register beside the aligner SRAM, a clock-path slew limit of 50 ps,
 # link budgets of 0.5 ns, 3,000 more hold buffers in the partition and a
 # TopMetal2 strap 3 um from a wide one. A flat record cut short must fail
-# as unreadable.
+# as unreadable, and so must skew without the shift mode.
 CASE_DIR  := $(OWN_DIR)/cases
 CASE_MAKE  = python3 scripts/own_check_cases.py
 CASE_FAIL  = python3 scripts/own_checks.py
@@ -431,9 +431,11 @@ own-cases: $(FLAT_DIR)/func_slow.txt $(CASE_SDCS) $(CASE_SDCS:.sdc=.txt) $(CASE_
 	grep -q "tap_spread_slow: .*(miss)" $(CASE_DIR)/taps.log
 	! $(CASE_FAIL) insertion $(CASE_DIR)/late-tap.txt > $(CASE_DIR)/insertion.log
 	grep -q "insertion_delay_slow: .*(miss)" $(CASE_DIR)/insertion.log
-	! $(CASE_FAIL) skew --corners slow $(CASE_DIR)/late-tap.txt > $(CASE_DIR)/skew.log
-	grep -q "skew_core_clk_slow: .*(miss)" $(CASE_DIR)/skew.log
-	grep -q "sram_lead_slow: .*(miss)" $(CASE_DIR)/skew.log
+	! $(CASE_FAIL) skew --modes func --corners slow $(CASE_DIR)/late-tap.txt > $(CASE_DIR)/skew.log
+	grep -q "skew_core_clk_slow_func: .*(miss)" $(CASE_DIR)/skew.log
+	grep -q "sram_lead_slow_func: .*(miss)" $(CASE_DIR)/skew.log
+	! $(CASE_FAIL) skew --corners slow $(FLAT_DIR)/func_slow.txt > $(CASE_DIR)/skew_modes.log
+	grep -q "can't check: no shift-mode session at the slow corner" $(CASE_DIR)/skew_modes.log
 	! $(CASE_FAIL) clock-slew --sdc func=$(CASE_DIR)/slew-limit.sdc $(CASE_DIR)/slew-limit.txt > $(CASE_DIR)/slew.log
 	grep -q "clock_slew_slow_func: .*(miss)" $(CASE_DIR)/slew.log
 	! $(CASE_FAIL) hold-buffers --lef $(STDCELL_LEF) --lef $(SRAM_LEF) --group $(CASE_DIR)/group_hold.v \

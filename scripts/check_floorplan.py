@@ -19,7 +19,7 @@ TARGETS = {
     "group": {"utilization": 0.62, "max_routing_layer": "Metal5",
               "chains": {0: "core_clk", 1: "core_clk"}},
 }
-UTILIZATION_TOLERANCE = 0.04
+UTILIZATION_TOLERANCE = 0.02
 MAX_CHANNEL_UM = 40.0
 MAX_ASPECT_RATIO = 1.3
 MAX_DIE_AREA_MM2 = 7.0

@@ -37,16 +37,139 @@ proc read_parasitics {} {
   }
 }
 
+proc read_constraints {} {
+  read_sdc $::env(FLAT_SDC)
+  set_propagated_clock [all_clocks]
+  read_parasitics
+}
+
 read_parasitics
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-read_parasitics
+read_constraints
+
+# =====================================================================
+# Clock arrivals
+# =====================================================================
+# Early and late latency of a clock's edge at a pin, whichever way the
+# pin itself switches
+proc latency {pin clock edge} {
+  with_output_to_variable text [list report_arrival -digits 5 $pin]
+  set mark [expr {$edge eq "rise" ? "^" : "v"}]
+  set edge_time [expr {$edge eq "rise" ? 0.0 : [sta::time_sta_ui [lindex [$clock waveform] 1]]}]
+  set head [string map {( \\( ) \\) ^ \\^} "([get_name $clock] $mark)"]
+  if {![regexp "$head r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
+    error "flat_timing: no [get_name $clock] arrival at [get_full_name $pin]"
+  }
+  foreach {early late} [list $rise_early $rise_late $fall_early $fall_late] {
+    if {[string is double -strict $early] && [string is double -strict $late]} {
+      return [list [expr {$early - $edge_time}] [expr {$late - $edge_time}]]
+    }
+  }
+  error "flat_timing: no [get_name $clock] arrival at [get_full_name $pin]"
+}
+
+proc owner {name} {
+  foreach group $::groups {
+    if {[string match $group/* $name]} {
+      return $group
+    }
+  }
+  return top
+}
+
+# =====================================================================
+# Port reference
+# =====================================================================
+# Flat, the constraints' helper would take the mean over every register
+# of both levels. The specification counts the top's budgets from the mean
+# at the top's port registers, so the constraints are read again with the
+# port register nearest that mean as the reference.
+set top_registers {}
+foreach clock [all_clocks] {
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_full_name [$pin instance]]
+    set master [get_property [$pin instance] ref_name]
+    if {[string match sg13g2_*lgcp* $master] || [string match RM_* $master] || [owner $cell] ne "top"} continue
+    dict set top_registers $cell [list [get_name $clock] $pin]
+  }
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set data_inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
+
+# Registers at the far end of every port path that starts and ends on
+# the same clock
+set port_registers {}
+foreach {ends side} [list \
+    [find_timing_paths -from $data_inputs -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1] endpoint \
+    [find_timing_paths -to [all_outputs] -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1] startpoint] {
+  foreach end $ends {
+    set start_clock [get_property $end startpoint_clock]
+    set end_clock [get_property $end endpoint_clock]
+    if {$start_clock eq "" || $end_clock eq "" || [get_name $start_clock] ne [get_name $end_clock]} continue
+    set cell [get_full_name [[get_property $end $side] instance]]
+    if {![dict exists $top_registers $cell]} continue
+    lassign [dict get $top_registers $cell] clock pin
+    if {$clock eq [get_name $start_clock]} {
+      dict set port_registers $clock $cell $pin
+    }
+  }
+}
+
+set port_reference {}
+dict for {clock cells} $port_registers {
+  set times {}
+  dict for {cell pin} $cells {
+    lassign [latency $pin [get_clocks $clock] rise] early late
+    lappend times [list [expr {($early + $late) / 2}] $cell $pin $early $late]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 0}]] / [llength $times]}]
+  set nearest [lindex [lsort -real -index 0 [lmap time [lsort -index 1 $times] {
+    list [expr {abs([lindex $time 0] - $mean)}] {*}[lrange $time 2 end]
+  }]] 0]
+  dict set port_reference $clock [list $mean [llength $times] {*}[lrange $nearest 1 end]]
+}
+
+proc port_reference {clock} {
+  set name [get_name [get_clocks $clock]]
+  if {![dict exists $::port_reference $name]} {
+    error "flat_timing: no port register of $name"
+  }
+  dict set ::port_reference_taken $name 1
+  return [list -clock $name -reference_pin [lindex [dict get $::port_reference $name] 2]]
+}
+
+# The constraints source the helper again, which redefines at_mean_arrival
+proc take_port_reference {args} {
+  if {[info procs ::at_mean_arrival] ne ""} {
+    proc ::at_mean_arrival {clock} {port_reference $clock}
+  }
+}
+
+set port_reference_taken {}
+trace add execution source leave take_port_reference
+read_constraints
+trace remove execution source leave take_port_reference
+
+foreach clock [dict keys $port_reference] {
+  if {![dict exists $port_reference_taken $clock]} {
+    error "flat_timing: the constraints take no port reference for $clock"
+  }
+}
 
 set data [open $::env(FLAT_OUT).txt w]
 puts $data "session $::env(FLAT_MODE) $::env(FLAT_CORNER) [join $groups ,]"
 foreach clock [all_clocks] {
   puts $data "period [get_name $clock] [get_property $clock period]"
+}
+dict for {clock reference} $port_reference {
+  lassign $reference mean count pin early late
+  puts $data [format "reference %s %.5f %d %s %.5f %.5f" $clock $mean $count [get_full_name $pin] $early $late]
 }
 
 # =====================================================================
@@ -90,35 +213,8 @@ foreach side {max min} {
 close $paths
 
 # =====================================================================
-# Clock arrivals
+# Clock pins
 # =====================================================================
-# Early and late latency of a clock's edge at a pin, whichever way the
-# pin itself switches
-proc latency {pin clock edge} {
-  with_output_to_variable text [list report_arrival -digits 5 $pin]
-  set mark [expr {$edge eq "rise" ? "^" : "v"}]
-  set edge_time [expr {$edge eq "rise" ? 0.0 : [sta::time_sta_ui [lindex [$clock waveform] 1]]}]
-  set head [string map {( \\( ) \\) ^ \\^} "([get_name $clock] $mark)"]
-  if {![regexp "$head r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
-    error "flat_timing: no [get_name $clock] arrival at [get_full_name $pin]"
-  }
-  foreach {early late} [list $rise_early $rise_late $fall_early $fall_late] {
-    if {[string is double -strict $early] && [string is double -strict $late]} {
-      return [list [expr {$early - $edge_time}] [expr {$late - $edge_time}]]
-    }
-  }
-  error "flat_timing: no [get_name $clock] arrival at [get_full_name $pin]"
-}
-
-proc owner {name} {
-  foreach group $::groups {
-    if {[string match $group/* $name]} {
-      return $group
-    }
-  }
-  return top
-}
-
 # Registers and SRAMs with their level, clock gates aside
 set clock_pin_of {}
 foreach clock [all_clocks] {

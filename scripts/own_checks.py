@@ -63,7 +63,7 @@ class Verdict(OpenItems):
 class Session:
     def __init__(self, path):
         self.path = path
-        self.periods, self.slack, self.unannotated = {}, {}, []
+        self.periods, self.slack, self.references, self.unannotated = {}, {}, {}, []
         self.clocks, self.taps, self.neighbours, self.ports, self.slews = [], [], [], [], []
         self.floating = None
         ended = False
@@ -82,11 +82,12 @@ class Session:
             ended = words[0] == "end"
         if not ended:
             raise Unreadable(f"{path} ends before its last record")
-        if not self.clocks or {t[0] for t in self.taps} != set(self.groups) or set(self.slack) != {"setup", "hold"}:
-            raise Unreadable(f"{path} lacks clock arrivals, taps or slacks")
+        if (not self.clocks or not self.references or {t[0] for t in self.taps} != set(self.groups)
+                or set(self.slack) != {"setup", "hold"}):
+            raise Unreadable(f"{path} lacks clock arrivals, port references, taps or slacks")
 
-    LENGTHS = {"session": 4, "period": 3, "floating": 2, "unannotated": 2, "slack": 5, "clock": 7, "tap": 5,
-               "neighbour": 3, "port": 13, "slew": 5, "end": 1}
+    LENGTHS = {"session": 4, "period": 3, "reference": 7, "floating": 2, "unannotated": 2, "slack": 5, "clock": 7,
+               "tap": 5, "neighbour": 3, "port": 13, "slew": 5, "end": 1}
 
     def record(self, words):
         kind = words[0]
@@ -97,6 +98,8 @@ class Session:
             self.groups = groups.split(",")
         elif kind == "period":
             self.periods[words[1]] = float(words[2])
+        elif kind == "reference":
+            self.references[words[1]] = (float(words[2]), int(words[3]), words[4], float(words[5]), float(words[6]))
         elif kind == "floating":
             self.floating = int(words[1])
         elif kind == "unannotated":
@@ -150,6 +153,15 @@ def functional(sessions, corners):
     return [found[corner] for corner in corners]
 
 
+def every_session(sessions, modes, corners):
+    found = {(s.mode, s.corner): s for s in sessions}
+    for mode in modes:
+        for corner in corners:
+            if (mode, corner) not in found:
+                raise Unreadable(f"no {mode}-mode session at the {corner} corner")
+    return [found[mode, corner] for mode in modes for corner in corners]
+
+
 # =====================================================================
 # Checks on flat timing
 # =====================================================================
@@ -159,6 +171,9 @@ def check_flat(args):
     sessions = read_sessions(args.data)
     for session in sessions:
         verdict.say(f"{session.name()}: {session.floating} drivers without loads have no parasitics")
+        for clock, (mean, count, pin, early, late) in sorted(session.references.items()):
+            verdict.say(f"{session.name()}: {clock} ports count from {mean:.3f} ns, the mean over {count} port "
+                        f"registers, at {pin} ({early:.3f} ns early, {late:.3f} ns late)")
         for check in ("setup", "hold"):
             worst, total, count = session.slack[check]
             verdict.judge(f"flat_{check}_{session.corner}_{session.mode}", worst >= 0,
@@ -287,21 +302,42 @@ def check_insertion(args):
     return verdict.close(f"insertion delay {late:.3f} ns")
 
 
+def spread(times):
+    return max(times) - min(times)
+
+
 def check_skew(args):
     verdict = Verdict("skew", ("skew_", "sram_lead_"), args.pending)
+    sessions = every_session(read_sessions(args.data), args.modes, args.corners)
     worst_skew = worst_lead = 0.0
-    for session in functional(read_sessions(args.data), args.corners):
+    for session in sessions:
+        where = f"{session.corner}_{session.mode}"
+        levels = {owner for clock, _, _, owner, _, _ in session.clocks if clock == TREE_CLOCK}
+        missing = sorted(set(session.groups + ["top"]) - levels)
+        if missing:
+            raise Unreadable(f"{session.path}: no {TREE_CLOCK} clock pin in {missing[0]}")
+
         by_clock = {}
         for clock, pin, sink, owner, early, late in session.clocks:
-            by_clock.setdefault(clock, []).append((late, pin))
+            by_clock.setdefault(clock, []).append((late, pin, sink, owner, early))
         for clock, arrivals in sorted(by_clock.items()):
             low, high = min(arrivals), max(arrivals)
             skew = high[0] - low[0]
             if clock == TREE_CLOCK:
                 worst_skew = max(worst_skew, skew)
-            verdict.judge(f"skew_{clock}_{session.corner}", skew <= SKEW_NS,
-                          f"{skew:.3f} ns over {len(arrivals)} clock pins, {low[0]:.3f} ns at {low[1]} "
-                          f"to {high[0]:.3f} ns at {high[1]}")
+            srams = sum(1 for arrival in arrivals if arrival[2] == "sram")
+            verdict.judge(f"skew_{clock}_{where}", skew <= SKEW_NS,
+                          f"{skew:.3f} ns over {len(arrivals) - srams} flip-flop and {srams} SRAM clock pins of "
+                          f"both levels, {low[0]:.3f} ns at {low[1]} to {high[0]:.3f} ns at {high[1]}")
+
+            # The top's registers alone, as the sign-off and the flow's
+            # clock report count them
+            top = [(early, late) for late, _, sink, owner, early in arrivals if owner == "top" and sink == "flop"]
+            if top:
+                verdict.say(f"skew_{clock}_{where}: top registers alone {spread([l for _, l in top]):.3f} ns late, "
+                            f"{spread([(e + l) / 2 for e, l in top]):.3f} ns midway, "
+                            f"{max(l for _, l in top) - min(e for e, _ in top):.3f} ns from the earliest early to "
+                            f"the latest late arrival, over {len(top)} registers")
 
         # Lead of each SRAM's earlier clock pin over the latest register
         # around it, and over their mean
@@ -320,10 +356,11 @@ def check_skew(args):
                        for s in sram_pins)
         lead, mean_lead, sram = leads[-1]
         worst_lead = max(worst_lead, lead)
-        verdict.judge(f"sram_lead_{session.corner}", lead <= SRAM_LEAD_NS,
+        verdict.judge(f"sram_lead_{where}", lead <= SRAM_LEAD_NS,
                       f"{lead:.3f} ns before the latest register around {sram} ({mean_lead:.3f} ns before "
                       f"their mean), against {SRAM_LEAD_NS} ns, {len(leads)} SRAMs")
-    return verdict.close(f"{TREE_CLOCK} skew {worst_skew:.3f} ns, SRAM lead {worst_lead:.3f} ns")
+    return verdict.close(f"{TREE_CLOCK} skew {worst_skew:.3f} ns, SRAM lead {worst_lead:.3f} ns "
+                         f"over {len(sessions)} sessions")
 
 
 # =====================================================================
@@ -556,6 +593,8 @@ def main():
                                ("skew", check_skew, ["slow", "fast"])):
         sub = checks.add_parser(name)
         sub.add_argument("--corners", type=lambda text: text.split(","), default=corners)
+        if name == "skew":
+            sub.add_argument("--modes", type=lambda text: text.split(","), default=["func", "shift"])
         sub.add_argument("data", nargs="+")
         sub.set_defaults(run=run)
 
