@@ -1,14 +1,14 @@
 .. ---------------------------------------------------------------------
 .. verification.rst
-.. Test plan of the top-level testbench
+.. Test plan of the top-level and partition testbenches
 .. ---------------------------------------------------------------------
 
 =================================
 Callandera-FTC verification plan
 =================================
 
-1 Testbench
-===========
+1 Testbenches
+=============
 
 The testbench ``ftc_tb`` drives ``ftc_top`` at its ports only and compares
 every output with the results of a bit-exact reference model. The expected
@@ -29,6 +29,26 @@ They are rebuilt with ``python3 model/make_cases.py``, which takes about a
 minute, and every file must be listed among the bench data. The generator reads
 ``FAR_TAPS`` from the shared package, so the files must be rebuilt when it
 changes. Every run reads ``PARAM``, which fails on a stale file.
+
+The partition testbench ``ftc_group_tb`` drives ``ftc_group`` alone, at the
+ports that the interface specification gives in section 2. It can therefore
+send what the top never sends: a coefficient tap at or above ``FAR_TAPS``,
+any writer or link absent, arbitrary link inputs and an access right after
+``ADAPT`` is cleared. Its expected values come from a cycle-based model of
+the partition at its ports, written from section 6 of the block
+specification. The model and the case generator are in
+``model/make_group_cases.py``, which writes ``tests/cases/group_<run>.hex``
+in a few seconds (``python3 model/make_group_cases.py``). A file holds every
+input of every cycle with the expected outputs, and it must not be edited.
+Its header holds ``FAR_TAPS``, which the bench compares with the shared
+package, and every cycle word holds its own cycle number, so a stale or
+truncated file fails.
+
+Both benches run in the partition's sign-off configuration. ``ftc_tb`` is
+the design's own bench there, and ``ftc_group_tb`` is an extra bench. The
+sign-off command counts an extra bench for the coverage and mutants checks
+but not at a release, so at a release the partition's mutants are judged by
+``ftc_tb`` alone, with the figures of run M1 (section 5).
 
 2 Checks
 ========
@@ -68,6 +88,38 @@ The core period is taken from ``+period_ns``. ``fabric_clk`` runs at 12.5 ns,
 offset by 2.371 ns. A watchdog ends a run that exceeds its case length by 3,000
 core cycles. The last line of a passing run is ``BENCH PASS``. With ``+trace``
 every host operation is printed with its response and the cycles it took.
+
+The partition testbench also changes its inputs and samples its outputs on
+the falling edge. It compares ``res_data`` and both link residuals on every
+cycle, the cycles in reset included, ``cfg_clear_done`` on every cycle and
+the link field outputs for every valid write word. ``cfg_drained`` is
+compared where the interface fixes it: clear once ``ADAPT`` has been set at
+two successive edges, and set once ``ADAPT`` has been clear for twelve edges or since
+the release, when every update has been written. Each request must get
+exactly one ``cfg_ack`` within eight cycles, with the expected ``cfg_error``
+and, for an accepted read, ``cfg_rdata``. An acknowledge without a request
+fails. A watchdog ends a run 200 cycles after its case length, and with
+``+trace`` every request is printed with its answer and latency.
+
+The bench holds a request's signals until the next request, as the top's
+register file does. The interface asks for them only until ``cfg_ack``, but
+the partition needs ``cfg_write`` of a table write for two more cycles
+(section 5). With ``+release_at_ack`` the bench drives the case's other
+values from the cycle after ``cfg_ack``, which shows this.
+
+The generator keeps every case to what the interface fixes, and refuses a
+case that leaves it. The access rule holds still from two edges before a
+request to the end of its answer window, except for the requests refused
+for ``DRAINED`` alone. Each of these is sent one cycle after ``ADAPT`` is
+cleared, with updates in flight for six more cycles. An
+accepted write lands among invalid write words, so that no output depends
+on the edge at which it is made. ``ADAPT`` does not change while a request
+is open, and no request is open near a reset. The steps hold still from
+R - 1 to R + 8 of every update, because the specifications do not say at
+which of these edges they are taken. The field input of an absent link is
+driven as zero, as the top ties it, and its residual input at random. An own
+writer is absent only with ``NEAR_STEP`` at 0 and its table at zero, because
+the specifications give no rule for the near part of an absent own writer.
 
 3 Runs
 ======
@@ -141,6 +193,48 @@ After a fabric reset that interrupts a write, the written register may hold
 either value, as the interface specification allows. The bench then accepts
 both, but requires the new value when the transfer ended with OKAY.
 
+The partition testbench's runs are selected in the same way and listed in
+the table below, with their length in core cycles and their number of
+requests. Local writers are numbered -3 to +6, as on ``wr_present``.
+
+====================  ======  ====  =============================================
+Run                   Cycles  Req.  Coverage
+====================  ======  ====  =============================================
+``group_stream``      3374    99    Every writer and both links present, random
+                                    samples, write words with valid gaps and
+                                    link inputs. Access refused during the
+                                    clear, ``ADAPT`` set across its end, access
+                                    refused for ``DRAINED`` alone, taps at and
+                                    above ``FAR_TAPS`` read, written and refused
+                                    with the bank read back, fields and
+                                    coefficients preloaded at their limits and
+                                    driven past both by constant words and
+                                    extreme samples, access refused while
+                                    adapting, and a core reset in mid-traffic
+                                    with the second clear. ``scan_rst_n``
+                                    pulses change nothing.
+``group_absent``      2459    83    Writers -3, -1, +4 and +6 and both links
+                                    absent. Fields of the readers beyond the
+                                    links and every coefficient of the absent
+                                    writers preloaded, adapted against and read
+                                    back unchanged.
+``group_own_absent``  2475    101   Writers -2, 0 to 3 and +5 absent, which are
+                                    those present in ``group_absent``, with
+                                    ``NEAR_STEP`` at 0. Every coefficient of the
+                                    absent writers preloaded, adapted against
+                                    and read back unchanged.
+``group_test_mode``   1888    41    The test mode throughout, reset by
+                                    ``scan_rst_n``, from random register and
+                                    SRAM contents. Adapting across the end of
+                                    both clears, a reset in mid-traffic and
+                                    ``core_rst_n`` pulses that change nothing.
+====================  ======  ====  =============================================
+
+The ``group_test_mode`` run is given ``+verilator+rand+reset+2``. Every
+writer is absent in one of ``group_absent`` and ``group_own_absent``, so
+every far bank is read back after adapting with its writer absent. The four
+runs also pass in the flow's simulator (``tools/README.rst``) in four states.
+
 4 Figures
 =========
 
@@ -158,20 +252,35 @@ Figure                   Result    Measurement
                                    observed on ``res_data``.
 =======================  ========  ============================================
 
-All eleven runs take about 8 s of simulation together.
+All eleven runs take about 8 s of simulation together. In run M2 (section
+5) they took 6.1 s, and the four partition runs 0.16 s in its coverage step,
+by Verilator's own count. In that step the partition runs alone reach all
+315 line points of the partition's RTL.
 
 5 Limits of the plan
 ====================
 
-``DRAINED`` is clear with ``ADAPT`` clear only for the few cycles in which
-the last updates complete, at a time that the host cannot place. Access
-refused for ``DRAINED`` alone is therefore not tested, and the ERROR while
-``DRAINED`` is clear is tested with ``ADAPT`` set.
+At the top, ``DRAINED`` is clear with ``ADAPT`` clear only for the few cycles
+in which the last updates complete, at a time that the host cannot place.
+``ftc_tb`` therefore tests the ERROR while ``DRAINED`` is clear with ``ADAPT``
+set. The partition testbench tests access refused for ``DRAINED`` alone at
+every end of adaptation.
 
-The testbench holds ``scan_en`` at 0. The RTL has no chains, and with
+The testbenches hold ``scan_en`` at 0. The RTL has no chains, and with
 ``scan_en`` at 1 it would open every clock gate and go on computing, while in
 the netlist every flip-flop takes its chain input. The shift mode is therefore
 checked on the netlists alone (section 6).
+
+The partition answers a table write a second time when ``cfg_write`` is low
+in the second cycle after the write's ``cfg_ack``. Its access unit takes the
+direction on every edge and answers a table read from its third pending
+stage, which the write reaches two cycles after its own answer. The
+interface asks for the request signals only until ``cfg_ack``. The top's
+register file holds them until its next request, so the chip is not
+affected, and the partition testbench does the same. With
+``+release_at_ack`` the ``group_stream`` run fails with two such answers and
+``group_absent`` with four, one after each accepted table write whose
+following cycles drive ``cfg_write`` low.
 
 Some mutants of the RTL change no output under any input sequence that the
 specifications allow, in the functional or the test mode, and are left as
@@ -190,26 +299,57 @@ survivors:
   is loaded on every edge together with the request flag, which is reset, and
   it is read only while that flag is set, so no value that it holds after a
   reset is used.
-- The clock gate of a far bank held open, by its test enable inverted or by
-  the reset term of its enable stuck high, where the bank's writer is present.
-  Outside an update and a host write the step is zero, and the next value of
-  every tap equals the held one. The partition's survivors of this kind lie at
-  reader 0, local offset -3, and reader 1, local offset +2, whose writers are
-  present in all four groups. A bank of an absent writer would take updates,
-  which the ``links`` run reads.
 - Port A's enable or write flag of a near table, or the request flag of a
   group's access unit, without its reset. Such a register is then loaded on
   every edge. While the partition is in reset the clear sequencer asks for the
-  write of entry 0 and the top raises no request, so the first edge in reset
+  write of entry 0 and no request is raised, so the first edge in reset
   loads the reset value. A core reset of the minimum length spans seven core
   edges, and in the functional mode the distribution stages hold the groups in
   reset for four edges after the release. Only a core reset pulse in the test
   mode that contains no core edge, far below the minimum length, leaves entry 0
-  uncleared and so shows the flags of port A.
-- The partition's own refusal of a coefficient tap at or above ``FAR_TAPS``
-  stuck off. The register file refuses such an address itself and sends a
-  coefficient request to a group only for a tap below ``FAR_TAPS``, and the
-  refusal is read only with a request.
+  uncleared and so shows the flags of port A. The interface does not say what
+  the partition does with a request raised while it is in reset, so neither
+  testbench raises one.
+
+The mutants check of the sign-off command was run on the partition twice.
+Run M1 had ``ftc_tb`` alone, and run M2 both testbenches, with the design,
+bench and coverage checks. Both drew the same 30 mutants over all modules
+and 20 in control logic. The survivors of M1 are listed in the table below,
+by the number that the command gives them.
+
+======  ==========================================================  ========  ====================
+Mutant  Change                                                      M1        M2
+======  ==========================================================  ========  ====================
+6       Test enable of the clock gate of reader 1, local offset     survived  caught,
+        +2, inverted                                                          ``group_own_absent``
+104     Refusal of a tap at or above ``FAR_TAPS`` stuck off         survived  caught,
+                                                                              ``group_test_mode``
+106     Reset term of the gate enable of reader 0, local offset     survived  caught,
+        -3, stuck high                                                        ``group_absent``
+92, 93  Port A enable and write flag of table 0 without reset       survived  survived
+101     Port A write flag of table 1 without reset                  survived  survived
+109     Request flag of the access unit without reset               survived  survived
+======  ==========================================================  ========  ====================
+
+The gates of mutants 6 and 106 are held open, and their banks' writers are
+present at the top in all four groups, so that outside an update and a host
+write the step is zero and every tap keeps its value. In the partition
+testbench these writers are absent, the banks take the updates that their
+gates should have stopped, and the read-back differs. Mutant 104 shows in
+the three partition runs that request such a tap, which the top never
+sends. The totals are given in the table below.
+
+==================  ===========  ===========  ===========
+Draw                Bar          M1           M2
+==================  ===========  ===========  ===========
+All modules         26 of 30     29 of 30     30 of 30
+Control logic       14 of 20     14 of 20     16 of 20
+==================  ===========  ===========  ===========
+
+At a release the extra bench does not count, so the partition stands at the
+M1 figures, with the control mutants at the bar. Neither run included the
+gate-level simulation check, so the partition testbench has not yet run on
+a netlist.
 
 6 Scan shift and four-state simulations
 =======================================

@@ -37,6 +37,18 @@ gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # ==================================================================
+# Partition bench
+# ==================================================================
+# Drives the partition's own ports, such as a coefficient tap at or
+# above FAR_TAPS and writers or links absent, which the top never does.
+# It counts for coverage and mutants, and not at a release.
+[[extra_bench]]
+top      = "ftc_group_tb"
+files    = ["tb/ftc_group_tb.sv"]
+plusargs = ["+test=group_stream", "+test=group_absent", "+test=group_own_absent",
+            "+test=group_test_mode +verilator+rand+reset+2"]
+
+# ==================================================================
 # Port budgets
 # ==================================================================
 # Derived from the top floorplan in constraints/ftc_group.func.sdc:
