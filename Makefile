@@ -113,6 +113,7 @@ help:
 	@echo "Synthesis       group-synth top-synth cell-count"
 	@echo "Equivalence     group-equiv top-equiv"
 	@echo "Partition       group-floorplan group-pdn group-place group-abstract"
+	@echo "Hand-off        handoff test-check-handoff"
 	@echo "Settings        THREADS=$(THREADS)"
 
 # =====================================================================
@@ -213,6 +214,7 @@ $(SYNTH_DIR)/ftc_top/equivalence.pass: $(SYNTH_DIR)/ftc_top/netlist.v
 # =====================================================================
 include flow/group.mk
 include flow/top.mk
+include flow/handoff.mk
 
 # =====================================================================
 # Scan shift and four-state simulations

@@ -1,0 +1,384 @@
+.. ---------------------------------------------------------------------
+.. integration.rst
+.. Hard block views and rules for chip integration
+.. ---------------------------------------------------------------------
+
+================================
+Callandera-FTC integration notes
+================================
+
+1 Design
+========
+
+Callandera-FTC is delivered to chip integration as the hard block ``ftc_top``,
+routed and signed off as run H7. It contains the channel-group partition
+``ftc_group`` four times, routed and signed off as run G6, and the aligner's
+two-port SRAM. The block takes the 16 tracks' ADC samples and the write stream,
+returns the residuals, and is configured over an AHB-Lite slave. Its function,
+ports and registers are given in the specification (Callandera-FTC feedthrough
+canceller) and the interface specification (Callandera-FTC interface).
+
+Every figure below names the run that made it. The views of section 10 are
+built from the routed databases of these runs by ``make handoff``.
+
+2 Outline and pins
+==================
+
+The block is a rectangle of 2291.04 um x 2551.50 um (5.846 mm2, H7), with its
+origin at the southwest corner. Every signal pin is a rectangle 0.20 um wide
+and 0.72 um deep at the outline's edge. The pins are placed as given in the
+table below, with positions in um from the origin.
+
+=========================  ===============================================  =======  ======================
+Edge                       Ports                                            Layer    Span
+=========================  ===============================================  =======  ======================
+South                      ``adc_data[127:0]``, ``adc_valid``               Metal2   x 792.86 to 2210.98
+North                      ``res_data[159:0]``, ``res_valid``               Metal2   x 80.06 to 2210.98
+West                       ``wr_bits[15:0]``, ``wr_phase[2:0]``,            Metal3   y 169.58 to 201.70
+                           ``wr_valid``
+West, southwest corner     ``core_clk``, ``core_rst_n``                     Metal3   y 26.78 and 30.98
+East                       ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``,     Metal3   y 83.90 to 2459.62
+                           ``scan_en``, ``scan_mode``, ``scan_in[11:0]``,
+                           ``scan_out[11:0]``
+=========================  ===============================================  =======  ======================
+
+The sample and residual buses run west to east in track order, with the valid
+pin between tracks 7 and 8. The abstract gives every pin's exact place and the
+antenna areas of the wires behind it.
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, so no chip
+wire may cross the block on these layers. TopMetal2 carries only the block's
+supply straps and ring. It is obstructed in the bands between them, so that the
+chip can bring its supply in along each strap from the west or east edge, while
+its signal wires stay off the block.
+
+The partition ``ftc_group`` measures 1049.28 um x 1054.62 um (G6). Its signal
+pins are on Metal3 on its west and east edges and on Metal4 on its north edge,
+and its supply pins are its own TopMetal1 straps. It lies inside the block and
+takes no room of the chip. Its views serve the chip's flat timing and
+hierarchical LVS.
+
+3 Supplies
+==========
+
+The block has one supply ``VDD``, at 1.20 V nominal and 1.08 V to 1.32 V over
+the corners of section 10, and its ground ``VSS``. Both are pins on TopMetal2,
+as given in the table below, with the lower edge of each line in um.
+
+=====  ==============  ===========  ======================================  ====================
+Net    Shapes          Width (um)   Position                                Extent in x
+=====  ==============  ===========  ======================================  ====================
+VDD    28 straps       10.0         y = 77.68 + 90 k, k = 0 to 27            5.16 to 2285.88
+VDD    2 ring lines    5.0          y = 7.68 and 2538.82                     5.16 to 2285.88
+VSS    28 straps       10.0         y = 62.68 + 90 k, k = 0 to 27            5.16 to 2285.88
+VSS    2 ring lines    5.0          y = 15.18 and 2531.32                    12.66 to 2278.38
+=====  ==============  ===========  ======================================  ====================
+
+Each VSS strap lies 5 um below its VDD strap. This is the kit's spacing for
+TopMetal2 lines wider than 5 um that run side by side for over 50 um, and the
+chip's own lines beside the straps must keep it too. Below TopMetal2 the
+block's grid runs on TopMetal1 and the Metal1 rails. Each partition is joined
+from the TopMetal2 straps to its TopMetal1 straps, and the SRAM through Metal5
+straps.
+
+The chip joins the grid at the straps, either with its own TopMetal2 straps run
+in along them from the west or east edge, or laid over them. Sign-off computed
+the block's drop with all 30 TopMetal2 shapes of each net held at the ideal
+supply, so every strap must be fed, not only the ring.
+
+The static drop is shared as given in the table below, against the limit of 3%
+per rail (specification, section 11). The drops were computed at the power of
+section 11.
+
+===========  ======  ============  ============  ======
+Level        Share   VDD           VSS           Run
+===========  ======  ============  ============  ======
+ftc_group    2.0%    0.149%        0.142%        G6
+ftc_top      1.0%    0.218%        0.152%        H7
+Both         3.0%    0.367%        0.294%
+===========  ======  ============  ============  ======
+
+The budget gives the whole 3% of each rail to the block, counted from its
+TopMetal2 pins, and leaves no share to the chip. The chip must therefore
+deliver the supply at every strap from a budget of its own, and any drop in the
+chip's grid counts outside the block's 3%. As measured, the two levels together
+take 0.367% of VDD at most, so 2.6% of the block's share is unused. That margin
+belongs to the block and is no allowance for the chip.
+
+4 Clocks
+========
+
+4.1 Core clock
+--------------
+
+``core_clk`` enters on the west edge next to the southwest corner. It runs at
+150 MHz (6.666 ns) in the functional mode and at 25 MHz (40 ns) in the shift
+mode. The block was timed with 0.19 ns of setup and 0.05 ns of hold
+uncertainty, which the chip's jitter at the pin must stay within, and with the
+pin driven by an ``sg13g2_buf_4``.
+
+Inside the block a scripted H-tree carries ``core_clk`` on Metal5 through the
+south strip and on TopMetal1 up the vertical centre channel to the centre of
+the array. From there its arms reach one tap at each partition's clock pin. The
+top's own tree is rooted at the same centre and balanced to the partitions'
+internal insertion delay. The taps and the insertion delay of the routed block
+are given in the table below, from the tap report of the hand-off of H7.
+
+=======  ================  ===========  =================
+Corner   Tap arrival (ns)  Spread (ps)  Insertion (ns)
+=======  ================  ===========  =================
+slow     1.331             1            2.772
+typ      0.860 to 0.861    1            1.896
+fast     0.597 to 0.598    1            1.384
+=======  ================  ===========  =================
+
+The taps must lie within 80 ps of each other and the insertion delay must not
+exceed 5.1 ns (specification, section 12). The insertion delay is the latest
+clock arrival at any register of both levels, counted from the pin. The timing
+views give the clock tree delays of ``core_clk`` and ``fabric_clk`` as minimum
+and maximum tables against the clock's slew at the pin.
+
+The port budgets of section 6 count from the mean clock arrival at the top
+level's own registers, which lies 2.508 ns after the pin at the slow corner,
+1.645 ns at the typical and 1.145 ns at the fast (H7 sign-off). The chip's
+registers on the ``core_clk`` ports must therefore see their clock edge at
+about the same time, or the budgets must be moved by the difference. The slow
+timing view gives ``core_clk`` a minimum period of 6.320 ns (hand-off of H7).
+
+4.2 Fabric clock
+----------------
+
+``fabric_clk`` enters on the east edge. It runs at 80 MHz (12.5 ns),
+asynchronous to ``core_clk``, and clocks only the AHB-Lite slave and the fabric
+side of its crossing. Every crossing between the two clocks lies inside the
+block (specification, section 8.3), so the chip need not relate the two clocks.
+The mean clock arrival at the fabric registers is 0.392 ns at the slow corner,
+0.248 ns at the typical and 0.167 ns at the fast (H7 sign-off), and the slow
+timing view gives a minimum period of 5.043 ns. The fabric side samples the
+core reset status on both edges of ``fabric_clk``, so the clock must keep the
+50% duty cycle that it was timed with.
+
+5 Resets
+========
+
+Each clock domain has an active-low reset, which is asserted asynchronously and
+released through a two-stage synchronizer inside the block. The clocks must
+keep running during reset. The minimum lengths are given in the table below
+(specification, section 8.2).
+
+================  ============  ======================  ==========================================
+Reset             Pin           Minimum low time        Reason
+================  ============  ======================  ==========================================
+``core_rst_n``    West, corner  50 ns (4 fabric         The fabric side's synchronizer must see
+                                cycles)                 the core reset status
+``fabric_rst_n``  East          25 ns (2 fabric         Covers the fabric reset synchronizer
+                                cycles)
+================  ============  ======================  ==========================================
+
+The release need not be synchronous to either clock, because each reset pin
+feeds only its domain's synchronizer and distribution stages. The constraints
+bound that path by one core period, without a hold check. While the core is in
+reset ``res_valid`` is low and the slave answers every transfer with ERROR. A
+fabric reset leaves the core streaming with its registers unchanged. In the
+test mode ``scan_mode`` bypasses every reset synchronizer, so the resets then
+come straight from the pins (section 7).
+
+6 Port budgets
+==============
+
+6.1 Block ports
+---------------
+
+The block's port budgets count from the mean clock arrival at the top level's
+own registers on the port's clock, taken midway between the early and the late
+arrival (section 4). An input budget is the most that the chip's launch and
+wires may take from that clock edge to the pin. An output budget is the least
+that the chip needs after the pin, its wires and its capture register's setup
+included. The budgets are given in the table below (specification, section 13).
+
+==============  ==========  ==========  ===========
+Ports           Clock       Input (ns)  Output (ns)
+==============  ==========  ==========  ===========
+``adc_*``       core_clk    2.5
+``wr_*``        core_clk    3.4
+``res_*``       core_clk                2.8
+``ahb_*``       fabric_clk  5.0         6.0
+==============  ==========  ==========  ===========
+
+Every minimum delay is 0. Every port was timed as driven by ``sg13g2_buf_4``
+and loaded with 20 fF. In the shift mode every port has 10 ns in and out.
+Sign-off met these budgets at every corner in both modes (H7). The reset pins
+and the scan ports have no functional budget and are bounded by one core
+period.
+
+6.2 Partition ports
+-------------------
+
+The partition's budgets are given in the specification's budget table by port
+group and mode, and are held in ``constraints/ftc_group.func.sdc`` and
+``constraints/ftc_group.shift.sdc``. They are being derived again from the
+routed top, so the table below names the port groups and leaves their figures
+open until then.
+
+============================  =============================================  ========  ========  ========  ========
+Group                         Ports                                          func in   func out  shift in  shift out
+============================  =============================================  ========  ========  ========  ========
+Samples                       ``adc_data``, ``adc_valid``                    open                open
+Write stream                  ``wr_bits``, ``wr_present``, ``wr_phase``,     open                open
+                              ``wr_valid``
+Reset                         ``core_rst_n``, ``scan_rst_n``                 open                open
+Register access in            ``cfg_adapt``, ``cfg_near_step``,              open                open
+                              ``cfg_far_step``, ``cfg_req``, ``cfg_write``,
+                              ``cfg_space``, ``cfg_addr``, ``cfg_wdata``
+Register access out           ``cfg_ack``, ``cfg_error``, ``cfg_rdata``,               open                open
+                              ``cfg_clear_done``, ``cfg_drained``
+Residuals                     ``res_data``                                             open                open
+Links in                      ``lnk_*_field_in``, ``lnk_*_res_in``,          open                open
+                              ``lnk_*_present``
+Links out                     ``lnk_*_field_out``, ``lnk_*_res_out``                   open                open
+Scan                          ``scan_in``, ``scan_out``, ``scan_en``,        open      open      open      open
+                              ``scan_mode``
+============================  =============================================  ========  ========  ========  ========
+
+7 Scan
+======
+
+The block has full scan, with every flip-flop of both levels in one of 12
+chains. The SRAM contents are in no chain. The chains are given in the table
+below, with their lengths in the routed levels.
+
+===========  ==========  ==============  ==========================================  ======
+Chains       Clock       Flip-flops      Registers                                   Run
+===========  ==========  ==============  ==========================================  ======
+0 to 7       core_clk    1,884 each      Partitions, ``u_group<g>`` chain c is 2g+c  G6
+8 to 10      core_clk    727 each        Top's core registers                        H7
+11           fabric_clk  89              AHB-Lite slave and fabric side              H7
+===========  ==========  ==============  ==========================================  ======
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. In the shift mode
+``scan_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz (40 ns). No
+chain mixes clocks, so no lockup latch is needed and chain 11 shifts on
+``fabric_clk`` alone. In the functional mode the chip must hold ``scan_mode``
+and ``scan_en`` at 0. The chains of the routed netlists were shifted intact in
+simulation (Run H7: sign-off of the routed top level, section 3).
+
+8 AHB-Lite slave
+================
+
+The register file is reached through an AHB-Lite slave on ``fabric_clk``, with
+a 16-bit byte address and 32-bit data. Only word transfers are served. Other
+sizes and unaligned addresses get the two-cycle ERROR response, and
+``ahb_hreadyout`` stays low while the fabric side is in reset. The register
+map, the refused accesses and the transfers are given in the interface
+specification (Callandera-FTC interface, sections 3 and 4).
+
+9 Metal fill and density
+========================
+
+Neither level contains metal or active fill. Their rows are filled with the
+kit's plain fill cells, without decap cells, which break rule M1.b. Sign-off
+did not check density (G6, H7). The chip must insert the fill over the block's
+outline on every layer that the kit's density rules cover, and check density on
+the merged layout. The fill adds capacitance that the block's parasitics lack,
+so the chip's timing must be run again with it extracted. Sign-off left
+0.295 ns of setup slack at the slow corner and 0.089 ns of hold slack at the
+fast corner (H7).
+
+10 Views
+========
+
+Every view is built by ``make handoff`` into ``build/handoff/`` from the routed
+databases of H7 and G6. The views are given at the corners in the table below.
+
+======  ================  ==================  ==========================
+Corner  Standard cells    SRAM                Extraction
+======  ================  ==================  ==========================
+slow    1.08 V, 125 C     1.08 V, 125 C       Nominal
+typ     1.20 V, 25 C      1.20 V, 25 C        Nominal
+fast    1.32 V, -40 C     1.32 V, -55 C       Nominal
+======  ================  ==================  ==========================
+
+The files and the way each was made are given in the table below. A file name
+ends in ``_slow``, ``_typ`` or ``_fast`` for its corner and in ``.func`` or
+``.shift`` for its mode.
+
+=============  ================================  =========================================================
+View           Files                             Made by
+=============  ================================  =========================================================
+Layout         ``ftc_top.gds``,                  Copied from the routed levels. The top's GDS is merged
+               ``ftc_group.gds``                 from its final DEF with the cells', the SRAM's and the
+                                                 partition's layouts, so it stands alone.
+Abstract       ``ftc_top.lef``,                  The router's abstract writer on the routed top, with
+               ``ftc_group.lef``                 TopMetal2 cut back as in section 2, and checked for pin
+                                                 edges and layers, supply pins and obstructions against
+                                                 the netlist. The partition's is the one that the top was
+                                                 built and signed off with.
+Timing         ``ftc_top_<corner>.lib``,         One session a corner with that corner alone loaded, on
+               ``ftc_group_<corner>.lib``        the routed database and its parasitics, with propagated
+                                                 clocks and the functional constraints without their
+                                                 driving cells. The top's sessions take the partition's
+                                                 view of the same corner.
+Netlist        ``ftc_top.v``, ``ftc_group.v``    The routed netlists with scan, without fill cells.
+LVS netlist    ``ftc_top_lvs.v``,                Every cell of the layout, fill cells included, with
+               ``ftc_group_lvs.v``               ``VDD`` and ``VSS`` connected.
+Parasitics     ``ftc_top_<corner>.spef``,        One extraction of the routed level by the kit's
+               ``ftc_group_<corner>.spef``       nominal rules, written under each corner's name.
+Constraints    ``ftc_top.<mode>.sdc``,           The committed constraints of each level.
+               ``ftc_group.<mode>.sdc``
+Tap report     ``ftc_top_taps.rpt``              The clock report of the top's final stage, which times
+                                                 the extracted layout at every corner, judged against
+                                                 the limits of section 4.
+=============  ================================  =========================================================
+
+The kit's extraction rules from its reference extractor are nominal only, so
+the three parasitics files of a level hold the same extraction. Sign-off scales
+its wire capacitance to 597.0 pF at the slow corner, 533.1 pF at the typical
+and 469.1 pF at the fast (H7), and the chip should scale the files to its own
+RC corners likewise. The timing views were written without the driving cells,
+because these would otherwise count into every arc. They leave out the
+constraints' exceptions that are given with ``-to`` or ``-through``, so the
+paths under those are timed by the plain clock period there, which is tighter.
+
+The constraints source the sign-off command's SDC file for the procedure
+``at_mean_arrival``, which places the reference of section 6 at the register
+whose clock arrival lies nearest the mean. A chip flow without that file must
+set the reference itself. The hand-off fails when a view is missing or empty,
+when the top's abstract breaks a rule of section 2 or 3, or when the tap report
+misses a limit, and each of these checks is run on a damaged copy as well.
+
+11 Power
+========
+
+The block draws 290.8 mW at the typical corner (1.20 V, 25 C) with the activity
+of the testbench's workload run (H7 sign-off). The parts are given in the table
+below.
+
+===============================  ===========  ======
+Part                             Power (mW)   Run
+===============================  ===========  ======
+Four partitions, 61.91 each      247.64       G6
+Aligner SRAM                     9.03         H7
+Top's clock network              6.64         H7
+Top's registers                  17.19        H7
+Top's logic                      10.30        H7
+Total                            290.79       H7
+===============================  ===========  ======
+
+The sign-off command takes the activity from a simulation of the workload run
+on the routed netlist, without cell delays. The run streams random write data
+with valid gaps and coupled ADC samples on all 16 tracks, with ``adc_valid``
+held high, every group adapting and ``DELAY`` at 37 (Callandera-FTC
+verification plan, section 3). It lasts 15,457 core cycles with 190 host
+operations, over 103.04 us with ``core_clk`` at 6.666 ns and ``fabric_clk`` at
+12.5 ns. The toggles and high time of every net over the whole run, reset
+included, are set on all 62,300 pins of the timer, and power is computed with
+the typical corner's libraries and parasitics. Each partition counts with the
+power of its own sign-off run on the same workload (G6). Glitch power is left
+out, because the simulation has no delays. The leakage of the top's cells and
+SRAM is 0.004 mW (H7).
+
+12 Open items
+=============
+
+The open items of the design stand in the README's status list, with their
+figures and causes.

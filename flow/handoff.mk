@@ -1,0 +1,155 @@
+# ---------------------------------------------------------------------
+# handoff.mk
+# Views of both routed levels for chip integration
+# ---------------------------------------------------------------------
+
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_WORK    := $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+CHECK_HANDOFF   := python3 scripts/check_handoff.py
+
+# Per level: layout, abstract, netlist with scan, netlist for LVS, timing
+# views and parasitics by corner, constraints by mode
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1),.gds .lef .v _lvs.v \
+                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+                  $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+
+HANDOFF_GROUP_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ftc_group_$(corner).spef)
+HANDOFF_TOP_SPEF   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ftc_top_$(corner).spef)
+HANDOFF_TAPS       := $(HANDOFF_DIR)/ftc_top_taps.rpt
+HANDOFF_FILES      := $(call handoff_views,ftc_group) $(call handoff_views,ftc_top) $(HANDOFF_TAPS)
+
+.PHONY: handoff test-check-handoff
+
+# Every view must be there and hold something, and the checks of the
+# abstract and the tap report must fail on their damaged copies
+handoff: $(HANDOFF_FILES) test-check-handoff
+	$(CHECK_HANDOFF) views $(HANDOFF_FILES)
+
+# =====================================================================
+# Layouts, partition views and constraints
+# =====================================================================
+# The top's merged GDS is written by the recipe of its final database
+$(HANDOFF_DIR)/ftc_group.gds: $(GROUP_FINAL).gds
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/ftc_top.gds: $(TOP_DIR)/final.odb
+	mkdir -p $(@D) && cp $(TOP_DIR)/final.gds $@
+
+# The abstract and timing views that the top was built and signed off with
+$(HANDOFF_DIR)/ftc_group.lef: $(GROUP_VIEW_LEF)
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/ftc_group_%.lib: $(GROUP_VIEWS)/ftc_group_%.lib
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D) && cp $< $@
+
+# =====================================================================
+# Netlists and parasitics
+# =====================================================================
+$(HANDOFF_WORK)/ftc_group_views.sha: $(GROUP_FINAL).odb flow/common/handoff_views.tcl FORCE
+	$(call stamp,$(THREADS) $(HANDOFF_CORNERS))
+
+$(HANDOFF_DIR)/ftc_group.v $(HANDOFF_DIR)/ftc_group_lvs.v $(HANDOFF_GROUP_SPEF) &: \
+    $(HANDOFF_WORK)/ftc_group_views.sha
+	$(call pnr_stage,flow/common/handoff_views.tcl,$(HANDOFF_WORK)/logs/ftc_group_views.log,\
+	  VIEW_CORNERS='$(HANDOFF_CORNERS)' STAGE_IN=$(GROUP_FINAL).odb STAGE_OUT=$(HANDOFF_DIR)/ftc_group)
+
+$(HANDOFF_WORK)/ftc_top_views.sha: $(TOP_DIR)/final.odb flow/common/handoff_views.tcl FORCE
+	$(call stamp,$(THREADS) $(HANDOFF_CORNERS))
+
+$(HANDOFF_DIR)/ftc_top.v $(HANDOFF_DIR)/ftc_top_lvs.v $(HANDOFF_TOP_SPEF) &: \
+    $(HANDOFF_WORK)/ftc_top_views.sha
+	$(call pnr_stage,flow/common/handoff_views.tcl,$(HANDOFF_WORK)/logs/ftc_top_views.log,\
+	  VIEW_CORNERS='$(HANDOFF_CORNERS)' STAGE_IN=$(TOP_DIR)/final.odb STAGE_OUT=$(HANDOFF_DIR)/ftc_top)
+
+# =====================================================================
+# Top abstract and timing views
+# =====================================================================
+# One session a corner, from constraints without the driving cells and
+# with the partitions' own views of the corner. The slow session writes
+# the LEF too, which is checked before it is kept.
+$(HANDOFF_WORK)/ftc_top.views.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_WORK)/ftc_top_abstract.sha: $(TOP_DIR)/final.odb $(HANDOFF_TOP_SPEF) $(HANDOFF_WORK)/ftc_top.views.sdc \
+    $(TOP_GROUP_LIBS) flow/top/abstract.tcl flow/common/load.tcl $(PNR_HOOKS) FORCE
+	$(call stamp,$(THREADS))
+
+HANDOFF_TOP_ENV = FLOW_LEVEL=ftc_top FLOW_SDC=$(HANDOFF_WORK)/ftc_top.views.sdc \
+                  EXTRA_LIBS_SLOW=$(TOP_GROUP_LIB_SLOW) EXTRA_LIBS_TYP=$(TOP_GROUP_LIB_TYP) \
+                  EXTRA_LIBS_FAST=$(TOP_GROUP_LIB_FAST) STAGE_IN=$(TOP_DIR)/final.odb \
+                  STAGE_OUT=$(HANDOFF_DIR)/ftc_top
+
+CHECK_TOP_ABSTRACT = $(CHECK_HANDOFF) abstract --netlist $(HANDOFF_DIR)/ftc_top.v \
+                     --settings flow/top/settings.tcl --def $(TOP_DIR)/final.def
+
+$(HANDOFF_DIR)/ftc_top.lef $(HANDOFF_DIR)/ftc_top_slow.lib &: $(HANDOFF_WORK)/ftc_top_abstract.sha \
+    $(HANDOFF_DIR)/ftc_top.v scripts/check_handoff.py
+	$(call pnr_stage,flow/top/abstract.tcl,$(HANDOFF_WORK)/logs/ftc_top_abstract_slow.log,\
+	  $(HANDOFF_TOP_ENV) VIEW_CORNER=slow VIEW_SPEF=$(HANDOFF_DIR)/ftc_top_slow.spef)
+	$(CHECK_TOP_ABSTRACT) --lef $(HANDOFF_DIR)/ftc_top.lef || { rm -f $(HANDOFF_DIR)/ftc_top.lef; exit 1; }
+
+$(HANDOFF_DIR)/ftc_top_%.lib: $(HANDOFF_WORK)/ftc_top_abstract.sha
+	$(call pnr_stage,flow/top/abstract.tcl,$(HANDOFF_WORK)/logs/ftc_top_abstract_$*.log,\
+	  $(HANDOFF_TOP_ENV) VIEW_CORNER=$* VIEW_SPEF=$(HANDOFF_DIR)/ftc_top_$*.spef)
+
+# =====================================================================
+# Tap report
+# =====================================================================
+# Taken from the clock report of the top's final stage, which times the
+# extracted layout at every corner
+$(HANDOFF_TAPS): $(TOP_DIR)/final.odb scripts/check_handoff.py
+	mkdir -p $(HANDOFF_WORK)
+	$(CHECK_HANDOFF) taps --out $(HANDOFF_WORK)/ftc_top_taps.rpt $(TOP_DIR)/reports/final_clock.rpt
+	cp $(HANDOFF_WORK)/ftc_top_taps.rpt $@
+
+# =====================================================================
+# Checks on damaged inputs
+# =====================================================================
+# A pin moved to Metal4, the supply on TopMetal1, the TopMetal2 bands
+# laid over the straps, an empty and a missing view, a tap 95 ps apart,
+# an insertion delay of 5.3 ns and a clock report cut short must each fail
+HANDOFF_CASES := $(HANDOFF_WORK)/cases
+CASE_LEF      := $(HANDOFF_DIR)/ftc_top.lef
+CASE_CLOCK    := $(TOP_DIR)/reports/final_clock.rpt
+
+test-check-handoff: $(CASE_LEF) $(HANDOFF_DIR)/ftc_top.v $(TOP_DIR)/final.odb scripts/check_handoff.py
+	@mkdir -p $(HANDOFF_CASES)
+	sed '/^  PIN adc_data\[0\]$$/,/^  END adc_data\[0\]$$/s/^      LAYER Metal2 ;/      LAYER Metal4 ;/' \
+	  $(CASE_LEF) > $(HANDOFF_CASES)/pin_layer.lef
+	! $(CHECK_TOP_ABSTRACT) --lef $(HANDOFF_CASES)/pin_layer.lef > $(HANDOFF_CASES)/pin_layer.log
+	grep -q "^check_handoff: miss: pin adc_data\[0\] is on Metal4, not Metal2$$" $(HANDOFF_CASES)/pin_layer.log
+	sed '/^  PIN VDD$$/,/^  END VDD$$/s/^      LAYER TopMetal2 ;/      LAYER TopMetal1 ;/' \
+	  $(CASE_LEF) > $(HANDOFF_CASES)/supply_layer.lef
+	! $(CHECK_TOP_ABSTRACT) --lef $(HANDOFF_CASES)/supply_layer.lef > $(HANDOFF_CASES)/supply_layer.log
+	grep -q "^check_handoff: miss: supply pin VDD has shapes on TopMetal1, not only TopMetal2$$" \
+	  $(HANDOFF_CASES)/supply_layer.log
+	awk '/^  OBS/ {obs = 1} obs && /^    LAYER TopMetal2 ;/ {print; print "     RECT  0 0 100 2551.5 ;"; next} {print}' \
+	  $(CASE_LEF) > $(HANDOFF_CASES)/covered.lef
+	! $(CHECK_TOP_ABSTRACT) --lef $(HANDOFF_CASES)/covered.lef > $(HANDOFF_CASES)/covered.log
+	grep -q "^check_handoff: miss: an obstruction on TopMetal2 covers supply pin VDD" $(HANDOFF_CASES)/covered.log
+	: > $(HANDOFF_CASES)/empty.spef
+	rm -f $(HANDOFF_CASES)/missing.lib
+	! $(CHECK_HANDOFF) views $(CASE_LEF) $(HANDOFF_CASES)/empty.spef $(HANDOFF_CASES)/missing.lib \
+	  > $(HANDOFF_CASES)/views.log
+	grep -q "^check_handoff: miss: .*/empty.spef is empty$$" $(HANDOFF_CASES)/views.log
+	grep -q "^check_handoff: miss: .*/missing.lib was not written$$" $(HANDOFF_CASES)/views.log
+	sed -e '0,/tap spread/s/tap spread .*/tap spread               0.095 ns/' \
+	  -e '0,/insertion delay/s/insertion delay .*/insertion delay          5.300 ns/' \
+	  $(CASE_CLOCK) > $(HANDOFF_CASES)/late_tap.rpt
+	! $(CHECK_HANDOFF) taps --out $(HANDOFF_CASES)/late_tap_taps.rpt $(HANDOFF_CASES)/late_tap.rpt \
+	  > $(HANDOFF_CASES)/late_tap.log
+	grep -q "^check_handoff: miss: tap spread slow 95 ps against 80 ps$$" $(HANDOFF_CASES)/late_tap.log
+	grep -q "^check_handoff: miss: insertion delay slow 5.300 ns against 5.1 ns$$" $(HANDOFF_CASES)/late_tap.log
+	head -n 12 $(CASE_CLOCK) > $(HANDOFF_CASES)/truncated.rpt
+	! $(CHECK_HANDOFF) taps --out $(HANDOFF_CASES)/truncated_taps.rpt $(HANDOFF_CASES)/truncated.rpt \
+	  > $(HANDOFF_CASES)/truncated.log
+	grep -q "^check_handoff: FAIL, can't check .* lacks the tap spread or the insertion delay" \
+	  $(HANDOFF_CASES)/truncated.log
+	@echo "test-check-handoff: a wrong pin layer, supply layer or TopMetal2 obstruction, an empty or" \
+	  "missing view, a late tap, a long insertion delay and a cut clock report are caught"

@@ -80,7 +80,7 @@ Open items stand in `signoff/pending` with their figures and causes.
 | `flow/` | Floorplan, power grid, scan, placement and later stages, by level |
 | `scripts/` | Project checks and the layout picture |
 | `signoff/` | Sign-off configurations, locked limits and open items |
-| `doc/` | Specification, interface, design review and verification plan |
+| `doc/` | Specification, interface, design review, verification plan and integration notes |
 | `runs/` | Run table and records |
 | `tools/` | Tool command lines, the synthesis script and tool versions |
 
@@ -94,6 +94,7 @@ level. `build/` may be a link to a scratch disk.
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants at both levels, both levels through detailed routing at full size, negative stage slack, router and antenna violations and unrouted nets, the early constraint check of each placed level, the floorplan check, the equivalence of each netlist with its RTL, and the scan shift and unknown-value simulations |
 | `make signoff` | Sign-off of both levels, the project's own checks and the simulations |
+| `make handoff` | The views of both routed levels for chip integration in `build/handoff/`, checked, with the top's tap report (integration notes, section 10) |
 | `make group-views` | `ftc_group` routed, with its GDS, abstract and timing views |
 | `make top-final` | `ftc_top` routed, with its merged GDS |
 | `make top-picture` | The picture of the routed top in `doc/img/` |
