@@ -56,8 +56,9 @@ Scan chains 0 to 7 are the group chains (``u_group<g>`` chain ``c`` is chain
 =================
 
 The ports of ``ftc_group`` are listed in the table below. All are on
-``core_clk``. Local track ``k`` lies at bits 8k+7:8k of ``adc_data`` and
-10k+9:10k of ``res_data``. Broadcast writer ``m`` (local -3 to +6) lies at bit
+``core_clk``, and all but the clock and the links lie on the R0 south edge.
+Local track ``k`` lies at bits 8k+7:8k of ``adc_data`` and 10k+9:10k of
+``res_data``. Broadcast writer ``m`` (local -3 to +6) lies at bit
 ``m + 3`` of ``wr_bits`` and ``wr_present``.
 
 =======================  =====  ====  ===================================================
@@ -108,9 +109,13 @@ word holds field -1 at bits 9:0, field 0 at 19:10 and field +1 at 29:20, and a
 coefficient is read sign-extended to 30 bits and written from bits 13:0.
 
 ``cfg_req`` is raised for one cycle with the other request signals, which stay
-stable until ``cfg_ack``. ``cfg_ack`` follows within eight cycles. A refused
-access (section 4) gives ``cfg_error`` and changes nothing. The top raises a new
-request only after the previous ``cfg_ack``.
+stable until the next request, not only until ``cfg_ack``. ``cfg_ack`` follows
+within eight cycles. A refused access (section 3) gives ``cfg_error`` and
+changes nothing. The top raises a new request only after the previous
+``cfg_ack``. Note that a table write whose ``cfg_write`` falls in the second
+cycle after its ``cfg_ack`` is answered a second time, because the access unit
+reads ``cfg_write`` again for the pending write. The top's register file holds
+every request signal until its next request, so this never happens at the top.
 
 3 Register map
 ==============

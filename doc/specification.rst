@@ -418,18 +418,25 @@ u_group3    southeast   MY
 
 In R0 a group has link P on its north edge and link Q on its east edge, both at
 the northeast corner, its clock pin at the middle of its east edge and its other
-ports on its west edge. After mirroring every clock pin faces the vertical centre
-channel. The top's logic lies in strips around the array: south (sample input
-registers, and the aligner with its SRAM at the west end), north (residual
-output registers and monitors in track order), east (AHB slave and register
-file) and west (write-stream input and broadcast). The north strip holds over
-half of the top's cells, so it is made deep enough for them along the
-array's width, and placement keeps them there.
+ports on its south edge, east of its SRAM column. After mirroring every clock
+pin faces the vertical centre channel, and the other ports of ``u_group0`` and
+``u_group3`` face the south strip and those of ``u_group1`` and ``u_group2`` the
+north strip, all near the centre channel. The top's logic lies in two strips
+across the die: south (sample input registers, the write-stream input at the
+west end, the aligner with its SRAM at the east end, the broadcast and the
+transport registers of the southern groups) and north (residual output
+registers, monitors, host logic and AHB slave, and the transport registers of
+the northern groups). The array reaches the core's east and west edges, so
+there are no side strips. Wires between the strips run on TopMetal1 over the
+groups, between their straps, and in the centre channel.
 
-A group is sized at 62% utilization from its synthesis. The top is sized at 64%,
-counted as the top's cells and the aligner SRAM over the core area outside the
-group footprints and the plain channels. The die must be rectangular with an
-aspect ratio of at most 1.3 and an area of at most 7 mm2.
+A group is sized at 62% utilization from its routed cell area, which is its
+synthesized scan cell area raised by the measured growth. The top is sized at
+64%, counted as the top's cells and the aligner SRAM over the core area outside
+the group footprints, the plain channels and the halo. The die must be
+rectangular with an aspect ratio of at most 1.3 and an area of at most 7 mm2,
+and the outline at RTL freeze is held to 5.9 mm2 for the top and 1.2 mm2 for a
+group.
 
 A group routes signals on Metal1 to Metal5, with its grid on Metal5 and
 TopMetal1 and its supply pins on TopMetal1. The top routes signals up to
@@ -463,6 +470,11 @@ The skew limit of 0.7 ns covers every flip-flop and SRAM clock pin of both
 levels, and the design aims at 0.5 ns. SRAM clock pins may lead the flip-flops
 around them by at most 0.2 ns. Hold buffers, including the SRAM input delay cells
 and the link delay cells, stay under 2% of the cell area.
+
+In the shift mode the groups' reset pins, ``scan_rst_n``, are driven from the
+corner pin by a buffer tree that follows the H-tree: repeaters beside the trunk
+in the south strip, one buffer in the centre rows, and arms of equal length up
+and down the centre channel to the south and the north pair of pins.
 
 Each link launches and captures on different H-tree arms. Below the centre the
 uncommon clock path is about 2.2 ns at the slow corner and 1.4 ns at the fast

@@ -66,7 +66,7 @@ TOP_CORNER_COMMON := $(TOP_SDC) $(TOP_GROUP_LIBS) flow/top/settings.tcl flow/top
 # router's layer ranges and the tree builder's skew options come from the
 # tool's clock hooks.
 $(TOP_DIR)/cts.sha: $(TOP_DIR)/place.odb $(TOP_CORNER_COMMON) $(CLOCK_HOOKS) flow/top/cts.tcl \
-    flow/top/htree.tcl flow/top/blockages.tcl FORCE
+    flow/top/htree.tcl flow/top/reset_tree.tcl flow/top/blockages.tcl FORCE
 	$(call stamp,$(THREADS))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha

@@ -28,10 +28,11 @@ write_timing_model -corner $corner -library_name ftc_group_$corner -cell_name ft
 # =====================================================================
 # Abstract
 # =====================================================================
-# The LEF comes with the slow view. The top routes over the partition on
+# The LEF comes with the slow view. Every layer that the partition uses
+# is obstructed over its whole outline, so the top finds no false room
+# between the partition's shapes. The top routes over the partition on
 # TopMetal1, so that layer is obstructed only by the partition's own
-# straps, which the LEF already gives as supply pins. An obstruction over
-# the whole layer congested the top's side strips.
+# straps, which the LEF already gives as supply pins.
 #
 # The writer lets an obstruction start at a pin's own edge, where the top's
 # wire to the pin then breaks the layer's spacing against it. Every
@@ -53,7 +54,7 @@ proc rect_less {rect hole} {
 }
 
 if {$corner eq "slow"} {
-  write_abstract_lef $::env(STAGE_OUT).lef
+  write_abstract_lef -bloat_occupied_layers $::env(STAGE_OUT).lef
 
   set channel [open $::env(STAGE_OUT).lef]
   set lines [split [read -nonewline $channel] "\n"]

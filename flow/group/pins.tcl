@@ -8,7 +8,7 @@
 # link Q on the east edge, both at the northeast corner. Each output bit
 # stands beside the input bit of the same index, so the mirrored neighbour
 # across the channel meets it with a jog of one pin pitch. All other ports
-# lie on the west edge, beside the logic bands.
+# lie on the south edge.
 
 set die        [$block getDieArea]
 set die_left   [expr {double([$die xMin]) / $dbu}]
@@ -85,11 +85,14 @@ foreach name $link_q {
 }
 
 # =====================================================================
-# West edge
+# South edge
 # =====================================================================
-# From south to north: the sample and write inputs, reset and scan, the
-# register access, and the residual outputs
-set west [take_bits {
+# From east to west: the sample and write inputs, reset and scan, the
+# register access, and the residual outputs. They take the south edge
+# east of the SRAM column, beside the far filter, where they face the
+# top's south or north strip in every orientation, near the vertical
+# centre channel.
+set south [take_bits {
   adc_valid adc_data wr_valid wr_phase wr_present wr_bits
   core_rst_n scan_mode scan_rst_n scan_en scan_in scan_out
   cfg_req cfg_write cfg_space cfg_addr cfg_wdata cfg_adapt cfg_near_step cfg_far_step
@@ -97,44 +100,28 @@ set west [take_bits {
   res_data
 }]
 
-# Free spans of the edge: the core's height less the SRAMs near the edge,
-# so the west channel carries only the wires between the bands
-set spans [list [list [expr {[$core yMin] / double($dbu) + $pin_end_margin}] \
-                      [expr {[$core yMax] / double($dbu) - $pin_end_margin}]]]
+# The free span runs from the SRAM column's halo to the core's east end
+set span_west [expr {[$core xMin] / double($dbu)}]
 foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {![[$inst getMaster] isBlock] || [$box xMin] - [$core xMin] > ($macro_west_channel + $macro_halo) * $dbu} continue
-  set low  [expr {double([$box yMin]) / $dbu - $macro_halo}]
-  set high [expr {double([$box yMax]) / $dbu + $macro_halo}]
-  set spans [concat {*}[lmap span $spans {
-    lassign $span start end
-    set pieces {}
-    if {$low > $start} { lappend pieces [list $start [expr {min($end, $low)}]] }
-    if {$high < $end} { lappend pieces [list [expr {max($start, $high)}] $end] }
-    set pieces
-  }]]
+  if {[[$inst getMaster] isBlock]} {
+    set span_west [expr {max($span_west, [[$inst getBBox] xMax] / double($dbu) + $macro_halo)}]
+  }
 }
+set span_east [expr {[$core xMax] / double($dbu) - $pin_end_margin}]
+set span_west [expr {$span_west + $pin_end_margin}]
 
 # Widest pitch, in whole tracks, at which every port finds a place
-set track [lindex [dict get $tracks $pin_layer_side Y] 1]
-set pitch [expr {$track * floor([tcl::mathop::+ {*}[lmap span $spans {expr {[lindex $span 1] - [lindex $span 0]}}]] / [llength $west] / $track)}]
-while {$pitch >= 2 * $track} {
-  set room [tcl::mathop::+ {*}[lmap span $spans {expr {int(([lindex $span 1] - [lindex $span 0]) / $pitch)}}]]
-  if {$room >= [llength $west]} break
-  set pitch [expr {$pitch - $track}]
-}
+set track [lindex [dict get $tracks $pin_layer_south X] 1]
+set pitch [expr {$track * floor(($span_east - $span_west) / [llength $south] / $track)}]
 if {$pitch < 2 * $track} {
-  error "pins: [llength $west] ports don't fit on the west edge"
+  error "pins: [llength $south] ports don't fit on the south edge"
 }
-puts [format "pins: %d ports on the west edge at a pitch of %.2f um" [llength $west] $pitch]
+puts [format "pins: %d ports on the south edge at a pitch of %.2f um" [llength $south] $pitch]
 
-set names $west
-foreach span $spans {
-  lassign $span start end
-  for {set y [expr {$start + $pitch / 2}]} {$y < $end && [llength $names]} {set y [expr {$y + $pitch}]} {
-    set names [lassign $names name]
-    place_pin -pin_name $name -layer $pin_layer_side -force_to_die_boundary -location [list $die_left $y]
-  }
+set x [expr {$span_east - $pitch / 2}]
+foreach name $south {
+  place_pin -pin_name $name -layer $pin_layer_south -force_to_die_boundary -location [list $x $die_bottom]
+  set x [expr {$x - $pitch}]
 }
 
 # =====================================================================

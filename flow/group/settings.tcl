@@ -45,6 +45,7 @@ set macro_west_channel 60.48
 # =====================================================================
 set pin_layer_side     Metal3
 set pin_layer_north    Metal4
+set pin_layer_south    Metal2
 set link_pin_tracks    4
 set link_corner_offset 20.0
 set pin_end_margin     5.0

@@ -15,6 +15,7 @@ file mkdir $reports
 # H-tree
 # =====================================================================
 source flow/top/htree.tcl
+source flow/top/reset_tree.tcl
 detailed_placement
 
 # =====================================================================

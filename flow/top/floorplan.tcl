@@ -68,31 +68,21 @@ set row_y(1)     [expr {floor(($row_y(0) + $group_height + $group_channel) / $ro
 set array_width  [expr {ceil(($column_x(1) + $group_width + $group_halo) / $site_width) * $site_width}]
 set array_height [expr {ceil(($row_y(1) + $group_height + $group_halo) / $row_height) * $row_height}]
 
-# Every strip is deep enough for the wires to the partitions' side edge,
-# which holds all their signal pins but the clock and the links. The wires
-# also use the core margin and the halo beside the strip. The south strip
-# holds the SRAM and its pin channel as well.
-set side_pins 0
-foreach mterm [[[lindex $groups 0] getMaster] getMTerms] {
-  if {[$mterm getSigType] ne "SIGNAL"} continue
-  foreach mpin [$mterm getMPins] {
-    if {[[lindex [$mpin getGeometry] 0] xMin] == 0} {
-      incr side_pins
-      break
-    }
-  }
+# The partitions bring all their signal pins but the clock and the links
+# on their R0 south edge, which faces the south or the north strip, so the
+# array reaches the core's east and west edges and the side strips are
+# left to the weights. The south strip holds at least the SRAM and its pin
+# channel. The north strip holds at least the monitors, the output
+# registers and the host logic along the array's width, filled to the
+# placement density.
+foreach side {east west} {
+  set least_depth($side) 0.0
 }
-set least [expr {max(0.0, $side_pins * $strip_wire_pitch - $core_margin - $group_halo)}]
-foreach side {north east west} {
-  set least_depth($side) $least
-}
-set least_depth(south) [expr {max($least, $sram_height + $sram_pin_channel)}]
+set least_depth(south) [expr {$sram_height + $sram_pin_channel}]
 
-# The north strip holds the monitors and the output registers along the
-# array's width
 source flow/top/strips.tcl
 set north_area [cell_area [strip_cells $north_modules]]
-set least_depth(north) [expr {max($least, $north_area * $area_growth / $utilization / $array_width)}]
+set least_depth(north) [expr {$north_area * $area_growth / $place_density / $array_width}]
 
 set strip_area [expr {($cell_area * $area_growth + $sram_area) / $utilization}]
 array set weight $strip_weights
@@ -130,7 +120,6 @@ set aspect      [expr {max($die_width, $die_height) / min($die_width, $die_heigh
 
 puts [format "floorplan: partition %.2f x %.2f um, top cells %.0f um2 with scan, SRAM %.0f um2" \
   $group_width $group_height $cell_area $sram_area]
-puts [format "floorplan: %d partition side pins, strips at least %.2f um deep" $side_pins $least]
 puts [format "floorplan: north strip cells %.0f um2, at least %.2f um deep" $north_area $least_depth(north)]
 puts [format "floorplan: strips south %.2f north %.2f east %.2f west %.2f um" \
   $depth(south) $depth(north) $depth(east) $depth(west)]
@@ -182,21 +171,27 @@ create_blockage -region [list $array_x $array_y \
 # =====================================================================
 # Aligner SRAM
 # =====================================================================
-# The SRAM sits in the southwest corner of the core with its pin edge
-# facing the aligner logic and the array
+# The SRAM sits at the east end of the south strip with its pin edge
+# facing the aligner logic and the array. The southwest corner is left to
+# the write-stream inputs, the clock and reset pins and the first H-tree
+# buffer: with the SRAM there, their wires crossed it on Metal5 and
+# overflowed above it. A column of rows east of the SRAM takes part of
+# the aligner logic, which crowded the pin channel when the SRAM stood in
+# the corner.
 set sram_name [$sram getName]
-set sram_x    $margin_x
+set sram_x    [expr {$margin_x + floor(($core_width - $sram_width - $sram_east_column) / $site_width) * $site_width}]
 set sram_y    $margin_y
 set sram_top  [expr {$sram_y + $sram_height}]
+set sram_west [expr {$sram_x - $macro_halo}]
 set sram_east [expr {$sram_x + $sram_width + $macro_halo}]
 place_macro -macro_name $sram_name -location [list $sram_x $sram_y] \
   -orientation $sram_orientation -exact
-create_blockage -inst $sram_name -region [list $sram_x $sram_y $sram_east [expr {$sram_top + $macro_halo}]]
+create_blockage -inst $sram_name -region [list $sram_west $sram_y $sram_east [expr {$sram_top + $macro_halo}]]
 
 # Cells in the pin channel are held to a lower density, so that the
 # router can fan out the SRAM's pins
 create_blockage -inst $sram_name -max_density $sram_pin_density -region [list \
-  $sram_x [expr {$sram_top + $macro_halo}] $sram_east [expr {$sram_top + $sram_pin_channel}]]
+  $sram_west [expr {$sram_top + $macro_halo}] $sram_east [expr {$sram_top + $sram_pin_channel}]]
 
 foreach inst [concat $groups $sram] {
   $inst setPlacementStatus FIRM

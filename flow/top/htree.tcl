@@ -139,11 +139,13 @@ set row_origin_x  [microns [[$reference_row getBBox] xMin]]
 set row_origin_y  [microns [[$reference_row getBBox] yMin]]
 set row_low  [expr {int(floor(([::tcl::mathfunc::min {*}[lmap strap $strap_pair {lindex $strap 2}]] - $row_origin_y) / $row_height))}]
 set row_high [expr {int(ceil(([::tcl::mathfunc::max {*}[lmap strap $strap_pair {lindex $strap 3}]] - $row_origin_y) / $row_height))}]
-set rows_x0  [expr {$row_origin_x + ceil(($channel_x0 - $row_origin_x) / $site_width) * $site_width}]
-set sites    [expr {int(floor(($channel_x1 - $rows_x0) / $site_width))}]
+set rows_x0  [expr {$row_origin_x + ceil(($channel_x0 + $centre_row_clearance - $row_origin_x) / $site_width) * $site_width}]
+set sites    [expr {int(floor(($channel_x1 - $centre_row_clearance - $rows_x0) / $site_width))}]
 set rows_x1  [expr {$rows_x0 + $sites * $site_width}]
 
-# Orientation and rail nets follow the rows of the core at the same height
+# Orientation and rail nets follow the row grid of the core, and alternate
+# from row to row. The array spans the core's width, so no core row stands
+# at the centre's height, and the first row gives both.
 set rail_net {}
 foreach swire [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
   foreach sbox [$swire getWires] {
@@ -152,15 +154,25 @@ foreach swire [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] get
       [list [[$swire getNet] getName] [expr {[$sbox yMax] - [$sbox yMin]}]]
   }
 }
-set orientation_at {}
-foreach row [$block getRows] {
-  dict set orientation_at [[$row getBBox] yMin] [$row getOrient]
+set reference_y [[$reference_row getBBox] yMin]
+if {![dict exists $rail_net $reference_y]} {
+  error "htree: no rail of the core at the first row"
+}
+lassign [dict get $rail_net $reference_y] reference_rail rail_dbu
+set other_rail [dict get {VDD VSS VSS VDD} $reference_rail]
+set other_orientation [dict get {R0 MX MX R0} [$reference_row getOrient]]
+
+proc grid_row {index} {
+  global reference_row reference_rail other_rail rail_dbu other_orientation
+  set even [expr {$index % 2 == 0}]
+  list [expr {$even ? [$reference_row getOrient] : $other_orientation}] \
+    [expr {$even ? $reference_rail : $other_rail}] $rail_dbu
 }
 
 for {set index $row_low} {$index < $row_high} {incr index} {
   set y [database_units [expr {$row_origin_y + $index * $row_height}]]
   odb::dbRow_create $block htree_row_$index $site [database_units $rows_x0] $y \
-    [dict get $orientation_at $y] HORIZONTAL $sites [$site getWidth]
+    [lindex [grid_row $index] 0] HORIZONTAL $sites [$site getWidth]
 }
 
 # Rails along the new rows, and for each net a TopMetal1 pad from its
@@ -184,10 +196,7 @@ foreach net_name {VDD VSS} {
   set pad_high $strap_high
   for {set index $row_low} {$index <= $row_high} {incr index} {
     set y [database_units [expr {$row_origin_y + $index * $row_height}]]
-    if {![dict exists $rail_net $y]} {
-      error "htree: no rail of the core at [microns $y] um"
-    }
-    lassign [dict get $rail_net $y] rail_name rail_width
+    lassign [lrange [grid_row $index] 1 2] rail_name rail_width
     if {$rail_name ne $net_name} continue
     odb::dbSBox_create $swire [$tech findLayer Metal1] [database_units $rows_x0] [expr {$y - $rail_width / 2}] \
       [database_units $rows_x1] [expr {$y + $rail_width / 2}] FOLLOWPIN

@@ -7,8 +7,8 @@
 # South and north edges
 # =====================================================================
 # Buses run west to east in track order, with the shared valid between
-# tracks 7 and 8. South pins start east of the aligner SRAM, which covers
-# the edge west of that.
+# tracks 7 and 8. South pins end west of the aligner SRAM, which covers
+# the edge east of that.
 set south_pins {}
 for {set bit 0} {$bit < 128} {incr bit} {
   if {$bit == 64} {
@@ -24,11 +24,12 @@ for {set bit 0} {$bit < 160} {incr bit} {
   lappend north_pins "res_data\[$bit\]"
 }
 
-set south_first [expr {$sram_east + $pin_corner_span}]
-set north_first [expr {$margin_x + $pin_corner_span}]
-set edge_last   [expr {$margin_x + $core_width - $pin_corner_span}]
+set edge_first [expr {$margin_x + $pin_corner_span}]
+set south_last [expr {$sram_west - $pin_corner_span}]
+set north_last [expr {$margin_x + $core_width - $pin_corner_span}]
 
-foreach {pins first y} [list $south_pins $south_first 0.0 $north_pins $north_first $die_height] {
+foreach {pins first y} [list $south_pins $edge_first 0.0 $north_pins $edge_first $die_height] {
+  set edge_last [expr {$y == 0.0 ? $south_last : $north_last}]
   set step [expr {($edge_last - $first) / ([llength $pins] - 1)}]
   set index 0
   foreach pin $pins {
@@ -41,8 +42,7 @@ foreach {pins first y} [list $south_pins $south_first 0.0 $north_pins $north_fir
 # =====================================================================
 # Southwest corner
 # =====================================================================
-# The core clock and reset enter on the west edge at the corner and reach
-# the core through the margin beside the SRAM
+# The core clock and reset enter on the west edge at the corner
 set y $margin_y
 foreach pin $pins_southwest {
   set y [expr {$y + 10 * 0.42}]
@@ -52,12 +52,16 @@ foreach pin $pins_southwest {
 # =====================================================================
 # West and east edges
 # =====================================================================
-# The write stream enters near the aligner. The AHB-Lite port, the fabric
-# clock and reset and the scan ports take the east edge.
-set west_low  [expr {$sram_top + $macro_halo}]
-set west_high [expr {$array_y + $group_height / 2}]
-set east_low  [expr {$margin_y + $pin_corner_span}]
-set east_high [expr {$margin_y + $core_height - $pin_corner_span}]
+# The write stream enters at the southwest corner, above the clock and
+# reset pins. The
+# AHB-Lite port, the fabric clock and reset and the scan ports take the
+# east edge beside the north strip, where the host logic lies. Both spans
+# reach a little past their strip, along the core margin.
+set array_top [expr {$array_y + $array_height}]
+set west_low  [expr {$margin_y + 2 * $macro_halo}]
+set west_high [expr {$array_y + $pin_side_reach}]
+set east_low  [expr {$array_top - $pin_side_reach}]
+set east_high [expr {$margin_y + $core_height}]
 set_io_pin_constraint -region left:$west_low-$west_high -pin_names [get_ports $pins_west]
 set_io_pin_constraint -region right:$east_low-$east_high -pin_names [get_ports $pins_east]
-place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_edge -min_distance 4 -min_distance_in_tracks
+place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_edge -min_distance 2 -min_distance_in_tracks

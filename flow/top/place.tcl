@@ -11,22 +11,63 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # =====================================================================
 # Strips
 # =====================================================================
-# The monitors and the output registers keep to the north strip, above
-# the array and its halo. Without the region the placer spread them over
-# the south and west strips, and their wires overflowed the west strip.
+# The monitors, the output registers and the host logic keep to the north
+# strip, above the array and its halo. The transport registers of each
+# partition keep to the strip beside its pins, which lie on its R0 south
+# edge, so the wires across the die run between registers of the top:
+# those of the northern partitions in the north strip's region, those of
+# the southern ones in a band along the partition's halo.
 source flow/top/strips.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set array_top 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $group_master} {
     set array_top [expr {max($array_top, [[$inst getBBox] yMax])}]
   }
 }
+
+set transport {}
+foreach inst [$block getInsts] {
+  if {![regexp {^([^\\\[]+)\\?\[(\d+)\\?\]} [$inst getName] -> base bit]} continue
+  if {$base eq $transport_samples} {
+    dict lappend transport u_group[expr {$bit / 32}] $inst
+  } elseif {$base eq $transport_residues} {
+    dict lappend transport u_group[expr {$bit / 40}] $inst
+  }
+}
+if {[dict size $transport] != 4} {
+  error "place: transport registers found for [dict keys $transport] only"
+}
+
+set strip_groups {}
+set north_cells [strip_cells $north_modules]
+set bands {}
+dict for {name registers} $transport {
+  set partition [$block findInst $name]
+  if {[$partition getOrient] in {MX R180}} {
+    lappend north_cells {*}$registers
+    continue
+  }
+  set x0 1e9
+  set x1 0
+  foreach iterm [$partition getITerms] {
+    if {![regexp {^(adc|res)_} [[$iterm getMTerm] getName]]} continue
+    set x0 [expr {min($x0, [[$iterm getBBox] xMin] / double($dbu))}]
+    set x1 [expr {max($x1, [[$iterm getBBox] xMax] / double($dbu))}]
+  }
+  set top   [expr {[[$partition getBBox] yMin] / double($dbu) - $group_halo}]
+  set depth [expr {ceil([cell_area $registers] / $region_density / ($x1 - $x0) / $row_height) * $row_height}]
+  lappend bands $name [list $x0 [expr {$top - $depth}] $x1 $top] $registers
+}
 set north_box [list [expr {[$core xMin] / double($dbu)}] [expr {$array_top / double($dbu) + $group_halo}] \
   [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
-lassign [strip_region north_strip $north_box [strip_cells $north_modules]] north_region north_group
+lappend strip_groups {*}[strip_region north_strip $north_box $north_cells]
+foreach {name band registers} $bands {
+  lappend strip_groups {*}[strip_region ${name}_transport $band $registers]
+}
 
 # =====================================================================
 # Scan chains
@@ -48,14 +89,18 @@ foreach port {scan_en scan_mode} {
 # =====================================================================
 # Placement
 # =====================================================================
-strip_adopt $north_group
+foreach {region group} $strip_groups {
+  strip_adopt $group
+}
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
 
-# The region ends with global placement. Cells that the repairs and the
-# clock tree add join no group, and with the region standing they were
-# kept out of the strip and crowded its east end.
-odb::dbGroup_destroy $north_group
-odb::dbRegion_destroy $north_region
+# The regions end with global placement. Cells that the repairs and the
+# clock tree add join no group, and with the north region standing they
+# were kept out of the strip and crowded its east end.
+foreach {region group} $strip_groups {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # =====================================================================
 # SRAM read registers
@@ -146,6 +191,31 @@ foreach inst [$block getInsts] {
   }
 }
 puts "place: $moved SRAM read registers moved to their pins"
+
+# The partitions' shift-mode reset pins get a net of their own, which
+# the clock tree stage builds out beside the H-tree. The repairs leave it.
+# Placement may have buffered the pins apart, so they are first taken
+# back to the port buffer's net, which carries the same signal.
+set reset_iterms {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $group_master} continue
+  set iterm [$inst findITerm $reset_port]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    error "place: [$iterm getName] is driven by [[$driver getInst] getName], not a buffer of $reset_input"
+  }
+  lappend reset_iterms $iterm
+}
+set port_buffer [lindex [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports $reset_input]] -filter "direction == input"]] 0]
+set source_net  [[[$block findInst [get_full_name $port_buffer]] findITerm X] getNet]
+foreach iterm $reset_iterms {
+  $iterm disconnect
+  $iterm connect $source_net
+}
+set reset_root [insert_buffer -buffer_cell $reset_buffer_cell \
+  -load_pins [lmap iterm $reset_iterms {sta::find_pin [$iterm getName]}] \
+  -buffer_name reset_root_ -net_name reset_root_]
+set_dont_touch [list [get_full_name $reset_root] [get_nets -of_objects [get_pins [get_full_name $reset_root]/X]]]
 
 # scan_en and the reset reach every register, so their trees come from
 # the design repair too

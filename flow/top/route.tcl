@@ -70,6 +70,9 @@ proc pin_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
+# The shift-mode reset's arms take their diodes like any partition input
+set reset_nets [get_nets reset_tree_*]
+unset_dont_touch $reset_nets
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni [list $group_master $sram_master]} continue
   foreach iterm [$inst getITerms] {
@@ -85,6 +88,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set_dont_touch $reset_nets
 puts "route: $diodes partition antenna diodes, $skipped pins in the channels without one"
 global_connect
 detailed_placement

@@ -29,20 +29,27 @@ set max_die_area_mm2   7.0
 # clock tree and hold repair. Placement and its repair alone add about 18%.
 set area_growth        1.30
 
-# Strip depths around the array, relative to each other
-set strip_weights      {south 1.0 north 1.0 east 1.0 west 1.0}
+# Strip depths around the array, relative to each other. The partitions'
+# pins face the south and north strips, so the side strips hold no wires
+# to them and take no depth.
+set strip_weights      {south 1.0 north 1.0 east 0.0 west 0.0}
 
-# Depth of strip, margin and halo taken by one wire running along a strip:
-# Metal2 half free beside the cells, Metal4 and TopMetal1 upright, or
-# Metal3 and Metal5 across. At 0.30 um the west strip beside u_group0
-# and u_group1 overflowed in global routing.
-set strip_wire_pitch   0.40
+# Registers of the north strip by name: the monitors with their window
+# and restart registers, the residual output registers and the host
+# logic that reads the monitors. With their input logic they are about
+# 75% of the top's cells, so the strip is made deep enough to hold them,
+# and placement keeps them there.
+set north_modules      {u_monitor.* u_pipeline.res_data* u_regfile.* u_host_core.* u_ahb_slave.*}
 
-# Registers of the north strip by name, the monitors with their window
-# and restart registers. With their input logic they are
-# about 60% of the top's cells, so the strip is made deep enough to hold
-# them at the top's utilization, and placement keeps them there.
-set north_modules      {u_monitor.* u_pipeline.res_* u_regfile.window* u_regfile.monitor_restart*}
+# Transport registers of each partition keep to the strip beside its
+# pins: the sample registers at bits 32g to 32g+31 and the residual
+# registers at bits 40g to 40g+39. Those of the northern partitions join
+# the north strip's region. A region is closed to all other cells, so a
+# southern partition's band is only as deep as its registers need at the
+# region density.
+set transport_samples  u_pipeline.group_adc_data
+set transport_residues u_pipeline.res_transport
+set region_density     0.5
 
 # =====================================================================
 # Partitions
@@ -51,7 +58,7 @@ set north_modules      {u_monitor.* u_pipeline.res_* u_regfile.window* u_regfile
 set group_master       ftc_group
 set group_slots        {u_group0 0 0 R0 u_group1 0 1 MX u_group2 1 1 R180 u_group3 1 0 MY}
 set group_channel      40.0
-set group_halo         10.0
+set group_halo         8.0
 
 # =====================================================================
 # Aligner SRAM
@@ -60,6 +67,7 @@ set sram_master        RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_orientation   MX
 set macro_halo         10.0
 set sram_pin_channel   30.0
+set sram_east_column   60.0
 set sram_pin_density   50
 set sram_delay_cell    sg13g2_dlygate4sd3_1
 # Last load of the output delay tables, in pF
@@ -78,6 +86,7 @@ set pins_west          {wr_bits* wr_phase* wr_valid}
 set pins_east          {ahb_* fabric_clk fabric_rst_n scan_*}
 set pins_southwest     {core_clk core_rst_n}
 set pin_corner_span    60.0
+set pin_side_reach     60.0
 
 # =====================================================================
 # Power grid
@@ -104,7 +113,10 @@ set macro_strap_offset 5.04
 # =====================================================================
 set min_routing_layer  Metal2
 set max_routing_layer  TopMetal1
-set route_adjustments  {Metal2 0.3 Metal3 0.3 Metal4 0.2 Metal5 0.2 TopMetal1 0.1}
+# Over 900 nets run between the south and north strips, upright on
+# TopMetal1 over the partitions and on Metal2 and Metal4 in the channel
+# and the margins, so those layers keep little back
+set route_adjustments  {Metal2 0.2 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Diodes beside partition pins further than this from a row are left out
@@ -157,6 +169,11 @@ set htree_stage_length {Metal5 800.0 TopMetal1 2400.0}
 set htree_ndr_width    {Metal5 *2}
 set htree_ndr_spacing  {Metal5 *2 TopMetal1 *1}
 
+# The centre rows keep clear of the partitions, whose abstracts obstruct
+# every layer up to their edges, so the rails and the pads' via stacks at
+# the rows' ends keep their spacing
+set centre_row_clearance 2.0
+
 # =====================================================================
 # Clock trees
 # =====================================================================
@@ -167,6 +184,11 @@ set htree_ndr_spacing  {Metal5 *2 TopMetal1 *1}
 set clock_gate_cells   sg13g2_*lgcp_*
 set cts_cluster_size   8
 set cts_max_skew       0
+
+# The partitions' shift-mode reset follows the H-tree
+set reset_input        core_rst_n
+set reset_port         scan_rst_n
+set reset_buffer_cell  sg13g2_buf_8
 
 # The top's registers are brought within this much of the partitions'
 # by buffers at the centre
