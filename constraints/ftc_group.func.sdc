@@ -32,52 +32,54 @@ set_timing_derate -late  1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# A link output drives its wire across the channel, which the top leaves
+# unbuffered, and the neighbour's pin. With the 20 fF of the other ports
+# its driver came out at the smallest buffer, whose slew broke the limit
+# on the routed top, so it is timed with 80 fF.
+set_load 0.080 [get_ports {lnk_p_field_out* lnk_p_res_out* lnk_q_field_out* lnk_q_res_out*}]
+
 # =====================================================================
 # Port budgets
 # =====================================================================
 # The budgets count from the mean clock arrival at the registers. Every
 # port path is flop to flop across the boundary, with 6.666 - 0.19 =
-# 6.476 ns of it shared between the partition and its surroundings.
-#
-# Ports on the west edge (R0) face a strip of the top. The transport
-# register there launches in about 0.5 ns, and its wire crosses the strip
-# and the 40 um channel in about 0.8 ns with repeaters. An input keeps
-# 2.0 ns outside, which leaves 4.48 ns from the pin to the first register.
-# An output keeps 2.0 ns for the same wire and the top register's setup,
-# which leaves 4.48 ns from the clock to the pin.
+# 6.476 ns of it shared between the partition and its surroundings. Each
+# port group's maximum is the top's share in flat timing of the routed
+# top at the slow corner plus 0.3 ns, rounded up to 0.1 ns, and its
+# minimum the top's earliest arrival at the fast corner less 0.05 ns,
+# rounded down (specification, section 13).
 #
 # The link ports join two partitions across a 40 um channel, and a
-# register sits at the pin on both sides. The two halves add up to
-# 2 x (6.666 - 3.3 - 0.19) = 6.35 ns, which leaves 0.12 ns for the
-# channel. Each half needs under 1 ns.
-#
-# The two ends of a link hang on different arms of the clock tree. At the
-# fast corner the uncommon path is about 1.4 ns, so 5% variation on each
-# side, the 0.08 ns tap mismatch and the spread of the leaves let the
-# neighbour's data arrive up to 0.3 ns before the mean arrival here. The
-# link inputs carry that as a negative minimum, so the hold delay of the
-# link lands inside the partition.
-#
-# Inputs from the top's registers take no credit for its clock-to-output
-# time at the minimum.
+# register sits at the pin on both sides. The two ends hang on different
+# arms of the clock tree, so the neighbour's data may arrive up to 0.3 ns
+# before the mean arrival here, and the link's hold delay lands inside
+# the partition.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set top_inputs [get_ports {
-  core_rst_n adc_data* adc_valid wr_bits* wr_present* wr_phase* wr_valid
-  cfg_adapt cfg_near_step* cfg_far_step* cfg_req cfg_write cfg_space
-  cfg_addr* cfg_wdata* lnk_p_present lnk_q_present
-}]
-set top_outputs [get_ports {
-  res_data* cfg_ack cfg_error cfg_rdata* cfg_clear_done cfg_drained
-}]
+set samples      [get_ports {adc_data* adc_valid}]
+set write_stream [get_ports {wr_bits* wr_phase* wr_valid}]
+set static       [get_ports {wr_present* lnk_p_present lnk_q_present}]
+set access_in    [get_ports {cfg_adapt cfg_near_step* cfg_far_step* cfg_req cfg_write cfg_space cfg_addr* cfg_wdata*}]
+set access_out   [get_ports {cfg_ack cfg_error cfg_rdata* cfg_clear_done cfg_drained}]
+set residuals    [get_ports res_data*]
 set link_inputs  [get_ports {lnk_p_field_in* lnk_p_res_in* lnk_q_field_in* lnk_q_res_in*}]
 set link_outputs [get_ports {lnk_p_field_out* lnk_p_res_out* lnk_q_field_out* lnk_q_res_out*}]
 
-set_input_delay  {*}$outside -max  2.0 $top_inputs
-set_input_delay  {*}$outside -min  0.0 $top_inputs
-set_output_delay {*}$outside -max  2.0 $top_outputs
-set_output_delay {*}$outside -min  0.0 $top_outputs
+set_input_delay  {*}$outside -max  4.0 $samples
+set_input_delay  {*}$outside -min  0.1 $samples
+set_input_delay  {*}$outside -max  4.1 $write_stream
+set_input_delay  {*}$outside -min  0.3 $write_stream
+set_input_delay  {*}$outside -max  2.0 $static
+set_input_delay  {*}$outside -min  0.0 $static
+set_input_delay  {*}$outside -max  2.0 [get_ports core_rst_n]
+set_input_delay  {*}$outside -min  0.3 [get_ports core_rst_n]
+set_input_delay  {*}$outside -max  5.4 $access_in
+set_input_delay  {*}$outside -min  0.1 $access_in
+set_output_delay {*}$outside -max  2.8 $access_out
+set_output_delay {*}$outside -min -0.2 $access_out
+set_output_delay {*}$outside -max  2.0 $residuals
+set_output_delay {*}$outside -min -0.3 $residuals
 
 set_input_delay  {*}$outside -max  3.3 $link_inputs
 set_input_delay  {*}$outside -min -0.3 $link_inputs

@@ -35,8 +35,10 @@ set_load 0.020 [all_outputs]
 # =====================================================================
 # Port budgets
 # =====================================================================
-# Every port keeps 10 ns of the 40 ns shift period outside, which covers
-# the longest chain wire across the top.
+# Every port keeps 10 ns of the 40 ns shift period outside. The chain
+# ports pass straight through the top to its own ports, which have 10 ns
+# outside, so they keep that and the top's wires, plus 0.3 ns, outside
+# (specification, section 13).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -44,13 +46,16 @@ set clocked_inputs [get_ports {
   core_rst_n adc_data* adc_valid wr_bits* wr_present* wr_phase* wr_valid
   cfg_adapt cfg_near_step* cfg_far_step* cfg_req cfg_write cfg_space
   cfg_addr* cfg_wdata* lnk_p_present lnk_q_present
-  lnk_p_field_in* lnk_p_res_in* lnk_q_field_in* lnk_q_res_in* scan_in*
+  lnk_p_field_in* lnk_p_res_in* lnk_q_field_in* lnk_q_res_in*
 }]
 
 set_input_delay  {*}$outside -max 10.0 $clocked_inputs
 set_input_delay  {*}$outside -min  0.0 $clocked_inputs
+set_input_delay  {*}$outside -max 14.5 [get_ports scan_in*]
+set_input_delay  {*}$outside -min  0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 10.0 [all_outputs]
 set_output_delay {*}$outside -min  0.0 [all_outputs]
+set_output_delay {*}$outside -max 13.0 [get_ports scan_out*]
 
 # =====================================================================
 # Test reset

@@ -130,3 +130,98 @@ bench run (``+test=NAME`` in ``tb/ftc_tb.sv``) or flow check that covers it.
        reset is at least 50 ns long, and the core's returned data and response
        registers have no reset (specification 8.2, 8.3).
      - ``core_reset`` and ``resets_min``
+
+2 Review of the first signed-off layouts
+========================================
+
+The signed-off layouts of runs G6 and H7 were reviewed against the
+specification's targets, by reading the run records, the open items, the
+constraints and the layout pictures. Each finding below gives the failing case,
+its severity, the fix now in the specification or the flow and the run or check
+that covers it. The runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The top filled 41.9% of the area outside the array against 64%. The
+       south strip was set by the SRAM along the whole width, the side strips
+       by the wires to the partitions' side pins and the north strip by the
+       monitors.
+     - serious
+     - Partition ports on the R0 south edge, no side strips, the monitors and
+       host logic in the north strip and the aligner with its SRAM in the
+       south strip, wires between the strips on TopMetal1 over the partitions
+       (specification 11). The outline is now bound by the die-area goal of
+       5.9 mm2, which leaves the top at about 56%.
+     - Runs H8 to H14, floorplan check (listed miss)
+   * - L2
+     - The routed partition filled 68.0% against 62%, since the outline was
+       sized from synthesis.
+     - moderate
+     - The outline counts the measured growth to the routed layout
+       (specification 14).
+     - Run G7, floorplan check
+   * - L3
+     - The floorplan check passed utilization within 4 points.
+     - minor
+     - 2 points at both levels, placed and routed.
+     - ``make test-check-floorplan``
+   * - L4
+     - The ADC sample registers were clocked about 0.2 ns after the mean of
+       the top's registers, so every sample bit carried hold buffers and the
+       top's hold buffering was 2.61%.
+     - moderate
+     - The top's tree is rooted at the centre and the sample registers lie in
+       the south strip at the same distance as the north strip's registers.
+     - Own hold-buffer check, flat hold
+   * - L5
+     - Flat timing placed the top's budgets at the mean arrival over every
+       register of both levels, not over the top's port registers.
+     - moderate
+     - Flat timing uses the port registers' mean, as section 13 counts it.
+     - ``runs/own_checks.rst`` section 4, own check cases
+   * - L6
+     - The partition's port budgets predated the top's layout, with 13 misses
+       in flat timing, worst -6.18 ns.
+     - serious
+     - Budgets by port group, derived from the routed top with a stated margin
+       (specification 13).
+     - Own port-budget check, partition sign-off
+   * - L7
+     - The shift-mode reset reached the partitions through a chain of about 35
+       buffers, 16.2 ns at the slow corner.
+     - moderate
+     - A buffer tree beside the H-tree, with arms of equal length
+       (specification 12).
+     - Own port-budget check, shift mode
+   * - L8
+     - The partition abstract's obstruction began at a pin's own edge, so the
+       top's Metal3 wire to ``cfg_wdata[25]`` broke the spacing rule.
+     - minor
+     - Every obstruction is cut back from the pins by the layer's spacing.
+     - Router markers of the top's final stage
+   * - L9
+     - The top's register skew read 0.604 ns in the flow's report against
+       0.465 ns in the block-wide check.
+     - minor
+     - The block-wide check covers every flip-flop and SRAM clock pin of both
+       levels in both modes and gives the top's own spread beside it.
+     - ``runs/own_checks.rst`` section 4
+   * - L10
+     - The run records did not show each goal of the limits with its figure.
+     - minor
+     - The sign-off record lists every goal with its figure.
+     - ``runs/top_signoff.rst``
+   * - L11
+     - The partition's refusal of a coefficient tap at or above ``FAR_TAPS``
+       survived mutation, since the top never sends one.
+     - moderate
+     - A partition bench drives the partition's own ports.
+     - ``tb/ftc_group_tb.sv``, mutants of the partition

@@ -38,7 +38,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sha
 # =====================================================================
 # Scan chains, repair, legalization and the slow-corner timing report
 $(TOP_DIR)/place.sha: $(TOP_DIR)/floorplan.odb $(TOP_SDC) flow/top/settings.tcl \
-    flow/top/place.tcl flow/top/strips.tcl flow/top/sram_limits.tcl flow/top/blockages.tcl flow/top/scan.tcl flow/common/load.tcl $(PNR_HOOKS) flow/common/sram_delay.tcl \
+    flow/top/place.tcl flow/top/strips.tcl flow/top/links.tcl flow/top/sram_limits.tcl flow/top/blockages.tcl flow/top/scan.tcl flow/common/load.tcl $(PNR_HOOKS) flow/common/sram_delay.tcl \
     flow/common/report_place.tcl flow/common/save.tcl FORCE
 	$(call stamp,$(THREADS))
 
@@ -77,7 +77,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha
 # Routing
 # =====================================================================
 # Partition diodes, fill cells, global route with repair, detailed route
-$(TOP_DIR)/route.sha: $(TOP_DIR)/cts.odb $(TOP_CORNER_COMMON) flow/top/route.tcl FORCE
+$(TOP_DIR)/route.sha: $(TOP_DIR)/cts.odb $(TOP_CORNER_COMMON) flow/top/route.tcl flow/top/links.tcl FORCE
 	$(call stamp,$(THREADS))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha

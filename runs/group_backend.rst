@@ -101,3 +101,39 @@ included (29 checks, 28 minutes with ``-j 4``):
     PASS  record       17 of 17 items passed
     figures: setup_slack_ns=0.090141 hold_slack_ns=0.14356 power_mw=61.909
     SIGNOFF PASS ftc_group: 29 passed
+
+6 Outline, pins and budgets (G7, G8)
+====================================
+
+G6 filled 68.0% of its core less the SRAMs against 62%, because the outline
+was sized from the synthesized scan cells, and scan, port buffers, SRAM delay
+cells, the tree and repair then added 10.2% of cell area. G7 sizes the core
+from that growth (``area_growth`` 1.10). The outline became 1081.44 x
+1084.86 um (1.173 mm2, against the goal of 1.2 mm2), and the routed
+partition filled 61.4% with setup at +0.236 ns and hold at +0.137 ns.
+
+The abstract of G6 let its obstructions begin at a pin's own edge, which gave
+the top's two router markers at ``cfg_wdata[25]``. From G7 every obstruction
+is cut back from each pin on its layer by the layer's spacing.
+
+G8 moves every port but the clock and the links from the R0 west edge to the
+R0 south edge, east of the SRAM column, at a pitch of 1.44 um, for the top's
+floorplan of runs H9 to H14. Its abstract obstructs every layer that the
+partition uses over the whole outline, TopMetal1 aside, and the obstructions
+are then cut back from the pins. G8 is closed against the port budgets that
+the specification derives from the routed top (section 13):
+
+==========================  ==========  ==========  ==========
+Quantity                    G6          G7          G8
+==========================  ==========  ==========  ==========
+Outline (um)                1049.28 x   1081.44 x   1081.44 x
+                            1054.62     1084.86     1084.86
+Routed cell area (um2)      460,125     456,064     457,505
+Utilization                 68.0%       61.4%       61.6%
+Setup, slow (ns)            +0.090      +0.236      +0.155
+Hold, fast (ns)             +0.144      +0.137      +0.137
+Hold buffering              1.35%       1.30%       1.64%
+==========================  ==========  ==========  ==========
+
+Figures of G7 and G8 are the flow's, on extracted parasitics at the three
+corners.

@@ -163,3 +163,61 @@ where the top's wire meets the abstract's obstruction at the pin's own
 edge. The sign-off's DRC of the merged layout (run H6 and H7) finds no
 Metal3 fault there.
 
+
+4 Runs H8 to H14: floorplan at the utilization and outline targets
+===================================================================
+
+Run H7 filled 41.9% of the area outside the array against 64%. The partition
+was then sized at 62% of its routed cells (run G7, 1081.44 x 1084.86 um), and
+with the H7 floorplan the die came to 2355.36 x 2596.86 um, 6.117 mm2, over the
+goal of 5.9 mm2. The south strip is held at 170 um by the aligner SRAM along
+the die, the side strips at 46 um by the wires to the partitions' side pins,
+and the north strip at 151 um by the monitors. The runs below tried three
+arrangements, each judged at global routing before it was routed.
+
+==========  ==========================================  ==============  =============================
+Run         Arrangement                                 Die (mm2)       Global route
+==========  ==========================================  ==============  =============================
+H8          Side strips 37 um with cells, monitors      5.804           8,876 edges over by 17,415
+            free, transport registers beside the pins                   tracks in the side strips
+H9          Partition ports on the R0 south edge, no    5.800           57% of the die over
+            side strips, monitors free                                  capacity, over the partitions
+H10         As H9, monitors and host logic in the       5.894           911 nets across 854 tracks,
+            north strip, SRAM in the southwest                          above the SRAM
+H11         As H10, SRAM in the southeast corner        5.894           10% over, above the SRAM;
+                                                                        AHB slave outside the region
+H12         As H11, AHB slave in the north strip,       5.893           421 edges over by 761;
+            array halo 8 um                                             routed with 74 markers
+H13         As H12, a 60 um column of rows east of      5.893           37 edges over by 47;
+            the SRAM                                                    routed with 19 markers
+H14         As H13, centre rows 2 um clear of the       5.893           routed clean
+            partitions, links unbuffered
+==========  ==========================================  ==============  =============================
+
+In H8 the side strips carried the 190 side pins of two partitions each and
+the cells that the placer spread there, and overflowed along their whole
+length. The cause is structural: at 64% the side strips cannot be both the
+wiring channel and logic area. H9 moved every partition port except the clock
+and the links to the R0 south edge, so every partition faces the south or the
+north strip near the centre channel, and the array reaches the core's east and
+west edges. With the monitors placed freely, half of them went to the south
+strip and their reads crossed the die, and the TopMetal1 tracks over the
+partitions, the only layer there, overflowed. From H10 on the monitors, the
+output registers and the host logic keep to the north strip, so that only the
+sample, write, register-access and residual buses of the far partitions cross
+the array. H10 to H12 were congested above the aligner SRAM, whose 30 um pin
+channel carried the aligner logic and everything passing it. H13 left a column
+of rows beside the SRAM, and H14 kept the centre rows clear of the partitions'
+full obstructions, where H13's last markers stood.
+
+The partition's abstract now obstructs each of its layers over the whole
+outline (G8). With the earlier abstract, which obstructed only the merged
+shapes, the top found false room on Metal3 to Metal5 between them in H9 and
+routed through it.
+
+The die of H12 to H14 is 2259.36 x 2608.20 um, 5.893 mm2. The top then fills
+about 56% of the area outside the array, and the routed partition 62.0%. The
+top's 64% is missed: the die-area goal holds the area outside the array to
+about 0.75 mm2, the SRAM fixes the south strip and the monitors the north
+strip, and the partitions' pins and the buses across the array need the rest.
+The best figure and its cause stand in ``signoff/pending``.

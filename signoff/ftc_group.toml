@@ -51,9 +51,34 @@ plusargs = ["+test=group_stream", "+test=group_absent", "+test=group_own_absent"
 # ==================================================================
 # Port budgets
 # ==================================================================
-# Derived from the top floorplan in constraints/ftc_group.func.sdc:
-# a link is flop to flop between two partitions across a channel, and
-# every other port is flop to flop with a top transport register.
+# By port group, as the specification's budget table and the
+# constraints give them: the top's share in flat timing of the routed
+# top plus 0.3 ns. The first entry that matches a port counts.
+[[timing.port]]
+name = "adc_*"
+modes = ["func"]
+input_ns = [0.1, 4.0]
+
+[[timing.port]]
+name = "wr_present*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "wr_*"
+modes = ["func"]
+input_ns = [0.3, 4.1]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.3, 2.0]
+
+[[timing.port]]
+name = "lnk_*_present"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = "lnk_*_in*"
 modes = ["func"]
@@ -63,6 +88,56 @@ input_ns = [-0.3, 3.3]
 name = "lnk_*_out*"
 modes = ["func"]
 output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "cfg_ack"
+modes = ["func"]
+output_ns = [-0.2, 2.8]
+
+[[timing.port]]
+name = "cfg_error"
+modes = ["func"]
+output_ns = [-0.2, 2.8]
+
+[[timing.port]]
+name = "cfg_rdata*"
+modes = ["func"]
+output_ns = [-0.2, 2.8]
+
+[[timing.port]]
+name = "cfg_clear_done"
+modes = ["func"]
+output_ns = [-0.2, 2.8]
+
+[[timing.port]]
+name = "cfg_drained"
+modes = ["func"]
+output_ns = [-0.2, 2.8]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.1, 5.4]
+
+[[timing.port]]
+name = "res_data*"
+modes = ["func"]
+output_ns = [-0.3, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 14.5]
+
+[[timing.port]]
+name = "scan_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 14.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 13.0]
 
 [[timing.port]]
 name = "*"

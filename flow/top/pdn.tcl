@@ -59,19 +59,8 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # keep-out, halos included, stopped the straps 3 um short of the rows next
 # to the array, whose rails were then fed from the ring alone and dropped
 # 2.4% in the middle.
-set array_box {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne $group_master} continue
-  set box [$inst getBBox]
-  set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
-  if {![llength $array_box]} {
-    set array_box $corners
-  }
-  set array_box [list [expr {min([lindex $array_box 0], [lindex $corners 0])}] \
-    [expr {min([lindex $array_box 1], [lindex $corners 1])}] \
-    [expr {max([lindex $array_box 2], [lindex $corners 2])}] \
-    [expr {max([lindex $array_box 3], [lindex $corners 3])}]]
-}
+set array_box [list [expr {$array_x + $column_x(0)}] [expr {$array_y + $row_y(0)}] \
+  [expr {$array_x + $column_x(1) + $group_width}] [expr {$array_y + $row_y(1) + $group_height}]]
 set keep_off [create_obstruction -layer TopMetal1 -region $array_box]
 
 pdngen

@@ -173,12 +173,10 @@ foreach inst [$block getInsts] {
       set start [expr {min(max($x - $width / 2, [[$row getBBox] xMin]), [[$row getBBox] xMax] - $width)}]
       set row_x [expr {[[$row getBBox] xMin] + ($start - [[$row getBBox] xMin]) / $site * $site}]
       set row_y [[$row getBBox] yMin]
+      set orient [$row getOrient]
       if {$bit ne "" && $bit % 2} {
         set step [expr {[[$row getBBox] yMax] - $row_y}]
         set row_y [expr {$above ? $row_y + $step : $row_y - $step}]
-      }
-      set orient [$row getOrient]
-      if {$bit ne "" && $bit % 2} {
         set orient [expr {$orient eq "R0" ? "MX" : "R0"}]
       }
       $cell setOrient $orient
@@ -216,6 +214,15 @@ set reset_root [insert_buffer -buffer_cell $reset_buffer_cell \
   -load_pins [lmap iterm $reset_iterms {sta::find_pin [$iterm getName]}] \
   -buffer_name reset_root_ -net_name reset_root_]
 set_dont_touch [list [get_full_name $reset_root] [get_nets -of_objects [get_pins [get_full_name $reset_root]/X]]]
+
+# The links between partitions keep their plain wire across the channel
+source flow/top/links.tcl
+set link_nets [partition_links]
+if {![llength $link_nets]} {
+  error "place: no link nets between the partitions"
+}
+set_dont_touch [get_nets $link_nets]
+puts "place: [llength $link_nets] link nets kept unbuffered"
 
 # scan_en and the reset reach every register, so their trees come from
 # the design repair too

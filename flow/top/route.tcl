@@ -70,8 +70,10 @@ proc pin_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
-# The shift-mode reset's arms take their diodes like any partition input
-set reset_nets [get_nets reset_tree_*]
+# The shift-mode reset's arms and the links take their diodes like any
+# partition input
+source flow/top/links.tcl
+set reset_nets [concat [get_nets reset_tree_*] [get_nets [partition_links]]]
 unset_dont_touch $reset_nets
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni [list $group_master $sram_master]} continue
@@ -156,6 +158,13 @@ proc free_site {x y width} {
   global block dbu antenna_reach
   set best {}
   set best_distance inf
+  set nearby {}
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {abs(([$cell yMin] + [$cell yMax]) / 2.0 / $dbu - $y) > $antenna_reach + 10} continue
+    if {[$cell xMax] / double($dbu) < $x - $antenna_reach || [$cell xMin] / double($dbu) > $x + $antenna_reach} continue
+    lappend nearby $cell
+  }
   foreach row [$block getRows] {
     set box [$row getBBox]
     set row_y [expr {[$box yMin] / double($dbu)}]
@@ -164,10 +173,8 @@ proc free_site {x y width} {
     set row_x0 [expr {[$box xMin] / double($dbu)}]
     set row_x1 [expr {[$box xMax] / double($dbu)}]
     set taken {}
-    foreach inst [$block getInsts] {
-      set cell [$inst getBBox]
+    foreach cell $nearby {
       if {[$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} continue
-      if {[$cell xMax] / double($dbu) < $x - $antenna_reach || [$cell xMin] / double($dbu) > $x + $antenna_reach} continue
       lappend taken [list [expr {[$cell xMin] / double($dbu)}] [expr {[$cell xMax] / double($dbu)}]]
     }
     set start $row_x0
