@@ -66,19 +66,19 @@ set residuals    [get_ports res_data*]
 set link_inputs  [get_ports {lnk_p_field_in* lnk_p_res_in* lnk_q_field_in* lnk_q_res_in*}]
 set link_outputs [get_ports {lnk_p_field_out* lnk_p_res_out* lnk_q_field_out* lnk_q_res_out*}]
 
-set_input_delay  {*}$outside -max  4.0 $samples
-set_input_delay  {*}$outside -min  0.1 $samples
-set_input_delay  {*}$outside -max  4.1 $write_stream
-set_input_delay  {*}$outside -min  0.3 $write_stream
+set_input_delay  {*}$outside -max  4.2 $samples
+set_input_delay  {*}$outside -min  0.0 $samples
+set_input_delay  {*}$outside -max  4.0 $write_stream
+set_input_delay  {*}$outside -min  0.1 $write_stream
 set_input_delay  {*}$outside -max  2.0 $static
 set_input_delay  {*}$outside -min  0.0 $static
-set_input_delay  {*}$outside -max  2.0 [get_ports core_rst_n]
-set_input_delay  {*}$outside -min  0.3 [get_ports core_rst_n]
-set_input_delay  {*}$outside -max  5.4 $access_in
-set_input_delay  {*}$outside -min  0.1 $access_in
-set_output_delay {*}$outside -max  2.8 $access_out
+set_input_delay  {*}$outside -max  1.6 [get_ports core_rst_n]
+set_input_delay  {*}$outside -min  0.1 [get_ports core_rst_n]
+set_input_delay  {*}$outside -max  4.9 $access_in
+set_input_delay  {*}$outside -min  0.0 $access_in
+set_output_delay {*}$outside -max  3.7 $access_out
 set_output_delay {*}$outside -min -0.2 $access_out
-set_output_delay {*}$outside -max  2.0 $residuals
+set_output_delay {*}$outside -max  2.1 $residuals
 set_output_delay {*}$outside -min -0.3 $residuals
 
 set_input_delay  {*}$outside -max  3.3 $link_inputs

@@ -37,8 +37,9 @@ set_load 0.020 [all_outputs]
 # =====================================================================
 # Every port keeps 10 ns of the 40 ns shift period outside. The chain
 # ports pass straight through the top to its own ports, which have 10 ns
-# outside, so they keep that and the top's wires, plus 0.3 ns, outside
-# (specification, section 13).
+# outside, so they keep that and the top's wires, plus 0.3 ns, outside.
+# The residuals may change up to 0.3 ns before the mean arrival here, as
+# in the functional mode (specification, section 13).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -51,11 +52,12 @@ set clocked_inputs [get_ports {
 
 set_input_delay  {*}$outside -max 10.0 $clocked_inputs
 set_input_delay  {*}$outside -min  0.0 $clocked_inputs
-set_input_delay  {*}$outside -max 14.5 [get_ports scan_in*]
+set_input_delay  {*}$outside -max 14.0 [get_ports scan_in*]
 set_input_delay  {*}$outside -min  0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 10.0 [all_outputs]
 set_output_delay {*}$outside -min  0.0 [all_outputs]
-set_output_delay {*}$outside -max 13.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 12.2 [get_ports scan_out*]
+set_output_delay {*}$outside -min -0.3 [get_ports res_data*]
 
 # =====================================================================
 # Test reset

@@ -509,7 +509,8 @@ the top takes outside the partition, of the 6.476 ns of a functional cycle. Each
 maximum is the top's share in flat timing of the routed top at the slow corner
 plus a margin of 0.3 ns for later changes of the top's layout, rounded up to
 0.1 ns. Each minimum is the top's earliest arrival at the fast corner less
-0.05 ns, rounded down, or 0 where the top gives more. The links join two
+0.05 ns, rounded down to 0.1 ns, or 0 where the top gives more. The shares
+were measured on run H15. The links join two
 partitions and keep the split of section 12. In the shift mode every partition
 port has 10 ns outside, except the chain and reset ports, which pass straight
 through the top to its own 10 ns ports and so keep that, the top's wires and
@@ -518,18 +519,19 @@ the margin. The budgets are given in the table below, in ns.
 ==================================================  ======  ===========  ===========
 Port group                                          Mode    Input        Output
 ==================================================  ======  ===========  ===========
-Samples (``adc_*``)                                 func    0.1 to 4.0
-Write stream (other ``wr_*`` inputs)                func    0.3 to 4.1
+Samples (``adc_*``)                                 func    0 to 4.2
+Write stream (other ``wr_*`` inputs)                func    0.1 to 4.0
 Static (``wr_present``, ``lnk_*_present``)          func    0 to 2.0
-Reset (``core_rst_n``)                              func    0.3 to 2.0
-Register access in (``cfg_*`` inputs)               func    0.1 to 5.4
-Register access out (``cfg_*`` outputs)             func                 -0.2 to 2.8
-Residuals (``res_data``)                            func                 -0.3 to 2.0
+Reset (``core_rst_n``)                              func    0.1 to 1.6
+Register access in (``cfg_*`` inputs)               func    0 to 4.9
+Register access out (``cfg_*`` outputs)             func                 -0.2 to 3.7
+Residuals (``res_data``)                            func                 -0.3 to 2.1
 Links                                               func    -0.3 to 3.3  0 to 3.3
 Scan                                                func    0 to 2.0     0 to 2.0
-Chain inputs (``scan_in``)                          shift   0 to 14.5
-Test reset (``scan_rst_n``)                         shift   0 to 14.0
-Chain outputs (``scan_out``)                        shift                0 to 13.0
+Chain inputs (``scan_in``)                          shift   0 to 14.0
+Test reset (``scan_rst_n``)                         shift   0 to 13.6
+Chain outputs (``scan_out``)                        shift                0 to 12.2
+Residuals (``res_data``)                            shift                -0.3 to 10.0
 Other ports                                         shift   0 to 10.0    0 to 10.0
 ==================================================  ======  ===========  ===========
 

@@ -57,7 +57,7 @@ plusargs = ["+test=group_stream", "+test=group_absent", "+test=group_own_absent"
 [[timing.port]]
 name = "adc_*"
 modes = ["func"]
-input_ns = [0.1, 4.0]
+input_ns = [0.0, 4.2]
 
 [[timing.port]]
 name = "wr_present*"
@@ -67,12 +67,12 @@ input_ns = [0.0, 2.0]
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [0.3, 4.1]
+input_ns = [0.1, 4.0]
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.3, 2.0]
+input_ns = [0.1, 1.6]
 
 [[timing.port]]
 name = "lnk_*_present"
@@ -92,52 +92,57 @@ output_ns = [0.0, 3.3]
 [[timing.port]]
 name = "cfg_ack"
 modes = ["func"]
-output_ns = [-0.2, 2.8]
+output_ns = [-0.2, 3.7]
 
 [[timing.port]]
 name = "cfg_error"
 modes = ["func"]
-output_ns = [-0.2, 2.8]
+output_ns = [-0.2, 3.7]
 
 [[timing.port]]
 name = "cfg_rdata*"
 modes = ["func"]
-output_ns = [-0.2, 2.8]
+output_ns = [-0.2, 3.7]
 
 [[timing.port]]
 name = "cfg_clear_done"
 modes = ["func"]
-output_ns = [-0.2, 2.8]
+output_ns = [-0.2, 3.7]
 
 [[timing.port]]
 name = "cfg_drained"
 modes = ["func"]
-output_ns = [-0.2, 2.8]
+output_ns = [-0.2, 3.7]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.1, 5.4]
+input_ns = [0.0, 4.9]
 
 [[timing.port]]
 name = "res_data*"
 modes = ["func"]
-output_ns = [-0.3, 2.0]
+output_ns = [-0.3, 2.1]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 14.5]
+input_ns = [0.0, 14.0]
 
 [[timing.port]]
 name = "scan_rst_n"
 modes = ["shift"]
-input_ns = [0.0, 14.0]
+input_ns = [0.0, 13.6]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 13.0]
+output_ns = [0.0, 12.2]
+
+[[timing.port]]
+name = "res_data*"
+modes = ["shift"]
+output_ns = [-0.3, 10.0]
 
 [[timing.port]]
 name = "*"

@@ -22,7 +22,7 @@ detailed_placement
 # Clock trees
 # =====================================================================
 # The tree builder takes the nets behind the clock gates first, then the
-# root net at the centre and the fabric clock. Built in this order, the
+# two strip roots and the fabric clock. Built in this order, the
 # root's tree balances the gated branches against the free ones, which a
 # single call leaves 0.4 ns apart. The H-tree above the root is left as
 # it stands.
@@ -35,7 +35,7 @@ set fabric_net [[[$block findBTerm fabric_clk] getNet] getName]
 
 set cts_options [concat -sink_clustering_size $cts_cluster_size [tree_options $cts_max_skew]]
 clock_tree_synthesis -clk_nets $gated_nets {*}$cts_options
-clock_tree_synthesis -clk_nets [list [$root_net getName] $fabric_net] -root_buf $htree_buffer {*}$cts_options
+clock_tree_synthesis -clk_nets [concat $strip_nets [list $fabric_net]] -root_buf $htree_buffer {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # =====================================================================

@@ -318,6 +318,37 @@ set arm_net  [[$arm findITerm X] getNet]
 set root_net [[$root findITerm X] getNet]
 lappend trunk_nets [$arm_net getName]
 
+# The top's own sinks lie in the south and north strips, over 1 mm from
+# the centre. Each strip's sinks hang on a buffer at their middle, so the
+# tree builder builds a local tree in each strip, and the runs from the
+# centre keep to Metal5 and TopMetal1 like the arms. Built from the
+# centre, the top's tree came out 0.5 ns later than estimated once routed
+# through the crowded centre channel.
+set strip_roots {}
+set strip_nets  {}
+foreach side {south north} {
+  set pins {}
+  set heights {}
+  foreach pin [loads [$root_net getName]] {
+    set box [[$block findITerm [get_full_name $pin]] getBBox]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {($side eq "south") == ($y < $centre_y)} {
+      lappend pins $pin
+      lappend heights $y
+    }
+  }
+  if {![llength $pins]} {
+    error "htree: no sink of the top in the $side strip"
+  }
+  set inst [insert_buffer -buffer_cell $htree_buffer -load_pins $pins \
+    -buffer_name htree_${side}_ -net_name htree_${side}_]
+  set inst [$block findInst [get_full_name $inst]]
+  fix_cell $inst $centre_x [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+  lappend strip_roots $inst
+  lappend strip_nets [[[$inst findITerm X] getNet] getName]
+}
+lappend trunk_nets [$root_net getName]
+
 # =====================================================================
 # Wires
 # =====================================================================
@@ -329,7 +360,7 @@ foreach net_name $trunk_nets {
   assign_ndr -ndr htree -net $net_name
   keep_net_layers $net_name $htree_layers
 }
-set_dont_touch [concat [lmap inst [concat $trunk_buffers $arm $root] {$inst getName}] $trunk_nets]
+set_dont_touch [concat [lmap inst [concat $trunk_buffers $arm $root $strip_roots] {$inst getName}] $trunk_nets]
 
 puts "htree: [llength $trunk_buffers] trunk buffers, arm [$arm getName] and root [$root getName]"
 puts "htree: trunk nets $trunk_nets"
