@@ -159,8 +159,8 @@ that covers it. The runs are recorded in ``runs/``.
        host logic in the north strip and the aligner with its SRAM in the
        south strip, wires between the strips on TopMetal1 over the partitions
        (specification 11). The outline is now bound by the die-area goal of
-       5.9 mm2, which leaves the top at about 56%.
-     - Runs H8 to H14, floorplan check (listed miss)
+       5.9 mm2, which leaves the top at 55.2%; the target stays open.
+     - Runs H8 to H17, floorplan check (listed miss)
    * - L2
      - The routed partition filled 68.0% against 62%, since the outline was
        sized from synthesis.
@@ -178,9 +178,12 @@ that covers it. The runs are recorded in ``runs/``.
        the top's registers, so every sample bit carried hold buffers and the
        top's hold buffering was 2.61%.
      - moderate
-     - The top's tree is rooted at the centre and the sample registers lie in
-       the south strip at the same distance as the north strip's registers.
-     - Own hold-buffer check, flat hold
+     - Each strip's registers hang on a clock root at their middle (run H17),
+       and the sample registers now lie at the port registers' mean. The
+       monitors' gated branches in the north strip are still clocked up to
+       1 ns late, which leaves the top's hold buffering at 9.17% and the
+       block skew at 1.03 ns; both stay open.
+     - Own hold-buffer and skew checks (listed misses)
    * - L5
      - Flat timing placed the top's budgets at the mean arrival over every
        register of both levels, not over the top's port registers.

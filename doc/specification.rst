@@ -510,7 +510,7 @@ maximum is the top's share in flat timing of the routed top at the slow corner
 plus a margin of 0.3 ns for later changes of the top's layout, rounded up to
 0.1 ns. Each minimum is the top's earliest arrival at the fast corner less
 0.05 ns, rounded down to 0.1 ns, or 0 where the top gives more. The shares
-were measured on run H15. The links join two
+were measured on run H17. The links join two
 partitions and keep the split of section 12. In the shift mode every partition
 port has 10 ns outside, except the chain and reset ports, which pass straight
 through the top to its own 10 ns ports and so keep that, the top's wires and

@@ -28,6 +28,18 @@ H4     ftc_top     route         -0.917    -11.43   +0.021    2,997       0     
 H5     ftc_top     route         -0.041    -0.117   +0.074    1,873       0      293,857
 H6     ftc_top     route         +0.152    0        +0.070    2,723       1      310,132
 H7     ftc_top     sign-off      +0.346    0        +0.054    2,700       2      307,630
+G7     ftc_group   route         +0.236    0        +0.137    0           0      456,064
+G8     ftc_group   route         +0.143    0        +0.137    0           0      458,711
+H8     ftc_top     global route  n/a       n/a      n/a       8,876       n/a    see record
+H9     ftc_top     global route  n/a       n/a      n/a       see record  n/a    see record
+H10    ftc_top     global route  +0.455    0        +0.052    see record  n/a    see record
+H11    ftc_top     global route  +0.461    0        +0.053    see record  n/a    see record
+H12    ftc_top     route         n/a       n/a      n/a       421         74     see record
+H13    ftc_top     route         +0.090    0        +0.042    37          19     323,627
+H14    ftc_top     route         +0.117    0        +0.023    see record  0      352,948
+H15    ftc_top     route         +0.027    0        -0.211    see record  0      337,696
+H16    ftc_top     route         +0.143    0        +0.064    see record  0      315,878
+H17    ftc_top     route         +0.275    0        +0.051    see record  0      319,269
 =====  ==========  ============  ========  =======  ========  ==========  =====  ===========
 
 T1's overflow counts congested edges in a trial global route, not a full
@@ -36,7 +48,12 @@ still ended with no violation. H4 used development views of the partition,
 as its record says. H5 to H7 used the routed partition's views, and their
 DRC column counts the router's markers.
 G3's slack is before repair. From G6 on, slacks are from extracted
-parasitics and propagated clocks, hold at the fast corner.
+parasitics and propagated clocks, hold at the fast corner. H10 and H11 give
+the clock tree stage's slacks, since their global routes stopped. From H12
+on, the overflow column counts global-route edges over their adjusted
+capacity, and the DRC column the router's final markers. H12 was stopped while its
+markers stood at 74. G8 and H17 are the layouts whose flat timing sets the
+partition's budgets (specification, section 13).
 
 The records are:
 
@@ -47,4 +64,10 @@ The records are:
 - ``top_backend.rst``: H1 to H7, the top's H-tree, clock trees, routes and
   the changes that each sign-off of the top called for.
 - ``top_signoff.rst``: the sign-off command and the own checks on H7.
-- ``own_checks.rst``: the project's own sign-off checks on H4.
+- ``own_checks.rst``: the project's own sign-off checks on H4, and the
+  port reference and skew coverage on H7.
+- ``group_backend.rst`` section 6: G7 and G8, the partition's outline, pins
+  and budgets.
+- ``top_backend.rst`` section 4: H8 to H17, the floorplan at the utilization
+  and outline targets.
+- ``handoff.rst``: the hand-off views of H7.

@@ -187,11 +187,17 @@ H10         As H9, monitors and host logic in the       5.894           911 nets
 H11         As H10, SRAM in the southeast corner        5.894           10% over, above the SRAM;
                                                                         AHB slave outside the region
 H12         As H11, AHB slave in the north strip,       5.893           421 edges over by 761;
-            array halo 8 um                                             routed with 74 markers
+            array halo 8 um                                             stopped at 74 markers
 H13         As H12, a 60 um column of rows east of      5.893           37 edges over by 47;
             the SRAM                                                    routed with 19 markers
 H14         As H13, centre rows 2 um clear of the       5.893           routed clean
-            partitions, links unbuffered
+            partitions
+H15         As H14, partition closed against its        5.893           routed clean in 36 min,
+            first derived budgets, links unbuffered                     hold -0.211 ns
+H16         As H15, the partition drives its links      5.893           routed clean,
+            sized for 80 fF                                             +0.143 / +0.064 ns
+H17         As H16, a clock root in each strip          5.893           routed clean,
+                                                                        +0.275 / +0.051 ns
 ==========  ==========================================  ==============  =============================
 
 In H8 the side strips carried the 190 side pins of two partitions each and
@@ -210,12 +216,42 @@ channel carried the aligner logic and everything passing it. H13 left a column
 of rows beside the SRAM, and H14 kept the centre rows clear of the partitions'
 full obstructions, where H13's last markers stood.
 
+H14's flat timing gave the first derived budgets. Its links lost over 2 ns
+through repair buffers that the placer had legalized hundreds of microns
+away in the strips, since the channels have no rows. H15 kept the links
+unbuffered, and the partition's smallest output buffers then broke the slew
+limit on them: the repair on extracted wires took eleven rounds, and hold
+ended at -0.211 ns. H16 closed the partition with its link outputs loaded at
+80 fF, and routed clean in under 6 minutes. Its top registers were clocked
+from 2.18 to 3.30 ns against the partitions' 2.36 ns, because the top's tree,
+built from the centre, was routed through the crowded centre channel. H17
+hangs each strip's sinks on a buffer at their middle, fed from the centre on
+Metal5 and TopMetal1, and its figures set the partition's budgets.
+
+================================  ===========  ===========  ===========
+Quantity                          H14          H16          H17
+================================  ===========  ===========  ===========
+Setup, slow (ns)                  +0.117       +0.143       +0.275
+Hold, fast (ns)                   +0.023       +0.064       +0.051
+Top cell area (um2)               352,948      315,878      319,269
+Top registers, slow (ns)          n/a          2.18-3.30    1.86-3.06
+Block skew, slow (ns)             n/a          0.987        1.030
+Hold buffering, top               n/a          6.56%        9.17%
+Link share, slow (ns)             4.26         n/a          2.89
+================================  ===========  ===========  ===========
+
+H17 still misses the block skew and the top's hold buffering: the monitors'
+gated accumulators in the north strip are clocked up to 1 ns after the top's
+other registers, and the paths into them from the squares and the window
+take hold buffers. The tree builder did not balance those gated branches
+against the free ones of the strip. Both stand in ``signoff/pending``.
+
 The partition's abstract now obstructs each of its layers over the whole
 outline (G8). With the earlier abstract, which obstructed only the merged
 shapes, the top found false room on Metal3 to Metal5 between them in H9 and
 routed through it.
 
-The die of H12 to H14 is 2259.36 x 2608.20 um, 5.893 mm2. The top then fills
+The die of H12 to H17 is 2259.36 x 2608.20 um, 5.893 mm2. The top then fills
 about 56% of the area outside the array, and the routed partition 62.0%. The
 top's 64% is missed: the die-area goal holds the area outside the array to
 about 0.75 mm2, the SRAM fixes the south strip and the monitors the north
