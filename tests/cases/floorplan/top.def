@@ -9,8 +9,8 @@ BUSBITCHARS "[]" ;
 DESIGN ftc_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 920000 1070000 ) ;
-ROW ROW_0 CoreSite 30000 20000 N DO 1802 BY 45 STEP 480 3780 ;
-ROW ROW_1 CoreSite 30000 1046220 N DO 1802 BY 1 STEP 480 0 ;
+ROW ROW_0 CoreSite 30000 20000 N DO 1788 BY 45 STEP 480 3780 ;
+ROW ROW_1 CoreSite 30000 1046220 N DO 1788 BY 1 STEP 480 0 ;
 COMPONENTS 16 ;
     - u_group0 ftc_group + FIXED ( 40000 200000 ) N ;
     - u_group1 ftc_group + FIXED ( 40000 640000 ) FS ;
