@@ -334,10 +334,14 @@ OWN_CHECKS := own-flat-timing own-port-budgets own-taps own-insertion-delay own-
 # runs every line that calls make, does not start them.
 SIGNOFF_MISSES := $(OWN_DIR)/signoff.misses
 
+# After a change that moves the main figures, SIGNOFF_RECORD=--record
+# renews them in runs/signoff.csv, which is then committed
+SIGNOFF_RECORD ?=
+
 signoff: group-views top-final
 	@mkdir -p $(OWN_DIR) && rm -f $(SIGNOFF_MISSES) && touch $(SIGNOFF_MISSES)
-	$(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) || echo ftc_group >> $(SIGNOFF_MISSES)
-	$(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) || echo ftc_top >> $(SIGNOFF_MISSES)
+	$(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) $(SIGNOFF_RECORD) || echo ftc_group >> $(SIGNOFF_MISSES)
+	$(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) $(SIGNOFF_RECORD) || echo ftc_top >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory simulations SIM_GROUP=$(GROUP_FINAL).v SIM_TOP=$(FLAT_TOP_NETLIST) \
 	  SIM_DIR=$(BUILD)/simulation_final || echo simulations >> $(SIGNOFF_MISSES)
