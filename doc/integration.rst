@@ -10,41 +10,49 @@ Callandera-FTC integration notes
 1 Design
 ========
 
-Callandera-FTC is delivered to chip integration as the hard block ``ftc_top``,
-routed and signed off as run H7. It contains the channel-group partition
-``ftc_group`` four times, routed and signed off as run G6, and the aligner's
-two-port SRAM. The block takes the 16 tracks' ADC samples and the write stream,
+Callandera-FTC is delivered to chip integration as the hard block ``ftc_top``.
+It contains the channel-group partition ``ftc_group`` four times and the
+aligner's two-port SRAM. Both levels of the current floorplan were built as
+run F1. The block takes the 16 tracks' ADC samples and the write stream,
 returns the residuals, and is configured over an AHB-Lite slave. Its function,
-ports and registers are given in the specification (Callandera-FTC feedthrough
-canceller) and the interface specification (Callandera-FTC interface).
+ports and registers are given in the specification (Callandera-FTC
+feedthrough canceller) and the interface specification (Callandera-FTC
+interface).
 
-Every figure below names the run that made it. The views of section 10 are
-built from the routed databases of these runs by ``make handoff``.
+Every figure below names the run that made it. The outline, pins, supplies
+and scan chains are F1's. The routing and sign-off of F1 had not ended when
+these notes were written, so the figures of the routed layout (clock taps,
+supply drop, power, clock references and slack) are kept from runs H7 and G6
+of the earlier floorplan, and each of them says so. The views of section 10
+are built from the routed databases by ``make handoff``.
 
 2 Outline and pins
 ==================
 
-The block is a rectangle of 2291.04 um x 2551.50 um (5.846 mm2, H7), with its
-origin at the southwest corner. Every signal pin is a rectangle 0.20 um wide
-and 0.72 um deep at the outline's edge. The pins are placed as given in the
-table below, with positions in um from the origin.
+The block is a rectangle of 2258.40 um x 2608.20 um (5.890 mm2, aspect ratio
+1.155, F1), with its origin at the southwest corner. Every signal pin is a
+rectangle 0.20 um wide and 0.72 um deep at the outline's edge. The pins are
+placed as given in the table below, with positions in um from the origin
+(F1).
 
 =========================  ===============================================  =======  ======================
 Edge                       Ports                                            Layer    Span
 =========================  ===============================================  =======  ======================
-South                      ``adc_data[127:0]``, ``adc_valid``               Metal2   x 792.86 to 2210.98
-North                      ``res_data[159:0]``, ``res_valid``               Metal2   x 80.06 to 2210.98
-West                       ``wr_bits[15:0]``, ``wr_phase[2:0]``,            Metal3   y 169.58 to 201.70
+South                      ``adc_data[127:0]``, ``adc_valid``               Metal2   x 80.06 to 1405.06
+North                      ``res_data[159:0]``, ``res_valid``               Metal2   x 80.06 to 2178.34
+West                       ``wr_bits[15:0]``, ``wr_phase[2:0]``,            Metal3   y 142.70 to 158.86
                            ``wr_valid``
 West, southwest corner     ``core_clk``, ``core_rst_n``                     Metal3   y 26.78 and 30.98
-East                       ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``,     Metal3   y 83.90 to 2459.62
+East, northeast corner     ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``,     Metal3   y 2363.66 to 2577.22
                            ``scan_en``, ``scan_mode``, ``scan_in[11:0]``,
                            ``scan_out[11:0]``
 =========================  ===============================================  =======  ======================
 
 The sample and residual buses run west to east in track order, with the valid
-pin between tracks 7 and 8. The abstract gives every pin's exact place and the
-antenna areas of the wires behind it.
+pin between tracks 7 and 8. The sample pins lie west of the aligner SRAM,
+which stands at the east end of the south strip, and the AHB-Lite and scan
+pins lie near the northeast corner. The abstract gives every pin's exact place
+and the antenna areas of the wires behind it.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, so no chip
 wire may cross the block on these layers. TopMetal2 carries only the block's
@@ -52,43 +60,79 @@ supply straps and ring. It is obstructed in the bands between them, so that the
 chip can bring its supply in along each strap from the west or east edge, while
 its signal wires stay off the block.
 
-The partition ``ftc_group`` measures 1049.28 um x 1054.62 um (G6). Its signal
-pins are on Metal3 on its west and east edges and on Metal4 on its north edge,
-and its supply pins are its own TopMetal1 straps. It lies inside the block and
-takes no room of the chip. Its views serve the chip's flat timing and
-hierarchical LVS.
+The partition ``ftc_group`` measures 1080.96 um x 1084.86 um (F1). The four
+instances form a 2 x 2 array that reaches the core's west and east edges,
+with a channel of 39.84 um between the columns and 37.80 um between the rows.
+The top's own logic lies in a south and a north strip across the die. The
+instances are placed as given in the table below, with the southwest corner
+of each instance's outline in um from the block's origin (F1).
+
+============  ==========  ===========  ======================
+Instance      Place       Orientation  Corner (um)
+============  ==========  ===========  ======================
+``u_group0``  southwest   R0           28.32, 204.12
+``u_group1``  northwest   MX           28.32, 1326.78
+``u_group2``  northeast   R180         1149.12, 1326.78
+``u_group3``  southeast   MY           1149.12, 204.12
+============  ==========  ===========  ======================
+
+In the R0 orientation the partition's signal pins are placed as given in the
+table below, with positions in um from its own origin (F1). Every signal port
+but the clock and the links is on the south edge, east of the SRAM column.
+After mirroring, every clock pin faces the vertical centre channel, and the
+other pins of the southern instances face the south strip and those of the
+northern instances the north strip.
+
+=====  ===================================================  =======  ======================
+Edge   Ports                                                Layer    Span
+=====  ===================================================  =======  ======================
+South  190 ports: samples, write stream, resets, register   Metal2   x 792.86 to 1065.22
+       access, residuals and scan
+East   ``core_clk``, at the middle of the edge              Metal3   y 542.54
+East   Link Q (``lnk_q_*``), 41 pins at the northeast       Metal3   y 997.40 to 1064.80
+       corner
+North  Link P (``lnk_p_*``), 41 pins at the northeast       Metal4   x 983.90 to 1060.90
+       corner
+=====  ===================================================  =======  ======================
+
+The partition's supply pins are its own 42 TopMetal1 straps of each net. Its
+abstract obstructs Metal1 to Metal5 over the whole outline, cut back only at
+the pins, and leaves TopMetal1 open between the straps, where the top's wires
+cross it. The partition lies inside the block and takes no room of the chip.
+Its views serve the chip's flat timing and hierarchical LVS.
 
 3 Supplies
 ==========
 
 The block has one supply ``VDD``, at 1.20 V nominal and 1.08 V to 1.32 V over
 the corners of section 10, and its ground ``VSS``. Both are pins on TopMetal2,
-as given in the table below, with the lower edge of each line in um.
+as given in the table below, with the lower edge of each line in um (F1).
 
 =====  ==============  ===========  ======================================  ====================
 Net    Shapes          Width (um)   Position                                Extent in x
 =====  ==============  ===========  ======================================  ====================
-VDD    28 straps       10.0         y = 77.68 + 90 k, k = 0 to 27            5.16 to 2285.88
-VDD    2 ring lines    5.0          y = 7.68 and 2538.82                     5.16 to 2285.88
-VSS    28 straps       10.0         y = 62.68 + 90 k, k = 0 to 27            5.16 to 2285.88
-VSS    2 ring lines    5.0          y = 15.18 and 2531.32                    12.66 to 2278.38
+VDD    28 straps       10.0         y = 77.68 + 90 k, k = 0 to 27            5.16 to 2253.24
+VDD    2 ring lines    5.0          y = 7.68 and 2595.52                     5.16 to 2253.24
+VSS    28 straps       10.0         y = 62.68 + 90 k, k = 0 to 27            5.16 to 2253.24
+VSS    2 ring lines    5.0          y = 15.18 and 2588.02                    12.66 to 2245.74
 =====  ==============  ===========  ======================================  ====================
 
 Each VSS strap lies 5 um below its VDD strap. This is the kit's spacing for
 TopMetal2 lines wider than 5 um that run side by side for over 50 um, and the
-chip's own lines beside the straps must keep it too. Below TopMetal2 the
-block's grid runs on TopMetal1 and the Metal1 rails. Each partition is joined
-from the TopMetal2 straps to its TopMetal1 straps, and the SRAM through Metal5
-straps.
+chip's own lines beside the straps must keep it too. The straps cross the
+partitions and join their TopMetal1 straps. Below TopMetal2 the block's grid
+runs on TopMetal1 straps over the strips and on the Metal1 rails, and the SRAM
+is joined through Metal5 straps.
 
 The chip joins the grid at the straps, either with its own TopMetal2 straps run
-in along them from the west or east edge, or laid over them. Sign-off computed
+in along them from the west or east edge, or laid over them. Sign-off computes
 the block's drop with all 30 TopMetal2 shapes of each net held at the ideal
 supply, so every strap must be fed, not only the ring.
 
 The static drop is shared as given in the table below, against the limit of 3%
-per rail (specification, section 11). The drops were computed at the power of
-section 11.
+per rail (specification, section 11). The drops are from the sign-off of H7
+and G6 on the earlier floorplan and were not measured on F1. They were
+computed at the power of section 11.
 
 ===========  ======  ============  ============  ======
 Level        Share   VDD           VSS           Run
@@ -101,9 +145,8 @@ Both         3.0%    0.367%        0.294%
 The budget gives the whole 3% of each rail to the block, counted from its
 TopMetal2 pins, and leaves no share to the chip. The chip must therefore
 deliver the supply at every strap from a budget of its own, and any drop in the
-chip's grid counts outside the block's 3%. As measured, the two levels together
-take 0.367% of VDD at most, so 2.6% of the block's share is unused. That margin
-belongs to the block and is no allowance for the chip.
+chip's grid counts outside the block's 3%. The margin of the budget belongs to
+the block and is no allowance for the chip.
 
 4 Clocks
 ========
@@ -119,10 +162,14 @@ pin driven by an ``sg13g2_buf_4``.
 
 Inside the block a scripted H-tree carries ``core_clk`` on Metal5 through the
 south strip and on TopMetal1 up the vertical centre channel to the centre of
-the array. From there its arms reach one tap at each partition's clock pin. The
-top's own tree is rooted at the same centre and balanced to the partitions'
-internal insertion delay. The taps and the insertion delay of the routed block
-are given in the table below, from the tap report of the hand-off of H7.
+the array. From there its arms reach one tap at each partition's clock pin,
+561.1 um from the centre (F1). The top's own tree is rooted at the same
+centre, hangs each strip's registers on a buffer at the strip's middle, and is
+balanced to the partitions' internal insertion delay. F1's routing had not
+ended when these notes were written, so the taps and the insertion delay of
+the routed block are given in the table below from the tap report of the
+hand-off of H7, on the earlier floorplan. They were not measured on the routed
+F1.
 
 =======  ================  ===========  =================
 Corner   Tap arrival (ns)  Spread (ps)  Insertion (ns)
@@ -132,6 +179,11 @@ typ      0.860 to 0.861    1            1.896
 fast     0.597 to 0.598    1            1.384
 =======  ================  ===========  =================
 
+After clock tree synthesis, before routing, F1's clock report put the taps at
+1.023 to 1.024 ns at the slow corner, 0.656 ns at the typical and 0.449 to
+0.450 ns at the fast, each within 1 ps, with an insertion delay of 2.254 ns at
+the slow corner.
+
 The taps must lie within 80 ps of each other and the insertion delay must not
 exceed 5.1 ns (specification, section 12). The insertion delay is the latest
 clock arrival at any register of both levels, counted from the pin. The timing
@@ -139,24 +191,27 @@ views give the clock tree delays of ``core_clk`` and ``fabric_clk`` as minimum
 and maximum tables against the clock's slew at the pin.
 
 The port budgets of section 6 count from the mean clock arrival at the top
-level's own registers, which lies 2.508 ns after the pin at the slow corner,
-1.645 ns at the typical and 1.145 ns at the fast (H7 sign-off). The chip's
-registers on the ``core_clk`` ports must therefore see their clock edge at
-about the same time, or the budgets must be moved by the difference. The slow
-timing view gives ``core_clk`` a minimum period of 6.320 ns (hand-off of H7).
+level's own registers. In the sign-off of H7 this lay 2.508 ns after the pin at
+the slow corner, 1.645 ns at the typical and 1.145 ns at the fast. These
+figures are from the earlier floorplan and were not measured on F1. The chip's
+registers on the ``core_clk`` ports must see their clock edge at about the
+same time, or the budgets must be moved by the difference. The slow timing
+view of H7 gives ``core_clk`` a minimum period of 6.320 ns, and F1's views
+have not been written yet (section 10).
 
 4.2 Fabric clock
 ----------------
 
-``fabric_clk`` enters on the east edge. It runs at 80 MHz (12.5 ns),
-asynchronous to ``core_clk``, and clocks only the AHB-Lite slave and the fabric
-side of its crossing. Every crossing between the two clocks lies inside the
-block (specification, section 8.3), so the chip need not relate the two clocks.
-The mean clock arrival at the fabric registers is 0.392 ns at the slow corner,
-0.248 ns at the typical and 0.167 ns at the fast (H7 sign-off), and the slow
-timing view gives a minimum period of 5.043 ns. The fabric side samples the
-core reset status on both edges of ``fabric_clk``, so the clock must keep the
-50% duty cycle that it was timed with.
+``fabric_clk`` enters on the east edge near the northeast corner. It runs at
+80 MHz (12.5 ns), asynchronous to ``core_clk``, and clocks only the AHB-Lite
+slave and the fabric side of its crossing. Every crossing between the two
+clocks lies inside the block (specification, section 8.3), so the chip need
+not relate the two clocks. The mean clock arrival at the fabric registers was
+0.392 ns at the slow corner, 0.248 ns at the typical and 0.167 ns at the fast
+in the sign-off of H7, and the slow timing view of H7 gives a minimum period of
+5.043 ns. Neither was measured on F1. The fabric side samples the core
+reset status on both edges of ``fabric_clk``, so the clock must keep the 50%
+duty cycle that it was timed with.
 
 5 Resets
 ========
@@ -207,60 +262,73 @@ Ports           Clock       Input (ns)  Output (ns)
 
 Every minimum delay is 0. Every port was timed as driven by ``sg13g2_buf_4``
 and loaded with 20 fF. In the shift mode every port has 10 ns in and out.
-Sign-off met these budgets at every corner in both modes (H7). The reset pins
-and the scan ports have no functional budget and are bounded by one core
-period.
+Sign-off met these budgets at every corner in both modes on the earlier
+floorplan (H7). F1's sign-off had not ended when these notes were written, so
+they are not yet confirmed on the current layout. The reset pins and the scan
+ports have no functional budget and are bounded by one core period.
 
 6.2 Partition ports
 -------------------
 
-The partition's budgets are given in the specification's budget table by port
-group and mode, and are held in ``constraints/ftc_group.func.sdc`` and
-``constraints/ftc_group.shift.sdc``. They are being derived again from the
-routed top, so the table below names the port groups and leaves their figures
-open until then.
+The partition's port budgets are held in ``constraints/ftc_group.func.sdc``
+and ``constraints/ftc_group.shift.sdc`` and in the partition's sign-off
+configuration ``signoff/ftc_group.toml``. They count from the mean clock
+arrival at the partition's registers, and each gives the time that the top
+takes outside the partition, from the 6.476 ns of a functional cycle that
+remain after the setup uncertainty. An input budget bounds the top's arrival
+at the pin and an output budget the time that the top needs after it, each as
+a minimum and a maximum. The budgets are given in the table below in ns, by
+port group and mode (specification, section 13).
 
-============================  =============================================  ========  ========  ========  ========
-Group                         Ports                                          func in   func out  shift in  shift out
-============================  =============================================  ========  ========  ========  ========
-Samples                       ``adc_data``, ``adc_valid``                    open                open
-Write stream                  ``wr_bits``, ``wr_present``, ``wr_phase``,     open                open
-                              ``wr_valid``
-Reset                         ``core_rst_n``, ``scan_rst_n``                 open                open
-Register access in            ``cfg_adapt``, ``cfg_near_step``,              open                open
-                              ``cfg_far_step``, ``cfg_req``, ``cfg_write``,
-                              ``cfg_space``, ``cfg_addr``, ``cfg_wdata``
-Register access out           ``cfg_ack``, ``cfg_error``, ``cfg_rdata``,               open                open
-                              ``cfg_clear_done``, ``cfg_drained``
-Residuals                     ``res_data``                                             open                open
-Links in                      ``lnk_*_field_in``, ``lnk_*_res_in``,          open                open
-                              ``lnk_*_present``
-Links out                     ``lnk_*_field_out``, ``lnk_*_res_out``                   open                open
-Scan                          ``scan_in``, ``scan_out``, ``scan_en``,        open      open      open      open
-                              ``scan_mode``
-============================  =============================================  ========  ========  ========  ========
+==================================================  ======  ===========  ===========
+Port group                                          Mode    Input        Output
+==================================================  ======  ===========  ===========
+Samples (``adc_*``)                                 func    0 to 4.2
+Write stream (other ``wr_*`` inputs)                func    0.1 to 4.0
+Static (``wr_present``, ``lnk_*_present``)          func    0 to 2.0
+Reset (``core_rst_n``)                              func    0.1 to 1.6
+Register access in (``cfg_*`` inputs)               func    0 to 4.9
+Register access out (``cfg_*`` outputs)             func                 -0.2 to 3.7
+Residuals (``res_data``)                            func                 -0.3 to 2.1
+Links                                               func    -0.3 to 3.3  0 to 3.3
+Scan                                                func    0 to 2.0     0 to 2.0
+Chain inputs (``scan_in``)                          shift   0 to 14.0
+Test reset (``scan_rst_n``)                         shift   0 to 13.6
+Chain outputs (``scan_out``)                        shift                0 to 12.2
+Residuals (``res_data``)                            shift                -0.3 to 10.0
+Other ports                                         shift   0 to 10.0    0 to 10.0
+==================================================  ======  ===========  ===========
+
+Each maximum is the top's share in flat timing of the routed top at the slow
+corner plus 0.3 ns, and each minimum the top's earliest arrival at the fast
+corner less 0.05 ns. The shares were measured on run H17 and were not measured
+again on F1. The links join two partitions across a channel, and their hold
+delay is built into each partition's link inputs. In the shift mode the chain
+and reset ports pass straight through the top to its own 10 ns ports, so they
+keep that time, the top's wires and the margin.
 
 7 Scan
 ======
 
 The block has full scan, with every flip-flop of both levels in one of 12
 chains. The SRAM contents are in no chain. The chains are given in the table
-below, with their lengths in the routed levels.
+below, with their lengths from the scan reports of both levels in F1.
 
 ===========  ==========  ==============  ==========================================  ======
 Chains       Clock       Flip-flops      Registers                                   Run
 ===========  ==========  ==============  ==========================================  ======
-0 to 7       core_clk    1,884 each      Partitions, ``u_group<g>`` chain c is 2g+c  G6
-8 to 10      core_clk    727 each        Top's core registers                        H7
-11           fabric_clk  89              AHB-Lite slave and fabric side              H7
+0 to 7       core_clk    1,884 each      Partitions, ``u_group<g>`` chain c is 2g+c  F1
+8 to 10      core_clk    727 each        Top's core registers                        F1
+11           fabric_clk  89              AHB-Lite slave and fabric side              F1
 ===========  ==========  ==============  ==========================================  ======
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. In the shift mode
 ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz (40 ns). No
 chain mixes clocks, so no lockup latch is needed and chain 11 shifts on
 ``fabric_clk`` alone. In the functional mode the chip must hold ``scan_mode``
-and ``scan_en`` at 0. The chains of the routed netlists were shifted intact in
-simulation (Run H7: sign-off of the routed top level, section 3).
+and ``scan_en`` at 0. The chains of the routed netlists of H7 were shifted
+intact in simulation (Run H7: sign-off of the routed top level, section 3).
+This was not repeated on F1.
 
 8 AHB-Lite slave
 ================
@@ -278,17 +346,19 @@ specification (Callandera-FTC interface, sections 3 and 4).
 Neither level contains metal or active fill. Their rows are filled with the
 kit's plain fill cells, without decap cells, which break rule M1.b. Sign-off
 did not check density (G6, H7). The chip must insert the fill over the block's
-outline on every layer that the kit's density rules cover, and check density on
-the merged layout. The fill adds capacitance that the block's parasitics lack,
-so the chip's timing must be run again with it extracted. Sign-off left
+outline on every layer that the kit's density rules cover, and check density
+on the merged layout. The fill adds capacitance that the block's parasitics
+lack, so the chip's timing must be run again with it extracted. Sign-off left
 0.295 ns of setup slack at the slow corner and 0.089 ns of hold slack at the
-fast corner (H7).
+fast corner on the earlier floorplan (H7). These were not measured on F1.
 
 10 Views
 ========
 
 Every view is built by ``make handoff`` into ``build/handoff/`` from the routed
-databases of H7 and G6. The views are given at the corners in the table below.
+databases of both levels. The views of F1 had not been built when these
+notes were written, and those of H7 and G6 belong to the earlier floorplan.
+The views are given at the corners in the table below.
 
 ======  ================  ==================  ==========================
 Corner  Standard cells    SRAM                Extraction
@@ -332,12 +402,13 @@ Tap report     ``ftc_top_taps.rpt``              The clock report of the top's f
 
 The kit's extraction rules from its reference extractor are nominal only, so
 the three parasitics files of a level hold the same extraction. Sign-off scales
-its wire capacitance to 597.0 pF at the slow corner, 533.1 pF at the typical
-and 469.1 pF at the fast (H7), and the chip should scale the files to its own
-RC corners likewise. The timing views were written without the driving cells,
-because these would otherwise count into every arc. They leave out the
-constraints' exceptions that are given with ``-to`` or ``-through``, so the
-paths under those are timed by the plain clock period there, which is tighter.
+the wire capacitance by 1.12 for the slow corner and 0.88 for the fast, which
+gave 597.0 pF at the slow corner, 533.1 pF at the typical and 469.1 pF at the
+fast on H7. The chip should scale the files to its own RC corners likewise.
+The timing views were written without the driving cells, because these would
+otherwise count into every arc. They leave out the constraints' exceptions
+that are given with ``-to`` or ``-through``, so the paths under those are
+timed by the plain clock period there, which is tighter.
 
 The constraints source the sign-off command's SDC file for the procedure
 ``at_mean_arrival``, which places the reference of section 6 at the register
@@ -349,8 +420,9 @@ misses a limit, and each of these checks is run on a damaged copy as well.
 11 Power
 ========
 
-The block draws 290.8 mW at the typical corner (1.20 V, 25 C) with the activity
-of the testbench's workload run (H7 sign-off). The parts are given in the table
+The block drew 290.8 mW at the typical corner (1.20 V, 25 C) with the activity
+of the testbench's workload run in the sign-off of H7. This figure is from the
+earlier floorplan and was not measured on F1. The parts are given in the table
 below.
 
 ===============================  ===========  ======
@@ -371,14 +443,37 @@ held high, every group adapting and ``DELAY`` at 37 (Callandera-FTC
 verification plan, section 3). It lasts 15,457 core cycles with 190 host
 operations, over 103.04 us with ``core_clk`` at 6.666 ns and ``fabric_clk`` at
 12.5 ns. The toggles and high time of every net over the whole run, reset
-included, are set on all 62,300 pins of the timer, and power is computed with
-the typical corner's libraries and parasitics. Each partition counts with the
-power of its own sign-off run on the same workload (G6). Glitch power is left
-out, because the simulation has no delays. The leakage of the top's cells and
-SRAM is 0.004 mW (H7).
+included, are set on every pin of the timer, and power is computed with the
+typical corner's libraries and parasitics. Each partition counts with the
+power of its own sign-off run on the same workload. Glitch power is left out,
+because the simulation has no delays. The leakage of the top's cells and SRAM
+was 0.004 mW (H7).
 
 12 Open items
 =============
 
-The open items of the design stand in the README's status list, with their
-figures and causes.
+The design still misses four of its own targets. They stand with their
+figures and causes in the sign-off's list of open items, and the README's
+status list gives the state of the design. The figures below are from run
+H17, a trial of the current floorplan, unless F1 is named.
+
+The top fills 55.2% of the area outside the partition array, placed and
+routed, against its planned 64% (H17). The die-area goal of 5.9 mm2 with the
+partition at 62% leaves about 0.75 mm2 outside the array, and the SRAM and the
+monitors with the host logic set the depths of the south and north strips.
+The arrangements that reached 64% did not route.
+
+Hold buffers take 9.17% of the top's cell area against 2% (H17, 3,473 buffers,
+28,675 um2), and 2.90% of both levels together. Each partition is at 1.6%.
+The monitors' gated accumulators in the north strip are clocked up to 1 ns
+after the top's other registers, so the paths into them need hold delay.
+
+For the same reason the clock skew over every flip-flop and SRAM clock pin of
+both levels is 1.030 ns at the slow corner and 0.781 ns at the fast against
+0.7 ns (H17), in both modes. The taps and the insertion delay of section 4
+are within their limits.
+
+The centre rows at the channel crossing lie 2 um from ``u_group1`` and
+``u_group2``, inside the partitions' 8 um keep-outs. They hold the H-tree's
+and the reset tree's centre buffers and the balance pads, as the clock
+distribution places them.

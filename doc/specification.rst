@@ -549,23 +549,25 @@ current implementation are derived in the table below.
 ==========================================  =====================================================
 Quantity                                    Derivation and value
 ==========================================  =====================================================
-Partition cells                             21,986 synthesized, 25,699 placed with scan,
+Partition cells                             21,927 synthesized (F1); G6 had 21,986, 25,699 placed with scan,
                                             port buffers, SRAM delay cells and repair,
                                             27,179 routed
-Partition outline                           Scan cell area at 62% beside four SRAMs,
-                                            1049.28 um x 1054.62 um
-Top cells                                   12,213 synthesized, 16,103 placed and 19,330
-                                            routed, against the estimate of 30,000
-Die                                         Array of 2 x 2 partitions with 40 um channels,
-                                            strips sized from the top's area at 64%, the
+Partition outline                           Scan cell area raised by the routed growth
+                                            (1.10) at 62% beside four SRAMs,
+                                            1080.96 um x 1084.86 um, 1.173 mm2 (F1)
+Top cells                                   12,213 synthesized and 20,841 routed (F1),
+                                            against the estimate of 30,000
+Die                                         Array of 2 x 2 partitions with 40 um channels
+                                            reaching the core's east and west edges, the
                                             south strip at least the SRAM and its pin
-                                            channel, the north strip at least the monitors
-                                            and output registers: 2291.04 um x 2551.50 um,
-                                            5.846 mm2, aspect ratio 1.114
-Top utilization                             38.8% of the strips, below 64% because the
-                                            top's logic is 41% of its estimate and the
-                                            south and north strip depths are set by the
-                                            SRAM and by the monitors along the array
+                                            channel, the north strip at least the
+                                            monitors, output registers and host logic at
+                                            the placement density: 2258.40 um x
+                                            2608.20 um, 5.890 mm2, aspect ratio 1.155
+Top utilization                             55.2% of the area outside the array, below
+                                            64% because the die-area goal and the
+                                            strips' least depths leave no room to
+                                            shrink (runs H8 to H17)
 SRAM read margin                            6.666 - 6.21 = 0.46 ns at the slow corner
 Link hold delay                             About 0.4 ns at the fast corner (section 12)
 Insertion delay margin                      5.1 - 3.8 = 1.3 ns (section 12)
@@ -575,10 +577,9 @@ Static IR drop                              2.0% partition plus 1.0% top = 3.0% 
 15 RTL freeze
 =============
 
-The RTL of both levels is frozen with the die outline of 2291.04 um x
-2551.50 um (5.846 mm2) and the partition outline of 1049.28 um x 1054.62 um
-that the utilization targets give. Both levels have been routed and streamed
-and have been through the sign-off command in both modes. A later change to
-the RTL needs a reason from a report, a review or a failing test, and is
-recorded with that reason.
+The RTL of both levels is frozen. The outline goals of the freeze hold the
+die to 5.9 mm2 and the partition to 1.2 mm2; the current outlines are
+2258.40 um x 2608.20 um (5.890 mm2) and 1080.96 um x 1084.86 um (run F1). A
+later change to the RTL needs a reason from a report, a review or a failing
+test, and is recorded with that reason.
 

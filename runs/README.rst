@@ -40,6 +40,9 @@ H14    ftc_top     route         +0.117    0        +0.023    see record  0     
 H15    ftc_top     route         +0.027    0        -0.211    see record  0      337,696
 H16    ftc_top     route         +0.143    0        +0.064    see record  0      315,878
 H17    ftc_top     route         +0.275    0        +0.051    see record  0      319,269
+F1     both        sign-off      +0.197    0        +0.051    see record  0      315,795
+F2     ftc_top     route         -0.070    -0.190   -0.542    see record  n/a    see record
+F3     ftc_top     route         +0.028    0        -0.712    see record  n/a    see record
 =====  ==========  ============  ========  =======  ========  ==========  =====  ===========
 
 T1's overflow counts congested edges in a trial global route, not a full
@@ -52,7 +55,9 @@ parasitics and propagated clocks, hold at the fast corner. H10 and H11 give
 the clock tree stage's slacks, since their global routes stopped. From H12
 on, the overflow column counts global-route edges over their adjusted
 capacity, and the DRC column the router's final markers. H12 was stopped while its
-markers stood at 74. G8 and H17 are the layouts whose flat timing sets the
+markers stood at 74. F1's row is the top's flow; its sign-off results are in
+``top_backend.rst`` section 5. F2 and F3 were stopped in their repair
+rounds, with the figures of the last round. G8 and H17 are the layouts whose flat timing sets the
 partition's budgets (specification, section 13).
 
 The records are:

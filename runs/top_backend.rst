@@ -257,3 +257,35 @@ top's 64% is missed: the die-area goal holds the area outside the array to
 about 0.75 mm2, the SRAM fixes the south strip and the monitors the north
 strip, and the partitions' pins and the buses across the array need the rest.
 The best figure and its cause stand in ``signoff/pending``.
+
+5 Sign-off runs F1 to F3
+========================
+
+F1 ran ``make signoff`` from a clean checkout of commit ``f309830``. The
+partition passed every check but ``record``, whose figures are those of the
+old outline (die 1.1727e+06 um2 against 1.1066e+06, setup +0.357 ns against
++0.090 ns); the record was not renewed. Its other figures: hold +0.108 ns,
+61.2 mW, IR drop 0.119% of VDD and 0.116% of VSS. The top's flow met setup at
++0.197 ns and hold at +0.051 ns with no router or antenna violation, but its
+sign-off failed ``electrical``:
+
+::
+
+    FAIL  electrical   17 of 19 items passed
+      fail capacitance/func/slow_1p08V_125C: 6 pins over; worst
+        u_group0/lnk_p_field_out[1] 321.4 fF (at most 300)
+
+A diode for the links' partition pins had been placed in a centre row under
+the channel's blockage, and the legalizer moved it over 1 mm into the north
+strip, so the link net carried the detour. The top's sign-off was stopped
+after that, so DRC, LVS, IR drop, crossings and mutants did not run on F1.
+
+F2 kept every diode out of rows under hard blockages, which took 44 diodes
+off the partitions' pins near the channel crossing. F3 kept only the links
+without diodes. In both, the first routed state held at -0.92 and -0.71 ns at
+the fast corner, and the repair on extracted wires went on for over a dozen
+rounds without meeting hold; both were stopped. The links' hold had rested on
+the detour wires: the partition's link inputs take only 0.3 ns of early
+arrival (specification, section 12). That minimum must be re-derived from the
+routed top's link arrivals, so that the partition builds the hold delay
+itself, and both levels signed off again. This was not done.

@@ -13,61 +13,80 @@ power monitors, AHB-Lite slave and the core clock H-tree).
 
 ![Routed top level](doc/img/ftc_top_routed.png)
 
-The picture shows the routed top level (run H7): the four partitions in
-their 2 x 2 array, the aligner SRAM in the southwest corner, the monitors
-and output registers in the north strip, the H-tree in the centre channel
-and the TopMetal2 power straps. It is drawn from the final DEF by
-`scripts/layout_picture.tcl` (`make top-picture`).
+The picture shows the routed top level of run F1: the four partitions in
+their 2 x 2 array reaching the die's east and west edges, the south strip
+with the sample inputs and the aligner SRAM at its east end, the north
+strip with the monitors, output registers and host logic, and the
+TopMetal1 wires that cross the array between the strips. It is drawn from
+the final DEF by `scripts/layout_picture.tcl` (`make top-picture`). The
+placed top and the routed partition are in `doc/img/`.
 
 ## Status
 
-Both levels give **SIGNOFF PASS** on their routed and streamed layouts, in
-both modes, and the RTL is frozen (specification, section 15) with a die of
-2291.04 um x 2551.50 um.
+The design is **not signed off**. The floorplan was redesigned after the
+first sign-off (runs H7 and G6) to meet the outline goals that the RTL
+freeze set, and the new layout has not yet passed the sign-off command at
+both levels.
 
-- `ftc_group` gives SIGNOFF PASS (run G6, rebuilt and signed off again at
-  the figures of the record, 29 checks, DRC and LVS included).
-- `ftc_top` gives SIGNOFF PASS (run H7, 30 checks, DRC, LVS, IR drop and
-  mutants included; `runs/top_signoff.rst`).
-- The project's own checks on H7 leave open: flat hold at the ADC sample
-  registers (-0.070 ns at the fast corner, against a port reference that
-  differs from the top's own), the partition's port budgets, which were set
-  before the top was laid out, hold buffering at the top (2.61% against
-  2%), the top's utilization and the partition's routed utilization. These
-  targets are the specification's and are not measured by the sign-off
-  command, so the design is not yet complete against them.
+- The last sign-off run, F1, ran `make signoff` from a clean checkout of
+  commit `f309830` (`THREADS=4`). `ftc_group` passed every check but
+  `record`, whose recorded figures are those of the old outline (die
+  1.1727e+06 um2 against 1.1066e+06 um2 recorded); the record was not
+  renewed. `ftc_top` failed `electrical`: six link outputs of `u_group0`
+  load 321 fF against their 300 fF limit, because a diode placed in a
+  centre row under the channel's blockage was legalized over 1 mm away.
+  The top's sign-off was stopped after that, so its DRC, LVS, IR-drop,
+  crossing and mutant checks did not run on F1.
+- A fix that keeps diodes out of blocked rows (run F2), and one that gives
+  the links no diode at all (run F3), each left the top's repair on
+  extracted wires unconverged, with hold at -0.54 ns and -0.71 ns, and were
+  taken back. The links' hold at the fast corner rested on the detour
+  wire: the partition's link inputs hold only 0.3 ns of early arrival
+  (specification, section 12), and the link needs more. The cure is a more
+  negative minimum budget on the link inputs, so that the partition builds
+  the hold delay itself, and a new sign-off. Both sign-off misses stand in
+  `signoff/pending`.
+- The RTL is frozen (specification, section 15); no RTL was changed.
+- The project's own checks were last run on H17, the layout of F1 before
+  the partition's final budget step: flat timing met at both corners in
+  both modes, the taps within 0.2 ps and the insertion delay 3.06 ns. The
+  block skew (1.03 ns against 0.7 ns), the top's hold buffering (9.17%
+  against 2%) and the top's utilization (55.2% against 64%) are missed,
+  with their causes in `signoff/pending`.
 
 Targets against measured results are given below. Each figure names the run
-that made it (records in `runs/`). The figures come from the flow at commit
-`d917a04` built with `THREADS=4`.
+that made it (records in `runs/`). F1 is commit `f309830`; H17 is the same
+flow with the partition's budgets one step earlier (runs/top_backend.rst,
+section 4).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Residuals per core cycle | at least 16 | 16 | bench `workload` | met |
-| Latency, sample to residual | at most 9 cycles | 6 cycles | bench `workload` | met |
-| Bench runs | all pass | 11 of 11 | bench | met |
-| Cells, `ftc_group` (estimate) | 21,000 | 21,986 synthesized, 27,179 routed | S1, G6 | at `FAR_TAPS` = 4 |
-| Cells, `ftc_top` (estimate) | 30,000 | 12,213 synthesized, 19,330 routed | H7 | 41% of estimate |
-| `ftc_group` sign-off | SIGNOFF PASS | PASS, setup +0.090 ns slow, hold +0.144 ns fast | G6 | met |
-| `ftc_group` static IR drop | at most 2.0% | 0.149% | G6 | met |
-| `ftc_top` sign-off | SIGNOFF PASS | PASS, setup +0.295 ns slow, hold +0.089 ns fast | H7 | met |
-| `ftc_top` power (typical corner) | no limit | 290.8 mW, partitions included | H7 | reported |
-| Setup slack, `ftc_top`, flow, slow corner | at least 0 | +0.346 ns | H7 | met |
-| Hold slack, `ftc_top`, flow, fast corner | at least 0 | +0.054 ns | H7 | met |
-| Flat timing, both levels, setup | at least 0 | +0.152 ns (func, slow) | H7 | met |
-| Flat timing, both levels, hold | at least 0 | -0.070 ns (fast, ADC sample registers) | H7 | open, listed |
-| Tap arrivals | within 80 ps | 0.6 ps | H7 | met |
-| Insertion delay | at most 5.1 ns | 2.77 ns | H7 | met |
-| Skew, both levels | at most 0.7 ns | 0.465 ns, SRAM lead 0.135 ns | H7 | met |
-| Hold buffers | under 2% of cell area | 1.35% partition, 2.61% top, 1.53% all | G6, H7 | open at the top, listed |
-| Partition port budgets | met in flat timing | 13 misses, worst -6.18 ns (shift reset) | H7 | open, listed |
-| Utilization, `ftc_group` | 62% | 68.0% routed (62% at the floorplan) | G6 | open, listed |
-| Utilization, `ftc_top` | 64% | 38.8% placed, 41.9% routed | H7 | open, listed |
-| Die area | at most 7 mm2 | 5.846 mm2 (2291.04 x 2551.50 um) | H7 | met |
-| Aspect ratio | at most 1.3 | 1.114 | H7 | met |
-| TopMetal2 wide-line spacing | 5 um | 0 faults | H7 | met |
+| Residuals per core cycle | at least 16 | 16 | F1, bench `workload` | met |
+| Latency, sample to residual | at most 9 cycles | 6 cycles | F1, bench `workload` | met |
+| Bench runs | all pass | 11 of 11 top, 4 of 4 partition | F1 | met |
+| `ftc_group` sign-off | SIGNOFF PASS | FAIL on `record` only; setup +0.357 ns, hold +0.108 ns, 61.2 mW | F1 | open, listed |
+| `ftc_top` sign-off | SIGNOFF PASS | FAIL on `electrical` (6 pins, 321 fF of 300 fF); later checks not run | F1 | open, listed |
+| Setup slack, `ftc_top`, flow, slow corner | at least 0 | +0.197 ns | F1 | met |
+| Hold slack, `ftc_top`, flow, fast corner | at least 0 | +0.051 ns | F1 | met |
+| Router and antenna violations, `ftc_top` | none | 0 and 0 | F1 | met |
+| Die area, `ftc_top` (goal) | at most 5.9 mm2 | 5.890 mm2 (2258.40 x 2608.20 um) | F1 | met |
+| Die area, `ftc_group` (goal) | at most 1.2 mm2 | 1.173 mm2 (1080.96 x 1084.86 um) | F1 | met |
+| Aspect ratio | at most 1.3 | 1.155 | F1 | met |
+| Utilization, `ftc_group` | 62% within 2 points | 61.8% routed, 59.6% placed | F1 | met routed, placed listed |
+| Utilization, `ftc_top` | 64% within 2 points | 55.2% routed, 49.4% placed | H17, F1 | open, listed |
+| Flat timing, both levels | at least 0 | setup +0.143 ns, hold +0.033 ns worst | H17 | met |
+| Partition port budgets | met in flat timing | 4 misses against the earlier budgets, which the derived ones cover | H17 | see note |
+| Tap arrivals | within 80 ps | 0.2 ps | H17 | met |
+| Insertion delay | at most 5.1 ns | 3.06 ns | H17 | met |
+| Skew, both levels | at most 0.7 ns | 1.03 ns, SRAM lead 0.075 ns | H17 | open, listed |
+| Hold buffers | under 2% of cell area | 1.8% partition, 9.17% top, 2.90% all | H17 | open, listed |
+| TopMetal2 wide-line spacing | 5 um | 0 faults | H17 | met |
+| Cells, `ftc_top` (estimate 30,000) | none | 20,841 routed | F1 | reported |
 
-Open items stand in `signoff/pending` with their figures and causes.
+The partition's budgets were derived from H17's flat timing (specification,
+section 13); the budget check on H17 itself was run against the earlier
+budgets and missed on 4 groups, which the derived budgets cover. The
+check has not been run against the final budgets.
 
 ## Layout of the repository
 
@@ -101,8 +120,8 @@ level. `build/` may be a link to a scratch disk.
 | `make cell-count` | Cell counts of both levels |
 | `python3 model/make_cases.py` | Regenerates the bench cases from the model |
 
-`.ci/run` installs what it needs and runs `make ci` (12 minutes from a
-clean checkout at commit `c1263b6`). `make signoff` ran from a clean
-checkout of the same commit in 69 minutes with `THREADS=4`: both sign-offs
-PASS, the own checks 10 passed (their misses listed), and the simulations on
-the routed netlists passed.
+`.ci/run` installs what it needs and runs `make ci`. `make signoff` runs
+both sign-offs, the own checks and the simulations on the routed netlists;
+after a change that moves the main figures, `make signoff
+SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. The tools and which
+step each runs are listed in `tools/README.rst`.
