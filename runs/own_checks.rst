@@ -177,7 +177,7 @@ same H7 databases and parasitics.
 
 Flat hold on H7 missed by 0.070 ns at the fast corner, at 64 endpoints in
 the functional mode and 65 in the shift mode, all of them ADC sample input
-registers (``u_pipeline.adc_input``). The constraints' helper, read in the
+registers (``u_pipeline.adc_input``). The sign-off's constraint procedure, read in the
 flat session, placed the top's budgets at the register nearest the mean
 over every register of both levels. The 15,104 partition clock pins arrive
 earlier than the top's, so the reference fell on a partition register whose
