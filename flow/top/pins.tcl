@@ -28,9 +28,9 @@ set edge_first [expr {$margin_x + $pin_corner_span}]
 set south_last [expr {$sram_west - $pin_corner_span}]
 set north_last [expr {$margin_x + $core_width - $pin_corner_span}]
 
-foreach {pins first y} [list $south_pins $edge_first 0.0 $north_pins $edge_first $die_height] {
-  set edge_last [expr {$y == 0.0 ? $south_last : $north_last}]
-  set step [expr {($edge_last - $first) / ([llength $pins] - 1)}]
+foreach {pins first last y} [list $south_pins $edge_first $south_last 0.0 \
+                                  $north_pins $edge_first $north_last $die_height] {
+  set step [expr {($last - $first) / ([llength $pins] - 1)}]
   set index 0
   foreach pin $pins {
     set x [expr {round(($first + $index * $step) / $site_width) * $site_width}]
@@ -53,10 +53,9 @@ foreach pin $pins_southwest {
 # West and east edges
 # =====================================================================
 # The write stream enters at the southwest corner, above the clock and
-# reset pins. The
-# AHB-Lite port, the fabric clock and reset and the scan ports take the
-# east edge beside the north strip, where the host logic lies. Both spans
-# reach a little past their strip, along the core margin.
+# reset pins. The AHB-Lite port, the fabric clock and reset and the scan
+# ports take the east edge beside the north strip, where the host logic
+# lies. Both spans reach a little past their strip, along the core margin.
 set array_top [expr {$array_y + $array_height}]
 set west_low  [expr {$margin_y + 2 * $macro_halo}]
 set west_high [expr {$array_y + $pin_side_reach}]

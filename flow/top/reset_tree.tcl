@@ -39,7 +39,6 @@ proc reset_buffer {pins} {
 }
 
 # Beside the trunk, two rows above its buffers
-set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 foreach trunk $trunk_buffers {
   lassign [$trunk getLocation] x y
   if {[microns $y] > $trunk_y + $row_height} break

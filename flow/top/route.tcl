@@ -73,8 +73,8 @@ proc pin_centre {iterm} {
 # The shift-mode reset's arms and the links take their diodes like any
 # partition input
 source flow/top/links.tcl
-set reset_nets [concat [get_nets reset_tree_*] [get_nets [partition_links]]]
-unset_dont_touch $reset_nets
+set held_nets [concat [get_nets reset_tree_*] [get_nets [partition_links]]]
+unset_dont_touch $held_nets
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni [list $group_master $sram_master]} continue
   foreach iterm [$inst getITerms] {
@@ -90,7 +90,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set_dont_touch $reset_nets
+set_dont_touch $held_nets
 puts "route: $diodes partition antenna diodes, $skipped pins in the channels without one"
 global_connect
 detailed_placement
@@ -161,7 +161,7 @@ proc free_site {x y width} {
   set nearby {}
   foreach inst [$block getInsts] {
     set cell [$inst getBBox]
-    if {abs(([$cell yMin] + [$cell yMax]) / 2.0 / $dbu - $y) > $antenna_reach + 10} continue
+    if {[$cell yMax] / double($dbu) < $y - $antenna_reach || [$cell yMin] / double($dbu) > $y + $antenna_reach + 10} continue
     if {[$cell xMax] / double($dbu) < $x - $antenna_reach || [$cell xMin] / double($dbu) > $x + $antenna_reach} continue
     lappend nearby $cell
   }
