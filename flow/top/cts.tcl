@@ -49,6 +49,61 @@ estimate_parasitics -placement
 source flow/top/clock_report.tcl
 
 unset_dont_touch [concat [get_cells htree_*] [get_nets htree_*]]
+
+# Each strip's tree is built from its own root. The south strip, with a
+# fifth of the top's registers, came out about 0.45 ns before the north
+# strip and its gated branches. Pads at the early strip's root delay it
+# until the strips' mean arrivals meet.
+proc strip_sinks {root} {
+  global clock_tree_cells
+  set sinks {}
+  set nets [list [[$root findITerm X] getNet]]
+  while {[llength $nets]} {
+    set net  [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set load [$iterm getInst]
+      if {![regexp $clock_tree_cells [[$load getMaster] getName]]} {
+        lappend sinks [sta::find_pin [$iterm getName]]
+        continue
+      }
+      foreach output [$load getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+set strip_pads 0
+foreach strip_root $strip_roots {
+  set sinks([$strip_root getName]) [strip_sinks $strip_root]
+}
+while {$strip_pads < $balance_pad_limit} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach strip_root $strip_roots {
+    lappend arrivals [list [mean [lmap pin $sinks([$strip_root getName]) {clock_arrival $pin slow max}]] $strip_root]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] early_mean early
+  lassign [lindex $arrivals end] late_mean late
+  puts [format "balance: strip %s %.3f ns, strip %s %.3f ns" [$early getName] $early_mean [$late getName] $late_mean]
+  if {$late_mean - $early_mean < $balance_tolerance} break
+
+  set pad [insert_buffer -buffer_cell $balance_pad_cell -load_pins [sta::find_pin [$early getName]/A] \
+    -buffer_name htree_strip_pad_ -net_name htree_strip_pad_]
+  set box [$early getBBox]
+  set step [expr {[microns [[[$block findInst [get_full_name $pad]] getMaster] getWidth]] + 2 * $site_width}]
+  fix_cell [$block findInst [get_full_name $pad]] [expr {[microns [$box xMin]] - ($strip_pads + 1) * $step}] \
+    [microns [$box yMin]]
+  incr strip_pads
+}
+puts "balance: $strip_pads strip pad buffers"
+
 set pads 0
 while {$pads < $balance_pad_limit} {
   estimate_parasitics -placement

@@ -103,6 +103,78 @@ foreach {region group} $strip_groups {
 }
 
 # =====================================================================
+# Clock gates
+# =====================================================================
+# Each clock gate goes to the middle of the registers that it clocks.
+# Placement had left most of the monitors' gates in the south strip, over
+# 2 mm from their accumulators in the north strip, and each gated branch
+# then took up to 0.97 ns of wire and buffers behind its gate, which the
+# strip's tree did not make up: the accumulators were clocked about 1 ns
+# after the top's other registers.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_cells [[$inst getMaster] getName]]} continue
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst && [$iterm getIoType] eq "INPUT"} {
+      lappend sinks [$iterm getBBox]
+    }
+  }
+  if {![llength $sinks]} {
+    error "place: clock gate [$inst getName] drives no register"
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap box $sinks {expr {([$box xMin] + [$box xMax]) / 2}}]] / [llength $sinks]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap box $sinks {expr {([$box yMin] + [$box yMax]) / 2}}]] / [llength $sinks]}]
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  incr gates
+}
+puts "place: $gates clock gates moved to their registers"
+
+# =====================================================================
+# Partition resets
+# =====================================================================
+# Each partition's reset comes from a register of its own, which goes
+# beside the partition's core_rst_n pin, outside its keep-out. Placement
+# had kept all four beside the reset synchronizer in the south strip, so
+# the northern partitions' resets crossed the die after the register and
+# arrived up to 1.9 ns after the clock, against the partition's budget
+# of 1.6 ns. The register's own input has the whole cycle to cross. Any
+# buffer that placement put after the register goes with it.
+set moved_resets 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $group_master} continue
+  set pin     [$inst findITerm $partition_reset_port]
+  set net     [$pin getNet]
+  set buffers {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "place: [$pin getName] is not driven by a register"
+    }
+    set cell [$driver getInst]
+    if {[string match $register_cells [[$cell getMaster] getName]]} break
+    if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+      error "place: [$pin getName] is driven through [$cell getName], not a buffer"
+    }
+    lappend buffers $cell
+    set net [[$cell findITerm A] getNet]
+  }
+  set register $cell
+  set pin_box  [$pin getBBox]
+  set box      [$inst getBBox]
+  set outward  [expr {[$pin_box yMin] > ([$box yMin] + [$box yMax]) / 2 ? 1 : -1}]
+  set edge     [expr {$outward > 0 ? [$box yMax] : [$box yMin]}]
+  set height   [[$register getMaster] getHeight]
+  set y [expr {$edge + $outward * round(($group_halo + 2 * $row_height) * $dbu) - ($outward < 0 ? $height : 0)}]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$register getMaster] getWidth] / 2}]
+  foreach cell [concat [list $register] $buffers] {
+    $cell setLocation $x $y
+  }
+  incr moved_resets
+}
+puts "place: $moved_resets partition reset registers moved to their pins"
+
+# =====================================================================
 # SRAM read registers
 # =====================================================================
 # The aligner's read registers take the SRAM's data from its output

@@ -182,6 +182,8 @@ set centre_row_clearance 2.0
 # allowed they moved the aligner SRAM's clock 0.5 ns ahead of its
 # registers for the read path.
 set clock_gate_cells   sg13g2_*lgcp_*
+# Cells that a clock passes through on its way to the registers
+set clock_tree_cells   {^sg13g2_(buf|inv|s?lgcp)_}
 set cts_cluster_size   8
 set cts_max_skew       0
 
@@ -190,8 +192,12 @@ set reset_input        core_rst_n
 set reset_port         scan_rst_n
 set reset_buffer_cell  sg13g2_buf_8
 
+# Each partition's functional reset pin, driven by a register of its own
+set partition_reset_port core_rst_n
+
 # The top's registers are brought within this much of the partitions'
-# by buffers at the centre
+# by buffers at the centre, and the strips within this much of each
+# other by buffers at the early strip's root
 set balance_pad_cell   sg13g2_buf_4
 set balance_tolerance  0.08
 set balance_pad_limit  20
