@@ -42,6 +42,30 @@ proc place_diode {name net x y orientation status} {
   $inst setPlacementStatus $status
 }
 
+# Rows under a hard blockage, such as the centre rows that the channel's
+# blockage keeps for the H-tree, take no diode: the legalizer moved one
+# from there over 1 mm into the north strip, and its wire put 321 fF on a
+# link output.
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+  set box [$blockage getBBox]
+  lappend hard_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc blocked {x y} {
+  global hard_blockages dbu
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  foreach box $hard_blockages {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc add_diode {net x y} {
   global block dbu diode_master diodes skipped antenna_reach
   set width [expr {double([$diode_master getWidth]) / $dbu}]
@@ -51,6 +75,7 @@ proc add_diode {net x y} {
     set box [$row getBBox]
     set row_x [expr {min(max($x, [$box xMin] / double($dbu)), [$box xMax] / double($dbu) - $width)}]
     set row_y [expr {[$box yMin] / double($dbu)}]
+    if {[blocked $row_x $row_y]} continue
     set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
