@@ -17,8 +17,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # the tree builder otherwise spends it on timing. The SRAM clock pins are
 # clocked from the register tree here, and lead the registers around them
 # by under 0.1 ns of the 0.2 ns allowed. The stage report gives the lead.
+#
+# The tree is built without regard to the data paths. Built for them, its
+# shape changed with small changes of the port budgets: in run E3 it came
+# out four levels deep, with upper nets of up to 2.2 mm whose routed
+# delays strayed from the estimate, and the routed skew rose from 0.09 to
+# 0.25 ns, which put one SRAM's lead at its 0.2 ns limit. Built so (run
+# E5), the routed skew was 0.10 ns and setup kept +0.38 ns.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_timing
 report_cts -out_file $::env(STAGE_REPORTS)/cts_tree.rpt
 
 # =====================================================================

@@ -23,7 +23,7 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
 # =====================================================================
 # As at the clock tree, hold is repaired on the shift paths too
 unset_case_analysis [get_ports scan_en]
-repair_extracted -setup_margin $route_setup_margin -hold_margin $hold_margin
+repair_extracted -setup_margin $route_setup_margin -hold_margin $route_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # =====================================================================

@@ -19,10 +19,13 @@ set dont_use_cells {
 # Utilization is the routed cell area over the core less the macros
 set utilization        0.62
 
-# Routed cell area over the synthesized scan cell area, for the outline.
-# Port buffers, SRAM delay cells, the clock tree and repair added 10.2%
-# in the routed partition of run G6.
-set area_growth        1.10
+# Cell area over the synthesized scan cell area, for the outline. Port
+# buffers and SRAM delay cells added 6.1% up to placement in run F1, and
+# the clock tree and repair 10.2% up to routing in run G6. The floorplan
+# check holds the placed partition to the target within 2 points, so the
+# outline is sized between the two, at about 60.4% placed and 62.6%
+# routed.
+set area_growth        1.085
 set row_site           CoreSite
 set core_margin_x      10.08
 set core_margin_y      11.34
@@ -91,6 +94,14 @@ set cts_cluster_size   8
 set cts_max_skew       0.15
 # Hold into the SRAMs needs this much over the library's checks
 set hold_margin        0.10
+# On extracted wires hold is kept to a smaller margin. The clock tree
+# stage's repair leaves most hold ends just above 0.10 ns on estimated
+# wires, and extraction moves some a little below it: the repair with the
+# full margin then added 174 buffers to lift ends that stood at 0.063 ns
+# and more, which took the partition's hold buffering to 2.00% of its
+# cell area (own check, run E2). Sign-off read hold about 0.03 ns below
+# the flow's last figure (run F1), so 0.07 ns keeps a margin there.
+set route_hold_margin  0.07
 # Setup slack kept on routed wires, against the extraction at sign-off
 set route_setup_margin 0.10
 
