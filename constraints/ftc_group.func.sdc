@@ -47,7 +47,10 @@ set_load 0.080 [get_ports {lnk_p_field_out* lnk_p_res_out* lnk_q_field_out* lnk_
 # port group's maximum is the top's share in flat timing of the routed
 # top at the slow corner plus 0.3 ns, rounded up to 0.1 ns, and its
 # minimum the top's earliest arrival at the fast corner less 0.05 ns,
-# rounded down (specification, section 13).
+# rounded down (specification, section 13). The shares were measured on
+# run H17, and those of the write stream's and the reset's minimum and
+# the scan outputs' maximum again on run E2, whose top clocks its two
+# strips together.
 #
 # The link ports join two partitions across a 40 um channel, and a
 # register sits at the pin on both sides. The two ends hang on different
@@ -69,11 +72,11 @@ set link_outputs [get_ports {lnk_p_field_out* lnk_p_res_out* lnk_q_field_out* ln
 set_input_delay  {*}$outside -max  4.2 $samples
 set_input_delay  {*}$outside -min  0.0 $samples
 set_input_delay  {*}$outside -max  4.0 $write_stream
-set_input_delay  {*}$outside -min  0.1 $write_stream
+set_input_delay  {*}$outside -min  0.0 $write_stream
 set_input_delay  {*}$outside -max  2.0 $static
 set_input_delay  {*}$outside -min  0.0 $static
 set_input_delay  {*}$outside -max  1.6 [get_ports core_rst_n]
-set_input_delay  {*}$outside -min  0.1 [get_ports core_rst_n]
+set_input_delay  {*}$outside -min -0.1 [get_ports core_rst_n]
 set_input_delay  {*}$outside -max  4.9 $access_in
 set_input_delay  {*}$outside -min  0.0 $access_in
 set_output_delay {*}$outside -max  3.7 $access_out
@@ -90,5 +93,5 @@ set_output_delay {*}$outside -min  0.0 $link_outputs
 # register reaches scan_out in this mode
 set_input_delay  {*}$outside -max  2.0 [get_ports {scan_in* scan_rst_n}]
 set_input_delay  {*}$outside -min  0.0 [get_ports {scan_in* scan_rst_n}]
-set_output_delay {*}$outside -max  2.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max  2.5 [get_ports scan_out*]
 set_output_delay {*}$outside -min  0.0 [get_ports scan_out*]

@@ -67,12 +67,12 @@ input_ns = [0.0, 2.0]
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [0.1, 4.0]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.1, 1.6]
+input_ns = [-0.1, 1.6]
 
 [[timing.port]]
 name = "lnk_*_present"
@@ -137,12 +137,17 @@ input_ns = [0.0, 13.6]
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 12.2]
+output_ns = [0.0, 12.9]
 
 [[timing.port]]
 name = "res_data*"
 modes = ["shift"]
 output_ns = [-0.3, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "*"
