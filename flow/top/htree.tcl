@@ -224,15 +224,17 @@ foreach net_name {VDD VSS} {
     [database_units [expr {($strap_low + $strap_high) / 2}]] STRIPE
 }
 set centre_row_y [expr {$row_origin_y + ($row_low + $row_high) / 2 * $row_height}]
+set root_row_y   [expr {$centre_row_y + $row_height}]
 
 # The channel's blockage stays over the centre rows, so that the tree
 # builder and the repairs leave them to the H-tree. Only the boxes of its
-# own cells are cut out. Balance buffers take the free rows in turn, from
+# own cells are cut out. The arm and the root buffer take the centre row
+# and the one above it. Balance buffers take the other rows in turn, from
 # the west end, clear of the via stacks at the east end.
 set centre_slots {}
 for {set index $row_low} {$index < $row_high} {incr index} {
   set y [expr {$row_origin_y + $index * $row_height}]
-  if {abs($y - $centre_row_y) < $row_height / 2} continue
+  if {abs($y - $centre_row_y) < $row_height / 2 || abs($y - $root_row_y) < $row_height / 2} continue
   lappend centre_slots [list $y $slots_x0]
 }
 
@@ -300,7 +302,9 @@ for {set stage 1} {$stage < $stages} {incr stage} {
 # Centre
 # =====================================================================
 # The arm buffer drives the partition clock pins, the root buffer all
-# other sinks of the clock, which the tree builder takes from there
+# other sinks of the clock, which the tree builder takes from there. Each
+# stands at the middle of its row: the rows between the keep-outs are too
+# short for both side by side.
 set other_sinks [lmap pin [loads $net] {
   if {[lsearch -exact $tap_pins $pin] >= 0} continue
   set pin
@@ -308,11 +312,11 @@ set other_sinks [lmap pin [loads $net] {
 set arm [insert_buffer -buffer_cell $htree_buffer -load_pins $tap_pins \
   -buffer_name htree_arm_ -net_name htree_arm_]
 set arm [$block findInst [get_full_name $arm]]
-fix_cell $arm [expr {$centre_x - [microns [[$arm getMaster] getWidth]] - $site_width}] $centre_row_y
+fix_cell $arm [expr {$centre_x - [microns [[$arm getMaster] getWidth]] / 2}] $centre_row_y
 set root [insert_buffer -buffer_cell $htree_buffer -load_pins $other_sinks \
   -buffer_name htree_root_ -net_name htree_root_]
 set root [$block findInst [get_full_name $root]]
-fix_cell $root [expr {$centre_x + $site_width}] $centre_row_y
+fix_cell $root [expr {$centre_x - [microns [[$root getMaster] getWidth]] / 2}] $root_row_y
 
 set arm_net  [[$arm findITerm X] getNet]
 set root_net [[$root findITerm X] getNet]

@@ -169,10 +169,10 @@ set htree_stage_length {Metal5 800.0 TopMetal1 2400.0}
 set htree_ndr_width    {Metal5 *2}
 set htree_ndr_spacing  {Metal5 *2 TopMetal1 *1}
 
-# The centre rows keep clear of the partitions, whose abstracts obstruct
-# every layer up to their edges, so the rails and the pads' via stacks at
-# the rows' ends keep their spacing
-set centre_row_clearance 2.0
+# The centre rows keep out of the partitions' keep-outs, which also keeps
+# the rails and the pads' via stacks at the rows' ends clear of the
+# abstracts, which obstruct every layer up to the partitions' edges
+set centre_row_clearance $group_halo
 
 # =====================================================================
 # Clock trees
