@@ -48,9 +48,10 @@ set_load 0.080 [get_ports {lnk_p_field_out* lnk_p_res_out* lnk_q_field_out* lnk_
 # top at the slow corner plus 0.3 ns, rounded up to 0.1 ns, and its
 # minimum the top's earliest arrival at the fast corner less 0.05 ns,
 # rounded down (specification, section 13). The shares were measured on
-# run H17, and those of the write stream's and the reset's minimum and
-# the scan outputs' maximum again on run E2, whose top clocks its two
-# strips together.
+# run H17. The write stream's and the reset's minima were measured again
+# on run E2, whose top clocks its two strips together, and the register
+# access inputs' and the scan outputs' maxima are the largest shares over
+# runs E3, E7 and E8, three routed tops of the same clocking.
 #
 # The link ports join two partitions across a 40 um channel, and a
 # register sits at the pin on both sides. The two ends hang on different
@@ -77,7 +78,7 @@ set_input_delay  {*}$outside -max  2.0 $static
 set_input_delay  {*}$outside -min  0.0 $static
 set_input_delay  {*}$outside -max  1.6 [get_ports core_rst_n]
 set_input_delay  {*}$outside -min -0.1 [get_ports core_rst_n]
-set_input_delay  {*}$outside -max  4.9 $access_in
+set_input_delay  {*}$outside -max  5.3 $access_in
 set_input_delay  {*}$outside -min  0.0 $access_in
 set_output_delay {*}$outside -max  3.7 $access_out
 set_output_delay {*}$outside -min -0.2 $access_out
@@ -93,5 +94,5 @@ set_output_delay {*}$outside -min  0.0 $link_outputs
 # register reaches scan_out in this mode
 set_input_delay  {*}$outside -max  2.0 [get_ports {scan_in* scan_rst_n}]
 set_input_delay  {*}$outside -min  0.0 [get_ports {scan_in* scan_rst_n}]
-set_output_delay {*}$outside -max  2.5 [get_ports scan_out*]
+set_output_delay {*}$outside -max  2.9 [get_ports scan_out*]
 set_output_delay {*}$outside -min  0.0 [get_ports scan_out*]

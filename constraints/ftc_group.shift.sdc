@@ -56,7 +56,7 @@ set_input_delay  {*}$outside -max 14.0 [get_ports scan_in*]
 set_input_delay  {*}$outside -min  0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 10.0 [all_outputs]
 set_output_delay {*}$outside -min  0.0 [all_outputs]
-set_output_delay {*}$outside -max 12.9 [get_ports scan_out*]
+set_output_delay {*}$outside -max 13.3 [get_ports scan_out*]
 set_output_delay {*}$outside -min -0.3 [get_ports res_data*]
 
 # =====================================================================

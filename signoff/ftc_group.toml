@@ -117,7 +117,7 @@ output_ns = [-0.2, 3.7]
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 4.9]
+input_ns = [0.0, 5.3]
 
 [[timing.port]]
 name = "res_data*"
@@ -137,7 +137,7 @@ input_ns = [0.0, 13.6]
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 12.9]
+output_ns = [0.0, 13.3]
 
 [[timing.port]]
 name = "res_data*"
@@ -147,7 +147,7 @@ output_ns = [-0.3, 10.0]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 2.5]
+output_ns = [0.0, 2.9]
 
 [[timing.port]]
 name = "*"
