@@ -9,8 +9,9 @@ Implementation runs
 
 Every run that decided something is listed in the table below, with a
 record of its own. Slacks are setup slacks at the slow corner
-(1.08 V, 125 C) with 5% derates and 0.19 ns of uncertainty, on ideal clocks
-and estimated wires, since no run has reached the clock tree yet. Hold,
+(1.08 V, 125 C) with 5% derates and 0.19 ns of uncertainty. The first
+placements (S1 to T2) were timed on ideal clocks and estimated wires, the
+later runs as the notes below the table give. Hold,
 overflow and DRC counts are given only where the run measured them. Area
 is the standard-cell area without the SRAMs and partitions.
 
@@ -43,6 +44,18 @@ H17    ftc_top     route         +0.275    0        +0.051    see record  0     
 F1     both        sign-off      +0.197    0        +0.051    see record  0      315,795
 F2     ftc_top     route         -0.070    -0.190   -0.542    see record  n/a    see record
 F3     ftc_top     route         +0.028    0        -0.712    see record  n/a    see record
+E1     ftc_top     route         +0.508    0        +0.095    753         0      285,636
+E2     ftc_top     route         +0.324    0        +0.079    757         0      286,639
+E3     ftc_top     route         +0.416    0        +0.096    611         0      285,832
+E4     ftc_group   route         +0.347    0        +0.095    n/a         0      458,582
+E5     ftc_group   route         +0.378    0        +0.085    n/a         0      454,602
+E6     ftc_group   route         +0.200    0        +0.102    n/a         0      459,172
+E7     ftc_top     route         +0.425    0        +0.094    921         0      283,164
+E8     ftc_top     route         +0.513    0        +0.071    610         0      284,511
+E9     ftc_top     route         +0.419    0        +0.114    509         0      285,545
+E11    ftc_top     route         +0.461    0        +0.107    653         0      286,488
+F4     both        sign-off      +0.419    0        +0.113    see record  0      285,832
+F5     both        sign-off      +0.429    0        +0.127    509         0      285,545
 =====  ==========  ============  ========  =======  ========  ==========  =====  ===========
 
 T1's overflow counts congested edges in a trial global route, not a full
@@ -57,8 +70,12 @@ on, the overflow column counts global-route edges over their adjusted
 capacity, and the DRC column the router's final markers. H12 was stopped while its
 markers stood at 74. F1's row is the top's flow; its sign-off results are in
 ``top_backend.rst`` section 5. F2 and F3 were stopped in their repair
-rounds, with the figures of the last round. G8 and H17 are the layouts whose flat timing sets the
-partition's budgets (specification, section 13).
+rounds, with the figures of the last round. G8 and H17 are the layouts whose flat timing set the
+partition's first budgets, and E2, E3, E7 and E8 those that re-derived some of them
+(specification, section 13). E4 to E6 are partition builds that tried the
+tree builder's bounds; E10 repeated E9 and is not listed. The E and F rows give
+the routed flow's figures; the F rows' sign-off results are in ``closure.rst``
+section 6.
 
 The records are:
 
@@ -75,4 +92,6 @@ The records are:
   and budgets.
 - ``top_backend.rst`` section 4: H8 to H17, the floorplan at the utilization
   and outline targets.
-- ``handoff.rst``: the hand-off views of H7.
+- ``closure.rst``: E1 to E11, the clock balance, the partition resets,
+  budgets and keep-outs, and the sign-off runs F4 and F5.
+- ``handoff.rst``: the hand-off views of the release run F5.

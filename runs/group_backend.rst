@@ -3,9 +3,9 @@
 .. Clock tree, routing and sign-off of the partition
 .. ---------------------------------------------------------------------
 
-============================================
+=============================================
 Runs G1 to G6: partition clock tree and route
-============================================
+=============================================
 
 1 Clock tree (G1)
 =================
@@ -31,13 +31,13 @@ gave no overflow with 0.8% of the die above full capacity. A run with
 adjustments of 0.05/0.05/0 stopped on its overflow, which showed the stage's
 check at work.
 
-===================================  ================  =================
+===================================  =================  =================
 Figure                               G2, 40 um channel  G3, 60 um channel
-===================================  ================  =================
-Overflow, stock adjustments          2,092             1,671
-Overflow, adjustments 0              0 (3.1% hot)      0 (0.8% hot)
-Setup before repair (ns)             -0.33             -0.277
-===================================  ================  =================
+===================================  =================  =================
+Overflow, stock adjustments          2,092              1,671
+Overflow, adjustments 0              0 (3.1% hot)       0 (0.8% hot)
+Setup before repair (ns)             -0.33              -0.277
+===================================  =================  =================
 
 3 Detailed route (G4 to G6)
 ===========================

@@ -14,14 +14,14 @@ group was then synthesized again at smaller values of ``FAR_TAPS`` with the same
 script and constraints, slow corner, 6.666 ns clock. The counts are given in the
 table below.
 
-==========  ==============  =========================
+==========  ===============  =========================
 FAR_TAPS    ftc_group cells  Cell area (um2, no SRAM)
-==========  ==============  =========================
-2           14,848          276,678
-3           18,431          321,865
-4           22,261          367,599
-8           36,689          546,610
-==========  ==============  =========================
+==========  ===============  =========================
+2           14,848           276,678
+3           18,431           321,865
+4           22,261           367,599
+8           36,689           546,610
+==========  ===============  =========================
 
 Each tap adds about 3,700 cells, because every tap brings 16 coefficients of
 14 bits with their saturating update and product. ``FAR_TAPS`` = 4 brings the
