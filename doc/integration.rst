@@ -12,38 +12,37 @@ Callandera-FTC integration notes
 
 Callandera-FTC is delivered to chip integration as the hard block ``ftc_top``.
 It contains the channel-group partition ``ftc_group`` four times and the
-aligner's two-port SRAM. Both levels of the current floorplan were built as
-run F1. The block takes the 16 tracks' ADC samples and the write stream,
-returns the residuals, and is configured over an AHB-Lite slave. Its function,
-ports and registers are given in the specification (Callandera-FTC
-feedthrough canceller) and the interface specification (Callandera-FTC
-interface).
+aligner's two-port SRAM. Both levels of the current layout were built and
+signed off as run F5, and the views of section 10 were written from the same
+build by ``make handoff``. The block takes the 16 tracks' ADC samples and the
+write stream, returns the residuals, and is configured over an AHB-Lite slave.
+Its function, ports and registers are given in the specification
+(Callandera-FTC feedthrough canceller) and the interface specification
+(Callandera-FTC interface).
 
-Every figure below names the run that made it. The outline, pins, supplies
-and scan chains are F1's. The routing and sign-off of F1 had not ended when
-these notes were written, so the figures of the routed layout (clock taps,
-supply drop, power, clock references and slack) are kept from runs H7 and G6
-of the earlier floorplan, and each of them says so. The views of section 10
-are built from the routed databases by ``make handoff``.
+Every figure below names the run that made it. The outline, pins, supplies,
+scan chains, clock taps, supply drop, power and slack are F5's. The partition's
+port budgets of section 6.2 were derived on earlier runs, which that section
+names, and were checked on F5.
 
 2 Outline and pins
 ==================
 
-The block is a rectangle of 2258.40 um x 2608.20 um (5.890 mm2, aspect ratio
-1.155, F1), with its origin at the southwest corner. Every signal pin is a
+The block is a rectangle of 2247.84 um x 2604.42 um (5.854 mm2, aspect ratio
+1.159, F5), with its origin at the southwest corner. Every signal pin is a
 rectangle 0.20 um wide and 0.72 um deep at the outline's edge. The pins are
-placed as given in the table below, with positions in um from the origin
-(F1).
+placed as given in the table below, with the lower edge of each pin in um from
+the origin (F5).
 
 =========================  ===============================================  =======  ======================
 Edge                       Ports                                            Layer    Span
 =========================  ===============================================  =======  ======================
-South                      ``adc_data[127:0]``, ``adc_valid``               Metal2   x 80.06 to 1405.06
-North                      ``res_data[159:0]``, ``res_valid``               Metal2   x 80.06 to 2178.34
-West                       ``wr_bits[15:0]``, ``wr_phase[2:0]``,            Metal3   y 142.70 to 158.86
+South                      ``adc_data[127:0]``, ``adc_valid``               Metal2   x 80.06 to 1394.30
+North                      ``res_data[159:0]``, ``res_valid``               Metal2   x 80.06 to 2167.58
+West                       ``wr_bits[15:0]``, ``wr_phase[2:0]``,            Metal3   y 140.18 to 156.14
                            ``wr_valid``
 West, southwest corner     ``core_clk``, ``core_rst_n``                     Metal3   y 26.78 and 30.98
-East, northeast corner     ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``,     Metal3   y 2363.66 to 2577.22
+East, northeast corner     ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``,     Metal3   y 2356.10 to 2581.22
                            ``scan_en``, ``scan_mode``, ``scan_in[11:0]``,
                            ``scan_out[11:0]``
 =========================  ===============================================  =======  ======================
@@ -60,61 +59,62 @@ supply straps and ring. It is obstructed in the bands between them, so that the
 chip can bring its supply in along each strap from the west or east edge, while
 its signal wires stay off the block.
 
-The partition ``ftc_group`` measures 1080.96 um x 1084.86 um (F1). The four
+The partition ``ftc_group`` measures 1075.68 um x 1081.08 um (F5). The four
 instances form a 2 x 2 array that reaches the core's west and east edges,
 with a channel of 39.84 um between the columns and 37.80 um between the rows.
 The top's own logic lies in a south and a north strip across the die. The
 instances are placed as given in the table below, with the southwest corner
-of each instance's outline in um from the block's origin (F1).
+of each instance's outline in um from the block's origin (F5).
 
 ============  ==========  ===========  ======================
 Instance      Place       Orientation  Corner (um)
 ============  ==========  ===========  ======================
 ``u_group0``  southwest   R0           28.32, 204.12
-``u_group1``  northwest   MX           28.32, 1326.78
-``u_group2``  northeast   R180         1149.12, 1326.78
-``u_group3``  southeast   MY           1149.12, 204.12
+``u_group1``  northwest   MX           28.32, 1323.00
+``u_group2``  northeast   R180         1143.84, 1323.00
+``u_group3``  southeast   MY           1143.84, 204.12
 ============  ==========  ===========  ======================
 
 In the R0 orientation the partition's signal pins are placed as given in the
-table below, with positions in um from its own origin (F1). Every signal port
-but the clock and the links is on the south edge, east of the SRAM column.
-After mirroring, every clock pin faces the vertical centre channel, and the
-other pins of the southern instances face the south strip and those of the
-northern instances the north strip.
+table below, with the lower edge of each pin in um from its own origin (F5).
+Every signal port but the clock and the links is on the south edge, east of the
+SRAM column. After mirroring, every clock pin faces the vertical centre
+channel, and the other pins of the southern instances face the south strip and
+those of the northern instances the north strip.
 
 =====  ===================================================  =======  ======================
 Edge   Ports                                                Layer    Span
 =====  ===================================================  =======  ======================
-South  190 ports: samples, write stream, resets, register   Metal2   x 792.86 to 1065.22
+South  190 ports: samples, write stream, resets, register   Metal2   x 878.78 to 1060.22
        access, residuals and scan
-East   ``core_clk``, at the middle of the edge              Metal3   y 542.54
-East   Link Q (``lnk_q_*``), 41 pins at the northeast       Metal3   y 997.40 to 1064.80
+East   ``core_clk``, at the middle of the edge              Metal3   y 540.44
+East   Link Q (``lnk_q_*``), 41 pins at the northeast       Metal3   y 993.62 to 1060.82
        corner
-North  Link P (``lnk_p_*``), 41 pins at the northeast       Metal4   x 983.90 to 1060.90
+North  Link P (``lnk_p_*``), 41 pins at the northeast       Metal4   x 978.62 to 1055.42
        corner
 =====  ===================================================  =======  ======================
 
-The partition's supply pins are its own 42 TopMetal1 straps of each net. Its
-abstract obstructs Metal1 to Metal5 over the whole outline, cut back only at
-the pins, and leaves TopMetal1 open between the straps, where the top's wires
-cross it. The partition lies inside the block and takes no room of the chip.
-Its views serve the chip's flat timing and hierarchical LVS.
+The partition's supply pins are its own 14 TopMetal1 straps of each net, each
+2.20 um wide, at a pitch of 75.60 um (F5). Its abstract obstructs Metal1 to
+Metal5 over the whole outline, cut back only at the pins, and leaves TopMetal1
+open between the straps, where the top's wires cross it. The partition lies
+inside the block and takes no room of the chip. Its views serve the chip's flat
+timing and hierarchical LVS.
 
 3 Supplies
 ==========
 
 The block has one supply ``VDD``, at 1.20 V nominal and 1.08 V to 1.32 V over
 the corners of section 10, and its ground ``VSS``. Both are pins on TopMetal2,
-as given in the table below, with the lower edge of each line in um (F1).
+as given in the table below, with the lower edge of each line in um (F5).
 
 =====  ==============  ===========  ======================================  ====================
 Net    Shapes          Width (um)   Position                                Extent in x
 =====  ==============  ===========  ======================================  ====================
-VDD    28 straps       10.0         y = 77.68 + 90 k, k = 0 to 27            5.16 to 2253.24
-VDD    2 ring lines    5.0          y = 7.68 and 2595.52                     5.16 to 2253.24
-VSS    28 straps       10.0         y = 62.68 + 90 k, k = 0 to 27            5.16 to 2253.24
-VSS    2 ring lines    5.0          y = 15.18 and 2588.02                    12.66 to 2245.74
+VDD    28 straps       10.0         y = 77.68 + 90 k, k = 0 to 27            5.16 to 2242.68
+VDD    2 ring lines    5.0          y = 7.68 and 2591.74                     5.16 to 2242.68
+VSS    28 straps       10.0         y = 62.68 + 90 k, k = 0 to 27            5.16 to 2242.68
+VSS    2 ring lines    5.0          y = 15.18 and 2584.24                    12.66 to 2235.18
 =====  ==============  ===========  ======================================  ====================
 
 Each VSS strap lies 5 um below its VDD strap. This is the kit's spacing for
@@ -130,16 +130,15 @@ the block's drop with all 30 TopMetal2 shapes of each net held at the ideal
 supply, so every strap must be fed, not only the ring.
 
 The static drop is shared as given in the table below, against the limit of 3%
-per rail (specification, section 11). The drops are from the sign-off of H7
-and G6 on the earlier floorplan and were not measured on F1. They were
-computed at the power of section 11.
+per rail (specification, section 11). The drops are from the sign-off of both
+levels on F5 and were computed at the power of section 11.
 
 ===========  ======  ============  ============  ======
 Level        Share   VDD           VSS           Run
 ===========  ======  ============  ============  ======
-ftc_group    2.0%    0.149%        0.142%        G6
-ftc_top      1.0%    0.218%        0.152%        H7
-Both         3.0%    0.367%        0.294%
+ftc_group    2.0%    0.124%        0.136%        F5
+ftc_top      1.0%    0.313%        0.289%        F5
+Both         3.0%    0.437%        0.425%        F5
 ===========  ======  ============  ============  ======
 
 The budget gives the whole 3% of each rail to the block, counted from its
@@ -163,41 +162,58 @@ pin driven by an ``sg13g2_buf_4``.
 Inside the block a scripted H-tree carries ``core_clk`` on Metal5 through the
 south strip and on TopMetal1 up the vertical centre channel to the centre of
 the array. From there its arms reach one tap at each partition's clock pin,
-561.1 um from the centre (F1). The top's own tree is rooted at the same
-centre, hangs each strip's registers on a buffer at the strip's middle, and is
-balanced to the partitions' internal insertion delay. F1's routing had not
-ended when these notes were written, so the taps and the insertion delay of
-the routed block are given in the table below from the tap report of the
-hand-off of H7, on the earlier floorplan. They were not measured on the routed
-F1.
+559.4 um from the centre (F5). The centre buffers stand in eight short rows
+that run north from the crossing in the column channel, 8.16 um from
+``u_group1`` and ``u_group2`` and so outside the partitions' 8 um keep-outs.
 
-=======  ================  ===========  =================
-Corner   Tap arrival (ns)  Spread (ps)  Insertion (ns)
-=======  ================  ===========  =================
-slow     1.331             1            2.772
-typ      0.860 to 0.861    1            1.896
-fast     0.597 to 0.598    1            1.384
-=======  ================  ===========  =================
+The top's own tree is rooted at the same centre and hangs each strip's
+registers on a buffer at the strip's middle. Each monitor's clock gate is
+placed beside the registers that it gates. After clock tree synthesis the south
+strip's tree arrived 0.40 ns before the north strip's, so three pad buffers at
+the south strip's root bring the two within 0.03 ns of each other. The mean
+arrival at the top's registers then lay 0.012 ns before that at the
+partitions' registers (1.880 against 1.892 ns at the slow corner, F5).
 
-After clock tree synthesis, before routing, F1's clock report put the taps at
-1.023 to 1.024 ns at the slow corner, 0.656 ns at the typical and 0.449 to
-0.450 ns at the fast, each within 1 ps, with an insertion delay of 2.254 ns at
-the slow corner.
+The taps, the top's registers against the partitions' and the insertion delay
+of the routed block are given in the table below, from the tap report and the
+final clock report of F5.
+
+=======  ================  ===========  ==========================  ==============
+Corner   Tap arrival (ns)  Spread (ps)  Top against partition (ns)  Insertion (ns)
+=======  ================  ===========  ==========================  ==============
+slow     0.841 to 0.845    5            -0.004                      2.091
+typ      0.563 to 0.568    5            -0.007                      1.404
+fast     0.409 to 0.414    5            -0.008                      1.021
+=======  ================  ===========  ==========================  ==============
+
+At the slow corner the partitions' registers are clocked at 1.985 ns and the
+top's 2,181 registers from 1.719 to 2.091 ns, with a mean of 1.981 ns (F5).
+After clock tree synthesis, before routing, the taps lay at 0.753 to 0.754 ns
+at the slow corner, 0.488 ns at the typical and 0.335 ns at the fast, each
+within 1 ps, with an insertion delay of 1.948 ns at the slow corner (F5).
 
 The taps must lie within 80 ps of each other and the insertion delay must not
 exceed 5.1 ns (specification, section 12). The insertion delay is the latest
-clock arrival at any register of both levels, counted from the pin. The timing
-views give the clock tree delays of ``core_clk`` and ``fabric_clk`` as minimum
-and maximum tables against the clock's slew at the pin.
+clock arrival at any register of both levels, counted from the pin. Flat
+timing of both levels on F5 put it at 2.095 ns, at the aligner SRAM's
+``B_CLK``. The skew over every flip-flop and SRAM clock pin of both levels was
+0.206 ns at the slow corner and 0.153 ns at the fast against 0.7 ns, in both
+modes, and no SRAM led the registers around it by more than 0.118 ns against
+0.2 ns (F5). The timing views give the clock tree delays of ``core_clk`` and
+``fabric_clk`` as minimum and maximum tables against the clock's slew at the
+pin.
 
 The port budgets of section 6 count from the mean clock arrival at the top
-level's own registers. In the sign-off of H7 this lay 2.508 ns after the pin at
-the slow corner, 1.645 ns at the typical and 1.145 ns at the fast. These
-figures are from the earlier floorplan and were not measured on F1. The chip's
-registers on the ``core_clk`` ports must see their clock edge at about the
-same time, or the budgets must be moved by the difference. The slow timing
-view of H7 gives ``core_clk`` a minimum period of 6.320 ns, and F1's views
-have not been written yet (section 10).
+level's own port registers. In the sign-off of F5 this lay 1.884 ns after the
+pin at the slow corner, 1.210 ns at the typical and 0.831 ns at the fast. The
+chip's registers on the ``core_clk`` ports must see their clock edge at about
+the same time, or the budgets must be moved by the difference.
+
+The slow timing view of the top gives ``core_clk`` a minimum period of
+6.247 ns, and that of the partition 6.490 ns (F5). The typical and fast views
+give 4.056 and 3.129 ns for the top and 4.228 and 2.872 ns for the partition.
+The top's view does not carry the partition's own limit, so the block's
+minimum period at each corner is the larger of the two.
 
 4.2 Fabric clock
 ----------------
@@ -206,12 +222,12 @@ have not been written yet (section 10).
 80 MHz (12.5 ns), asynchronous to ``core_clk``, and clocks only the AHB-Lite
 slave and the fabric side of its crossing. Every crossing between the two
 clocks lies inside the block (specification, section 8.3), so the chip need
-not relate the two clocks. The mean clock arrival at the fabric registers was
-0.392 ns at the slow corner, 0.248 ns at the typical and 0.167 ns at the fast
-in the sign-off of H7, and the slow timing view of H7 gives a minimum period of
-5.043 ns. Neither was measured on F1. The fabric side samples the core
-reset status on both edges of ``fabric_clk``, so the clock must keep the 50%
-duty cycle that it was timed with.
+not relate the two clocks. The mean clock arrival at the fabric port registers
+was 0.569 ns at the slow corner, 0.363 ns at the typical and 0.250 ns at the
+fast in the sign-off of F5, and the slow timing view of F5 gives a minimum
+period of 3.716 ns. The fabric side samples the core reset status on both
+edges of ``fabric_clk``, so the clock must keep the 50% duty cycle that it was
+timed with.
 
 5 Resets
 ========
@@ -232,11 +248,13 @@ Reset             Pin           Minimum low time        Reason
 
 The release need not be synchronous to either clock, because each reset pin
 feeds only its domain's synchronizer and distribution stages. The constraints
-bound that path by one core period, without a hold check. While the core is in
-reset ``res_valid`` is low and the slave answers every transfer with ERROR. A
-fabric reset leaves the core streaming with its registers unchanged. In the
-test mode ``scan_mode`` bypasses every reset synchronizer, so the resets then
-come straight from the pins (section 7).
+bound that path by one core period, without a hold check. Each partition takes
+its reset from a register of its own, which is placed beside the partition's
+``core_rst_n`` pin (56 to 172 um of wire, F5). While the core is in reset
+``res_valid`` is low and the slave answers every transfer with ERROR. A fabric
+reset leaves the core streaming with its registers unchanged. In the test mode
+``scan_mode`` bypasses every reset synchronizer, so the resets then come
+straight from the pins (section 7).
 
 6 Port budgets
 ==============
@@ -245,11 +263,12 @@ come straight from the pins (section 7).
 ---------------
 
 The block's port budgets count from the mean clock arrival at the top level's
-own registers on the port's clock, taken midway between the early and the late
-arrival (section 4). An input budget is the most that the chip's launch and
-wires may take from that clock edge to the pin. An output budget is the least
-that the chip needs after the pin, its wires and its capture register's setup
-included. The budgets are given in the table below (specification, section 13).
+own port registers on the port's clock, taken midway between the early and the
+late arrival (section 4). An input budget is the most that the chip's launch
+and wires may take from that clock edge to the pin. An output budget is the
+least that the chip needs after the pin, its wires and its capture register's
+setup included. The budgets are given in the table below (specification,
+section 13).
 
 ==============  ==========  ==========  ===========
 Ports           Clock       Input (ns)  Output (ns)
@@ -262,10 +281,9 @@ Ports           Clock       Input (ns)  Output (ns)
 
 Every minimum delay is 0. Every port was timed as driven by ``sg13g2_buf_4``
 and loaded with 20 fF. In the shift mode every port has 10 ns in and out.
-Sign-off met these budgets at every corner in both modes on the earlier
-floorplan (H7). F1's sign-off had not ended when these notes were written, so
-they are not yet confirmed on the current layout. The reset pins and the scan
-ports have no functional budget and are bounded by one core period.
+Sign-off met these budgets at every corner in both modes on F5. The reset pins
+and the scan ports have no functional budget and are bounded by one core
+period.
 
 6.2 Partition ports
 -------------------
@@ -284,51 +302,56 @@ port group and mode (specification, section 13).
 Port group                                          Mode    Input        Output
 ==================================================  ======  ===========  ===========
 Samples (``adc_*``)                                 func    0 to 4.2
-Write stream (other ``wr_*`` inputs)                func    0.1 to 4.0
+Write stream (other ``wr_*`` inputs)                func    0 to 4.0
 Static (``wr_present``, ``lnk_*_present``)          func    0 to 2.0
-Reset (``core_rst_n``)                              func    0.1 to 1.6
-Register access in (``cfg_*`` inputs)               func    0 to 4.9
+Reset (``core_rst_n``)                              func    -0.1 to 1.6
+Register access in (``cfg_*`` inputs)               func    0 to 5.3
 Register access out (``cfg_*`` outputs)             func                 -0.2 to 3.7
 Residuals (``res_data``)                            func                 -0.3 to 2.1
 Links                                               func    -0.3 to 3.3  0 to 3.3
-Scan                                                func    0 to 2.0     0 to 2.0
+Scan                                                func    0 to 2.0     0 to 2.9
 Chain inputs (``scan_in``)                          shift   0 to 14.0
 Test reset (``scan_rst_n``)                         shift   0 to 13.6
-Chain outputs (``scan_out``)                        shift                0 to 12.2
+Chain outputs (``scan_out``)                        shift                0 to 13.3
 Residuals (``res_data``)                            shift                -0.3 to 10.0
 Other ports                                         shift   0 to 10.0    0 to 10.0
 ==================================================  ======  ===========  ===========
 
 Each maximum is the top's share in flat timing of the routed top at the slow
 corner plus 0.3 ns, and each minimum the top's earliest arrival at the fast
-corner less 0.05 ns. The shares were measured on run H17 and were not measured
-again on F1. The links join two partitions across a channel, and their hold
-delay is built into each partition's link inputs. In the shift mode the chain
-and reset ports pass straight through the top to its own 10 ns ports, so they
-keep that time, the top's wires and the margin.
+corner less 0.05 ns. The shares were measured on run H17. The minima of the
+write stream and the reset were measured again on run E2, whose top clocks its
+two strips together, and the maxima of the register access inputs and the scan
+outputs are the largest shares over runs E3, E7 and E8. Flat timing of both
+levels of F5 met every budget of the table at the slow and the fast corner in
+both modes, with 0.047 ns to spare at the least. The links join two partitions
+across a channel, and their hold delay is built into each partition's link
+inputs. In the shift mode the chain and reset ports pass straight through the
+top to its own 10 ns ports, so they keep that time, the top's wires and the
+margin.
 
 7 Scan
 ======
 
 The block has full scan, with every flip-flop of both levels in one of 12
 chains. The SRAM contents are in no chain. The chains are given in the table
-below, with their lengths from the scan reports of both levels in F1.
+below, with their lengths from the scan reports of both levels in F5.
 
 ===========  ==========  ==============  ==========================================  ======
 Chains       Clock       Flip-flops      Registers                                   Run
 ===========  ==========  ==============  ==========================================  ======
-0 to 7       core_clk    1,884 each      Partitions, ``u_group<g>`` chain c is 2g+c  F1
-8 to 10      core_clk    727 each        Top's core registers                        F1
-11           fabric_clk  89              AHB-Lite slave and fabric side              F1
+0 to 7       core_clk    1,884 each      Partitions, ``u_group<g>`` chain c is 2g+c  F5
+8 to 10      core_clk    727 each        Top's core registers                        F5
+11           fabric_clk  89              AHB-Lite slave and fabric side              F5
 ===========  ==========  ==============  ==========================================  ======
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. In the shift mode
 ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz (40 ns). No
 chain mixes clocks, so no lockup latch is needed and chain 11 shifts on
 ``fabric_clk`` alone. In the functional mode the chip must hold ``scan_mode``
-and ``scan_en`` at 0. The chains of the routed netlists of H7 were shifted
-intact in simulation (Run H7: sign-off of the routed top level, section 3).
-This was not repeated on F1.
+and ``scan_en`` at 0. Every chain of the routed netlists of F5 shifted its
+pattern intact in simulation, and a copy of the partition with one chain cut
+was found broken.
 
 8 AHB-Lite slave
 ================
@@ -345,19 +368,18 @@ specification (Callandera-FTC interface, sections 3 and 4).
 
 Neither level contains metal or active fill. Their rows are filled with the
 kit's plain fill cells, without decap cells, which break rule M1.b. Sign-off
-did not check density (G6, H7). The chip must insert the fill over the block's
+did not check density (F5). The chip must insert the fill over the block's
 outline on every layer that the kit's density rules cover, and check density
 on the merged layout. The fill adds capacitance that the block's parasitics
 lack, so the chip's timing must be run again with it extracted. Sign-off left
-0.295 ns of setup slack at the slow corner and 0.089 ns of hold slack at the
-fast corner on the earlier floorplan (H7). These were not measured on F1.
+0.429 ns of setup slack at the slow corner and 0.127 ns of hold slack at the
+fast corner at the top, and 0.099 ns and 0.102 ns in the partition (F5).
 
 10 Views
 ========
 
 Every view is built by ``make handoff`` into ``build/handoff/`` from the routed
-databases of both levels. The views of F1 had not been built when these
-notes were written, and those of H7 and G6 belong to the earlier floorplan.
+databases of both levels. On F5 it wrote 25 files and passed its own checks.
 The views are given at the corners in the table below.
 
 ======  ================  ==================  ==========================
@@ -368,9 +390,7 @@ typ     1.20 V, 25 C      1.20 V, 25 C        Nominal
 fast    1.32 V, -40 C     1.32 V, -55 C       Nominal
 ======  ================  ==================  ==========================
 
-The files and the way each was made are given in the table below. A file name
-ends in ``_slow``, ``_typ`` or ``_fast`` for its corner and in ``.func`` or
-``.shift`` for its mode.
+The files and the way each was made are given in the table below.
 
 =============  ================================  =========================================================
 View           Files                             Made by
@@ -383,18 +403,25 @@ Abstract       ``ftc_top.lef``,                  The router's abstract writer on
                                                  edges and layers, supply pins and obstructions against
                                                  the netlist. The partition's is the one that the top was
                                                  built and signed off with.
-Timing         ``ftc_top_<corner>.lib``,         One session a corner with that corner alone loaded, on
-               ``ftc_group_<corner>.lib``        the routed database and its parasitics, with propagated
-                                                 clocks and the functional constraints without their
-                                                 driving cells. The top's sessions take the partition's
-                                                 view of the same corner.
+Timing         ``ftc_top_slow.lib``,             One session a corner with that corner alone loaded, on
+               ``ftc_top_typ.lib``,              the routed database and its parasitics, with propagated
+               ``ftc_top_fast.lib``,             clocks and the functional constraints without their
+               ``ftc_group_slow.lib``,           driving cells. The top's sessions take the partition's
+               ``ftc_group_typ.lib``,            view of the same corner.
+               ``ftc_group_fast.lib``
 Netlist        ``ftc_top.v``, ``ftc_group.v``    The routed netlists with scan, without fill cells.
 LVS netlist    ``ftc_top_lvs.v``,                Every cell of the layout, fill cells included, with
                ``ftc_group_lvs.v``               ``VDD`` and ``VSS`` connected.
-Parasitics     ``ftc_top_<corner>.spef``,        One extraction of the routed level by the kit's
-               ``ftc_group_<corner>.spef``       nominal rules, written under each corner's name.
-Constraints    ``ftc_top.<mode>.sdc``,           The committed constraints of each level.
-               ``ftc_group.<mode>.sdc``
+Parasitics     ``ftc_top_slow.spef``,            One extraction of the routed level by the kit's
+               ``ftc_top_typ.spef``,             nominal rules, written under each corner's name.
+               ``ftc_top_fast.spef``,
+               ``ftc_group_slow.spef``,
+               ``ftc_group_typ.spef``,
+               ``ftc_group_fast.spef``
+Constraints    ``ftc_top.func.sdc``,             The committed constraints of each level.
+               ``ftc_top.shift.sdc``,
+               ``ftc_group.func.sdc``,
+               ``ftc_group.shift.sdc``
 Tap report     ``ftc_top_taps.rpt``              The clock report of the top's final stage, which times
                                                  the extracted layout at every corner, judged against
                                                  the limits of section 4.
@@ -403,12 +430,13 @@ Tap report     ``ftc_top_taps.rpt``              The clock report of the top's f
 The kit's extraction rules from its reference extractor are nominal only, so
 the three parasitics files of a level hold the same extraction. Sign-off scales
 the wire capacitance by 1.12 for the slow corner and 0.88 for the fast, which
-gave 597.0 pF at the slow corner, 533.1 pF at the typical and 469.1 pF at the
-fast on H7. The chip should scale the files to its own RC corners likewise.
-The timing views were written without the driving cells, because these would
-otherwise count into every arc. They leave out the constraints' exceptions
-that are given with ``-to`` or ``-through``, so the paths under those are
-timed by the plain clock period there, which is tighter.
+gave the top 498.0 pF at the slow corner, 444.6 pF at the typical and
+391.2 pF at the fast, and the partition 275.6, 246.1 and 216.5 pF (F5). The
+chip should scale the files to its own RC corners likewise. The timing views
+were written without the driving cells, because these would otherwise count
+into every arc. They leave out the constraints' exceptions that are given with
+``-to`` or ``-through``, so the paths under those are timed by the plain clock
+period there, which is tighter.
 
 The constraints source the sign-off command's SDC file for the procedure
 ``at_mean_arrival``, which places the reference of section 6 at the register
@@ -420,60 +448,71 @@ misses a limit, and each of these checks is run on a damaged copy as well.
 11 Power
 ========
 
-The block drew 290.8 mW at the typical corner (1.20 V, 25 C) with the activity
-of the testbench's workload run in the sign-off of H7. This figure is from the
-earlier floorplan and was not measured on F1. The parts are given in the table
-below.
+The block drew 285.67 mW at the typical corner (1.20 V, 25 C) with the
+activity of the testbench's workload run in the sign-off of F5. The parts are
+given in the table below.
 
 ===============================  ===========  ======
 Part                             Power (mW)   Run
 ===============================  ===========  ======
-Four partitions, 61.91 each      247.64       G6
-Aligner SRAM                     9.03         H7
-Top's clock network              6.64         H7
-Top's registers                  17.19        H7
-Top's logic                      10.30        H7
-Total                            290.79       H7
+Four partitions, 60.91 each      243.65       F5
+Aligner SRAM                     9.03         F5
+Top's clock network              5.64         F5
+Top's registers                  16.94        F5
+Top's logic                      10.41        F5
+Total                            285.67       F5
 ===============================  ===========  ======
 
 The sign-off command takes the activity from a simulation of the workload run
 on the routed netlist, without cell delays. The run streams random write data
-with valid gaps and coupled ADC samples on all 16 tracks, with ``adc_valid``
-held high, every group adapting and ``DELAY`` at 37 (Callandera-FTC
-verification plan, section 3). It lasts 15,457 core cycles with 190 host
-operations, over 103.04 us with ``core_clk`` at 6.666 ns and ``fabric_clk`` at
-12.5 ns. The toggles and high time of every net over the whole run, reset
-included, are set on every pin of the timer, and power is computed with the
-typical corner's libraries and parasitics. Each partition counts with the
-power of its own sign-off run on the same workload. Glitch power is left out,
-because the simulation has no delays. The leakage of the top's cells and SRAM
-was 0.004 mW (H7).
+with valid gaps and coupled ADC samples on all 16 tracks, with every group
+adapting and ``DELAY`` at 37 (Callandera-FTC verification plan, section 3). It
+lasts 15,457 core cycles with 190 host operations, over 103.04 us with
+``core_clk`` at 6.666 ns and ``fabric_clk`` at 12.5 ns. The toggles and high
+time of every net over the whole run, reset included, are set on every pin of
+the timer, and power is computed with the typical corner's libraries and
+parasitics. Each partition counts with the power of its own sign-off run on the
+same workload. Glitch power is left out, because the simulation has no delays.
+The leakage of the top's cells and SRAM was 0.004 mW (F5).
+
+Note that ``adc_valid`` is high only in cycles 492 to 6,693 of the run, 40.1%
+of it, and the host's readback takes the rest while the write stream goes on.
+The figure is therefore an average over the whole run and not the power of
+sustained streaming with ``adc_valid`` held high. The sign-off gives no figure
+for the streaming part alone, and F5 did not measure it.
 
 12 Open items
 =============
 
-The design still misses four of its own targets. They stand with their
-figures and causes in the sign-off's list of open items, and the README's
-status list gives the state of the design. The figures below are from run
-H17, a trial of the current floorplan, unless F1 is named.
+The design still misses one of its own targets, and one stage check of the
+flow stands open. Both stand with their figures and causes in the sign-off's
+list of open items, and the README's status list gives the state of the
+design.
 
-The top fills 55.2% of the area outside the partition array, placed and
-routed, against its planned 64% (H17). The die-area goal of 5.9 mm2 with the
-partition at 62% leaves about 0.75 mm2 outside the array, and the SRAM and the
-monitors with the host logic set the depths of the south and north strips.
-The arrangements that reached 64% did not route.
+The top fills 48.8% of the area outside the partition array when placed and
+50.4% once routed, against its planned 64% (F5, as on run E9). The south strip
+is as deep as the aligner SRAM and its pin channel (170 um) and the north strip
+as the monitors, output registers and host logic need (166 um), so the area
+outside the array is about 0.76 mm2, where 64% would take 0.60 mm2. The
+arrangements that reached 64% did not route.
 
-Hold buffers take 9.17% of the top's cell area against 2% (H17, 3,473 buffers,
-28,675 um2), and 2.90% of both levels together. Each partition is at 1.6%.
-The monitors' gated accumulators in the north strip are clocked up to 1 ns
-after the top's other registers, so the paths into them need hold delay.
+After placement the top misses setup by 0.463 ns (F5, as on run E9), on the
+recovery check of the top's synchronized reset (``u_reset_core.top_stage_n``)
+at the transport registers beside the southern partitions. That check is timed
+on the reset's placement buffer tree before the clock tree. The clock tree
+stage's repair meets it, and the routed top met setup at +0.419 ns in the flow
+and +0.429 ns in sign-off (F5).
 
-For the same reason the clock skew over every flip-flop and SRAM clock pin of
-both levels is 1.030 ns at the slow corner and 0.781 ns at the fast against
-0.7 ns (H17), in both modes. The taps and the insertion delay of section 4
-are within their limits.
+The unused Q link inputs of the two edge partitions (``u_group0`` and
+``u_group3``) and the eight link-present flags are held constant from tie
+cells. Their last buffers stand in the south strip at the foot of the centre
+channel, and each of their nets runs 1.1 to 2.3 mm of routed wire up to pins in
+the channels, with no diode at the pins (F5). Sign-off found no antenna
+violation on F5, but on run F4, an earlier layout, it failed on one of these
+nets. A change of the top's layout must therefore be checked for antennas
+again on these nets.
 
-The centre rows at the channel crossing lie 2 um from ``u_group1`` and
-``u_group2``, inside the partitions' 8 um keep-outs. They hold the H-tree's
-and the reset tree's centre buffers and the balance pads, as the clock
-distribution places them.
+Metal fill and density are not inserted in the block and are left to the chip
+(section 9). The hold buffering and the skew, open on earlier layouts, are met
+on F5. Hold buffers take 0.97% of the top's cell area, 1.51% of the
+partition's and 1.44% of both levels together, against 2%.

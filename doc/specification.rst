@@ -284,7 +284,7 @@ answered with ERROR and changes nothing. ``DRAINED`` is set when ``ADAPT`` is cl
 and no table or coefficient update is in flight.
 
 7 Residual power monitors
-========================
+=========================
 
 Each track has one monitor on its residual as driven on ``res_data``. A shared
 counter counts samples with ``res_valid`` high. Each valid sample adds ``e * e``
@@ -343,16 +343,16 @@ accepts a new transfer.
 The crossings are listed in the table below. Each crossing's data path is bounded
 by ``set_max_delay`` of one core period.
 
-==================================  ==============  ==========================================
-Signal                              Scheme          Destination
-==================================  ==============  ==========================================
-request flag                        synchronizer    core, two stages
-acknowledge flag                    synchronizer    fabric, two stages, reset value 1
-held address, write data, direction qualified       core, enabled by the synchronized request
-returned read data and response     qualified       fabric, enabled by the synchronized ack
-core reset status                   synchronizer    fabric, two stages on both edges
-``core_rst_n``, ``fabric_rst_n``    reset           reset synchronizers
-==================================  ==============  ==========================================
+===================================  ==============  ==========================================
+Signal                               Scheme          Destination
+===================================  ==============  ==========================================
+request flag                         synchronizer    core, two stages
+acknowledge flag                     synchronizer    fabric, two stages, reset value 1
+held address, write data, direction  qualified       core, enabled by the synchronized request
+returned read data and response      qualified       fabric, enabled by the synchronized ack
+core reset status                    synchronizer    fabric, two stages on both edges
+``core_rst_n``, ``fabric_rst_n``     reset           reset synchronizers
+===================================  ==============  ==========================================
 
 The core reset status is the inverted synchronized core reset. It is passed to
 the fabric side through two fabric flip-flops on both edges before the slave uses
@@ -452,7 +452,9 @@ wider than 5 um that run side by side for over 50 um. Static IR drop is shared a
 the vertical centre channel to the die centre, and from there north and south to
 one tap per group. The taps lie at equal distance from the centre, and their
 arrivals lie within 80 ps of each other. The top's own tree is rooted at the
-same centre point and balanced to the groups' internal insertion delay.
+same centre point, with one root for each strip, and balanced to the groups'
+internal insertion delay. The two strips' trees are balanced against each
+other by pads at the earlier strip's root.
 
 The insertion delay at the slow corner is budgeted in the table below, against
 the limit of 5.1 ns.
@@ -510,7 +512,11 @@ maximum is the top's share in flat timing of the routed top at the slow corner
 plus a margin of 0.3 ns for later changes of the top's layout, rounded up to
 0.1 ns. Each minimum is the top's earliest arrival at the fast corner less
 0.05 ns, rounded down to 0.1 ns, or 0 where the top gives more. The shares
-were measured on run H17. The links join two
+were measured on run H17. Once the top's two strips were clocked together,
+the write stream's and the reset's minima were measured again on run E2,
+and the maxima of the register access inputs and the scan outputs are the
+largest shares over runs E3, E7 and E8, three routed tops of the same
+clocking, since one layout alone moved them by up to 0.35 ns. The links join two
 partitions and keep the split of section 12. In the shift mode every partition
 port has 10 ns outside, except the chain and reset ports, which pass straight
 through the top to its own 10 ns ports and so keep that, the top's wires and
@@ -520,17 +526,17 @@ the margin. The budgets are given in the table below, in ns.
 Port group                                          Mode    Input        Output
 ==================================================  ======  ===========  ===========
 Samples (``adc_*``)                                 func    0 to 4.2
-Write stream (other ``wr_*`` inputs)                func    0.1 to 4.0
+Write stream (other ``wr_*`` inputs)                func    0 to 4.0
 Static (``wr_present``, ``lnk_*_present``)          func    0 to 2.0
-Reset (``core_rst_n``)                              func    0.1 to 1.6
-Register access in (``cfg_*`` inputs)               func    0 to 4.9
+Reset (``core_rst_n``)                              func    -0.1 to 1.6
+Register access in (``cfg_*`` inputs)               func    0 to 5.3
 Register access out (``cfg_*`` outputs)             func                 -0.2 to 3.7
 Residuals (``res_data``)                            func                 -0.3 to 2.1
 Links                                               func    -0.3 to 3.3  0 to 3.3
-Scan                                                func    0 to 2.0     0 to 2.0
+Scan                                                func    0 to 2.0     0 to 2.9
 Chain inputs (``scan_in``)                          shift   0 to 14.0
 Test reset (``scan_rst_n``)                         shift   0 to 13.6
-Chain outputs (``scan_out``)                        shift                0 to 12.2
+Chain outputs (``scan_out``)                        shift                0 to 13.3
 Residuals (``res_data``)                            shift                -0.3 to 10.0
 Other ports                                         shift   0 to 10.0    0 to 10.0
 ==================================================  ======  ===========  ===========
@@ -549,25 +555,28 @@ current implementation are derived in the table below.
 ==========================================  =====================================================
 Quantity                                    Derivation and value
 ==========================================  =====================================================
-Partition cells                             21,927 synthesized (F1); G6 had 21,986, 25,699 placed with scan,
-                                            port buffers, SRAM delay cells and repair,
-                                            27,179 routed
-Partition outline                           Scan cell area raised by the routed growth
-                                            (1.10) at 62% beside four SRAMs,
-                                            1080.96 um x 1084.86 um, 1.173 mm2 (F1)
-Top cells                                   12,213 synthesized and 20,841 routed (F1),
+Partition cells                             21,907 synthesized and 26,211 routed with scan,
+                                            port buffers, SRAM delay cells, the clock tree
+                                            and repair (F5)
+Partition outline                           Scan cell area raised by a growth of 1.085,
+                                            between the 6.1% that placement adds and the
+                                            10.2% of routing, at 62% beside four SRAMs:
+                                            1075.68 um x 1081.08 um, 1.163 mm2, placed at
+                                            60.5% and routed at 61.8% (F5)
+Top cells                                   12,213 synthesized and 17,743 routed (F5),
                                             against the estimate of 30,000
 Die                                         Array of 2 x 2 partitions with 40 um channels
                                             reaching the core's east and west edges, the
                                             south strip at least the SRAM and its pin
-                                            channel, the north strip at least the
-                                            monitors, output registers and host logic at
-                                            the placement density: 2258.40 um x
-                                            2608.20 um, 5.890 mm2, aspect ratio 1.155
-Top utilization                             55.2% of the area outside the array, below
-                                            64% because the die-area goal and the
-                                            strips' least depths leave no room to
-                                            shrink (runs H8 to H17)
+                                            channel (170.10 um), the north strip at least
+                                            the monitors, output registers and host logic
+                                            at the placement density (166.32 um):
+                                            2247.84 um x 2604.42 um, 5.854 mm2, aspect
+                                            ratio 1.159 (F5)
+Top utilization                             50.4% routed and 48.8% placed of the area
+                                            outside the array (F5), below 64% because the
+                                            strips stand at their least depths (runs H8
+                                            to H17)
 SRAM read margin                            6.666 - 6.21 = 0.46 ns at the slow corner
 Link hold delay                             About 0.4 ns at the fast corner (section 12)
 Insertion delay margin                      5.1 - 3.8 = 1.3 ns (section 12)
@@ -579,7 +588,7 @@ Static IR drop                              2.0% partition plus 1.0% top = 3.0% 
 
 The RTL of both levels is frozen. The outline goals of the freeze hold the
 die to 5.9 mm2 and the partition to 1.2 mm2; the current outlines are
-2258.40 um x 2608.20 um (5.890 mm2) and 1080.96 um x 1084.86 um (run F1). A
+2247.84 um x 2604.42 um (5.854 mm2) and 1075.68 um x 1081.08 um (run F5). A
 later change to the RTL needs a reason from a report, a review or a failing
 test, and is recorded with that reason.
 

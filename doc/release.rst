@@ -1,0 +1,107 @@
+.. ---------------------------------------------------------------------
+.. release.rst
+.. Release notes of Callandera-FTC 1.0
+.. ---------------------------------------------------------------------
+
+================================
+Callandera-FTC 1.0 release notes
+================================
+
+1 Design
+========
+
+Callandera-FTC is the write-to-read feedthrough canceller of a 16-track tape
+channel chip, in IHP SG13G2 at 150 MHz. For every track and core cycle it
+subtracts a learned replica of the writers' coupling from the reader's 8-bit
+ADC sample and returns a 10-bit residual. The replica has a near part, looked
+up in one two-port SRAM table per writer, and a far part from a linear filter
+over the neighbouring writers' bits, both adapted by sign-error LMS. Residual
+power monitors and an AHB-Lite slave give the host its view of the block.
+
+The block is delivered as the hard block ``ftc_top``. It holds the
+channel-group partition ``ftc_group`` (four tracks and four tables) four
+times in a 2 x 2 array, the write-stream aligner with its SRAM, the sample
+and residual pipelines, the monitors, the register file and the core clock
+H-tree. Its function and ports are given in the specification
+(Callandera-FTC feedthrough canceller) and the interface specification
+(Callandera-FTC interface), and its views and integration rules in the
+integration notes (Callandera-FTC integration notes).
+
+2 Release
+=========
+
+Release 1.0 is commit ``b6f775d``. Its release run F5 ran
+``make signoff SIGNOFF_RECORD=--record`` and then ``make handoff`` from a
+clean checkout of that commit at four threads, in 58 minutes. Its records
+are in ``runs/``: the run table, ``closure.rst`` section 6 and
+``handoff.rst``.
+
+Both levels gave SIGNOFF PASS, ``ftc_group`` on 29 checks and ``ftc_top``
+on 30, among them DRC, LVS, antenna, static IR drop, clock-domain crossings,
+equivalence of the routed netlists with the RTL, gate-level simulation,
+coverage and mutants. The project's own checks passed (10 of 10), and so did
+the scan shift and unknown-value simulations on the routed netlists. The run
+renewed the sign-off record, and ``make handoff`` wrote and checked the 25
+views of the two levels (GDS, abstracts, timing views and parasitics at the
+slow, typical and fast corners, netlists with scan and for LVS, and the
+constraints of both modes), with the H-tree's tap report. The views are built
+into ``build/handoff/`` by ``make signoff`` followed by ``make handoff`` and
+are not part of the repository.
+
+3 Measured targets
+==================
+
+The targets of the specification are met as given in the table below, all
+from run F5.
+
+===========================================  ===================  ======================================
+Target                                       Limit                Measured
+===========================================  ===================  ======================================
+Residuals per core cycle                     at least 16          16
+Latency, sample to residual                  at most 9 cycles     6 cycles
+Setup slack, slow corner                     at least 0           +0.099 ns partition, +0.429 ns top
+Hold slack, fast corner                      at least 0           +0.102 ns partition, +0.127 ns top
+Flat timing, both levels, modes, corners     at least 0           +0.107 ns worst
+Partition port budgets in flat timing        met                  +0.047 ns worst margin
+Die area, ``ftc_top``                        at most 5.9 mm2      5.854 mm2, 2247.84 x 2604.42 um
+Die area, ``ftc_group``                      at most 1.2 mm2      1.163 mm2, 1075.68 x 1081.08 um
+Aspect ratio                                 at most 1.3          1.159
+Utilization, ``ftc_group``                   62% within 2 points  61.8% routed, 60.5% placed
+Utilization, ``ftc_top``                     64% within 2 points  50.4% routed, 48.8% placed (missed)
+Tap arrivals                                 within 80 ps         4.9 ps
+Insertion delay, slow corner                 at most 5.1 ns       2.095 ns
+Skew over both levels                        at most 0.7 ns       0.206 ns
+SRAM clock lead                              at most 0.2 ns       0.118 ns
+Hold buffering, each level                   under 2%             1.51% partition, 0.97% top
+Static IR drop per rail                      3%                   0.136% partition, 0.313% top
+Power, typical corner, bench workload        reported             60.9 mW partition, 285.7 mW block
+===========================================  ===================  ======================================
+
+4 Known limits
+==============
+
+The release has the limits below. The integration notes give the chip's
+share of each, and ``signoff/pending`` lists the first two.
+
+- The top's utilization is 50.4% routed against 64%. The south strip is as
+  deep as the aligner SRAM and its pin channel, and the north strip as the
+  monitors and host logic need, and the three arrangements that aimed higher
+  (runs H8 to H17) did not route.
+- After placement the top misses setup by 0.463 ns on the recovery of its
+  synchronized reset, which is timed on placement buffers before the clock
+  tree exists. The clock tree stage's repair meets it.
+- The two edge partitions' unused Q link inputs and the link-present flags
+  are constants. They are tied from the south strip through buffer chains,
+  over 1.1 to 2.3 mm of wire, to pins that face the channels, where no diode
+  can be placed. Sign-off's antenna check passes on the release layout, but
+  it failed on one of these nets in run F4, an earlier build of the same
+  floorplan. Tying them from the centre rows (run E11) broke a slew limit
+  elsewhere and was not released.
+- Metal fill and density are not inserted in the block and are left to the
+  chip. Sign-off's DRC did not check density.
+- The power was computed with the activity of the bench's workload run, in
+  which the sample stream is valid in about 40% of the cycles, so it is an
+  average over the run, not a figure for sustained streaming.
+- Mutants that no legal input sequence can show survive, as the
+  verification plan lists them (a reset-less register loaded on every edge,
+  an absent writer's history and coefficients).

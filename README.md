@@ -13,80 +13,86 @@ power monitors, AHB-Lite slave and the core clock H-tree).
 
 ![Routed top level](doc/img/ftc_top_routed.png)
 
-The picture shows the routed top level of run F1: the four partitions in
-their 2 x 2 array reaching the die's east and west edges, the south strip
-with the sample inputs and the aligner SRAM at its east end, the north
-strip with the monitors, output registers and host logic, and the
+The picture shows the routed top level of release run F5: the four
+partitions in their 2 x 2 array reaching the die's east and west edges, the
+south strip with the sample inputs and the aligner SRAM at its east end, the
+north strip with the monitors, output registers and host logic, and the
 TopMetal1 wires that cross the array between the strips. It is drawn from
 the final DEF by `scripts/layout_picture.tcl` (`make top-picture`). The
 placed top and the routed partition are in `doc/img/`.
 
 ## Status
 
-The design is **not signed off**. The floorplan was redesigned after the
-first sign-off (runs H7 and G6) to meet the outline goals that the RTL
-freeze set, and the new layout has not yet passed the sign-off command at
-both levels.
+**Release 1.0** is commit `b6f775d`. Its release run F5 ran `make signoff
+SIGNOFF_RECORD=--record` and then `make handoff` from a clean checkout of
+that commit at `THREADS=4`, in 58 minutes. Every figure below is from F5
+unless it names another run (records in `runs/`, release notes in
+`doc/release.rst`).
 
-- The last sign-off run, F1, ran `make signoff` from a clean checkout of
-  commit `f309830` (`THREADS=4`). `ftc_group` passed every check but
-  `record`, whose recorded figures are those of the old outline (die
-  1.1727e+06 um2 against 1.1066e+06 um2 recorded); the record was not
-  renewed. `ftc_top` failed `electrical`: six link outputs of `u_group0`
-  load 321 fF against their 300 fF limit, because a diode placed in a
-  centre row under the channel's blockage was legalized over 1 mm away.
-  The top's sign-off was stopped after that, so its DRC, LVS, IR-drop,
-  crossing and mutant checks did not run on F1.
-- A fix that keeps diodes out of blocked rows (run F2), and one that gives
-  the links no diode at all (run F3), each left the top's repair on
-  extracted wires unconverged, with hold at -0.54 ns and -0.71 ns, and were
-  taken back. The links' hold at the fast corner rested on the detour
-  wire: the partition's link inputs hold only 0.3 ns of early arrival
-  (specification, section 12), and the link needs more. The cure is a more
-  negative minimum budget on the link inputs, so that the partition builds
-  the hold delay itself, and a new sign-off. Both sign-off misses stand in
-  `signoff/pending`.
+Closed:
+
+- Both levels give **SIGNOFF PASS** (`ftc_group` 29 checks, `ftc_top` 30,
+  DRC, LVS, antenna, IR drop, crossings and mutants among them), and the
+  sign-off record `runs/signoff.csv` was renewed by that run.
+- The project's own checks pass (10 of 10): flat timing across both levels,
+  the partition's port budgets, the H-tree taps, insertion delay, skew and
+  SRAM lead, hold buffering, TopMetal2 spacing, clock-path slew and the
+  floorplan. The scan shift and unknown-value simulations pass.
+- `make handoff` wrote and checked the 25 views of both levels.
 - The RTL is frozen (specification, section 15); no RTL was changed.
-- The project's own checks were last run on H17, the layout of F1 before
-  the partition's final budget step: flat timing met at both corners in
-  both modes, the taps within 0.2 ps and the insertion delay 3.06 ns. The
-  block skew (1.03 ns against 0.7 ns), the top's hold buffering (9.17%
-  against 2%) and the top's utilization (55.2% against 64%) are missed,
-  with their causes in `signoff/pending`.
 
-Targets against measured results are given below. Each figure names the run
-that made it (records in `runs/`). F1 is commit `f309830`; H17 is the same
-flow with the partition's budgets one step earlier (runs/top_backend.rst,
-section 4).
+Open:
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Residuals per core cycle | at least 16 | 16 | F1, bench `workload` | met |
-| Latency, sample to residual | at most 9 cycles | 6 cycles | F1, bench `workload` | met |
-| Bench runs | all pass | 11 of 11 top, 4 of 4 partition | F1 | met |
-| `ftc_group` sign-off | SIGNOFF PASS | FAIL on `record` only; setup +0.357 ns, hold +0.108 ns, 61.2 mW | F1 | open, listed |
-| `ftc_top` sign-off | SIGNOFF PASS | FAIL on `electrical` (6 pins, 321 fF of 300 fF); later checks not run | F1 | open, listed |
-| Setup slack, `ftc_top`, flow, slow corner | at least 0 | +0.197 ns | F1 | met |
-| Hold slack, `ftc_top`, flow, fast corner | at least 0 | +0.051 ns | F1 | met |
-| Router and antenna violations, `ftc_top` | none | 0 and 0 | F1 | met |
-| Die area, `ftc_top` (goal) | at most 5.9 mm2 | 5.890 mm2 (2258.40 x 2608.20 um) | F1 | met |
-| Die area, `ftc_group` (goal) | at most 1.2 mm2 | 1.173 mm2 (1080.96 x 1084.86 um) | F1 | met |
-| Aspect ratio | at most 1.3 | 1.155 | F1 | met |
-| Utilization, `ftc_group` | 62% within 2 points | 61.8% routed, 59.6% placed | F1 | met routed, placed listed |
-| Utilization, `ftc_top` | 64% within 2 points | 55.2% routed, 49.4% placed | H17, F1 | open, listed |
-| Flat timing, both levels | at least 0 | setup +0.143 ns, hold +0.033 ns worst | H17 | met |
-| Partition port budgets | met in flat timing | 4 misses against the earlier budgets, which the derived ones cover | H17 | see note |
-| Tap arrivals | within 80 ps | 0.2 ps | H17 | met |
-| Insertion delay | at most 5.1 ns | 3.06 ns | H17 | met |
-| Skew, both levels | at most 0.7 ns | 1.03 ns, SRAM lead 0.075 ns | H17 | open, listed |
-| Hold buffers | under 2% of cell area | 1.8% partition, 9.17% top, 2.90% all | H17 | open, listed |
-| TopMetal2 wide-line spacing | 5 um | 0 faults | H17 | met |
-| Cells, `ftc_top` (estimate 30,000) | none | 20,841 routed | F1 | reported |
+- The top's utilization is 50.4% routed (48.8% placed) against 64%. Both
+  strips stand at their least depths, set by the aligner SRAM and by the
+  monitors and host logic, and the three arrangements of runs H8 to H17 that
+  aimed higher did not route. It is listed in `signoff/pending`.
+- The top's setup slack after placement is -0.463 ns, on the recovery of the
+  synchronized reset before the clock tree exists. The clock tree stage's
+  repair meets it, and the routed top meets setup at +0.429 ns. Listed in
+  `signoff/pending`, because CI checks the placed stage's slack.
+- Known limit: the two edge partitions' unused Q link inputs and the
+  link-present flags are tied from the south strip through buffer chains
+  over 1.1 to 1.8 mm of wire, to pins in the channels where no diode can
+  be placed. Sign-off's antenna check passes on F5 but failed on one of them
+  in run F4. A fix that ties them from the centre rows (run E11) broke a
+  reset slew limit and was not released (`runs/closure.rst`, section 4).
+- Metal fill and density are not inserted in the block; they are the chip's.
 
-The partition's budgets were derived from H17's flat timing (specification,
-section 13); the budget check on H17 itself was run against the earlier
-budgets and missed on 4 groups, which the derived budgets cover. The
-check has not been run against the final budgets.
+Targets against measured results are given below.
+
+| Target | Limit | Measured (F5) | State |
+|---|---|---|---|
+| Residuals per core cycle | at least 16 | 16 (bench `workload`) | met |
+| Latency, sample to residual | at most 9 cycles | 6 cycles | met |
+| `ftc_group` sign-off | SIGNOFF PASS | PASS, 29 checks | met |
+| `ftc_top` sign-off | SIGNOFF PASS | PASS, 30 checks | met |
+| Setup slack, slow corner | at least 0 | +0.099 ns partition, +0.429 ns top | met |
+| Hold slack, fast corner | at least 0 | +0.102 ns partition, +0.127 ns top | met |
+| Setup slack, shift mode, slow corner | at least 0 | +2.246 ns partition, +4.203 ns top | met |
+| Flat timing, both levels, both modes and corners | at least 0 | +0.107 ns worst | met |
+| Partition port budgets in flat timing | met | worst margin +0.047 ns | met |
+| Router, DRC and antenna violations | none | 0, 0 and 0 at both levels | met |
+| Die area, `ftc_top` (goal) | at most 5.9 mm2 | 5.854 mm2 (2247.84 x 2604.42 um) | met |
+| Die area, `ftc_group` (goal) | at most 1.2 mm2 | 1.163 mm2 (1075.68 x 1081.08 um) | met |
+| Aspect ratio | at most 1.3 | 1.159 | met |
+| Utilization, `ftc_group` | 62% within 2 points | 61.8% routed, 60.5% placed | met |
+| Utilization, `ftc_top` | 64% within 2 points | 50.4% routed, 48.8% placed | open, listed |
+| Tap arrivals | within 80 ps | 4.9 ps | met |
+| Insertion delay | at most 5.1 ns | 2.095 ns | met |
+| Skew over every flip-flop and SRAM clock pin | at most 0.7 ns | 0.206 ns, SRAM lead 0.118 ns | met |
+| Hold buffers | under 2% of cell area | 1.51% partition, 0.97% top, 1.44% all | met |
+| Static IR drop | 3% per rail | 0.136% partition, 0.313% top | met |
+| Power, typical corner, bench workload | reported | 60.9 mW partition, 285.7 mW top | reported |
+| TopMetal2 wide-line spacing | 5 um | 0 faults | met |
+| Cells, `ftc_top` (estimate 30,000) | none | 12,213 synthesized, 17,743 routed | reported |
+
+The way there is in `runs/closure.rst`: the monitors' clock gates placed
+beside their accumulators and the two strips' trees balanced (block skew
+1.03 to 0.21 ns, the top's hold buffers 9.17% to 0.97%), each partition's
+reset register placed at its pin, the partition's outline, hold margin and
+clock tree, budgets re-derived from three routed tops, and the H-tree's
+centre rows kept out of the partitions' keep-outs.
 
 ## Layout of the repository
 
