@@ -306,12 +306,16 @@ repair_tie_fanout
 source flow/common/sram_delay.tcl
 
 # Wires across the die reach the output registers, the partitions and the
-# reset loads late, so setup is repaired here ahead of the clock tree
+# reset loads late, so setup is repaired here ahead of the clock tree. The
+# placement is improved before the repair: improved after it, cells that
+# the repair had made smaller were moved apart, and the stage's setup
+# slack fell from +0.605 to -0.463 ns behind a buffer left driving 0.48 pF
+# (run F5).
 detailed_placement
+improve_placement -random_seed $place_seed
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
-improve_placement -random_seed $place_seed
 check_placement
 
 # =====================================================================
