@@ -54,8 +54,10 @@ E7     ftc_top     route         +0.425    0        +0.094    921         0     
 E8     ftc_top     route         +0.513    0        +0.071    610         0      284,511
 E9     ftc_top     route         +0.419    0        +0.114    509         0      285,545
 E11    ftc_top     route         +0.461    0        +0.107    653         0      286,488
+E12    ftc_top     route         +0.506    0        +0.111    662         0      285,968
 F4     both        sign-off      +0.419    0        +0.113    see record  0      285,832
 F5     both        sign-off      +0.429    0        +0.127    509         0      285,545
+F6     both        sign-off      +0.437    0        +0.111    662         0      285,968
 =====  ==========  ============  ========  =======  ========  ==========  =====  ===========
 
 T1's overflow counts congested edges in a trial global route, not a full
@@ -92,6 +94,7 @@ The records are:
   and budgets.
 - ``top_backend.rst`` section 4: H8 to H17, the floorplan at the utilization
   and outline targets.
-- ``closure.rst``: E1 to E11, the clock balance, the partition resets,
-  budgets and keep-outs, and the sign-off runs F4 and F5.
-- ``handoff.rst``: the hand-off views of the release run F5.
+- ``closure.rst``: E1 to E12, the clock balance, the partition resets,
+  budgets, keep-outs and the placed stage's slack, and the sign-off runs F4
+  to F6.
+- ``handoff.rst``: the hand-off views of the release run F6.

@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------
 .. closure.rst
-.. Runs E1 to E11, F4 and F5: clock balance, partition resets and closure
+.. Runs E1 to E12 and F4 to F6: clock balance, resets and closure
 .. ---------------------------------------------------------------------
 
 ==========================================================
-Runs E1 to E11: clock balance, partition resets, closure
+Runs E1 to E12: clock balance, partition resets, closure
 ==========================================================
 
 These runs took the redesigned floorplan of run F1 from its sign-off misses
@@ -13,7 +13,7 @@ folder of its own, from the committed flow with the change named, at four
 threads; the figures are the flow's reports and the project's own checks
 (``make own-checks``) on the routed layouts. Slacks are at the slow corner
 for setup and the fast corner for hold. Section 6 records the sign-off runs
-F4 and F5.
+F4 to F6.
 
 1 Clock gates at their registers (E1)
 =====================================
@@ -208,13 +208,13 @@ limit (README and release notes).
 =========================
 
 =============================  ======================  ======================
-Figure                         F1                      F5 (E9)
+Figure                         F1                      F6
 =============================  ======================  ======================
 Partition outline              1080.96 x 1084.86 um    1075.68 x 1081.08 um
 Partition placed / routed      59.6% / 61.8%           60.5% / 61.8%
 Die                            2258.40 x 2608.20 um    2247.84 x 2604.42 um
 Die area                       5.890 mm2               5.854 mm2
-Top placed / routed            49.4% / 55.2% (H17)     48.8% / 50.4%
+Top placed / routed            49.4% / 55.2% (H17)     48.9% / 50.4%
 =============================  ======================  ======================
 
 The top's utilization fell with the 3,000 hold buffers that the balanced
@@ -225,8 +225,8 @@ so the area outside the array is 0.76 mm2 where 64% would take 0.60 mm2. This
 stays listed in ``signoff/pending`` after the three arrangements of
 runs H8 to H17.
 
-6 Sign-off runs F4 and F5
-=========================
+6 Sign-off runs F4 to F6
+========================
 
 F4 ran ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of
 commit ``8c81a04`` (the flow of E3) at four threads, in 60 minutes; its
@@ -245,9 +245,9 @@ This is one of the constant link inputs of section 4, whose buffered wire
 the flow's own antenna check had passed. The own checks passed (10 of 10)
 and so did the simulations.
 
-F5 is the release run: ``make signoff SIGNOFF_RECORD=--record`` and then
-``make handoff`` from a clean checkout of commit ``b6f775d`` (the flow of
-E9), at four threads.
+F5 ran ``make signoff SIGNOFF_RECORD=--record`` and then ``make handoff``
+from a clean checkout of commit ``b6f775d`` (the flow of E9), at four
+threads.
 
 It took 58 minutes (04:42 to 05:40 UTC): 57.5 minutes for ``make signoff``,
 which rebuilt both levels from synthesis, and 18 s for ``make handoff``.
@@ -303,3 +303,82 @@ The one listed miss is the top's utilization, 50.4% routed against 64%.
 Not checked by F5: metal fill and density (not inserted, the chip's), and
 the constant link inputs' long wires, which sign-off's antenna check passed
 on this layout but failed on F4's (section 4).
+
+F5 left one item listed that is no target: the placed top's setup slack
+(-0.463 ns), which CI checks at the placement stage. The worst placed path
+was no longer the reset recovery that the open item named, but a host read
+path behind a small buffer driving 0.48 pF:
+
+::
+
+    3    0.480    3.003    2.254    2.719 ^ rebuffer2300/X (sg13g2_buf_1)
+    ...
+                                    -0.463   slack (VIOLATED)
+
+The placement's own repair had ended at +0.605 ns. The improvement of the
+detailed placement that followed it moved apart cells that the repair had
+made smaller. E12 improves the placement before the repair: the placed top
+holds +0.605 ns, the routed top meets setup at +0.506 ns and hold at
++0.111 ns, every own check passes (flat timing +0.099 ns, budgets +0.048 ns
+worst margin, skew 0.160 ns), and sign-off's ``antenna``, ``electrical`` and
+``slack`` checks pass. The open item was dropped, and F6 repeated the
+release run on that flow.
+
+F6 is the release run. It ran ``make signoff SIGNOFF_RECORD=--record`` and
+then ``make handoff`` from a clean checkout of commit ``3ca2b96`` (the flow
+of E12), at four threads, in 60 minutes (05:58 to 06:58 UTC). Its layouts
+are E12's; the partition's is F5's, whose flow did not change. Both levels
+gave SIGNOFF PASS, and the record was renewed:
+
+::
+
+    SIGNOFF PASS ftc_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ftc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    own-checks: 10 passed, 0 failed
+    signoff: 4 passed, 0 failed
+    check_handoff: views PASS, 25 files, 359.4 MB, 0 misses
+
+The top's sign-off figures of F6 against F5 are given in the table below.
+
+================================  =====================  =====================
+Figure                            F5                     F6
+================================  =====================  =====================
+Placed top, setup slack (flow)    -0.463 ns              +0.605 ns
+Routed cells / cell area          17,743 / 285,545 um2   17,858 / 285,968 um2
+Setup slack, slow corner          +0.429 ns              +0.437 ns
+Hold slack, fast corner           +0.127 ns              +0.111 ns
+Setup slack, shift, slow corner   +4.203 ns              +3.755 ns
+Clock skew (sign-off)             0.139 ns               0.107 ns
+Static IR drop, worst rail        0.313% (3.76 mV)       0.269% (3.22 mV)
+Power, typical, bench workload    285.7 mW               285.9 mW
+Router and DRC violations         0 and 0                0 and 0
+================================  =====================  =====================
+
+The own checks of F6:
+
+::
+
+    flat_timing: PASS, worst slack +0.099 ns over 4 sessions, 0 misses, 0 not listed
+    port_budgets: PASS, worst margin +0.048 ns, 0 misses, 0 not listed
+    taps: PASS, tap spread 8.8 ps, 0 misses, 0 not listed
+    insertion_delay: PASS, insertion delay 2.175 ns, 0 misses, 0 not listed
+    skew: PASS, core_clk skew 0.160 ns, SRAM lead 0.118 ns over 4 sessions, 0 misses, 0 not listed
+    hold_buffers: PASS, hold buffering 1.51% at most, 4 partition copies, 0 misses, 0 not listed
+    tm2_spacing: PASS, 0 TM2.bR faults, 0 misses, 0 not listed
+    clock_slew: PASS, no clock-path slew limit, 0 misses, 0 not listed
+    check_floorplan: PASS, group level, 0 misses, 0 not listed
+    check_floorplan: PASS, top level, 1 misses, 0 not listed
+
+Hold buffering is 1.51% of the partition's cell area, 0.97% of the top's
+and 1.44% over both levels. The one listed miss is the top's utilization,
+50.4% routed (48.9% placed) against 64%. Not checked by F6: metal fill and
+density, and the constant link inputs' long wires beyond sign-off's antenna
+check, which passed.
+
+One weakness came back with E12's order. The reset register of u_group1
+stands in the south strip again (x = 1,024 um, y = 163 um), 2.2 mm from
+the partition's pin, although the placement stage first put it beside the
+pin: with the improvement ahead of the setup repair, a later step of that
+stage moved it back towards its input (which step was not traced). The reset reaches u_group1 1.484 ns after the mean clock, within its
+1.6 ns budget (margin +0.116 ns, against +0.889 ns on F5). The other three
+registers stand beside their pins.

@@ -16,16 +16,16 @@ ftc_group,timed_endpoints,23272
 ftc_group,wire_length_um,1.53186e+06
 ftc_top,bench_latency_cycles,6
 ftc_top,bench_residuals_per_cycle,16
-ftc_top,cell_area_um2,285545
+ftc_top,cell_area_um2,285968
 ftc_top,core_area_um2,5.64918e+06
 ftc_top,die_area_um2,5.85432e+06
-ftc_top,excepted_endpoints,436
+ftc_top,excepted_endpoints,440
 ftc_top,exceptions,18
-ftc_top,hold_slack_ns,0.127207
+ftc_top,hold_slack_ns,0.11096
 ftc_top,max_delays_ns,6.666
 ftc_top,period_ns,6.666
-ftc_top,power_mw,285.667
-ftc_top,setup_slack_ns,0.429306
+ftc_top,power_mw,285.928
+ftc_top,setup_slack_ns,0.436578
 ftc_top,synth_cells,12213
-ftc_top,timed_endpoints,14892
-ftc_top,wire_length_um,2.61769e+06
+ftc_top,timed_endpoints,14894
+ftc_top,wire_length_um,2.64803e+06
