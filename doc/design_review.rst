@@ -160,15 +160,15 @@ that covers it. The runs are recorded in ``runs/``.
        south strip, wires between the strips on TopMetal1 over the partitions
        (specification 11). The outline is now bound by the die-area goal of
        5.9 mm2, and the strips stand at their least depths, which leaves
-       the top at 50.4% routed (run F5); the target stays open.
-     - Runs H8 to H17 and F5, floorplan check (listed miss)
+       the top at 50.4% routed (run F6); the target stays open.
+     - Runs H8 to H17 and F6, floorplan check (listed miss)
    * - L2
      - The routed partition filled 68.0% against 62%, since the outline was
        sized from synthesis.
      - moderate
      - The outline counts the measured growth between the placed and the
        routed layout (specification 14): 60.5% placed, 61.8% routed.
-     - Runs G7, E2 and F5, floorplan check
+     - Runs G7, E2 and F6, floorplan check
    * - L3
      - The floorplan check passed utilization within 4 points.
      - minor
@@ -182,8 +182,8 @@ that covers it. The runs are recorded in ``runs/``.
      - Each strip's registers hang on a clock root at their middle (run H17),
        each monitor clock gate stands at the middle of its registers, and
        pads balance the two strips (runs E1 and E2). The top's hold
-       buffering is 0.97% and the block skew 0.206 ns (run F5).
-     - Own hold-buffer and skew checks, run F5
+       buffering is 0.97% and the block skew 0.160 ns (run F6).
+     - Own hold-buffer and skew checks, run F6
    * - L5
      - Flat timing placed the top's budgets at the mean arrival over every
        register of both levels, not over the top's port registers.
@@ -196,7 +196,7 @@ that covers it. The runs are recorded in ``runs/``.
      - serious
      - Budgets by port group, derived from the routed top with a stated margin
        (specification 13), some of them over three routed tops.
-     - Own port-budget check (worst margin +0.047 ns, run F5), partition
+     - Own port-budget check (worst margin +0.048 ns, run F6), partition
        sign-off
    * - L7
      - The shift-mode reset reached the partitions through a chain of about 35

@@ -13,7 +13,7 @@ Callandera-FTC integration notes
 Callandera-FTC is delivered to chip integration as the hard block ``ftc_top``.
 It contains the channel-group partition ``ftc_group`` four times and the
 aligner's two-port SRAM. Both levels of the current layout were built and
-signed off as run F5, and the views of section 10 were written from the same
+signed off as run F6, and the views of section 10 were written from the same
 build by ``make handoff``. The block takes the 16 tracks' ADC samples and the
 write stream, returns the residuals, and is configured over an AHB-Lite slave.
 Its function, ports and registers are given in the specification
@@ -21,18 +21,18 @@ Its function, ports and registers are given in the specification
 (Callandera-FTC interface).
 
 Every figure below names the run that made it. The outline, pins, supplies,
-scan chains, clock taps, supply drop, power and slack are F5's. The partition's
+scan chains, clock taps, supply drop, power and slack are F6's. The partition's
 port budgets of section 6.2 were derived on earlier runs, which that section
-names, and were checked on F5.
+names, and were checked on F6.
 
 2 Outline and pins
 ==================
 
 The block is a rectangle of 2247.84 um x 2604.42 um (5.854 mm2, aspect ratio
-1.159, F5), with its origin at the southwest corner. Every signal pin is a
+1.159, F6), with its origin at the southwest corner. Every signal pin is a
 rectangle 0.20 um wide and 0.72 um deep at the outline's edge. The pins are
 placed as given in the table below, with the lower edge of each pin in um from
-the origin (F5).
+the origin (F6).
 
 =========================  ===============================================  =======  ======================
 Edge                       Ports                                            Layer    Span
@@ -59,12 +59,12 @@ supply straps and ring. It is obstructed in the bands between them, so that the
 chip can bring its supply in along each strap from the west or east edge, while
 its signal wires stay off the block.
 
-The partition ``ftc_group`` measures 1075.68 um x 1081.08 um (F5). The four
+The partition ``ftc_group`` measures 1075.68 um x 1081.08 um (F6). The four
 instances form a 2 x 2 array that reaches the core's west and east edges,
 with a channel of 39.84 um between the columns and 37.80 um between the rows.
 The top's own logic lies in a south and a north strip across the die. The
 instances are placed as given in the table below, with the southwest corner
-of each instance's outline in um from the block's origin (F5).
+of each instance's outline in um from the block's origin (F6).
 
 ============  ==========  ===========  ======================
 Instance      Place       Orientation  Corner (um)
@@ -76,7 +76,7 @@ Instance      Place       Orientation  Corner (um)
 ============  ==========  ===========  ======================
 
 In the R0 orientation the partition's signal pins are placed as given in the
-table below, with the lower edge of each pin in um from its own origin (F5).
+table below, with the lower edge of each pin in um from its own origin (F6).
 Every signal port but the clock and the links is on the south edge, east of the
 SRAM column. After mirroring, every clock pin faces the vertical centre
 channel, and the other pins of the southern instances face the south strip and
@@ -95,7 +95,7 @@ North  Link P (``lnk_p_*``), 41 pins at the northeast       Metal4   x 978.62 to
 =====  ===================================================  =======  ======================
 
 The partition's supply pins are its own 14 TopMetal1 straps of each net, each
-2.20 um wide, at a pitch of 75.60 um (F5). Its abstract obstructs Metal1 to
+2.20 um wide, at a pitch of 75.60 um (F6). Its abstract obstructs Metal1 to
 Metal5 over the whole outline, cut back only at the pins, and leaves TopMetal1
 open between the straps, where the top's wires cross it. The partition lies
 inside the block and takes no room of the chip. Its views serve the chip's flat
@@ -106,7 +106,7 @@ timing and hierarchical LVS.
 
 The block has one supply ``VDD``, at 1.20 V nominal and 1.08 V to 1.32 V over
 the corners of section 10, and its ground ``VSS``. Both are pins on TopMetal2,
-as given in the table below, with the lower edge of each line in um (F5).
+as given in the table below, with the lower edge of each line in um (F6).
 
 =====  ==============  ===========  ======================================  ====================
 Net    Shapes          Width (um)   Position                                Extent in x
@@ -131,14 +131,14 @@ supply, so every strap must be fed, not only the ring.
 
 The static drop is shared as given in the table below, against the limit of 3%
 per rail (specification, section 11). The drops are from the sign-off of both
-levels on F5 and were computed at the power of section 11.
+levels on F6 and were computed at the power of section 11.
 
 ===========  ======  ============  ============  ======
 Level        Share   VDD           VSS           Run
 ===========  ======  ============  ============  ======
-ftc_group    2.0%    0.124%        0.136%        F5
-ftc_top      1.0%    0.313%        0.289%        F5
-Both         3.0%    0.437%        0.425%        F5
+ftc_group    2.0%    0.124%        0.136%        F6
+ftc_top      1.0%    0.189%        0.269%        F6
+Both         3.0%    0.313%        0.405%        F6
 ===========  ======  ============  ============  ======
 
 The budget gives the whole 3% of each rail to the block, counted from its
@@ -162,56 +162,59 @@ pin driven by an ``sg13g2_buf_4``.
 Inside the block a scripted H-tree carries ``core_clk`` on Metal5 through the
 south strip and on TopMetal1 up the vertical centre channel to the centre of
 the array. From there its arms reach one tap at each partition's clock pin,
-559.4 um from the centre (F5). The centre buffers stand in eight short rows
+559.4 um from the centre (F6). The centre buffers stand in eight short rows
 that run north from the crossing in the column channel, 8.16 um from
 ``u_group1`` and ``u_group2`` and so outside the partitions' 8 um keep-outs.
 
 The top's own tree is rooted at the same centre and hangs each strip's
 registers on a buffer at the strip's middle. Each monitor's clock gate is
 placed beside the registers that it gates. After clock tree synthesis the south
-strip's tree arrived 0.40 ns before the north strip's, so three pad buffers at
-the south strip's root bring the two within 0.03 ns of each other. The mean
-arrival at the top's registers then lay 0.012 ns before that at the
-partitions' registers (1.880 against 1.892 ns at the slow corner, F5).
+strip's tree arrived 0.55 ns before the north strip's, so four pad buffers at
+the south strip's root bring the two within 0.02 ns of each other. The top's
+registers were then clocked 0.107 ns after the partitions' (1.981 against
+1.874 ns at the slow corner), so one pad buffer in the centre rows, ahead of
+the arms, delays the partitions. The mean arrival at the top's registers then
+lay 0.059 ns before that at the partitions' registers (1.975 against 2.034 ns
+at the slow corner, F6).
 
 The taps, the top's registers against the partitions' and the insertion delay
 of the routed block are given in the table below, from the tap report and the
-final clock report of F5.
+final clock report of F6.
 
 =======  ================  ===========  ==========================  ==============
 Corner   Tap arrival (ns)  Spread (ps)  Top against partition (ns)  Insertion (ns)
 =======  ================  ===========  ==========================  ==============
-slow     0.841 to 0.845    5            -0.004                      2.091
-typ      0.563 to 0.568    5            -0.007                      1.404
-fast     0.409 to 0.414    5            -0.008                      1.021
+slow     0.967 to 0.976    8            -0.021                      2.140
+typ      0.636 to 0.645    9            -0.013                      1.424
+fast     0.450 to 0.459    9            -0.004                      1.013
 =======  ================  ===========  ==========================  ==============
 
-At the slow corner the partitions' registers are clocked at 1.985 ns and the
-top's 2,181 registers from 1.719 to 2.091 ns, with a mean of 1.981 ns (F5).
-After clock tree synthesis, before routing, the taps lay at 0.753 to 0.754 ns
-at the slow corner, 0.488 ns at the typical and 0.335 ns at the fast, each
-within 1 ps, with an insertion delay of 1.948 ns at the slow corner (F5).
+At the slow corner the partitions' registers are clocked at 2.114 ns and the
+top's 2,181 registers from 1.800 to 2.140 ns, with a mean of 2.093 ns (F6).
+After clock tree synthesis, before routing, the taps lay at 0.905 ns at the
+slow corner, 0.583 ns at the typical and 0.399 ns at the fast, each within
+1 ps, with an insertion delay of 2.034 ns at the slow corner (F6).
 
 The taps must lie within 80 ps of each other and the insertion delay must not
 exceed 5.1 ns (specification, section 12). The insertion delay is the latest
 clock arrival at any register of both levels, counted from the pin. Flat
-timing of both levels on F5 put it at 2.095 ns, at the aligner SRAM's
-``B_CLK``. The skew over every flip-flop and SRAM clock pin of both levels was
-0.206 ns at the slow corner and 0.153 ns at the fast against 0.7 ns, in both
-modes, and no SRAM led the registers around it by more than 0.118 ns against
-0.2 ns (F5). The timing views give the clock tree delays of ``core_clk`` and
-``fabric_clk`` as minimum and maximum tables against the clock's slew at the
-pin.
+timing of both levels on F6 put it at 2.175 ns, at a coefficient register of
+``u_group0``. The skew over every flip-flop and SRAM clock pin of both levels
+was 0.160 ns at the slow corner and 0.104 ns at the fast against 0.7 ns, in
+both modes, and no SRAM led the registers around it by more than 0.118 ns
+against 0.2 ns (F6). The timing views give the clock tree delays of
+``core_clk`` and ``fabric_clk`` as minimum and maximum tables against the
+clock's slew at the pin.
 
 The port budgets of section 6 count from the mean clock arrival at the top
-level's own port registers. In the sign-off of F5 this lay 1.884 ns after the
-pin at the slow corner, 1.210 ns at the typical and 0.831 ns at the fast. The
+level's own port registers. In the sign-off of F6 this lay 2.002 ns after the
+pin at the slow corner, 1.284 ns at the typical and 0.883 ns at the fast. The
 chip's registers on the ``core_clk`` ports must see their clock edge at about
 the same time, or the budgets must be moved by the difference.
 
 The slow timing view of the top gives ``core_clk`` a minimum period of
-6.247 ns, and that of the partition 6.490 ns (F5). The typical and fast views
-give 4.056 and 3.129 ns for the top and 4.228 and 2.872 ns for the partition.
+6.160 ns, and that of the partition 6.490 ns (F6). The typical and fast views
+give 3.951 and 2.711 ns for the top and 4.228 and 2.872 ns for the partition.
 The top's view does not carry the partition's own limit, so the block's
 minimum period at each corner is the larger of the two.
 
@@ -223,9 +226,9 @@ minimum period at each corner is the larger of the two.
 slave and the fabric side of its crossing. Every crossing between the two
 clocks lies inside the block (specification, section 8.3), so the chip need
 not relate the two clocks. The mean clock arrival at the fabric port registers
-was 0.569 ns at the slow corner, 0.363 ns at the typical and 0.250 ns at the
-fast in the sign-off of F5, and the slow timing view of F5 gives a minimum
-period of 3.716 ns. The fabric side samples the core reset status on both
+was 0.569 ns at the slow corner, 0.365 ns at the typical and 0.252 ns at the
+fast in the sign-off of F6, and the slow timing view of F6 gives a minimum
+period of 4.120 ns. The fabric side samples the core reset status on both
 edges of ``fabric_clk``, so the clock must keep the 50% duty cycle that it was
 timed with.
 
@@ -249,8 +252,12 @@ Reset             Pin           Minimum low time        Reason
 The release need not be synchronous to either clock, because each reset pin
 feeds only its domain's synchronizer and distribution stages. The constraints
 bound that path by one core period, without a hold check. Each partition takes
-its reset from a register of its own, which is placed beside the partition's
-``core_rst_n`` pin (56 to 172 um of wire, F5). While the core is in reset
+its reset from a register of its own. Three of these registers are placed
+beside their partition's ``core_rst_n`` pin (46 to 143 um of wire, F6). The
+register of ``u_group1`` was placed in the south strip, so its reset runs
+3.4 mm through two buffers to the pin at the north strip and arrives with
+0.116 ns to spare within its budget of section 6.2 at the slow corner (F6).
+While the core is in reset
 ``res_valid`` is low and the slave answers every transfer with ERROR. A fabric
 reset leaves the core streaming with its registers unchanged. In the test mode
 ``scan_mode`` bypasses every reset synchronizer, so the resets then come
@@ -281,7 +288,7 @@ Ports           Clock       Input (ns)  Output (ns)
 
 Every minimum delay is 0. Every port was timed as driven by ``sg13g2_buf_4``
 and loaded with 20 fF. In the shift mode every port has 10 ns in and out.
-Sign-off met these budgets at every corner in both modes on F5. The reset pins
+Sign-off met these budgets at every corner in both modes on F6. The reset pins
 and the scan ports have no functional budget and are bounded by one core
 period.
 
@@ -323,8 +330,8 @@ corner less 0.05 ns. The shares were measured on run H17. The minima of the
 write stream and the reset were measured again on run E2, whose top clocks its
 two strips together, and the maxima of the register access inputs and the scan
 outputs are the largest shares over runs E3, E7 and E8. Flat timing of both
-levels of F5 met every budget of the table at the slow and the fast corner in
-both modes, with 0.047 ns to spare at the least. The links join two partitions
+levels of F6 met every budget of the table at the slow and the fast corner in
+both modes, with 0.048 ns to spare at the least. The links join two partitions
 across a channel, and their hold delay is built into each partition's link
 inputs. In the shift mode the chain and reset ports pass straight through the
 top to its own 10 ns ports, so they keep that time, the top's wires and the
@@ -335,21 +342,21 @@ margin.
 
 The block has full scan, with every flip-flop of both levels in one of 12
 chains. The SRAM contents are in no chain. The chains are given in the table
-below, with their lengths from the scan reports of both levels in F5.
+below, with their lengths from the scan reports of both levels in F6.
 
 ===========  ==========  ==============  ==========================================  ======
 Chains       Clock       Flip-flops      Registers                                   Run
 ===========  ==========  ==============  ==========================================  ======
-0 to 7       core_clk    1,884 each      Partitions, ``u_group<g>`` chain c is 2g+c  F5
-8 to 10      core_clk    727 each        Top's core registers                        F5
-11           fabric_clk  89              AHB-Lite slave and fabric side              F5
+0 to 7       core_clk    1,884 each      Partitions, ``u_group<g>`` chain c is 2g+c  F6
+8 to 10      core_clk    727 each        Top's core registers                        F6
+11           fabric_clk  89              AHB-Lite slave and fabric side              F6
 ===========  ==========  ==============  ==========================================  ======
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. In the shift mode
 ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz (40 ns). No
 chain mixes clocks, so no lockup latch is needed and chain 11 shifts on
 ``fabric_clk`` alone. In the functional mode the chip must hold ``scan_mode``
-and ``scan_en`` at 0. Every chain of the routed netlists of F5 shifted its
+and ``scan_en`` at 0. Every chain of the routed netlists of F6 shifted its
 pattern intact in simulation, and a copy of the partition with one chain cut
 was found broken.
 
@@ -368,18 +375,18 @@ specification (Callandera-FTC interface, sections 3 and 4).
 
 Neither level contains metal or active fill. Their rows are filled with the
 kit's plain fill cells, without decap cells, which break rule M1.b. Sign-off
-did not check density (F5). The chip must insert the fill over the block's
+did not check density (F6). The chip must insert the fill over the block's
 outline on every layer that the kit's density rules cover, and check density
 on the merged layout. The fill adds capacitance that the block's parasitics
 lack, so the chip's timing must be run again with it extracted. Sign-off left
-0.429 ns of setup slack at the slow corner and 0.127 ns of hold slack at the
-fast corner at the top, and 0.099 ns and 0.102 ns in the partition (F5).
+0.437 ns of setup slack at the slow corner and 0.111 ns of hold slack at the
+fast corner at the top, and 0.099 ns and 0.102 ns in the partition (F6).
 
 10 Views
 ========
 
 Every view is built by ``make handoff`` into ``build/handoff/`` from the routed
-databases of both levels. On F5 it wrote 25 files and passed its own checks.
+databases of both levels. On F6 it wrote 25 files and passed its own checks.
 The views are given at the corners in the table below.
 
 ======  ================  ==================  ==========================
@@ -430,8 +437,8 @@ Tap report     ``ftc_top_taps.rpt``              The clock report of the top's f
 The kit's extraction rules from its reference extractor are nominal only, so
 the three parasitics files of a level hold the same extraction. Sign-off scales
 the wire capacitance by 1.12 for the slow corner and 0.88 for the fast, which
-gave the top 498.0 pF at the slow corner, 444.6 pF at the typical and
-391.2 pF at the fast, and the partition 275.6, 246.1 and 216.5 pF (F5). The
+gave the top 500.1 pF at the slow corner, 446.5 pF at the typical and
+392.9 pF at the fast, and the partition 275.6, 246.1 and 216.5 pF (F6). The
 chip should scale the files to its own RC corners likewise. The timing views
 were written without the driving cells, because these would otherwise count
 into every arc. They leave out the constraints' exceptions that are given with
@@ -448,19 +455,19 @@ misses a limit, and each of these checks is run on a damaged copy as well.
 11 Power
 ========
 
-The block drew 285.67 mW at the typical corner (1.20 V, 25 C) with the
-activity of the testbench's workload run in the sign-off of F5. The parts are
+The block drew 285.93 mW at the typical corner (1.20 V, 25 C) with the
+activity of the testbench's workload run in the sign-off of F6. The parts are
 given in the table below.
 
 ===============================  ===========  ======
 Part                             Power (mW)   Run
 ===============================  ===========  ======
-Four partitions, 60.91 each      243.65       F5
-Aligner SRAM                     9.03         F5
-Top's clock network              5.64         F5
-Top's registers                  16.94        F5
-Top's logic                      10.41        F5
-Total                            285.67       F5
+Four partitions, 60.91 each      243.65       F6
+Aligner SRAM                     9.03         F6
+Top's clock network              5.89         F6
+Top's registers                  16.89        F6
+Top's logic                      10.46        F6
+Total                            285.93       F6
 ===============================  ===========  ======
 
 The sign-off command takes the activity from a simulation of the workload run
@@ -473,46 +480,46 @@ time of every net over the whole run, reset included, are set on every pin of
 the timer, and power is computed with the typical corner's libraries and
 parasitics. Each partition counts with the power of its own sign-off run on the
 same workload. Glitch power is left out, because the simulation has no delays.
-The leakage of the top's cells and SRAM was 0.004 mW (F5).
+The leakage of the top's cells and SRAM was 0.004 mW (F6).
 
 Note that ``adc_valid`` is high only in cycles 492 to 6,693 of the run, 40.1%
 of it, and the host's readback takes the rest while the write stream goes on.
 The figure is therefore an average over the whole run and not the power of
 sustained streaming with ``adc_valid`` held high. The sign-off gives no figure
-for the streaming part alone, and F5 did not measure it.
+for the streaming part alone, and F6 did not measure it.
 
 12 Open items
 =============
 
-The design still misses one of its own targets, and one stage check of the
-flow stands open. Both stand with their figures and causes in the sign-off's
-list of open items, and the README's status list gives the state of the
-design.
+The design still misses one of its own targets, which stands with its figures
+and causes in the sign-off's list of open items. The README's status list
+gives the state of the design.
 
-The top fills 48.8% of the area outside the partition array when placed and
-50.4% once routed, against its planned 64% (F5, as on run E9). The south strip
+The top fills 48.9% of the area outside the partition array when placed and
+50.4% once routed, against its planned 64% (F6, as on run E12). The south strip
 is as deep as the aligner SRAM and its pin channel (170 um) and the north strip
 as the monitors, output registers and host logic need (166 um), so the area
 outside the array is about 0.76 mm2, where 64% would take 0.60 mm2. The
 arrangements that reached 64% did not route.
 
-After placement the top misses setup by 0.463 ns (F5, as on run E9), on the
-recovery check of the top's synchronized reset (``u_reset_core.top_stage_n``)
-at the transport registers beside the southern partitions. That check is timed
-on the reset's placement buffer tree before the clock tree. The clock tree
-stage's repair meets it, and the routed top met setup at +0.419 ns in the flow
-and +0.429 ns in sign-off (F5).
+The placed top no longer misses setup, because its placement is now improved
+before the setup repair and not after it (run E12). After placement it held
++0.605 ns, and the routed top met setup at +0.506 ns in the flow and
++0.437 ns in sign-off (F6).
 
 The unused Q link inputs of the two edge partitions (``u_group0`` and
 ``u_group3``) and the eight link-present flags are held constant from tie
-cells. Their last buffers stand in the south strip at the foot of the centre
-channel, and each of their nets runs 1.1 to 2.3 mm of routed wire up to pins in
-the channels, with no diode at the pins (F5). Sign-off found no antenna
-violation on F5, but on run F4, an earlier layout, it failed on one of these
-nets. A change of the top's layout must therefore be checked for antennas
-again on these nets.
+cells. The last buffers of all but two stand in the south strip at the foot of
+the centre channel. The P link flags of ``u_group1`` and ``u_group2`` are
+driven from buffers in the north strip, which are fed from the south strip
+over 3.1 and 2.4 mm of wire. Each net from a last buffer runs 1.0 to 2.9 mm of
+routed wire up to pins in the channels (F6). The router's repair placed a
+diode on one of these nets, in the south strip, and none at the pins. Sign-off
+found no antenna violation on F6, but on run F4, an earlier layout, it failed
+on one of these nets. A change of the top's layout must therefore be checked
+for antennas again on these nets.
 
 Metal fill and density are not inserted in the block and are left to the chip
 (section 9). The hold buffering and the skew, open on earlier layouts, are met
-on F5. Hold buffers take 0.97% of the top's cell area, 1.51% of the
+on F6. Hold buffers take 0.97% of the top's cell area, 1.51% of the
 partition's and 1.44% of both levels together, against 2%.

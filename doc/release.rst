@@ -30,9 +30,9 @@ integration notes (Callandera-FTC integration notes).
 2 Release
 =========
 
-Release 1.0 is commit ``b6f775d``. Its release run F5 ran
+Release 1.0 is commit ``3ca2b96``. Its release run F6 ran
 ``make signoff SIGNOFF_RECORD=--record`` and then ``make handoff`` from a
-clean checkout of that commit at four threads, in 58 minutes. Its records
+clean checkout of that commit at four threads, in 60 minutes. Its records
 are in ``runs/``: the run table, ``closure.rst`` section 6 and
 ``handoff.rst``.
 
@@ -52,44 +52,41 @@ are not part of the repository.
 ==================
 
 The targets of the specification are met as given in the table below, all
-from run F5.
+from run F6.
 
 ===========================================  ===================  ======================================
 Target                                       Limit                Measured
 ===========================================  ===================  ======================================
 Residuals per core cycle                     at least 16          16
 Latency, sample to residual                  at most 9 cycles     6 cycles
-Setup slack, slow corner                     at least 0           +0.099 ns partition, +0.429 ns top
-Hold slack, fast corner                      at least 0           +0.102 ns partition, +0.127 ns top
-Flat timing, both levels, modes, corners     at least 0           +0.107 ns worst
-Partition port budgets in flat timing        met                  +0.047 ns worst margin
+Setup slack, slow corner                     at least 0           +0.099 ns partition, +0.437 ns top
+Hold slack, fast corner                      at least 0           +0.102 ns partition, +0.111 ns top
+Flat timing, both levels, modes, corners     at least 0           +0.099 ns worst
+Partition port budgets in flat timing        met                  +0.048 ns worst margin
 Die area, ``ftc_top``                        at most 5.9 mm2      5.854 mm2, 2247.84 x 2604.42 um
 Die area, ``ftc_group``                      at most 1.2 mm2      1.163 mm2, 1075.68 x 1081.08 um
 Aspect ratio                                 at most 1.3          1.159
 Utilization, ``ftc_group``                   62% within 2 points  61.8% routed, 60.5% placed
-Utilization, ``ftc_top``                     64% within 2 points  50.4% routed, 48.8% placed (missed)
-Tap arrivals                                 within 80 ps         4.9 ps
-Insertion delay, slow corner                 at most 5.1 ns       2.095 ns
-Skew over both levels                        at most 0.7 ns       0.206 ns
+Utilization, ``ftc_top``                     64% within 2 points  50.4% routed, 48.9% placed (missed)
+Tap arrivals                                 within 80 ps         8.8 ps
+Insertion delay, slow corner                 at most 5.1 ns       2.175 ns
+Skew over both levels                        at most 0.7 ns       0.160 ns
 SRAM clock lead                              at most 0.2 ns       0.118 ns
 Hold buffering, each level                   under 2%             1.51% partition, 0.97% top
-Static IR drop per rail                      3%                   0.136% partition, 0.313% top
-Power, typical corner, bench workload        reported             60.9 mW partition, 285.7 mW block
+Static IR drop per rail                      3%                   0.136% partition, 0.269% top
+Power, typical corner, bench workload        reported             60.9 mW partition, 285.9 mW block
 ===========================================  ===================  ======================================
 
 4 Known limits
 ==============
 
 The release has the limits below. The integration notes give the chip's
-share of each, and ``signoff/pending`` lists the first two.
+share of each, and ``signoff/pending`` lists the first.
 
 - The top's utilization is 50.4% routed against 64%. The south strip is as
   deep as the aligner SRAM and its pin channel, and the north strip as the
   monitors and host logic need, and the three arrangements that aimed higher
   (runs H8 to H17) did not route.
-- After placement the top misses setup by 0.463 ns on the recovery of its
-  synchronized reset, which is timed on placement buffers before the clock
-  tree exists. The clock tree stage's repair meets it.
 - The two edge partitions' unused Q link inputs and the link-present flags
   are constants. They are tied from the south strip through buffer chains,
   over 1.1 to 2.3 mm of wire, to pins that face the channels, where no diode

@@ -557,13 +557,13 @@ Quantity                                    Derivation and value
 ==========================================  =====================================================
 Partition cells                             21,907 synthesized and 26,211 routed with scan,
                                             port buffers, SRAM delay cells, the clock tree
-                                            and repair (F5)
+                                            and repair (F6)
 Partition outline                           Scan cell area raised by a growth of 1.085,
                                             between the 6.1% that placement adds and the
                                             10.2% of routing, at 62% beside four SRAMs:
                                             1075.68 um x 1081.08 um, 1.163 mm2, placed at
-                                            60.5% and routed at 61.8% (F5)
-Top cells                                   12,213 synthesized and 17,743 routed (F5),
+                                            60.5% and routed at 61.8% (F6)
+Top cells                                   12,213 synthesized and 17,858 routed (F6),
                                             against the estimate of 30,000
 Die                                         Array of 2 x 2 partitions with 40 um channels
                                             reaching the core's east and west edges, the
@@ -572,9 +572,9 @@ Die                                         Array of 2 x 2 partitions with 40 um
                                             the monitors, output registers and host logic
                                             at the placement density (166.32 um):
                                             2247.84 um x 2604.42 um, 5.854 mm2, aspect
-                                            ratio 1.159 (F5)
-Top utilization                             50.4% routed and 48.8% placed of the area
-                                            outside the array (F5), below 64% because the
+                                            ratio 1.159 (F6)
+Top utilization                             50.4% routed and 48.9% placed of the area
+                                            outside the array (F6), below 64% because the
                                             strips stand at their least depths (runs H8
                                             to H17)
 SRAM read margin                            6.666 - 6.21 = 0.46 ns at the slow corner
@@ -588,7 +588,7 @@ Static IR drop                              2.0% partition plus 1.0% top = 3.0% 
 
 The RTL of both levels is frozen. The outline goals of the freeze hold the
 die to 5.9 mm2 and the partition to 1.2 mm2; the current outlines are
-2247.84 um x 2604.42 um (5.854 mm2) and 1075.68 um x 1081.08 um (run F5). A
+2247.84 um x 2604.42 um (5.854 mm2) and 1075.68 um x 1081.08 um (run F6). A
 later change to the RTL needs a reason from a report, a review or a failing
 test, and is recorded with that reason.
 

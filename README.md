@@ -13,7 +13,7 @@ power monitors, AHB-Lite slave and the core clock H-tree).
 
 ![Routed top level](doc/img/ftc_top_routed.png)
 
-The picture shows the routed top level of release run F5: the four
+The picture shows the routed top level of release run F6: the four
 partitions in their 2 x 2 array reaching the die's east and west edges, the
 south strip with the sample inputs and the aligner SRAM at its east end, the
 north strip with the monitors, output registers and host logic, and the
@@ -23,11 +23,11 @@ placed top and the routed partition are in `doc/img/`.
 
 ## Status
 
-**Release 1.0** is commit `b6f775d`. Its release run F5 ran `make signoff
+**Release 1.0** is commit `3ca2b96`. Its release run F6 ran `make signoff
 SIGNOFF_RECORD=--record` and then `make handoff` from a clean checkout of
-that commit at `THREADS=4`, in 58 minutes. Every figure below is from F5
+that commit at `THREADS=4`, in 60 minutes. Every figure below is from F6
 unless it names another run (records in `runs/`, release notes in
-`doc/release.rst`).
+`doc/release.rst`). The commits after it change only documents.
 
 Closed:
 
@@ -43,56 +43,54 @@ Closed:
 
 Open:
 
-- The top's utilization is 50.4% routed (48.8% placed) against 64%. Both
+- The top's utilization is 50.4% routed (48.9% placed) against 64%. Both
   strips stand at their least depths, set by the aligner SRAM and by the
   monitors and host logic, and the three arrangements of runs H8 to H17 that
   aimed higher did not route. It is listed in `signoff/pending`.
-- The top's setup slack after placement is -0.463 ns, on the recovery of the
-  synchronized reset before the clock tree exists. The clock tree stage's
-  repair meets it, and the routed top meets setup at +0.429 ns. Listed in
-  `signoff/pending`, because CI checks the placed stage's slack.
 - Known limit: the two edge partitions' unused Q link inputs and the
   link-present flags are tied from the south strip through buffer chains
   over 1.1 to 1.8 mm of wire, to pins in the channels where no diode can
-  be placed. Sign-off's antenna check passes on F5 but failed on one of them
+  be placed. Sign-off's antenna check passes on F6 but failed on one of them
   in run F4. A fix that ties them from the centre rows (run E11) broke a
   reset slew limit and was not released (`runs/closure.rst`, section 4).
 - Metal fill and density are not inserted in the block; they are the chip's.
 
 Targets against measured results are given below.
 
-| Target | Limit | Measured (F5) | State |
+| Target | Limit | Measured (F6) | State |
 |---|---|---|---|
 | Residuals per core cycle | at least 16 | 16 (bench `workload`) | met |
 | Latency, sample to residual | at most 9 cycles | 6 cycles | met |
 | `ftc_group` sign-off | SIGNOFF PASS | PASS, 29 checks | met |
 | `ftc_top` sign-off | SIGNOFF PASS | PASS, 30 checks | met |
-| Setup slack, slow corner | at least 0 | +0.099 ns partition, +0.429 ns top | met |
-| Hold slack, fast corner | at least 0 | +0.102 ns partition, +0.127 ns top | met |
-| Setup slack, shift mode, slow corner | at least 0 | +2.246 ns partition, +4.203 ns top | met |
-| Flat timing, both levels, both modes and corners | at least 0 | +0.107 ns worst | met |
-| Partition port budgets in flat timing | met | worst margin +0.047 ns | met |
+| Setup slack, slow corner | at least 0 | +0.099 ns partition, +0.437 ns top | met |
+| Hold slack, fast corner | at least 0 | +0.102 ns partition, +0.111 ns top | met |
+| Setup slack, shift mode, slow corner | at least 0 | +2.246 ns partition, +3.755 ns top | met |
+| Flat timing, both levels, both modes and corners | at least 0 | +0.099 ns worst | met |
+| Partition port budgets in flat timing | met | worst margin +0.048 ns | met |
 | Router, DRC and antenna violations | none | 0, 0 and 0 at both levels | met |
 | Die area, `ftc_top` (goal) | at most 5.9 mm2 | 5.854 mm2 (2247.84 x 2604.42 um) | met |
 | Die area, `ftc_group` (goal) | at most 1.2 mm2 | 1.163 mm2 (1075.68 x 1081.08 um) | met |
 | Aspect ratio | at most 1.3 | 1.159 | met |
 | Utilization, `ftc_group` | 62% within 2 points | 61.8% routed, 60.5% placed | met |
-| Utilization, `ftc_top` | 64% within 2 points | 50.4% routed, 48.8% placed | open, listed |
-| Tap arrivals | within 80 ps | 4.9 ps | met |
-| Insertion delay | at most 5.1 ns | 2.095 ns | met |
-| Skew over every flip-flop and SRAM clock pin | at most 0.7 ns | 0.206 ns, SRAM lead 0.118 ns | met |
+| Utilization, `ftc_top` | 64% within 2 points | 50.4% routed, 48.9% placed | open, listed |
+| Tap arrivals | within 80 ps | 8.8 ps | met |
+| Insertion delay | at most 5.1 ns | 2.175 ns | met |
+| Skew over every flip-flop and SRAM clock pin | at most 0.7 ns | 0.160 ns, SRAM lead 0.118 ns | met |
 | Hold buffers | under 2% of cell area | 1.51% partition, 0.97% top, 1.44% all | met |
-| Static IR drop | 3% per rail | 0.136% partition, 0.313% top | met |
-| Power, typical corner, bench workload | reported | 60.9 mW partition, 285.7 mW top | reported |
+| Static IR drop | 3% per rail | 0.136% partition, 0.269% top | met |
+| Power, typical corner, bench workload | reported | 60.9 mW partition, 285.9 mW top | reported |
 | TopMetal2 wide-line spacing | 5 um | 0 faults | met |
-| Cells, `ftc_top` (estimate 30,000) | none | 12,213 synthesized, 17,743 routed | reported |
+| Cells, `ftc_top` (estimate 30,000) | none | 12,213 synthesized, 17,858 routed | reported |
 
 The way there is in `runs/closure.rst`: the monitors' clock gates placed
 beside their accumulators and the two strips' trees balanced (block skew
-1.03 to 0.21 ns, the top's hold buffers 9.17% to 0.97%), each partition's
+1.03 to 0.16 ns, the top's hold buffers 9.17% to 0.97%), each partition's
 reset register placed at its pin, the partition's outline, hold margin and
-clock tree, budgets re-derived from three routed tops, and the H-tree's
-centre rows kept out of the partitions' keep-outs.
+clock tree, budgets re-derived from three routed tops, the H-tree's centre
+rows kept out of the partitions' keep-outs, and the top's placement improved
+ahead of its setup repair. Run F5, on commit `b6f775d` before that last
+change, also passed sign-off at both levels.
 
 ## Layout of the repository
 
