@@ -88,12 +88,16 @@ share of each, and ``signoff/pending`` lists the first.
   monitors and host logic need, and the three arrangements that aimed higher
   (runs H8 to H17) did not route.
 - The two edge partitions' unused Q link inputs and the link-present flags
-  are constants. They are tied from the south strip through buffer chains,
-  over 1.1 to 2.3 mm of wire, to pins that face the channels, where no diode
+  are constants. They are tied from the strips through buffer chains, over
+  1.0 to 2.9 mm of wire, to pins that face the channels, where no diode
   can be placed. Sign-off's antenna check passes on the release layout, but
   it failed on one of these nets in run F4, an earlier build of the same
   floorplan. Tying them from the centre rows (run E11) broke a slew limit
   elsewhere and was not released.
+- The reset register of ``u_group1`` stands in the south strip, 2.2 mm from
+  the partition's reset pin, where the other three stand beside their pins.
+  The reset arrives within the partition's 1.6 ns budget with 0.116 ns to
+  spare.
 - Metal fill and density are not inserted in the block and are left to the
   chip. Sign-off's DRC did not check density.
 - The power was computed with the activity of the bench's workload run, in

@@ -48,11 +48,16 @@ Open:
   monitors and host logic, and the three arrangements of runs H8 to H17 that
   aimed higher did not route. It is listed in `signoff/pending`.
 - Known limit: the two edge partitions' unused Q link inputs and the
-  link-present flags are tied from the south strip through buffer chains
-  over 1.1 to 1.8 mm of wire, to pins in the channels where no diode can
-  be placed. Sign-off's antenna check passes on F6 but failed on one of them
+  link-present flags are tied from the strips through buffer chains over
+  1.0 to 2.9 mm of wire, to pins in the channels where no diode can be
+  placed. Sign-off's antenna check passes on F6 but failed on one of them
   in run F4. A fix that ties them from the centre rows (run E11) broke a
   reset slew limit and was not released (`runs/closure.rst`, section 4).
+- Weakness: in F6 the reset register of `u_group1` stands in the south
+  strip again, 2.2 mm from the partition's pin. Its reset arrives within
+  the 1.6 ns budget with 0.116 ns to spare (0.889 ns in F5).
+- The power figures average the bench's workload run, in which the sample
+  stream is valid in about 40% of the cycles.
 - Metal fill and density are not inserted in the block; they are the chip's.
 
 Targets against measured results are given below.
@@ -85,8 +90,8 @@ Targets against measured results are given below.
 
 The way there is in `runs/closure.rst`: the monitors' clock gates placed
 beside their accumulators and the two strips' trees balanced (block skew
-1.03 to 0.16 ns, the top's hold buffers 9.17% to 0.97%), each partition's
-reset register placed at its pin, the partition's outline, hold margin and
+1.03 to 0.16 ns, the top's hold buffers 9.17% to 0.97%), the partitions'
+reset registers placed at their pins, the partition's outline, hold margin and
 clock tree, budgets re-derived from three routed tops, the H-tree's centre
 rows kept out of the partitions' keep-outs, and the top's placement improved
 ahead of its setup repair. Run F5, on commit `b6f775d` before that last
