@@ -139,7 +139,9 @@ Byte address     Name            Access  Contents
 ===============  ==============  ======  ==========================================================
 
 Unused bits read as zero, and writes to them are ignored. Every register resets
-to zero. The far coefficient of reader ``r`` (track order), offset ``o`` and tap
+to zero. A read of ``RESULT[t]`` is served one core cycle later than a read of
+the other registers, and returns the result as it stood in the access's first
+core cycle. The far coefficient of reader ``r`` (track order), offset ``o`` and tap
 ``j`` lies at ``0x4000 + 0x100 * r + 0x40 * i + 4 * j``, with ``i`` = 0, 1, 2, 3
 for ``o`` = -3, -2, +2, +3 in track order. Bits 13:0 hold the value, and a read
 returns it sign-extended. The table entry ``e`` of writer ``w`` lies at

@@ -286,13 +286,29 @@ and no table or coefficient update is in flight.
 7 Residual power monitors
 =========================
 
-Each track has one monitor on its residual as driven on ``res_data``. A shared
+Each track has one monitor on its residual as driven on ``res_data``. A
 counter counts samples with ``res_valid`` high. Each valid sample adds ``e * e``
 to the track's accumulator. The sample that completes a window of ``2^WINDOW``
 samples loads ``(sum of the window) >> WINDOW`` into the track's 19-bit result
 register and starts the next window from zero. The counter and accumulators
 restart at the core reset and at every write of the ``MON`` register. The
 accumulators are clock-gated by ``res_valid``.
+
+The monitors stand in two banks of eight, each with its own counter, so that
+each bank lies in the strip where its tracks' residuals are. The north bank
+holds tracks 4 to 11 and takes ``res_data`` and ``res_valid`` from the output
+registers. The south bank holds tracks 0 to 3 and 12 to 15 and takes the same
+values from registers of its own, loaded from the residual transport registers
+of ``u_group0`` and ``u_group3`` in the cycle in which the output registers load.
+Both banks therefore see the same samples in the same cycles as one bank of
+sixteen would.
+
+A read of ``RESULT[t]`` takes two core cycles in the register file. In the
+first cycle of the access each bank registers the result that the read
+selects, and in the second the register file answers with the selected
+bank's value. The read returns the result register as it stood in the first
+cycle. Only this 19-bit value and its 3-bit select cross the partition array
+between the strips.
 
 8 Clocks, resets and crossings
 ==============================
@@ -587,8 +603,17 @@ Static IR drop                              2.0% partition plus 1.0% top = 3.0% 
 =============
 
 The RTL of both levels is frozen. The outline goals of the freeze hold the
-die to 5.9 mm2 and the partition to 1.2 mm2; the current outlines are
-2247.84 um x 2604.42 um (5.854 mm2) and 1075.68 um x 1081.08 um (run F6). A
-later change to the RTL needs a reason from a report, a review or a failing
-test, and is recorded with that reason.
+die to 5.9 mm2 and the partition to 1.2 mm2. A later change to the RTL needs a
+reason from a report, a review or a failing test, and is recorded with that
+reason. The changes after the freeze are listed in the table below.
+
+=======  ==============================================  ==================================================
+Release  Change                                          Reason
+=======  ==============================================  ==================================================
+1.1      Monitors in two banks of eight, the south bank  Review finding R16 (design review, section 3): with
+         fed from its own copy of the output registers,  the monitors split between the strips, 152 result
+         and a registered result select in each bank     wires would cross the array to the register file,
+         (section 7); a ``RESULT`` read takes one more   where the free-monitor trial of run H9 already
+         core cycle                                      overflowed. The select leaves 22.
+=======  ==============================================  ==================================================
 
