@@ -127,7 +127,9 @@ group-check-floorplan: $(BUILD)/ftc_group/place.odb
 	$(CHECK_FLOORPLAN) --pending signoff/pending --level group \
 	  --settings flow/group/settings.tcl --def $(BUILD)/ftc_group/place.def
 
-# A small top level passes, and its copy with u_group1 unmirrored fails
+# A small top level passes, its copy with u_group1 unmirrored fails, and
+# its copy with rows widened past the strips fails on the utilization with
+# both of its terms
 FLOORPLAN_CASE := tests/cases/floorplan
 test-check-floorplan:
 	@mkdir -p $(TOP_DIR)
@@ -137,4 +139,9 @@ test-check-floorplan:
 	  --settings flow/top/settings.tcl --def $(FLOORPLAN_CASE)/top_unmirrored.def \
 	  > $(TOP_DIR)/test_check_floorplan.log
 	grep -q "u_group1 orientation is N" $(TOP_DIR)/test_check_floorplan.log
-	@echo "test-check-floorplan: the unmirrored partition is caught"
+	! $(CHECK_FLOORPLAN) --lef $(FLOORPLAN_CASE)/ftc_group.lef --level top \
+	  --settings flow/top/settings.tcl --def $(FLOORPLAN_CASE)/top_wide_rows.def \
+	  > $(TOP_DIR)/test_check_floorplan_rows.log
+	grep -q "utilization 53.3% (96965 of 181904 um2) is not within 2 points of 64%" \
+	  $(TOP_DIR)/test_check_floorplan_rows.log
+	@echo "test-check-floorplan: the unmirrored partition and the widened rows are caught"

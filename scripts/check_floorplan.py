@@ -340,22 +340,34 @@ class Check:
                     if not NOT_COUNTED.match(self.design["components"][n]["master"]))
         srams = sum(area(self.boxes[n]) for n in self.srams())
         core = area(self.core)
+        # The top counts its cells and the SRAM over the core outside the
+        # array box grown by the halo, a partition its cells over the core
+        # outside its SRAMs
         if self.level == "top":
             halo = self.number("group_halo")
             boxes = [self.boxes[n] for n in self.groups()]
+            if not boxes:
+                raise Miss("the top has no partitions")
             array = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
-            free = core - area(grow(array, halo, self.core))
+            array_area = area(grow(array, halo, self.core))
+            free = core - array_area
             used = cells + srams
+            terms = (f"{cells:.0f} um2 of cells and {srams:.0f} um2 of SRAM over {free:.0f} um2, "
+                     f"the core's {core:.0f} um2 less {array_area:.0f} um2 of array and halo")
         else:
             free = core - srams
             used = cells
+            terms = f"{cells:.0f} um2 of cells over {free:.0f} um2, the core's {core:.0f} um2 less {srams:.0f} um2 of SRAM"
+        if free <= 0:
+            raise Miss(f"no free core area: {terms}")
         value = used / free
-        self.notes.append(f"utilization {100 * value:.1f}% of {free:.0f} um2")
+        self.notes.append(f"utilization {100 * value:.1f}%: {terms}")
         target = self.target["utilization"]
         if abs(self.number("utilization") - target) > 1e-6:
             self.miss(f"the settings aim at utilization {self.setting('utilization')}, not {target}")
         if abs(value - target) > UTILIZATION_TOLERANCE:
-            self.miss(f"utilization {100 * value:.1f}% is not within {100 * UTILIZATION_TOLERANCE:.0f} points of {100 * target:.0f}%")
+            self.miss(f"utilization {100 * value:.1f}% ({used:.0f} of {free:.0f} um2) is not within "
+                      f"{100 * UTILIZATION_TOLERANCE:.0f} points of {100 * target:.0f}%")
 
     # Macros
 
