@@ -38,7 +38,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sha
 # =====================================================================
 # Scan chains, repair, legalization and the slow-corner timing report
 $(TOP_DIR)/place.sha: $(TOP_DIR)/floorplan.odb $(TOP_SDC) flow/top/settings.tcl \
-    flow/top/place.tcl flow/top/strips.tcl flow/top/links.tcl flow/top/sram_limits.tcl flow/top/blockages.tcl flow/top/scan.tcl flow/common/load.tcl $(PNR_HOOKS) flow/common/sram_delay.tcl \
+    flow/top/place.tcl flow/top/strips.tcl flow/top/partition_resets.tcl flow/top/links.tcl flow/top/sram_limits.tcl flow/top/blockages.tcl flow/top/scan.tcl flow/common/load.tcl $(PNR_HOOKS) flow/common/sram_delay.tcl \
     flow/common/report_place.tcl flow/common/save.tcl FORCE
 	$(call stamp,$(THREADS))
 
@@ -77,7 +77,8 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha
 # Routing
 # =====================================================================
 # Partition diodes, fill cells, global route with repair, detailed route
-$(TOP_DIR)/route.sha: $(TOP_DIR)/cts.odb $(TOP_CORNER_COMMON) flow/top/route.tcl flow/top/links.tcl FORCE
+$(TOP_DIR)/route.sha: $(TOP_DIR)/cts.odb $(TOP_CORNER_COMMON) flow/top/route.tcl flow/top/congestion_report.tcl \
+    flow/top/links.tcl FORCE
 	$(call stamp,$(THREADS))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha
@@ -95,7 +96,7 @@ TOP_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdce
                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM).gds $(GROUP_FINAL).gds
 TOP_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-$(TOP_DIR)/final.sha: $(TOP_DIR)/route.odb $(TOP_CORNER_COMMON) flow/top/final.tcl flow/top/gds.py \
+$(TOP_DIR)/final.sha: $(TOP_DIR)/route.odb $(TOP_CORNER_COMMON) flow/top/final.tcl flow/top/partition_resets.tcl flow/top/gds.py \
     $(GROUP_FINAL).gds FORCE
 	$(call stamp,$(THREADS))
 

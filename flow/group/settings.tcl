@@ -23,8 +23,8 @@ set utilization        0.62
 # buffers and SRAM delay cells added 6.1% up to placement in run F1, and
 # the clock tree and repair 10.2% up to routing in run G6. The floorplan
 # check holds the placed partition to the target within 2 points, so the
-# outline is sized between the two, at about 60.4% placed and 62.6%
-# routed.
+# outline is sized between the two. Run F6 placed it at 60.5% and routed
+# it at 61.8%.
 set area_growth        1.085
 set row_site           CoreSite
 set core_margin_x      10.08

@@ -16,6 +16,17 @@ file mkdir $reports
 # =====================================================================
 source flow/top/htree.tcl
 source flow/top/reset_tree.tcl
+
+# The tie cells of the partitions' constant inputs take the centre rows,
+# beside the pins at the channel crossing
+set ties 0
+foreach inst [$block getInsts] {
+  if {[string match tie_* [$inst getName]]} {
+    centre_slot $inst
+    incr ties
+  }
+}
+puts "cts: $ties partition tie cells in the centre rows"
 detailed_placement
 
 # =====================================================================
@@ -64,7 +75,13 @@ proc strip_sinks {root} {
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set load [$iterm getInst]
-      if {![regexp $clock_tree_cells [[$load getMaster] getName]]} {
+      set passes 0
+      foreach pattern $clock_tree_cells {
+        if {[string match $pattern [[$load getMaster] getName]]} {
+          set passes 1
+        }
+      }
+      if {!$passes} {
         lappend sinks [sta::find_pin [$iterm getName]]
         continue
       }

@@ -34,6 +34,8 @@ extract_for_timing -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librela
 set report_stage final
 source flow/top/clock_report.tcl
 source flow/top/report_timing.tcl
+source flow/top/partition_resets.tcl
+report_partition_resets $reports/final_partition_resets.rpt
 
 set summary [open $reports/final_summary.rpt a]
 puts $summary [format "antenna violations  %8d" $antenna_faults]

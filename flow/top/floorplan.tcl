@@ -56,8 +56,7 @@ set sram_area    [expr {$sram_width * $sram_height}]
 # =====================================================================
 # The array keep-out holds the four partitions, the channels between them
 # and a halo around the outside. The strips around it take the top's cells
-# after repair and the aligner SRAM at the top's utilization, with depths
-# in the ratio of the strip weights.
+# after repair and the aligner SRAM at the top's utilization.
 #
 # The partitions stand on the site and row grid, with the halo rounded up
 # and each channel rounded down to the grid.
@@ -70,46 +69,34 @@ set array_height [expr {ceil(($row_y(1) + $group_height + $group_halo) / $row_he
 
 # The partitions bring all their signal pins but the clock and the links
 # on their R0 south edge, which faces the south or the north strip, so the
-# array reaches the core's east and west edges and the side strips are
-# left to the weights. The south strip holds at least the SRAM and its pin
-# channel. The north strip holds at least the monitors, the output
-# registers and the host logic along the array's width, filled to the
-# placement density.
-foreach side {east west} {
-  set least_depth($side) 0.0
-}
-set least_depth(south) [expr {$sram_height + $sram_pin_channel}]
+# array reaches the core's east and west edges and there are no side
+# strips. The utilization counts the core outside the partitions' box
+# grown by the halo, which is a little smaller than the keep-out above
+# with its rounding to the grid.
+set counted_array [expr {($column_x(1) + $group_width - $column_x(0) + 2 * $group_halo)
+                       * ($row_y(1) + $group_height - $row_y(0) + 2 * $group_halo)}]
+set strip_area  [expr {($cell_area * $area_growth + $sram_area) / $utilization}]
+set strip_depth [expr {($strip_area + $counted_array) / $array_width - $array_height}]
 
+# Each strip takes a share of that depth in proportion to what it holds:
+# the north strip its modules' cells, the south strip the rest of the
+# cells and the SRAM with its halo and pin channel. The south strip holds
+# at least the SRAM and its pin channel, and the north strip takes what
+# is left.
 source flow/top/strips.tcl
 set north_area [cell_area [strip_cells $north_modules]]
-set least_depth(north) [expr {$north_area * $area_growth / $place_density / $array_width}]
-
-set strip_area [expr {($cell_area * $area_growth + $sram_area) / $utilization}]
-array set weight $strip_weights
-set low 0.0
-set high 5000.0
-while {$high - $low > 0.01} {
-  set scale [expr {($low + $high) / 2}]
-  foreach side {south north east west} {
-    set depth($side) [expr {max($scale * $weight($side), $least_depth($side))}]
-  }
-  set width  [expr {$array_width + $depth(east) + $depth(west)}]
-  set height [expr {$array_height + $depth(south) + $depth(north)}]
-  if {$width * $height - $array_width * $array_height > $strip_area} {
-    set high $scale
-  } else {
-    set low $scale
-  }
-}
-
-# Strips in whole sites and rows
-foreach side {east west} {
-  set depth($side) [expr {ceil($depth($side) / $site_width) * $site_width}]
-}
+set south_area [expr {$cell_area - $north_area}]
+set sram_block [expr {($sram_width + 2 * $macro_halo) * ($sram_height + $sram_pin_channel)}]
+set demand(north) [expr {$north_area * $area_growth}]
+set demand(south) [expr {$south_area * $area_growth + $sram_block}]
+set depth(south) [expr {$strip_depth * $demand(south) / ($demand(south) + $demand(north))}]
+set depth(south) [expr {max(round($depth(south) / $row_height), ceil(($sram_height + $sram_pin_channel) / $row_height)) * $row_height}]
+set depth(north) [expr {round(($strip_depth - $depth(south)) / $row_height) * $row_height}]
 foreach side {south north} {
-  set depth($side) [expr {ceil($depth($side) / $row_height) * $row_height}]
+  set fill($side) [expr {$demand($side) / ($depth($side) * $array_width)}]
 }
-set core_width  [expr {$array_width + $depth(east) + $depth(west)}]
+
+set core_width  $array_width
 set core_height [expr {$array_height + $depth(south) + $depth(north)}]
 set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
@@ -120,9 +107,10 @@ set aspect      [expr {max($die_width, $die_height) / min($die_width, $die_heigh
 
 puts [format "floorplan: partition %.2f x %.2f um, top cells %.0f um2 with scan, SRAM %.0f um2" \
   $group_width $group_height $cell_area $sram_area]
-puts [format "floorplan: north strip cells %.0f um2, at least %.2f um deep" $north_area $least_depth(north)]
-puts [format "floorplan: strips south %.2f north %.2f east %.2f west %.2f um" \
-  $depth(south) $depth(north) $depth(east) $depth(west)]
+puts [format "floorplan: cells %.0f um2 north, %.0f um2 south, strips %.2f um deep in all" \
+  $north_area $south_area $strip_depth]
+puts [format "floorplan: strips south %.2f um (%.0f%% held), north %.2f um (%.0f%% held)" \
+  $depth(south) [expr {100 * $fill(south)}] $depth(north) [expr {100 * $fill(north)}]]
 puts [format "floorplan: die %.2f x %.2f um, %.3f mm2, aspect ratio %.3f" \
   $die_width $die_height $die_area $aspect]
 if {$aspect > $max_aspect_ratio || $die_area > $max_die_area_mm2} {
@@ -157,7 +145,7 @@ dict for {layer directions} $tracks {
 # =====================================================================
 # Each partition's clock pin, in the middle of its R0 east edge, faces the
 # vertical centre channel
-set array_x [expr {$margin_x + $depth(west)}]
+set array_x $margin_x
 set array_y [expr {$margin_y + $depth(south)}]
 foreach {name column row orientation} $group_slots {
   place_macro -macro_name $name -orientation $orientation -exact \

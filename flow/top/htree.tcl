@@ -146,19 +146,25 @@ set rows_x1  [expr {$rows_x0 + $sites * $site_width}]
 # Orientation and rail nets follow the row grid of the core, and alternate
 # from row to row. The array spans the core's width, so no core row stands
 # at the centre's height, and the first row gives both.
-set rail_net {}
-foreach swire [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
-  foreach sbox [$swire getWires] {
-    if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "Metal1"} continue
-    dict set rail_net [expr {([$sbox yMin] + [$sbox yMax]) / 2}] \
-      [list [[$swire getNet] getName] [expr {[$sbox yMax] - [$sbox yMin]}]]
+set reference_y    [[$reference_row getBBox] yMin]
+set reference_rail ""
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "Metal1"} continue
+      if {([$sbox yMin] + [$sbox yMax]) / 2 == $reference_y} {
+        set reference_rail $net_name
+        set rail_dbu [expr {[$sbox yMax] - [$sbox yMin]}]
+        break
+      }
+    }
+    if {$reference_rail ne ""} break
   }
+  if {$reference_rail ne ""} break
 }
-set reference_y [[$reference_row getBBox] yMin]
-if {![dict exists $rail_net $reference_y]} {
+if {$reference_rail eq ""} {
   error "htree: no rail of the core at the first row"
 }
-lassign [dict get $rail_net $reference_y] reference_rail rail_dbu
 set other_rail [dict get {VDD VSS VSS VDD} $reference_rail]
 set other_orientation [dict get {R0 MX MX R0} [$reference_row getOrient]]
 
@@ -225,6 +231,9 @@ foreach net_name {VDD VSS} {
 }
 set centre_row_y [expr {$row_origin_y + ($row_low + $row_high) / 2 * $row_height}]
 set root_row_y   [expr {$centre_row_y + $row_height}]
+if {($row_low + $row_high) / 2 + 1 >= $row_high} {
+  error "htree: the root buffer's row lies outside the [expr {$row_high - $row_low}] centre rows"
+}
 
 # The channel's blockage stays over the centre rows, so that the tree
 # builder and the repairs leave them to the H-tree. Only the boxes of its

@@ -11,12 +11,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # =====================================================================
 # Strips
 # =====================================================================
-# The monitors, the output registers and the host logic keep to the north
-# strip, above the array and its halo. The transport registers of each
-# partition keep to the strip beside its pins, which lie on its R0 south
-# edge, so the wires across the die run between registers of the top:
-# those of the northern partitions in the north strip's region, those of
-# the southern ones in a band along the partition's halo.
+# The northern monitors, the output registers and the host logic keep to
+# the north strip, above the array and its halo. No other cell may enter
+# the region, so the southern monitors and the rest stay in the south
+# strip. The transport registers of each partition keep to the strip
+# beside its pins, which lie on its R0 south edge, so the wires across the
+# die run between registers of the top: those of the northern partitions
+# in the north strip's region, those of the southern ones in a band along
+# the partition's halo.
 source flow/top/strips.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -68,6 +70,55 @@ lappend strip_groups {*}[strip_region north_strip $north_box $north_cells]
 foreach {name band registers} $bands {
   lappend strip_groups {*}[strip_region ${name}_transport $band $registers]
 }
+
+# =====================================================================
+# Constant partition inputs
+# =====================================================================
+# The edge partitions' unused Q link inputs and the link-present flags
+# are constants on pins that face the channels. Each partition's constant
+# link pins get tie cells of their own, up to the fanout limit each, which
+# the clock tree stage moves into the centre rows beside the pins, and the
+# repairs keep off their nets.
+# Shared with the top's other constants and buffered, they ran from the
+# strips through chains of buffers over 1.0 to 2.9 mm of wire to pins
+# that have no row for a diode (run F6).
+set constant_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $group_master} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {![string match $link_ports [[$iterm getMTerm] getName]]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![dict exists $tie_cells [[[$driver getInst] getMaster] getName]]} continue
+    dict lappend constant_pins [list [$inst getName] [[[$driver getInst] getMaster] getName]] $iterm
+  }
+}
+set old_ties {}
+set tie_count 0
+dict for {key pins} $constant_pins {
+  lassign $key partition master
+  for {set first 0} {$first < [llength $pins]} {incr first $tie_fanout} {
+    set name [format "%s_%s_%d" $partition $master $first]
+    set tie  [odb::dbInst_create $block [[ord::get_db] findMaster $master] tie_$name]
+    set net  [odb::dbNet_create $block tie_$name]
+    [$tie findITerm [dict get $tie_cells $master]] connect $net
+    foreach iterm [lrange $pins $first [expr {$first + $tie_fanout - 1}]] {
+      lappend old_ties [[[$iterm getNet] getFirstOutput] getInst]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr tie_count
+  }
+}
+foreach tie [lsort -unique $old_ties] {
+  set net [[$tie findITerm [dict get $tie_cells [[$tie getMaster] getName]]] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+set_dont_touch [concat [get_cells tie_*] [get_nets tie_*]]
+puts "place: [llength [concat {*}[dict values $constant_pins]]] constant partition pins on $tie_count tie cells"
 
 # =====================================================================
 # Scan chains
@@ -139,27 +190,17 @@ puts "place: $gates clock gates moved to their registers"
 # the northern partitions' resets crossed the die after the register and
 # arrived up to 1.9 ns after the clock, against the partition's budget
 # of 1.6 ns. The register's own input has the whole cycle to cross. Any
-# buffer that placement put after the register goes with it.
+# buffer that placement put after the register goes with it. The first
+# legalization puts them on rows, and they are held there from then on:
+# left free, one was moved back to the south strip by a later step (run
+# F6).
+source flow/top/partition_resets.tcl
 set moved_resets 0
+set reset_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $group_master} continue
-  set pin     [$inst findITerm $partition_reset_port]
-  set net     [$pin getNet]
-  set buffers {}
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "place: [$pin getName] is not driven by a register"
-    }
-    set cell [$driver getInst]
-    if {[string match $register_cells [[$cell getMaster] getName]]} break
-    if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} {
-      error "place: [$pin getName] is driven through [$cell getName], not a buffer"
-    }
-    lappend buffers $cell
-    set net [[$cell findITerm A] getNet]
-  }
-  set register $cell
+  lassign [partition_reset_driver $inst] register buffers
+  set pin      [$inst findITerm $partition_reset_port]
   set pin_box  [$pin getBBox]
   set box      [$inst getBBox]
   set outward  [expr {[$pin_box yMin] > ([$box yMin] + [$box yMax]) / 2 ? 1 : -1}]
@@ -169,6 +210,7 @@ foreach inst [$block getInsts] {
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$register getMaster] getWidth] / 2}]
   foreach cell [concat [list $register] $buffers] {
     $cell setLocation $x $y
+    lappend reset_cells $cell
   }
   incr moved_resets
 }
@@ -312,11 +354,15 @@ source flow/common/sram_delay.tcl
 # slack fell from +0.605 to -0.463 ns behind a buffer left driving 0.48 pF
 # (run F5).
 detailed_placement
+foreach cell $reset_cells {
+  $cell setPlacementStatus FIRM
+}
 improve_placement -random_seed $place_seed
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
+report_partition_resets $::env(STAGE_REPORTS)/place_partition_resets.rpt
 
 # =====================================================================
 # Reports

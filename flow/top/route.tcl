@@ -95,10 +95,10 @@ proc pin_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
-# The shift-mode reset's arms and the links take their diodes like any
-# partition input
+# The shift-mode reset's arms, the constant inputs' ties and the links take
+# their diodes like any partition input
 source flow/top/links.tcl
-set held_nets [concat [get_nets reset_tree_*] [get_nets [partition_links]]]
+set held_nets [concat [get_nets reset_tree_*] [get_nets tie_*] [get_nets [partition_links]]]
 unset_dont_touch $held_nets
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni [list $group_master $sram_master]} continue
@@ -128,6 +128,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $reports/route_congestion.rpt
+source flow/top/congestion_report.tcl
 
 # Slew, load, setup and hold are repaired once more on the global routes,
 # and the nets that the repair touched are routed again. The placement's

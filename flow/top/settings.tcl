@@ -25,21 +25,18 @@ set core_margin        20.0
 set max_aspect_ratio   1.3
 set max_die_area_mm2   7.0
 
-# Cell area added between synthesis and the routed design by repair, the
-# clock tree and hold repair. Placement and its repair alone add about 18%.
-set area_growth        1.30
+# Cell area added between synthesis and the layout by repair, the clock
+# tree and hold repair. Run F6 measured 15.9% at placement and 20.7% when
+# routed, so the top is sized between the two, and both land within two
+# points of its utilization.
+set area_growth        1.18
 
-# Strip depths around the array, relative to each other. The partitions'
-# pins face the south and north strips, so the side strips hold no wires
-# to them and take no depth.
-set strip_weights      {south 1.0 north 1.0 east 0.0 west 0.0}
-
-# Registers of the north strip by name: the monitors with their window
-# and restart registers, the residual output registers and the host
-# logic that reads the monitors. With their input logic they are about
-# 75% of the top's cells, so the strip is made deep enough to hold them,
-# and placement keeps them there.
-set north_modules      {u_monitor.* u_pipeline.res_data* u_regfile.* u_host_core.* u_ahb_slave.*}
+# Registers of the north strip by name: the monitors of tracks 4 to 11,
+# the residual output registers and the host logic. With their input
+# logic they are half of the top's cells. Placement keeps them in the
+# strip, and the south strip holds the rest, the monitors of tracks 0 to
+# 3 and 12 to 15 among them.
+set north_modules      {u_monitor_north.* u_pipeline.res_data* u_regfile.* u_host_core.* u_ahb_slave.*}
 
 # Transport registers of each partition keep to the strip beside its
 # pins: the sample registers at bits 32g to 32g+31 and the residual
@@ -183,7 +180,7 @@ set centre_row_clearance $group_halo
 # registers for the read path.
 set clock_gate_cells   sg13g2_*lgcp_*
 # Cells that a clock passes through on its way to the registers
-set clock_tree_cells   {^sg13g2_(buf|inv|s?lgcp)_}
+set clock_tree_cells   [list sg13g2_buf_* sg13g2_inv_* $clock_gate_cells]
 set cts_cluster_size   8
 set cts_max_skew       0
 
@@ -194,6 +191,12 @@ set reset_buffer_cell  sg13g2_buf_8
 
 # Each partition's functional reset pin, driven by a register of its own
 set partition_reset_port core_rst_n
+
+# Tie cells of the partitions' constant link inputs, with their output
+# pins
+set link_ports         lnk_*
+set tie_cells          {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+set tie_fanout         8
 
 # The top's registers are brought within this much of the partitions'
 # by buffers at the centre, and the strips within this much of each
