@@ -325,7 +325,7 @@ FLAT_ALL           := $(FLAT_FUNC) $(FLAT_DIR)/shift_slow.txt $(FLAT_DIR)/shift_
 OWN_CHECKS := own-flat-timing own-port-budgets own-taps own-insertion-delay own-skew \
               own-hold-buffers own-tm2-spacing own-clock-slew own-floorplan own-cases
 
-.PHONY: signoff own-checks $(OWN_CHECKS)
+.PHONY: signoff power-average own-checks $(OWN_CHECKS)
 
 # Both levels by the sign-off command, the partition first, then the
 # own checks and the simulations on the routed netlists, each run whatever
@@ -347,6 +347,20 @@ signoff: group-views top-final
 	  SIM_DIR=$(BUILD)/simulation_final || echo simulations >> $(SIGNOFF_MISSES)
 	@failed=$$(wc -l < $(SIGNOFF_MISSES)); echo "signoff: $$((4 - failed)) passed, $$failed failed"; \
 	  test $$failed -eq 0
+
+# Whole-run power of each level beside the signed-off power of the
+# workload's figure window, from the sign-off configuration without its
+# window, for the integration notes
+POWER_AVERAGE := $(BUILD)/signoff/average
+power-average: group-views top-final
+	@mkdir -p $(POWER_AVERAGE)
+	for level in ftc_group ftc_top; do \
+	  sed '/^\[power\]/,$$d' signoff/$$level.toml > $(POWER_AVERAGE)/$${level}_average.toml; \
+	done
+	$(SIGNOFF) run $(POWER_AVERAGE)/ftc_group_average.toml -j $(THREADS) --only power \
+	  --out $(POWER_AVERAGE)/ftc_group
+	$(SIGNOFF) run $(POWER_AVERAGE)/ftc_top_average.toml -j $(THREADS) --only power \
+	  --out $(POWER_AVERAGE)/ftc_top
 
 own-checks:
 	@failed=0; \

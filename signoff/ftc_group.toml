@@ -191,3 +191,13 @@ names  = ["lnk_p_res_in[0]", "lnk_p_res_in[1]", "lnk_p_res_in[2]", "lnk_p_res_in
           "lnk_q_res_in[3]", "lnk_q_res_in[4]", "lnk_q_res_in[5]", "lnk_q_res_in[6]",
           "lnk_q_res_in[7]", "lnk_q_res_in[8]"]
 reason = "the link carries the neighbour's whole 10-bit residual, as the specification fixes it, and the table update reads only its sign bit"
+
+# ==================================================================
+# Power
+# ==================================================================
+# Activity of the workload's figure window alone, in which the sample
+# stream is valid every cycle: core edges 629 to 6628 of the workload
+# case, at 3.333 ns plus 6.666 ns an edge
+[power]
+from_ns = 4196
+to_ns   = 44186

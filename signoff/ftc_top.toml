@@ -91,3 +91,13 @@ from   = ["scan_in"]
 to     = ["u_group*.scan_in"]
 modes  = ["func"]
 reason = "the chain inputs carry shift data only; in the functional mode scan_en holds every scan flip-flop on its functional input, so no register takes them, and the shift mode times them against their clocks"
+
+# ==================================================================
+# Power
+# ==================================================================
+# Activity of the workload's figure window alone, in which the sample
+# stream is valid every cycle: core edges 629 to 6628 of the workload
+# case, at 3.333 ns plus 6.666 ns an edge
+[power]
+from_ns = 4196
+to_ns   = 44186
