@@ -92,9 +92,7 @@ set_output_delay {*}$outside -min  0.0 $link_outputs
 
 # Scan ports are timed as top ports, though only the chain's last
 # register reaches scan_out in this mode
-set_input_delay  {*}$outside -max  2.8 [get_ports scan_in*]
-set_input_delay  {*}$outside -min  0.0 [get_ports scan_in*]
-set_input_delay  {*}$outside -max  2.0 [get_ports scan_rst_n]
-set_input_delay  {*}$outside -min  0.0 [get_ports scan_rst_n]
+set_input_delay  {*}$outside -max  2.0 [get_ports {scan_in* scan_rst_n}]
+set_input_delay  {*}$outside -min  0.0 [get_ports {scan_in* scan_rst_n}]
 set_output_delay {*}$outside -max  2.9 [get_ports scan_out*]
 set_output_delay {*}$outside -min  0.0 [get_ports scan_out*]

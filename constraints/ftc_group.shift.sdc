@@ -52,7 +52,7 @@ set clocked_inputs [get_ports {
 
 set_input_delay  {*}$outside -max 10.0 $clocked_inputs
 set_input_delay  {*}$outside -min  0.0 $clocked_inputs
-set_input_delay  {*}$outside -max 14.8 [get_ports scan_in*]
+set_input_delay  {*}$outside -max 14.0 [get_ports scan_in*]
 set_input_delay  {*}$outside -min  0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 10.0 [all_outputs]
 set_output_delay {*}$outside -min  0.0 [all_outputs]

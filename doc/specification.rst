@@ -532,10 +532,7 @@ were measured on run H17. Once the top's two strips were clocked together,
 the write stream's and the reset's minima were measured again on run E2,
 and the maxima of the register access inputs and the scan outputs are the
 largest shares over runs E3, E7 and E8, three routed tops of the same
-clocking, since one layout alone moved them by up to 0.35 ns. The chain
-inputs' maxima are those of run G2, the first top with the strips of
-release 1.1, where the top took 2.406 ns to ``u_group2/scan_in[1]`` (14.406 ns
-in the shift mode) against 2.0 and 14.0 ns before. The links join two
+clocking, since one layout alone moved them by up to 0.35 ns. The links join two
 partitions and keep the split of section 12. In the shift mode every partition
 port has 10 ns outside, except the chain and reset ports, which pass straight
 through the top to its own 10 ns ports and so keep that, the top's wires and
@@ -552,10 +549,8 @@ Register access in (``cfg_*`` inputs)               func    0 to 5.3
 Register access out (``cfg_*`` outputs)             func                 -0.2 to 3.7
 Residuals (``res_data``)                            func                 -0.3 to 2.1
 Links                                               func    -0.3 to 3.3  0 to 3.3
-Chain inputs (``scan_in``)                          func    0 to 2.8
-Test reset (``scan_rst_n``)                         func    0 to 2.0
-Chain outputs (``scan_out``)                        func                 0 to 2.9
-Chain inputs (``scan_in``)                          shift   0 to 14.8
+Scan                                                func    0 to 2.0     0 to 2.9
+Chain inputs (``scan_in``)                          shift   0 to 14.0
 Test reset (``scan_rst_n``)                         shift   0 to 13.6
 Chain outputs (``scan_out``)                        shift                0 to 13.3
 Residuals (``res_data``)                            shift                -0.3 to 10.0

@@ -127,7 +127,7 @@ output_ns = [-0.3, 2.1]
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 14.8]
+input_ns = [0.0, 14.0]
 
 [[timing.port]]
 name = "scan_rst_n"
@@ -148,11 +148,6 @@ output_ns = [-0.3, 10.0]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 2.9]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 2.8]
 
 [[timing.port]]
 name = "*"
