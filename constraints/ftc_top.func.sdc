@@ -71,10 +71,13 @@ set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 # =====================================================================
 # The chain ports carry shift data only, and the limits give them no
 # functional budget. Functional mode holds scan_en low, so no register
-# takes scan_in, and nothing outside reads scan_out. Their paths are
-# bounded by one core period and have no hold check, and the shift mode
-# times them against their clocks.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
+# takes scan_in, and nothing outside reads scan_out. Their paths have no
+# hold check, and the shift mode times them against their clocks. The
+# outputs are bounded by one core period. The inputs are bounded by 3.5 ns,
+# so that the chain inputs of the partitions arrive within their budget
+# of 2.0 ns after the mean clock arrival of about 1.8 ns, with 0.3 ns in
+# hand: bounded by a period, one took 4.2 ns (run G2).
+set_max_delay 3.5 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]

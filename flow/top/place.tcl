@@ -100,7 +100,7 @@ dict for {key pins} $constant_pins {
   for {set first 0} {$first < [llength $pins]} {incr first $tie_fanout} {
     set name [format "%s_%s_%d" $partition $master $first]
     set tie  [odb::dbInst_create $block [[ord::get_db] findMaster $master] tie_$name]
-    set net  [odb::dbNet_create $block tie_$name]
+    set net  [odb::dbNet_create $block tie_${name}_net]
     [$tie findITerm [dict get $tie_cells $master]] connect $net
     foreach iterm [lrange $pins $first [expr {$first + $tie_fanout - 1}]] {
       lappend old_ties [[[$iterm getNet] getFirstOutput] getInst]
