@@ -127,6 +127,28 @@ check_placement
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# The die's margins east and west of the array hold the supply ring and
+# no pin, and take no signal wire. Left open, 83 nets between the strips
+# ran down them around the array, up to 4.9 mm long where the way over the
+# array is 2.2 mm, and the input behind one of them broke its slew limit
+# (run K4). Without them, such nets cross over the array on TopMetal1.
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set array_y0 inf
+set array_y1 -inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $group_master} continue
+  set array_y0 [expr {min($array_y0, [[$inst getBBox] yMin] / double($dbu) - $group_halo)}]
+  set array_y1 [expr {max($array_y1, [[$inst getBBox] yMax] / double($dbu) + $group_halo)}]
+}
+foreach {x0 x1} [list [$die xMin] [$core xMin] [$core xMax] [$die xMax]] {
+  foreach layer $margin_layers {
+    set_global_routing_region_adjustment [list [expr {$x0 / double($dbu)}] $array_y0 \
+      [expr {$x1 / double($dbu)}] $array_y1] -layer $layer -adjustment 1.0
+  }
+}
+
 global_route -congestion_report_file $reports/route_congestion.rpt
 source flow/top/congestion_report.tcl
 

@@ -116,6 +116,9 @@ set max_routing_layer  TopMetal1
 set route_adjustments  {Metal2 0.2 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Layers closed to signal wires in the die's margins beside the array
+set margin_layers      {Metal2 Metal3 Metal4 Metal5 TopMetal1}
+
 # Diodes beside partition pins further than this from a row are left out
 set antenna_cell       sg13g2_antennanp
 set antenna_reach      40.0
