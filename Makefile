@@ -328,8 +328,8 @@ OWN_CHECKS := own-flat-timing own-port-budgets own-taps own-insertion-delay own-
 .PHONY: signoff power-average own-checks $(OWN_CHECKS)
 
 # Both levels by the sign-off command, the partition first, then the
-# own checks and the simulations on the routed netlists, each run whatever
-# the one before gave.
+# own checks, the simulations on the routed netlists and the whole-run
+# power, each run whatever the one before gave.
 # The sign-off runs stand on lines of their own, so that make -n, which
 # runs every line that calls make, does not start them.
 SIGNOFF_MISSES := $(OWN_DIR)/signoff.misses
@@ -345,20 +345,23 @@ signoff: group-views top-final
 	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory simulations SIM_GROUP=$(GROUP_FINAL).v SIM_TOP=$(FLAT_TOP_NETLIST) \
 	  SIM_DIR=$(BUILD)/simulation_final || echo simulations >> $(SIGNOFF_MISSES)
-	@failed=$$(wc -l < $(SIGNOFF_MISSES)); echo "signoff: $$((4 - failed)) passed, $$failed failed"; \
+	$(MAKE) --no-print-directory power-average || echo power-average >> $(SIGNOFF_MISSES)
+	@failed=$$(wc -l < $(SIGNOFF_MISSES)); echo "signoff: $$((5 - failed)) passed, $$failed failed"; \
 	  test $$failed -eq 0
 
 # Whole-run power of each level beside the signed-off power of the
 # workload's figure window, from the sign-off configuration without its
-# window, for the integration notes
+# window, for the integration notes. The top's run takes each partition
+# at the partition's whole-run power.
 POWER_AVERAGE := $(BUILD)/signoff/average
 power-average: group-views top-final
 	@mkdir -p $(POWER_AVERAGE)
-	for level in ftc_group ftc_top; do \
-	  sed '/^\[power\]/,$$d' signoff/$$level.toml > $(POWER_AVERAGE)/$${level}_average.toml; \
-	done
+	sed '/^\[power\]/,$$d' signoff/ftc_group.toml > $(POWER_AVERAGE)/ftc_group_average.toml
 	$(SIGNOFF) run $(POWER_AVERAGE)/ftc_group_average.toml -j $(THREADS) --only power \
 	  --out $(POWER_AVERAGE)/ftc_group
+	{ sed '/^\[power\]/,$$d' signoff/ftc_top.toml; echo '[power]'; \
+	  python3 -c 'import json, sys; print("macro_mw.ftc_group =", json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	    $(POWER_AVERAGE)/ftc_group/report.json; } > $(POWER_AVERAGE)/ftc_top_average.toml
 	$(SIGNOFF) run $(POWER_AVERAGE)/ftc_top_average.toml -j $(THREADS) --only power \
 	  --out $(POWER_AVERAGE)/ftc_top
 
