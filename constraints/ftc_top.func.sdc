@@ -76,7 +76,7 @@ set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 # outputs are bounded by one core period. The inputs are bounded by 3.5 ns,
 # so that the chain inputs of the partitions arrive within their budget
 # of 2.0 ns after the mean clock arrival of about 1.8 ns, with 0.3 ns in
-# hand: bounded by a period, one took 4.2 ns (run G2).
+# hand: bounded by a period, one took 4.2 ns (run K2).
 set_max_delay 3.5 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]

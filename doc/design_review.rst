@@ -229,3 +229,49 @@ that covers it. The runs are recorded in ``runs/``.
      - moderate
      - A partition bench drives the partition's own ports.
      - ``tb/ftc_group_tb.sv``, mutants of the partition
+
+3 Review of the top-strip change
+================================
+
+The change of release 1.1 (specification 7, 11 and 15) was reviewed in the
+same way, against its area, wiring, timing and clock budgets. Each finding
+below gives the failing case, its severity, the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - The first sizing spread the strips over the die's width (2247.84 um)
+       and left the halo rows out of the count, which put the north strip at
+       95.6 um and the routed top outside the 2-point window. The release's
+       50.4% seemed to imply a larger denominator than the core outside the
+       array.
+     - medium
+     - The strips are sized over the core's width, which the array spans, in
+       proportion to the cells and the SRAM that each holds, with the south
+       strip at least the SRAM and its pin channel. The floorplan check
+       divides by the core outside the array box grown by its halo, as
+       section 11 of the specification defines it, and prints both terms;
+       F6's 50.4% was that quotient (382,234 um2 over 758,109 um2).
+     - Floorplan check on the placed and routed top, with its terms in the
+       run record (runs K4 and F7); ``make test-check-floorplan`` fails a floorplan
+       with widened rows
+   * - R16
+     - With the monitors split between the strips, 152 result wires would
+       cross the array to the register file's read multiplexer whichever
+       strip holds it, nearly doubling the crossings over the partitions,
+       where the free-monitor trial of run H9 already overflowed. A host split
+       across the array would add about 84 handshake wires.
+     - serious
+     - Each bank registers the selected result in the access's first cycle,
+       so 22 wires (result and select) cross, and a ``RESULT`` read takes one
+       more core cycle (specification 7, interface 3). The host logic stays
+       whole in the north strip, which the area calls for.
+     - Global-route overflow over the partitions (runs K2 to K4), the bench's
+       ``RESULT`` reads of all 16 tracks in ``workload`` and ``monitor``

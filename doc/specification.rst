@@ -439,12 +439,16 @@ pin faces the vertical centre channel, and the other ports of ``u_group0`` and
 ``u_group3`` face the south strip and those of ``u_group1`` and ``u_group2`` the
 north strip, all near the centre channel. The top's logic lies in two strips
 across the die: south (sample input registers, the write-stream input at the
-west end, the aligner with its SRAM at the east end, the broadcast and the
-transport registers of the southern groups) and north (residual output
-registers, monitors, host logic and AHB slave, and the transport registers of
-the northern groups). The array reaches the core's east and west edges, so
-there are no side strips. Wires between the strips run on TopMetal1 over the
-groups, between their straps, and in the centre channel.
+west end, the aligner with its SRAM at the east end, the broadcast, the
+transport registers of the southern groups and the monitors of their tracks)
+and north (residual output registers, the monitors of tracks 4 to 11, host
+logic and AHB slave, and the transport registers of the northern groups). The
+array reaches the core's east and west edges, so there are no side strips.
+Wires between the strips run on TopMetal1 over the groups, between their
+straps, and in the centre channel, and never in the die's margins beside the
+array. The strips are sized in proportion to what each holds, the north strip
+its cells and the south strip its cells and the SRAM with its halo and pin
+channel, and the south strip holds at least the SRAM and its pin channel.
 
 A group is sized at 62% utilization from its routed cell area, which is its
 synthesized scan cell area raised by the measured growth. The top is sized at
