@@ -128,11 +128,13 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The die's margins east and west of the array hold the supply ring and
-# no pin, and take no signal wire. Left open, 83 nets between the strips
-# ran down them around the array, up to 4.9 mm long where the way over the
-# array is 2.2 mm, and the input behind one of them broke its slew limit
-# (run K4). Without them, such nets cross over the array on TopMetal1.
+# The die's margins east and west of the array hold the supply ring and,
+# at the north end of the east margin, 34 of the AHB-Lite and scan pins,
+# which reach the north strip within 60 um. Left open, the margins took 83
+# nets between the strips around the array, up to 4.9 mm long where the
+# way over the array is 2.2 mm, and the input behind one of them broke its
+# slew limit (run K4). The global route takes their capacity away, so that
+# such nets cross over the array on TopMetal1.
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 set array_y0 inf
