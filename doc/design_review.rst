@@ -159,9 +159,11 @@ that covers it. The runs are recorded in ``runs/``.
        host logic in the north strip and the aligner with its SRAM in the
        south strip, wires between the strips on TopMetal1 over the partitions
        (specification 11). The outline is now bound by the die-area goal of
-       5.9 mm2, and the strips stand at their least depths, which leaves
-       the top at 50.4% routed (run F6); the target stays open.
-     - Runs H8 to H17 and F6, floorplan check (listed miss)
+       5.9 mm2, and the strips stood at their least depths, which left
+       the top at 50.4% routed (run F6). Release 1.1 moved the southern
+       monitors into the south strip and sized the strips from what each
+       holds (section 3): 63.9% placed and 65.8% routed (run F7).
+     - Runs H8 to H17, F6, K1 to K7 and F7, floorplan check
    * - L2
      - The routed partition filled 68.0% against 62%, since the outline was
        sized from synthesis.

@@ -13,36 +13,37 @@ Callandera-FTC integration notes
 Callandera-FTC is delivered to chip integration as the hard block ``ftc_top``.
 It contains the channel-group partition ``ftc_group`` four times and the
 aligner's two-port SRAM. Both levels of the current layout were built and
-signed off as run F6, and the views of section 10 were written from the same
-build by ``make handoff``. The block takes the 16 tracks' ADC samples and the
+signed off as run F7 (release 1.1), and the views of section 10 were written
+from the same build by ``make handoff``. The block takes the 16 tracks' ADC samples and the
 write stream, returns the residuals, and is configured over an AHB-Lite slave.
 Its function, ports and registers are given in the specification
 (Callandera-FTC feedthrough canceller) and the interface specification
 (Callandera-FTC interface).
 
 Every figure below names the run that made it. The outline, pins, supplies,
-scan chains, clock taps, supply drop, power and slack are F6's. The partition's
+scan chains, clock taps, supply drop, power and slack are F7's. The partition's
 port budgets of section 6.2 were derived on earlier runs, which that section
-names, and were checked on F6.
+names, and were checked on F7. The partition's layout is the same as in
+release 1.0 (run F6).
 
 2 Outline and pins
 ==================
 
-The block is a rectangle of 2247.84 um x 2604.42 um (5.854 mm2, aspect ratio
-1.159, F6), with its origin at the southwest corner. Every signal pin is a
+The block is a rectangle of 2247.84 um x 2536.38 um (5.701 mm2, aspect ratio
+1.128, F7), with its origin at the southwest corner. Every signal pin is a
 rectangle 0.20 um wide and 0.72 um deep at the outline's edge. The pins are
 placed as given in the table below, with the lower edge of each pin in um from
-the origin (F6).
+the origin (F7).
 
 =========================  ===============================================  =======  ======================
 Edge                       Ports                                            Layer    Span
 =========================  ===============================================  =======  ======================
 South                      ``adc_data[127:0]``, ``adc_valid``               Metal2   x 80.06 to 1394.30
 North                      ``res_data[159:0]``, ``res_valid``               Metal2   x 80.06 to 2167.58
-West                       ``wr_bits[15:0]``, ``wr_phase[2:0]``,            Metal3   y 140.18 to 156.14
+West                       ``wr_bits[15:0]``, ``wr_phase[2:0]``,            Metal3   y 136.82 to 154.46
                            ``wr_valid``
 West, southwest corner     ``core_clk``, ``core_rst_n``                     Metal3   y 26.78 and 30.98
-East, northeast corner     ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``,     Metal3   y 2356.10 to 2581.22
+East, northeast corner     ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``,     Metal3   y 2359.46 to 2505.62
                            ``scan_en``, ``scan_mode``, ``scan_in[11:0]``,
                            ``scan_out[11:0]``
 =========================  ===============================================  =======  ======================
@@ -59,24 +60,25 @@ supply straps and ring. It is obstructed in the bands between them, so that the
 chip can bring its supply in along each strap from the west or east edge, while
 its signal wires stay off the block.
 
-The partition ``ftc_group`` measures 1075.68 um x 1081.08 um (F6). The four
+The partition ``ftc_group`` measures 1075.68 um x 1081.08 um (F7). The four
 instances form a 2 x 2 array that reaches the core's west and east edges,
 with a channel of 39.84 um between the columns and 37.80 um between the rows.
-The top's own logic lies in a south and a north strip across the die. The
-instances are placed as given in the table below, with the southwest corner
-of each instance's outline in um from the block's origin (F6).
+The top's own logic lies in a south and a north strip across the die, 173.88
+and 94.50 um deep. The instances are placed as given in the table below, with
+the southwest corner of each instance's outline in um from the block's origin
+(F7).
 
 ============  ==========  ===========  ======================
 Instance      Place       Orientation  Corner (um)
 ============  ==========  ===========  ======================
-``u_group0``  southwest   R0           28.32, 204.12
-``u_group1``  northwest   MX           28.32, 1323.00
-``u_group2``  northeast   R180         1143.84, 1323.00
-``u_group3``  southeast   MY           1143.84, 204.12
+``u_group0``  southwest   R0           28.32, 207.90
+``u_group1``  northwest   MX           28.32, 1326.78
+``u_group2``  northeast   R180         1143.84, 1326.78
+``u_group3``  southeast   MY           1143.84, 207.90
 ============  ==========  ===========  ======================
 
 In the R0 orientation the partition's signal pins are placed as given in the
-table below, with the lower edge of each pin in um from its own origin (F6).
+table below, with the lower edge of each pin in um from its own origin (F7).
 Every signal port but the clock and the links is on the south edge, east of the
 SRAM column. After mirroring, every clock pin faces the vertical centre
 channel, and the other pins of the southern instances face the south strip and
@@ -95,7 +97,7 @@ North  Link P (``lnk_p_*``), 41 pins at the northeast       Metal4   x 978.62 to
 =====  ===================================================  =======  ======================
 
 The partition's supply pins are its own 14 TopMetal1 straps of each net, each
-2.20 um wide, at a pitch of 75.60 um (F6). Its abstract obstructs Metal1 to
+2.20 um wide, at a pitch of 75.60 um (F7). Its abstract obstructs Metal1 to
 Metal5 over the whole outline, cut back only at the pins, and leaves TopMetal1
 open between the straps, where the top's wires cross it. The partition lies
 inside the block and takes no room of the chip. Its views serve the chip's flat
@@ -106,15 +108,15 @@ timing and hierarchical LVS.
 
 The block has one supply ``VDD``, at 1.20 V nominal and 1.08 V to 1.32 V over
 the corners of section 10, and its ground ``VSS``. Both are pins on TopMetal2,
-as given in the table below, with the lower edge of each line in um (F6).
+as given in the table below, with the lower edge of each line in um (F7).
 
 =====  ==============  ===========  ======================================  ====================
 Net    Shapes          Width (um)   Position                                Extent in x
 =====  ==============  ===========  ======================================  ====================
-VDD    28 straps       10.0         y = 77.68 + 90 k, k = 0 to 27            5.16 to 2242.68
-VDD    2 ring lines    5.0          y = 7.68 and 2591.74                     5.16 to 2242.68
+VDD    27 straps       10.0         y = 77.68 + 90 k, k = 0 to 26            5.16 to 2242.68
+VDD    2 ring lines    5.0          y = 7.68 and 2523.70                     5.16 to 2242.68
 VSS    28 straps       10.0         y = 62.68 + 90 k, k = 0 to 27            5.16 to 2242.68
-VSS    2 ring lines    5.0          y = 15.18 and 2584.24                    12.66 to 2235.18
+VSS    2 ring lines    5.0          y = 15.18 and 2516.20                    12.66 to 2235.18
 =====  ==============  ===========  ======================================  ====================
 
 Each VSS strap lies 5 um below its VDD strap. This is the kit's spacing for
@@ -126,19 +128,20 @@ is joined through Metal5 straps.
 
 The chip joins the grid at the straps, either with its own TopMetal2 straps run
 in along them from the west or east edge, or laid over them. Sign-off computes
-the block's drop with all 30 TopMetal2 shapes of each net held at the ideal
-supply, so every strap must be fed, not only the ring.
+the block's drop with all 29 TopMetal2 shapes of ``VDD`` and 30 of ``VSS`` held at
+the ideal supply, so every strap must be fed, not only the ring.
 
 The static drop is shared as given in the table below, against the limit of 3%
 per rail (specification, section 11). The drops are from the sign-off of both
-levels on F6 and were computed at the power of section 11.
+levels on F7 and were computed at the power of section 11, that of sustained
+streaming.
 
 ===========  ======  ============  ============  ======
 Level        Share   VDD           VSS           Run
 ===========  ======  ============  ============  ======
-ftc_group    2.0%    0.124%        0.136%        F6
-ftc_top      1.0%    0.189%        0.269%        F6
-Both         3.0%    0.313%        0.405%        F6
+ftc_group    2.0%    0.126%        0.144%        F7
+ftc_top      1.0%    0.282%        0.262%        F7
+Both         3.0%    0.408%        0.406%        F7
 ===========  ======  ============  ============  ======
 
 The budget gives the whole 3% of each rail to the block, counted from its
@@ -162,59 +165,59 @@ pin driven by an ``sg13g2_buf_4``.
 Inside the block a scripted H-tree carries ``core_clk`` on Metal5 through the
 south strip and on TopMetal1 up the vertical centre channel to the centre of
 the array. From there its arms reach one tap at each partition's clock pin,
-559.4 um from the centre (F6). The centre buffers stand in eight short rows
+559.4 um from the centre (F7). The centre buffers stand in eight short rows
 that run north from the crossing in the column channel, 8.16 um from
 ``u_group1`` and ``u_group2`` and so outside the partitions' 8 um keep-outs.
 
 The top's own tree is rooted at the same centre and hangs each strip's
 registers on a buffer at the strip's middle. Each monitor's clock gate is
 placed beside the registers that it gates. After clock tree synthesis the south
-strip's tree arrived 0.55 ns before the north strip's, so four pad buffers at
-the south strip's root bring the two within 0.02 ns of each other. The top's
-registers were then clocked 0.107 ns after the partitions' (1.981 against
-1.874 ns at the slow corner), so one pad buffer in the centre rows, ahead of
+strip's tree arrived 0.15 ns before the north strip's, so one pad buffer at
+the south strip's root brings the two within 0.02 ns of each other. The top's
+registers were then clocked 0.104 ns after the partitions' (2.009 against
+1.905 ns at the slow corner), so one pad buffer in the centre rows, ahead of
 the arms, delays the partitions. The mean arrival at the top's registers then
-lay 0.059 ns before that at the partitions' registers (1.975 against 2.034 ns
-at the slow corner, F6).
+lay 0.063 ns before that at the partitions' registers (2.003 against 2.066 ns
+at the slow corner, F7).
 
 The taps, the top's registers against the partitions' and the insertion delay
 of the routed block are given in the table below, from the tap report and the
-final clock report of F6.
+final clock report of F7.
 
 =======  ================  ===========  ==========================  ==============
 Corner   Tap arrival (ns)  Spread (ps)  Top against partition (ns)  Insertion (ns)
 =======  ================  ===========  ==========================  ==============
-slow     0.967 to 0.976    8            -0.021                      2.140
-typ      0.636 to 0.645    9            -0.013                      1.424
-fast     0.450 to 0.459    9            -0.004                      1.013
+slow     0.985             1            -0.071                      2.128
+typ      0.648             1            -0.052                      1.397
+fast     0.457             1            -0.040                      0.980
 =======  ================  ===========  ==========================  ==============
 
-At the slow corner the partitions' registers are clocked at 2.114 ns and the
-top's 2,181 registers from 1.800 to 2.140 ns, with a mean of 2.093 ns (F6).
-After clock tree synthesis, before routing, the taps lay at 0.905 ns at the
-slow corner, 0.583 ns at the typical and 0.399 ns at the fast, each within
-1 ps, with an insertion delay of 2.034 ns at the slow corner (F6).
+At the slow corner the partitions' registers are clocked at 2.127 ns and the
+top's 2,319 registers from 1.775 to 2.116 ns, with a mean of 2.056 ns (F7).
+After clock tree synthesis, before routing, the taps lay at 0.932 ns at the
+slow corner, 0.600 ns at the typical and 0.411 ns at the fast, each within
+1 ps, with an insertion delay of 2.066 ns at the slow corner (F7).
 
 The taps must lie within 80 ps of each other and the insertion delay must not
 exceed 5.1 ns (specification, section 12). The insertion delay is the latest
 clock arrival at any register of both levels, counted from the pin. Flat
-timing of both levels on F6 put it at 2.175 ns, at a coefficient register of
-``u_group0``. The skew over every flip-flop and SRAM clock pin of both levels
-was 0.160 ns at the slow corner and 0.104 ns at the fast against 0.7 ns, in
+timing of both levels on F7 put it at 2.182 ns, at a coefficient register of
+``u_group3``. The skew over every flip-flop and SRAM clock pin of both levels
+was 0.183 ns at the slow corner and 0.099 ns at the fast against 0.7 ns, in
 both modes, and no SRAM led the registers around it by more than 0.118 ns
-against 0.2 ns (F6). The timing views give the clock tree delays of
+against 0.2 ns (F7). The timing views give the clock tree delays of
 ``core_clk`` and ``fabric_clk`` as minimum and maximum tables against the
 clock's slew at the pin.
 
 The port budgets of section 6 count from the mean clock arrival at the top
-level's own port registers. In the sign-off of F6 this lay 2.002 ns after the
-pin at the slow corner, 1.284 ns at the typical and 0.883 ns at the fast. The
+level's own port registers. In the sign-off of F7 this lay 1.948 ns after the
+pin at the slow corner, 1.233 ns at the typical and 0.833 ns at the fast. The
 chip's registers on the ``core_clk`` ports must see their clock edge at about
 the same time, or the budgets must be moved by the difference.
 
 The slow timing view of the top gives ``core_clk`` a minimum period of
-6.160 ns, and that of the partition 6.490 ns (F6). The typical and fast views
-give 3.951 and 2.711 ns for the top and 4.228 and 2.872 ns for the partition.
+6.259 ns, and that of the partition 6.490 ns (F7). The typical and fast views
+give 4.304 and 3.319 ns for the top and 4.228 and 2.872 ns for the partition.
 The top's view does not carry the partition's own limit, so the block's
 minimum period at each corner is the larger of the two.
 
@@ -226,9 +229,9 @@ minimum period at each corner is the larger of the two.
 slave and the fabric side of its crossing. Every crossing between the two
 clocks lies inside the block (specification, section 8.3), so the chip need
 not relate the two clocks. The mean clock arrival at the fabric port registers
-was 0.569 ns at the slow corner, 0.365 ns at the typical and 0.252 ns at the
-fast in the sign-off of F6, and the slow timing view of F6 gives a minimum
-period of 4.120 ns. The fabric side samples the core reset status on both
+was 0.334 ns at the slow corner, 0.211 ns at the typical and 0.142 ns at the
+fast in the sign-off of F7, and the slow timing view of F7 gives a minimum
+period of 4.047 ns. The fabric side samples the core reset status on both
 edges of ``fabric_clk``, so the clock must keep the 50% duty cycle that it was
 timed with.
 
@@ -252,11 +255,10 @@ Reset             Pin           Minimum low time        Reason
 The release need not be synchronous to either clock, because each reset pin
 feeds only its domain's synchronizer and distribution stages. The constraints
 bound that path by one core period, without a hold check. Each partition takes
-its reset from a register of its own. Three of these registers are placed
-beside their partition's ``core_rst_n`` pin (46 to 143 um of wire, F6). The
-register of ``u_group1`` was placed in the south strip, so its reset runs
-3.4 mm through two buffers to the pin at the north strip and arrives with
-0.116 ns to spare within its budget of section 6.2 at the slow corner (F6).
+its reset from a register of its own, which is placed beside the partition's
+``core_rst_n`` pin and held there through the later steps (26 to 38 um from
+the pin, F7). The latest of the four resets arrives with 0.726 ns to spare
+within its budget of section 6.2 at the slow corner (F7).
 While the core is in reset
 ``res_valid`` is low and the slave answers every transfer with ERROR. A fabric
 reset leaves the core streaming with its registers unchanged. In the test mode
@@ -288,9 +290,10 @@ Ports           Clock       Input (ns)  Output (ns)
 
 Every minimum delay is 0. Every port was timed as driven by ``sg13g2_buf_4``
 and loaded with 20 fF. In the shift mode every port has 10 ns in and out.
-Sign-off met these budgets at every corner in both modes on F6. The reset pins
-and the scan ports have no functional budget and are bounded by one core
-period.
+Sign-off met these budgets at every corner in both modes on F7. The reset pins
+and the scan ports have no functional budget. The reset pins and the scan
+outputs are bounded by one core period, and the scan inputs by 3.5 ns, so
+that they reach the partitions' chain inputs within the partition's budget.
 
 6.2 Partition ports
 -------------------
@@ -330,8 +333,8 @@ corner less 0.05 ns. The shares were measured on run H17. The minima of the
 write stream and the reset were measured again on run E2, whose top clocks its
 two strips together, and the maxima of the register access inputs and the scan
 outputs are the largest shares over runs E3, E7 and E8. Flat timing of both
-levels of F6 met every budget of the table at the slow and the fast corner in
-both modes, with 0.048 ns to spare at the least. The links join two partitions
+levels of F7 met every budget of the table at the slow and the fast corner in
+both modes, with 0.067 ns to spare at the least. The links join two partitions
 across a channel, and their hold delay is built into each partition's link
 inputs. In the shift mode the chain and reset ports pass straight through the
 top to its own 10 ns ports, so they keep that time, the top's wires and the
@@ -342,21 +345,21 @@ margin.
 
 The block has full scan, with every flip-flop of both levels in one of 12
 chains. The SRAM contents are in no chain. The chains are given in the table
-below, with their lengths from the scan reports of both levels in F6.
+below, with their lengths from the scan reports of both levels in F7.
 
 ===========  ==========  ==============  ==========================================  ======
 Chains       Clock       Flip-flops      Registers                                   Run
 ===========  ==========  ==============  ==========================================  ======
-0 to 7       core_clk    1,884 each      Partitions, ``u_group<g>`` chain c is 2g+c  F6
-8 to 10      core_clk    727 each        Top's core registers                        F6
-11           fabric_clk  89              AHB-Lite slave and fabric side              F6
+0 to 7       core_clk    1,884 each      Partitions, ``u_group<g>`` chain c is 2g+c  F7
+8 to 10      core_clk    773 each        Top's core registers                        F7
+11           fabric_clk  89              AHB-Lite slave and fabric side              F7
 ===========  ==========  ==============  ==========================================  ======
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. In the shift mode
 ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz (40 ns). No
 chain mixes clocks, so no lockup latch is needed and chain 11 shifts on
 ``fabric_clk`` alone. In the functional mode the chip must hold ``scan_mode``
-and ``scan_en`` at 0. Every chain of the routed netlists of F6 shifted its
+and ``scan_en`` at 0. Every chain of the routed netlists of F7 shifted its
 pattern intact in simulation, and a copy of the partition with one chain cut
 was found broken.
 
@@ -375,18 +378,18 @@ specification (Callandera-FTC interface, sections 3 and 4).
 
 Neither level contains metal or active fill. Their rows are filled with the
 kit's plain fill cells, without decap cells, which break rule M1.b. Sign-off
-did not check density (F6). The chip must insert the fill over the block's
+did not check density (F7). The chip must insert the fill over the block's
 outline on every layer that the kit's density rules cover, and check density
 on the merged layout. The fill adds capacitance that the block's parasitics
 lack, so the chip's timing must be run again with it extracted. Sign-off left
-0.437 ns of setup slack at the slow corner and 0.111 ns of hold slack at the
-fast corner at the top, and 0.099 ns and 0.102 ns in the partition (F6).
+0.474 ns of setup slack at the slow corner and 0.075 ns of hold slack at the
+fast corner at the top, and 0.099 ns and 0.102 ns in the partition (F7).
 
 10 Views
 ========
 
 Every view is built by ``make handoff`` into ``build/handoff/`` from the routed
-databases of both levels. On F6 it wrote 25 files and passed its own checks.
+databases of both levels. On F7 it wrote 25 files and passed its own checks.
 The views are given at the corners in the table below.
 
 ======  ================  ==================  ==========================
@@ -437,8 +440,8 @@ Tap report     ``ftc_top_taps.rpt``              The clock report of the top's f
 The kit's extraction rules from its reference extractor are nominal only, so
 the three parasitics files of a level hold the same extraction. Sign-off scales
 the wire capacitance by 1.12 for the slow corner and 0.88 for the fast, which
-gave the top 500.1 pF at the slow corner, 446.5 pF at the typical and
-392.9 pF at the fast, and the partition 275.6, 246.1 and 216.5 pF (F6). The
+gave the top 561.4 pF at the slow corner, 501.2 pF at the typical and
+441.1 pF at the fast, and the partition 275.6, 246.1 and 216.5 pF (F7). The
 chip should scale the files to its own RC corners likewise. The timing views
 were written without the driving cells, because these would otherwise count
 into every arc. They leave out the constraints' exceptions that are given with
@@ -455,71 +458,65 @@ misses a limit, and each of these checks is run on a damaged copy as well.
 11 Power
 ========
 
-The block drew 285.93 mW at the typical corner (1.20 V, 25 C) with the
-activity of the testbench's workload run in the sign-off of F6. The parts are
-given in the table below.
+The block drew 363.87 mW at the typical corner (1.20 V, 25 C) while streaming,
+and 287.79 mW on average over the whole workload run (F7). The sign-off
+figure is that of streaming, and the IR drop of section 3 was computed at it.
+The parts are given in the table below.
 
-===============================  ===========  ======
-Part                             Power (mW)   Run
-===============================  ===========  ======
-Four partitions, 60.91 each      243.65       F6
-Aligner SRAM                     9.03         F6
-Top's clock network              5.89         F6
-Top's registers                  16.89        F6
-Top's logic                      10.46        F6
-Total                            285.93       F6
-===============================  ===========  ======
+===============================  ===============  ===============  ======
+Part                             Streaming (mW)   Whole run (mW)   Run
+===============================  ===============  ===============  ======
+Four partitions                  313.72           243.65           F7
+Aligner SRAM                     9.04             9.03             F7
+Top's clock network              8.47             6.50             F7
+Top's registers                  21.03            18.16            F7
+Top's logic                      11.60            10.44            F7
+Total                            363.87           287.79           F7
+===============================  ===============  ===============  ======
 
+Each partition drew 78.43 mW while streaming and 60.91 mW over the whole run.
 The sign-off command takes the activity from a simulation of the workload run
 on the routed netlist, without cell delays. The run streams random write data
 with valid gaps and coupled ADC samples on all 16 tracks, with every group
 adapting and ``DELAY`` at 37 (Callandera-FTC verification plan, section 3). It
 lasts 15,457 core cycles with 190 host operations, over 103.04 us with
-``core_clk`` at 6.666 ns and ``fabric_clk`` at 12.5 ns. The toggles and high
-time of every net over the whole run, reset included, are set on every pin of
-the timer, and power is computed with the typical corner's libraries and
-parasitics. Each partition counts with the power of its own sign-off run on the
-same workload. Glitch power is left out, because the simulation has no delays.
-The leakage of the top's cells and SRAM was 0.004 mW (F6).
-
-Note that ``adc_valid`` is high only in cycles 492 to 6,693 of the run, 40.1%
-of it, and the host's readback takes the rest while the write stream goes on.
-The figure is therefore an average over the whole run and not the power of
-sustained streaming with ``adc_valid`` held high. The sign-off gives no figure
-for the streaming part alone, and F6 did not measure it.
+``core_clk`` at 6.666 ns and ``fabric_clk`` at 12.5 ns. The streaming figure
+takes the toggles and high time of every net from the run's figure window
+alone, 4.196 to 44.186 us (core edges 629 to 6,628), in which ``adc_valid`` is
+high in every cycle and the write stream is valid in 84.4% of the cycles.
+The whole-run figure takes them over the whole run, reset and the host's
+readback included, in which ``adc_valid`` is high in 40.1% of the cycles; it
+comes from ``make power-average``, which runs the same check without the
+window. Power is computed with the typical corner's libraries and
+parasitics, and each partition counts with the power of its own run over the
+same span. Glitch power is left out, because the simulation has no delays.
+The leakage of the top's cells and SRAM was 0.004 mW (F7).
 
 12 Open items
 =============
 
-The design still misses one of its own targets, which stands with its figures
-and causes in the sign-off's list of open items. The README's status list
-gives the state of the design.
+The design meets every target of its specification on F7. The README's status
+list gives the state of the design, and the items below are known weaknesses.
 
-The top fills 48.9% of the area outside the partition array when placed and
-50.4% once routed, against its planned 64% (F6, as on run E12). The south strip
-is as deep as the aligner SRAM and its pin channel (170 um) and the north strip
-as the monitors, output registers and host logic need (166 um), so the area
-outside the array is about 0.76 mm2, where 64% would take 0.60 mm2. The
-arrangements that reached 64% did not route.
+The top fills 63.9% of the area outside the partition array when placed and
+65.8% once routed, against 64% within 2 points (F7). The routed figure lies
+0.2 points inside the band. One more row in the north strip put the placed
+top at 61.9%, outside it (run K6).
 
-The placed top no longer misses setup, because its placement is now improved
-before the setup repair and not after it (run E12). After placement it held
-+0.605 ns, and the routed top met setup at +0.506 ns in the flow and
-+0.437 ns in sign-off (F6).
+There are 82 nets that still have wires in the die's margins beside the
+array, most of them between the strips, around the partitions, where no
+buffer can stand (F7). The global
+route takes the margins' capacity away, which lowered their number in a trial,
+but does not forbid them. Every slew and load of F7 is within its limit, but
+on run K4, before the capacity cut, one such net of 4.85 mm broke a slew
+limit. A change of the top's layout must therefore be checked for slews and
+loads again.
 
-The unused Q link inputs of the two edge partitions (``u_group0`` and
-``u_group3``) and the eight link-present flags are held constant from tie
-cells. The last buffers of all but two stand in the south strip at the foot of
-the centre channel. The P link flags of ``u_group1`` and ``u_group2`` are
-driven from buffers in the north strip, which are fed from the south strip
-over 3.1 and 2.4 mm of wire. Each net from a last buffer runs 1.0 to 2.9 mm of
-routed wire up to pins in the channels (F6). The router's repair placed a
-diode on one of these nets, in the south strip, and none at the pins. Sign-off
-found no antenna violation on F6, but on run F4, an earlier layout, it failed
-on one of these nets. A change of the top's layout must therefore be checked
-for antennas again on these nets.
+The partitions' constant link inputs are tied from tie cells in the centre
+rows beside their pins, up to eight pins a cell, over 108 to 252 um of wire
+a net (F7), where release 1.0 had 1.0 to 2.9 mm. Sign-off found no antenna
+violation.
 
 Metal fill and density are not inserted in the block and are left to the chip
-(section 9). The hold buffering and the skew, open on earlier layouts, are met
-on F6. Hold buffers take 0.97% of the top's cell area, 1.51% of the
-partition's and 1.44% of both levels together, against 2%.
+(section 9). Hold buffers take 0.73% of the top's cell area, 1.51% of the
+partition's and 1.40% of both levels together, against 2% (F7).

@@ -1,11 +1,11 @@
 .. ---------------------------------------------------------------------
 .. release.rst
-.. Release notes of Callandera-FTC 1.0
+.. Release notes of Callandera-FTC
 .. ---------------------------------------------------------------------
 
-================================
-Callandera-FTC 1.0 release notes
-================================
+============================
+Callandera-FTC release notes
+============================
 
 1 Design
 ========
@@ -27,8 +27,114 @@ H-tree. Its function and ports are given in the specification
 (Callandera-FTC interface), and its views and integration rules in the
 integration notes (Callandera-FTC integration notes).
 
-2 Release
-=========
+2 Release 1.1
+=============
+
+2.1 Release
+-----------
+
+Release 1.1 is commit ``e632f18``. Its release run F7 ran
+``make signoff SIGNOFF_RECORD=--record`` and then ``make handoff`` from a
+clean checkout of that commit at four threads, in 80 minutes. Its records
+are in ``runs/``: the run table, ``strips.rst`` and ``handoff.rst``.
+
+Both levels gave SIGNOFF PASS, ``ftc_group`` on 28 checks and ``ftc_top``
+on 29, among them DRC, LVS, antenna, static IR drop, clock-domain crossings,
+equivalence of the routed netlists with the RTL, gate-level simulation,
+coverage and mutants. The lock check was not applicable in that run, because
+the locked limits were not in place beside its checkout. Run alone in the
+same checkout with them in place, it passed at both levels. The project's own
+checks passed (10 of 10), and so did the scan shift and unknown-value
+simulations on the routed netlists and the whole-run power. ``make handoff``
+wrote and checked the 25 views of the two levels. CI passed on the same
+commit in 13.1 minutes.
+
+2.2 Changes
+-----------
+
+Release 1.1 closes the top's utilization, which release 1.0 missed, and
+mends the weaknesses that release 1.0 listed. The partition is unchanged.
+
+- The monitors of tracks 0 to 3 and 12 to 15 form a bank of their own in the
+  south strip, fed from a copy of the output registers loaded from the
+  southern partitions' transport registers. Each bank registers the result
+  that a read selects, so 22 wires cross the array to the register file
+  instead of 152, and a ``RESULT`` read takes one more core cycle
+  (specification, sections 7 and 15, interface section 3). The bench,
+  coverage and mutants passed on the new RTL unchanged, and the netlists
+  were proved equal to it.
+- The strips share the depth that 64% calls for in proportion to what each
+  holds, which gives a 5.701 mm2 die (2247.84 x 2536.38 um, aspect ratio
+  1.128) with the top at 63.9% placed and 65.8% routed. The floorplan check
+  prints both terms of the utilization.
+- The partitions' constant link inputs are tied from tie cells in the centre
+  rows beside their pins, with 108 to 252 um of wire a net where release 1.0
+  had 1.0 to 2.9 mm.
+- The partition reset registers are held at their pins through every later
+  step. The latest reset arrives with 0.726 ns to spare within its budget.
+- The global route takes all capacity out of the die's margins beside the
+  array, where a detour of 4.85 mm had broken a slew limit in run K4.
+- The top bounds its chain inputs at 3.5 ns, so that they reach the
+  partitions within the partitions' budgets.
+- The sign-off power is that of the workload's figure window, in which the
+  sample stream is valid every cycle, and ``make power-average`` gives the
+  whole-run figure beside it.
+- The route stage sums its first global route's overflow by area (over the
+  partitions, in the channels, in the SRAM's pin channel and in the strips).
+
+2.3 Measured targets
+--------------------
+
+The targets of the specification are met as given in the table below, all
+from run F7.
+
+===========================================  ===================  ======================================
+Target                                       Limit                Measured
+===========================================  ===================  ======================================
+Residuals per core cycle                     at least 16          16
+Latency, sample to residual                  at most 9 cycles     6 cycles
+Setup slack, slow corner                     at least 0           +0.099 ns partition, +0.474 ns top
+Hold slack, fast corner                      at least 0           +0.102 ns partition, +0.075 ns top
+Flat timing, both levels, modes, corners     at least 0           +0.058 ns worst
+Partition port budgets in flat timing        met                  +0.067 ns worst margin
+Die area, ``ftc_top``                        at most 5.9 mm2      5.701 mm2, 2247.84 x 2536.38 um
+Die area, ``ftc_group``                      at most 1.2 mm2      1.163 mm2, 1075.68 x 1081.08 um
+Aspect ratio                                 at most 1.3          1.128
+Utilization, ``ftc_group``                   62% within 2 points  61.8% routed, 60.5% placed
+Utilization, ``ftc_top``                     64% within 2 points  65.8% routed, 63.9% placed
+Tap arrivals                                 within 80 ps         0.6 ps
+Insertion delay, slow corner                 at most 5.1 ns       2.182 ns
+Skew over both levels                        at most 0.7 ns       0.183 ns
+SRAM clock lead                              at most 0.2 ns       0.118 ns
+Hold buffering, each level                   under 2%             1.51% partition, 0.73% top
+Static IR drop per rail                      3%                   0.144% partition, 0.282% top
+Power, typical corner, streaming             reported             78.4 mW partition, 363.9 mW block
+Power, typical corner, whole workload run    reported             60.9 mW partition, 287.8 mW block
+===========================================  ===================  ======================================
+
+2.4 Known limits
+----------------
+
+The release has the limits below. The integration notes give the chip's
+share of each.
+
+- 82 nets still have wires in the die's margins beside the array, most of
+  them between the strips, where no buffer can stand. The capacity cut of the global route
+  lowers their number but does not forbid them. Every slew and load of the
+  release layout is within its limit.
+- The routed top lies 0.2 points inside the 2-point band of its
+  utilization, and the next row of the north strip put the placed top
+  outside it (run K6).
+- Metal fill and density are not inserted in the block and are left to the
+  chip. Sign-off's DRC did not check density.
+- Mutants that no legal input sequence can show survive, as the
+  verification plan lists them.
+
+3 Release 1.0
+=============
+
+3.1 Release
+-----------
 
 Release 1.0 is commit ``3ca2b96``. Its release run F6 ran
 ``make signoff SIGNOFF_RECORD=--record`` and then ``make handoff`` from a
@@ -48,10 +154,10 @@ constraints of both modes), with the H-tree's tap report. The views are built
 into ``build/handoff/`` by ``make signoff`` followed by ``make handoff`` and
 are not part of the repository.
 
-3 Measured targets
-==================
+3.2 Measured targets
+--------------------
 
-The targets of the specification are met as given in the table below, all
+The targets of the specification were met as given in the table below, all
 from run F6.
 
 ===========================================  ===================  ======================================
@@ -77,8 +183,8 @@ Static IR drop per rail                      3%                   0.136% partiti
 Power, typical corner, bench workload        reported             60.9 mW partition, 285.9 mW block
 ===========================================  ===================  ======================================
 
-4 Known limits
-==============
+3.3 Known limits
+----------------
 
 The release has the limits below. The integration notes give the chip's
 share of each, and ``signoff/pending`` lists the first.
@@ -106,3 +212,6 @@ share of each, and ``signoff/pending`` lists the first.
 - Mutants that no legal input sequence can show survive, as the
   verification plan lists them (a reset-less register loaded on every edge,
   an absent writer's history and coefficients).
+
+Release 1.1 closes the first three of these limits and measures the power of
+sustained streaming (section 2.2).

@@ -577,26 +577,26 @@ Quantity                                    Derivation and value
 ==========================================  =====================================================
 Partition cells                             21,907 synthesized and 26,211 routed with scan,
                                             port buffers, SRAM delay cells, the clock tree
-                                            and repair (F6)
+                                            and repair (F6, and the same in F7)
 Partition outline                           Scan cell area raised by a growth of 1.085,
                                             between the 6.1% that placement adds and the
                                             10.2% of routing, at 62% beside four SRAMs:
                                             1075.68 um x 1081.08 um, 1.163 mm2, placed at
-                                            60.5% and routed at 61.8% (F6)
-Top cells                                   12,213 synthesized and 17,858 routed (F6),
+                                            60.5% and routed at 61.8% (F6, F7)
+Top cells                                   12,488 synthesized and 18,605 routed (F7),
                                             against the estimate of 30,000
 Die                                         Array of 2 x 2 partitions with 40 um channels
-                                            reaching the core's east and west edges, the
-                                            south strip at least the SRAM and its pin
-                                            channel (170.10 um), the north strip at least
-                                            the monitors, output registers and host logic
-                                            at the placement density (166.32 um):
-                                            2247.84 um x 2604.42 um, 5.854 mm2, aspect
-                                            ratio 1.159 (F6)
-Top utilization                             50.4% routed and 48.9% placed of the area
-                                            outside the array (F6), below 64% because the
-                                            strips stand at their least depths (runs H8
-                                            to H17)
+                                            reaching the core's east and west edges. The
+                                            strips share the depth that 64% calls for
+                                            with 1.18 times the synthesized scan cell
+                                            area, in proportion to what each holds, and
+                                            the south strip holds at least the SRAM and
+                                            its pin channel. South 173.88 um, north
+                                            94.50 um, die 2247.84 um x 2536.38 um,
+                                            5.701 mm2, aspect ratio 1.128 (F7)
+Top utilization                             63.9% placed and 65.8% routed of 607,910 um2,
+                                            the core outside the partitions' box grown
+                                            by the halo (F7)
 SRAM read margin                            6.666 - 6.21 = 0.46 ns at the slow corner
 Link hold delay                             About 0.4 ns at the fast corner (section 12)
 Insertion delay margin                      5.1 - 3.8 = 1.3 ns (section 12)

@@ -58,6 +58,14 @@ E12    ftc_top     route         +0.506    0        +0.111    662         0     
 F4     both        sign-off      +0.419    0        +0.113    see record  0      285,832
 F5     both        sign-off      +0.429    0        +0.127    509         0      285,545
 F6     both        sign-off      +0.437    0        +0.111    662         0      285,968
+K1     ftc_top     route         +0.224    0        +0.053    see record  0      302,217
+K2     ftc_top     route         +0.382    0        +0.084    969         0      303,056
+K3     ftc_group   route         +0.065    0        +0.093    n/a         0      454,322
+K4     ftc_top     route         +0.431    0        +0.051    1,511       0      299,900
+K5     ftc_top     route         +0.407    0        +0.050    1,436       0      303,691
+K6     ftc_top     route         +0.480    0        +0.056    1,023       0      302,038
+K7     ftc_top     route         +0.259    0        +0.062    1,356       0      298,262
+F7     both        sign-off      +0.474    0        +0.075    1,436       0      303,691
 =====  ==========  ============  ========  =======  ========  ==========  =====  ===========
 
 T1's overflow counts congested edges in a trial global route, not a full
@@ -77,7 +85,11 @@ partition's first budgets, and E2, E3, E7 and E8 those that re-derived some of t
 (specification, section 13). E4 to E6 are partition builds that tried the
 tree builder's bounds; E10 repeated E9 and is not listed. The E and F rows give
 the routed flow's figures; the F rows' sign-off results are in ``closure.rst``
-section 6.
+section 6 for F4 to F6 and in ``strips.rst`` section 6 for F7. From K2 on, the
+overflow column sums the gcell edges over their adjusted capacity in the
+first global route's report by area (``route_congestion_areas.rpt``); none of
+them had more wires than free tracks. K3 rebuilt the partition alone and was
+stopped before its top.
 
 The records are:
 
@@ -97,4 +109,6 @@ The records are:
 - ``closure.rst``: E1 to E12, the clock balance, the partition resets,
   budgets, keep-outs and the placed stage's slack, and the sign-off runs F4
   to F6.
-- ``handoff.rst``: the hand-off views of the release run F6.
+- ``strips.rst``: K1 to K7, the top's strips at 64% utilization, and the
+  release run F7.
+- ``handoff.rst``: the hand-off views of the release run F7.

@@ -9,23 +9,23 @@ ftc_group,exceptions,6
 ftc_group,hold_slack_ns,0.102105
 ftc_group,max_delays_ns,6.666
 ftc_group,period_ns,6.666
-ftc_group,power_mw,60.9122
+ftc_group,power_mw,78.4308
 ftc_group,setup_slack_ns,0.099209
 ftc_group,synth_cells,21907
 ftc_group,timed_endpoints,23272
 ftc_group,wire_length_um,1.53186e+06
 ftc_top,bench_latency_cycles,6
 ftc_top,bench_residuals_per_cycle,16
-ftc_top,cell_area_um2,285968
-ftc_top,core_area_um2,5.64918e+06
-ftc_top,die_area_um2,5.85432e+06
-ftc_top,excepted_endpoints,440
+ftc_top,cell_area_um2,303691
+ftc_top,core_area_um2,5.49898e+06
+ftc_top,die_area_um2,5.70138e+06
+ftc_top,excepted_endpoints,436
 ftc_top,exceptions,18
-ftc_top,hold_slack_ns,0.11096
-ftc_top,max_delays_ns,6.666
+ftc_top,hold_slack_ns,0.074816
+ftc_top,max_delays_ns,10.166
 ftc_top,period_ns,6.666
-ftc_top,power_mw,285.928
-ftc_top,setup_slack_ns,0.436578
-ftc_top,synth_cells,12213
-ftc_top,timed_endpoints,14894
-ftc_top,wire_length_um,2.64803e+06
+ftc_top,power_mw,363.866
+ftc_top,setup_slack_ns,0.474382
+ftc_top,synth_cells,12488
+ftc_top,timed_endpoints,15720
+ftc_top,wire_length_um,2.86685e+06

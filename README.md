@@ -13,89 +13,97 @@ power monitors, AHB-Lite slave and the core clock H-tree).
 
 ![Routed top level](doc/img/ftc_top_routed.png)
 
-The picture shows the routed top level of release run F6: the four
+The picture shows the routed top level of release run F7: the four
 partitions in their 2 x 2 array reaching the die's east and west edges, the
-south strip with the sample inputs and the aligner SRAM at its east end, the
-north strip with the monitors, output registers and host logic, and the
-TopMetal1 wires that cross the array between the strips. It is drawn from
-the final DEF by `scripts/layout_picture.tcl` (`make top-picture`). The
-placed top and the routed partition are in `doc/img/`.
+south strip with the sample inputs, the monitors of tracks 0 to 3 and 12 to
+15 and the aligner SRAM at its east end, the north strip with the other
+monitors, the output registers and the host logic, and the TopMetal1 wires
+that cross the array between the strips. It is drawn from the final DEF by
+`scripts/layout_picture.tcl` (`make top-picture`). The placed top and the
+routed partition are in `doc/img/`.
 
 ## Status
 
-**Release 1.0** is commit `3ca2b96`. Its release run F6 ran `make signoff
+**Release 1.1** is commit `e632f18`. Its release run F7 ran `make signoff
 SIGNOFF_RECORD=--record` and then `make handoff` from a clean checkout of
-that commit at `THREADS=4`, in 60 minutes. Every figure below is from F6
+that commit at `THREADS=4`, in 80 minutes. Every figure below is from F7
 unless it names another run (records in `runs/`, release notes in
-`doc/release.rst`). The commits after it change only documents.
+`doc/release.rst`). The commits after it change only documents and one
+comment of `flow/top/route.tcl`. Release 1.0 (commit `3ca2b96`, run F6)
+stays buildable from its commit.
 
 Closed:
 
-- Both levels give **SIGNOFF PASS** (`ftc_group` 29 checks, `ftc_top` 30,
-  DRC, LVS, antenna, IR drop, crossings and mutants among them), and the
-  sign-off record `runs/signoff.csv` was renewed by that run.
-- The project's own checks pass (10 of 10): flat timing across both levels,
-  the partition's port budgets, the H-tree taps, insertion delay, skew and
-  SRAM lead, hold buffering, TopMetal2 spacing, clock-path slew and the
-  floorplan. The scan shift and unknown-value simulations pass.
+- Both levels give **SIGNOFF PASS** (`ftc_group` 28 checks, `ftc_top`
+  29, DRC, LVS, antenna, IR drop, crossings and mutants among them),
+  and the sign-off record `runs/signoff.csv` was renewed by that run. The
+  lock check was not applicable in that run, because the locked limits
+  were not in place beside its checkout. Run alone in the same checkout
+  with them in place, it passed at both levels, and it passed in CI.
+- The project's own checks pass (10 of 10), among them the floorplan check
+  with the top at 63.9% placed and 65.8% routed against 64%. The scan shift
+  and unknown-value simulations pass, and so does the whole-run power.
 - `make handoff` wrote and checked the 25 views of both levels.
-- The RTL is frozen (specification, section 15); no RTL was changed.
+- CI (`.ci/run`, clean clone, empty home folder) passed on `e632f18` in
+  13.1 minutes.
+- `signoff/pending` is empty.
 
 Open:
 
-- The top's utilization is 50.4% routed (48.9% placed) against 64%. Both
-  strips stand at their least depths, set by the aligner SRAM and by the
-  monitors and host logic, and the three arrangements of runs H8 to H17 that
-  aimed higher did not route. It is listed in `signoff/pending`.
-- Known limit: the two edge partitions' unused Q link inputs and the
-  link-present flags are tied from the strips through buffer chains over
-  1.0 to 2.9 mm of wire, to pins in the channels where no diode can be
-  placed. Sign-off's antenna check passes on F6 but failed on one of them
-  in run F4. A fix that ties them from the centre rows (run E11) broke a
-  reset slew limit and was not released (`runs/closure.rst`, section 4).
-- Weakness: in F6 the reset register of `u_group1` stands in the south
-  strip again, 2.2 mm from the partition's pin. Its reset arrives within
-  the 1.6 ns budget with 0.116 ns to spare (0.889 ns in F5).
-- The power figures average the bench's workload run, in which the sample
-  stream is valid in about 40% of the cycles.
-- Metal fill and density are not inserted in the block; they are the chip's.
+- Weakness: 82 nets still have wires in the die's margins beside the
+  array, most of them between the strips, around the partitions. The global route takes the
+  margins' capacity away, which cut the nets there in a trial from 36 to
+  24, but does not forbid them, and a hard obstruction left the router too
+  few tracks around the northern partitions. On F7 every slew and load
+  passes, but in run K4, before the cut, one such net broke a slew limit
+  (`runs/strips.rst`, section 4).
+- Weakness: the routed top stands at 65.8%, 0.2 points inside the 2-point
+  band. The next row of the north strip put the placed top below it
+  (run K6).
+- The power figures use the activity of the workload's figure window, in
+  which the sample stream is valid every cycle. The whole-run average is
+  given beside them.
+- Metal fill and density are not inserted in the block. They are left to the
+  chip.
 
 Targets against measured results are given below.
 
-| Target | Limit | Measured (F6) | State |
+| Target | Limit | Measured (F7) | State |
 |---|---|---|---|
 | Residuals per core cycle | at least 16 | 16 (bench `workload`) | met |
 | Latency, sample to residual | at most 9 cycles | 6 cycles | met |
-| `ftc_group` sign-off | SIGNOFF PASS | PASS, 29 checks | met |
-| `ftc_top` sign-off | SIGNOFF PASS | PASS, 30 checks | met |
-| Setup slack, slow corner | at least 0 | +0.099 ns partition, +0.437 ns top | met |
-| Hold slack, fast corner | at least 0 | +0.102 ns partition, +0.111 ns top | met |
-| Setup slack, shift mode, slow corner | at least 0 | +2.246 ns partition, +3.755 ns top | met |
-| Flat timing, both levels, both modes and corners | at least 0 | +0.099 ns worst | met |
-| Partition port budgets in flat timing | met | worst margin +0.048 ns | met |
+| `ftc_group` sign-off | SIGNOFF PASS | PASS, 28 checks | met |
+| `ftc_top` sign-off | SIGNOFF PASS | PASS, 29 checks | met |
+| Setup slack, slow corner | at least 0 | +0.099 ns partition, +0.474 ns top | met |
+| Hold slack, fast corner | at least 0 | +0.102 ns partition, +0.075 ns top | met |
+| Setup slack, shift mode, slow corner | at least 0 | +2.854 ns partition, +4.400 ns top | met |
+| Flat timing, both levels, both modes and corners | at least 0 | +0.058 ns worst | met |
+| Partition port budgets in flat timing | met | worst margin +0.067 ns | met |
 | Router, DRC and antenna violations | none | 0, 0 and 0 at both levels | met |
-| Die area, `ftc_top` (goal) | at most 5.9 mm2 | 5.854 mm2 (2247.84 x 2604.42 um) | met |
+| Die area, `ftc_top` (goal) | at most 5.9 mm2 | 5.701 mm2 (2247.84 x 2536.38 um) | met |
 | Die area, `ftc_group` (goal) | at most 1.2 mm2 | 1.163 mm2 (1075.68 x 1081.08 um) | met |
-| Aspect ratio | at most 1.3 | 1.159 | met |
+| Aspect ratio | at most 1.3 | 1.128 | met |
 | Utilization, `ftc_group` | 62% within 2 points | 61.8% routed, 60.5% placed | met |
-| Utilization, `ftc_top` | 64% within 2 points | 50.4% routed, 48.9% placed | open, listed |
-| Tap arrivals | within 80 ps | 8.8 ps | met |
-| Insertion delay | at most 5.1 ns | 2.175 ns | met |
-| Skew over every flip-flop and SRAM clock pin | at most 0.7 ns | 0.160 ns, SRAM lead 0.118 ns | met |
-| Hold buffers | under 2% of cell area | 1.51% partition, 0.97% top, 1.44% all | met |
-| Static IR drop | 3% per rail | 0.136% partition, 0.269% top | met |
-| Power, typical corner, bench workload | reported | 60.9 mW partition, 285.9 mW top | reported |
+| Utilization, `ftc_top` | 64% within 2 points | 65.8% routed, 63.9% placed, of 607,910 um2 | met |
+| Tap arrivals | within 80 ps | 0.6 ps | met |
+| Insertion delay | at most 5.1 ns | 2.182 ns | met |
+| Skew over every flip-flop and SRAM clock pin | at most 0.7 ns | 0.183 ns, SRAM lead 0.118 ns | met |
+| Hold buffers | under 2% of cell area | 1.51% partition, 0.73% top, 1.40% all | met |
+| Static IR drop | 3% per rail | 0.144% partition, 0.282% top | met |
+| Power, typical corner, streaming | reported | 78.4 mW partition, 363.9 mW block | reported |
+| Power, typical corner, whole workload run | reported | 60.9 mW partition, 287.8 mW block | reported |
 | TopMetal2 wide-line spacing | 5 um | 0 faults | met |
-| Cells, `ftc_top` (estimate 30,000) | none | 12,213 synthesized, 17,858 routed | reported |
+| Cells, `ftc_top` (estimate 30,000) | none | 12,488 synthesized, 18,605 routed | reported |
 
-The way there is in `runs/closure.rst`: the monitors' clock gates placed
-beside their accumulators and the two strips' trees balanced (block skew
-1.03 to 0.16 ns, the top's hold buffers 9.17% to 0.97%), the partitions'
-reset registers placed at their pins, the partition's outline, hold margin and
-clock tree, budgets re-derived from three routed tops, the H-tree's centre
-rows kept out of the partitions' keep-outs, and the top's placement improved
-ahead of its setup repair. Run F5, on commit `b6f775d` before that last
-change, also passed sign-off at both levels.
+Release 1.1 moved the monitors of tracks 0 to 3 and 12 to 15 into the south
+strip, in a bank of their own with a registered result select, so that a
+`RESULT` read takes one more core cycle (specification, sections 7 and 15),
+and sized both strips from what they hold. It also ties the partitions'
+constant link inputs from the centre rows beside their pins, holds the
+partition reset registers at their pins, closes the die's margins beside
+the array to the global route, and bounds the top's chain inputs at 3.5 ns.
+The runs that led there, K1 to K7, are recorded in `runs/strips.rst`, and
+the earlier closure in `runs/closure.rst`.
 
 ## Layout of the repository
 
@@ -121,16 +129,17 @@ level. `build/` may be a link to a scratch disk.
 | Command | Result |
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants at both levels, both levels through detailed routing at full size, negative stage slack, router and antenna violations and unrouted nets, the early constraint check of each placed level, the floorplan check, the equivalence of each netlist with its RTL, and the scan shift and unknown-value simulations |
-| `make signoff` | Sign-off of both levels, the project's own checks and the simulations |
+| `make signoff` | Sign-off of both levels, the project's own checks, the simulations and the whole-run power |
 | `make handoff` | The views of both routed levels for chip integration in `build/handoff/`, checked, with the top's tap report (integration notes, section 10) |
 | `make group-views` | `ftc_group` routed, with its GDS, abstract and timing views |
 | `make top-final` | `ftc_top` routed, with its merged GDS |
 | `make top-picture` | The picture of the routed top in `doc/img/` |
+| `make power-average` | The whole-run power of both levels, beside the signed-off power of the workload's figure window |
 | `make cell-count` | Cell counts of both levels |
 | `python3 model/make_cases.py` | Regenerates the bench cases from the model |
 
 `.ci/run` installs what it needs and runs `make ci`. `make signoff` runs
-both sign-offs, the own checks and the simulations on the routed netlists;
-after a change that moves the main figures, `make signoff
-SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. The tools and which
+both sign-offs, the own checks, the simulations on the routed netlists and
+the whole-run power. After a change that moves the main figures, `make
+signoff SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. The tools and which
 step each runs are listed in `tools/README.rst`.
