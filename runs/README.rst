@@ -66,6 +66,7 @@ K5     ftc_top     route         +0.407    0        +0.050    1,436       0     
 K6     ftc_top     route         +0.480    0        +0.056    1,023       0      302,038
 K7     ftc_top     route         +0.259    0        +0.062    1,356       0      298,262
 F7     both        sign-off      +0.474    0        +0.075    1,436       0      303,691
+K8     ftc_top     global route  +0.606    0        n/a       1,226       n/a    283,861
 =====  ==========  ============  ========  =======  ========  ==========  =====  ===========
 
 T1's overflow counts congested edges in a trial global route, not a full
@@ -89,7 +90,8 @@ section 6 for F4 to F6 and in ``strips.rst`` section 6 for F7. From K2 on, the
 overflow column sums the gcell edges over their adjusted capacity in the
 first global route's report by area (``route_congestion_areas.rpt``); none of
 them had more wires than free tracks. K3 rebuilt the partition alone and was
-stopped before its top.
+stopped before its top. K8's row gives its placed slack and cell area; it
+was stopped during detailed routing.
 
 The records are:
 
@@ -109,6 +111,6 @@ The records are:
 - ``closure.rst``: E1 to E12, the clock balance, the partition resets,
   budgets, keep-outs and the placed stage's slack, and the sign-off runs F4
   to F6.
-- ``strips.rst``: K1 to K7, the top's strips at 64% utilization, and the
+- ``strips.rst``: K1 to K8, the top's strips at 64% utilization, and the
   release run F7.
 - ``handoff.rst``: the hand-off views of the release run F7.

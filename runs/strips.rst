@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------
 .. strips.rst
-.. Runs K1 to K7 and F7: the top's strips at 64% utilization
+.. Runs K1 to K8 and F7: the top's strips at 64% utilization
 .. ---------------------------------------------------------------------
 
 ==========================================================
-Runs K1 to K7 and F7: the top's strips at 64% utilization
+Runs K1 to K8 and F7: the top's strips at 64% utilization
 ==========================================================
 
 Release 1.0 left the top at 50.4% routed against 64%. Of the top's 236,854 um2
@@ -160,8 +160,8 @@ Block skew, SRAM lead           0.187 / 0.118 ns    0.183 / 0.118 ns
 K5 passed every own check and sign-off's three checks. The nets that still
 run in the margins are a known weakness (README).
 
-5 A deeper north strip (K6, K7)
-===============================
+5 A deeper north strip (K6 to K8)
+=================================
 
 K5's routed figure lies 0.2 points inside the band. K6 raised the area
 growth to 1.20, between K5's measured 18.4% at placement and 23.1% routed,
@@ -180,8 +180,16 @@ check failed on two ports left without a buffer:
 K7 held the 425 port buffers from the repairs. The held output buffers
 could not be sized, and sign-off failed on their load (``output412/X``,
 611.4 fF against 300 fF at the slow corner); flat timing missed by
-0.043 ns and the placed top stood at 61.8%. Both changes were dropped, and
-the release keeps K5's flow.
+0.043 ns and the placed top stood at 61.8%. Both changes were dropped.
+
+After the release run, K8 counted only the part of the SRAM's pin channel
+that the channel's density keeps from cells in the south strip's share. That
+moved a row from the south strip to the north strip at the same die
+(170.10 and 98.28 um). The placed top came to 62.5% (283,861 um2 of cells),
+the channels' vertical overflow at the first global route fell from 311 to
+138 gcell edges, but the strips' rose from 986 to 1,005, as the shallower
+south strip filled up, and detailed routing took more rounds. K8 was stopped
+during routing, and the release keeps K5's flow.
 
 6 Release run F7
 ================

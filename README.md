@@ -102,8 +102,8 @@ and sized both strips from what they hold. It also ties the partitions'
 constant link inputs from the centre rows beside their pins, holds the
 partition reset registers at their pins, closes the die's margins beside
 the array to the global route, and bounds the top's chain inputs at 3.5 ns.
-The runs that led there, K1 to K7, are recorded in `runs/strips.rst`, and
-the earlier closure in `runs/closure.rst`.
+The runs that led there, K1 to K7, and K8 after it are recorded in
+`runs/strips.rst`, and the earlier closure in `runs/closure.rst`.
 
 ## Layout of the repository
 
