@@ -45,7 +45,7 @@ Closed:
   and unknown-value simulations pass, and so does the whole-run power.
 - `make handoff` wrote and checked the 25 views of both levels.
 - CI (`.ci/run`, clean clone, empty home folder) passed on `e632f18` in
-  13.1 minutes.
+  13.1 minutes, and on the documents of `e675353` in 12.6 minutes.
 - `signoff/pending` is empty.
 
 Open:
