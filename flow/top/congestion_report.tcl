@@ -6,27 +6,16 @@
 # Overflow over the adjusted capacity, summed from the congestion report
 # by the area that each gcell lies in. Over the partitions the top routes
 # on TopMetal1 alone, so their share is that layer's. The SRAM's pin
-# channel is the box above its halo, to the channel's depth.
-set partition_boxes {}
+# channel is the box above its halo, to the channel's depth. Reads the
+# partitions' and the array's boxes of route.tcl.
 set sram_boxes {}
+set sram_halo [expr {round($macro_halo * $dbu)}]
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
   set box [$inst getBBox]
-  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {[[$inst getMaster] getName] eq $group_master} {
-    lappend partition_boxes $corners
-  } elseif {[[$inst getMaster] getName] eq $sram_master} {
-    lassign $corners x0 y0 x1 y1
-    set halo [expr {round($macro_halo * $dbu)}]
-    lappend sram_boxes [list [expr {$x0 - $halo}] [expr {$y1 + $halo}] [expr {$x1 + $halo}] \
-      [expr {$y1 + round($sram_pin_channel * $dbu)}]]
-  }
+  lappend sram_boxes [list [expr {[$box xMin] - $sram_halo}] [expr {[$box yMax] + $sram_halo}] \
+    [expr {[$box xMax] + $sram_halo}] [expr {[$box yMax] + round($sram_pin_channel * $dbu)}]]
 }
-set halo [expr {round($group_halo * $dbu)}]
-set array_box [list \
-  [expr {[::tcl::mathfunc::min {*}[lmap box $partition_boxes {lindex $box 0}]] - $halo}] \
-  [expr {[::tcl::mathfunc::min {*}[lmap box $partition_boxes {lindex $box 1}]] - $halo}] \
-  [expr {[::tcl::mathfunc::max {*}[lmap box $partition_boxes {lindex $box 2}]] + $halo}] \
-  [expr {[::tcl::mathfunc::max {*}[lmap box $partition_boxes {lindex $box 3}]] + $halo}]]
 
 proc inside {x y box} {
   lassign $box x0 y0 x1 y1
@@ -52,19 +41,35 @@ foreach area $congestion_areas {
     set tracks($area,$direction) 0
   }
 }
+# Every marker must give its direction, overflow and box, so that a
+# report of another form stops the stage instead of summing to zero
 set direction ""
-set overflow  0
+set overflow  ""
+set markers   0
+set counted   0
 set channel [open $reports/route_congestion.rpt]
 foreach line [split [read $channel] "\n"] {
-  regexp {^violation type: (\w+) congestion} $line -> direction
+  if {[regexp {^violation type: } $line]} {
+    incr markers
+    set direction ""
+    set overflow  ""
+    regexp {^violation type: (Horizontal|Vertical) congestion$} $line -> direction
+  }
   regexp {congestion:(\d+)} $line -> overflow
   if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    if {$direction eq "" || $overflow eq ""} {
+      error "congestion_report: marker $markers has no direction or overflow before its box"
+    }
     set area [congestion_area [expr {($x0 + $x1) / 2 * $dbu}] [expr {($y0 + $y1) / 2 * $dbu}]]
     incr edges($area,$direction)
     incr tracks($area,$direction) $overflow
+    incr counted
   }
 }
 close $channel
+if {$counted != $markers} {
+  error "congestion_report: $counted of $markers markers read"
+}
 
 set summary [open $reports/route_congestion_areas.rpt w]
 puts $summary [format "%-22s %-10s %12s %12s" area direction gcell_edges overflow]
