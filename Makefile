@@ -350,18 +350,21 @@ signoff: group-views top-final
 	  test $$failed -eq 0
 
 # Whole-run power of each level beside the signed-off power of the
-# workload's figure window, from the sign-off configuration without its
-# window, for the integration notes. The top's run takes each partition
-# at the partition's whole-run power.
+# workload's figure window, from the sign-off configuration with the
+# window's two keys taken out, for the integration notes. The top's run
+# takes each partition at the partition's whole-run power.
 POWER_AVERAGE := $(BUILD)/signoff/average
+POWER_WINDOW  := -e '/^from_ns *=/d' -e '/^to_ns *=/d'
 power-average: group-views top-final
 	@mkdir -p $(POWER_AVERAGE)
-	sed '/^\[power\]/,$$d' signoff/ftc_group.toml > $(POWER_AVERAGE)/ftc_group_average.toml
+	sed $(POWER_WINDOW) signoff/ftc_group.toml > $(POWER_AVERAGE)/ftc_group_average.toml
 	$(SIGNOFF) run $(POWER_AVERAGE)/ftc_group_average.toml -j $(THREADS) --only power \
 	  --out $(POWER_AVERAGE)/ftc_group
-	{ sed '/^\[power\]/,$$d' signoff/ftc_top.toml; echo '[power]'; \
-	  python3 -c 'import json, sys; print("macro_mw.ftc_group =", json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-	    $(POWER_AVERAGE)/ftc_group/report.json; } > $(POWER_AVERAGE)/ftc_top_average.toml
+	group_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	    $(POWER_AVERAGE)/ftc_group/report.json) && \
+	  sed $(POWER_WINDOW) -e "s/^\[power\]$$/[power]\nmacro_mw.ftc_group = $$group_mw/" signoff/ftc_top.toml \
+	    > $(POWER_AVERAGE)/ftc_top_average.toml
+	grep -q '^macro_mw.ftc_group = ' $(POWER_AVERAGE)/ftc_top_average.toml
 	$(SIGNOFF) run $(POWER_AVERAGE)/ftc_top_average.toml -j $(THREADS) --only power \
 	  --out $(POWER_AVERAGE)/ftc_top
 
