@@ -28,8 +28,13 @@ routed partition are in `doc/img/`.
 SIGNOFF_RECORD=--record` and then `make handoff` from a clean checkout of
 that commit at `THREADS=4`, in 80 minutes. Every figure below is from F7
 unless it names another run (records in `runs/`, release notes in
-`doc/release.rst`). The commits after it change only documents and one
-comment of `flow/top/route.tcl`. Release 1.0 (commit `3ca2b96`, run F6)
+`doc/release.rst`). The commits after it change documents, comments of
+`flow/top/route.tcl`, and two mends that leave the results as they were:
+the route stage computes the array's box once and stops on a congestion
+report that it cannot read whole, and `make power-average` takes only the
+window's keys out of the configurations. Rebuilt from F7's clock tree
+database with them, the top's final DEF was the same byte for byte, the
+own checks passed 10 of 10 and the whole-run power gave the same figures. Release 1.0 (commit `3ca2b96`, run F6)
 stays buildable from its commit.
 
 Closed:
