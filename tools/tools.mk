@@ -20,6 +20,7 @@ EQCHECK     := eqcheck
 # from the clock hooks
 export PNR_HOOKS   := tools/pnr_hooks.tcl
 export CLOCK_HOOKS := tools/clock_hooks.tcl
+export ECO_HOOKS   := tools/eco_hooks.tcl
 
 # =====================================================================
 # Synthesis of one level
@@ -159,4 +160,35 @@ define flat_timing
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_GROUP_NETLIST=$(FLAT_GROUP_NETLIST) FLAT_GROUP_SPEF=$(FLAT_GROUP_SPEF) \
 	  $(PNR) scripts/flat_timing.tcl > $(4).log 2>&1 || { rm -f $(4).txt; tail -n 40 $(4).log; exit 1; }
+endef
+
+# =====================================================================
+# Changed registers of a functional ECO
+# =====================================================================
+# The release's synthesized netlist against the patched one, registers
+# free, every differing point listed. The check's verdict is that they
+# differ, so its exit status is not the result: the report is, and
+# changed_points.py stops on any report that is not a finished
+# comparison.
+# $(call changed_registers,DIR,RELEASE,PATCHED,BOXES,OUT)
+define changed_registers
+	rm -rf $(1)/inputs && mkdir -p $(1)/inputs
+	cp $(2) $(1)/inputs/release.v && cp $(3) $(1)/inputs/patched.v && cp $(4) $(1)/inputs/boxes.v
+	cd "$$(realpath $(1))" && { \
+	  echo "input_paths:"; \
+	  echo "  - ['inputs/release.v', 'inputs/boxes.v']"; \
+	  echo "  - ['inputs/patched.v', 'inputs/boxes.v']"; \
+	  echo "verilog_design1_top: 'ftc_top'"; \
+	  echo "verilog_design2_top: 'ftc_top'"; \
+	  echo "liberty_files: ['$(STDCELL_LIB_SLOW)', '$(SRAM_LIB_SLOW)']"; \
+	  echo "mode: strict"; \
+	  echo "registers: free"; \
+	  echo "control_rule: off"; \
+	  echo "clock: [core_clk, fabric_clk]"; \
+	  echo "max_reported_differences: 100000"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'changed.json'"; \
+	} > changed.yaml && { $(EQCHECK) --config changed.yaml > changed.log 2>&1; true; }
+	python3 tools/changed_points.py $(1)/changed.json $(5)
 endef

@@ -1,0 +1,11 @@
+# ---------------------------------------------------------------------
+# eco_hooks.tcl
+# Place-and-route commands beyond OpenROAD's, for the ECO stages
+# ---------------------------------------------------------------------
+
+# Timing repair that moves, remaps and swaps no cell that stands, for an
+# ECO on a routed layout
+proc repair_timing_in_place {args} {
+  repair_timing -skip_cell_moves -skip_placing_again -skip_remap -skip_pin_swap -skip_gate_cloning \
+    -skip_last_gasp {*}$args
+}
