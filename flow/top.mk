@@ -77,7 +77,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha
 # Routing
 # =====================================================================
 # Partition diodes, fill cells, global route with repair, detailed route
-$(TOP_DIR)/route.sha: $(TOP_DIR)/cts.odb $(TOP_CORNER_COMMON) flow/top/route.tcl flow/top/congestion_report.tcl \
+$(TOP_DIR)/route.sha: $(TOP_DIR)/cts.odb $(TOP_CORNER_COMMON) flow/top/route.tcl flow/top/route_capacity.tcl flow/top/congestion_report.tcl \
     flow/top/links.tcl FORCE
 	$(call stamp,$(THREADS))
 
