@@ -192,3 +192,11 @@ define changed_registers
 	} > changed.yaml && { $(EQCHECK) --config changed.yaml > changed.log 2>&1; true; }
 	python3 tools/changed_points.py $(1)/changed.json $(5)
 endef
+
+# $(call bench_run,DIR,TOP,DEFINES,PLUSARGS): an RTL bench from the file
+# list in DIR, run in the project's root, where its cases lie, with the
+# log and exit status in DIR
+define bench_run
+	{ $(SIM) +define+FUNCTIONAL $(addprefix +define+,$(3)) -f $(1)/files.f --top $(2) --seed 1 -nospecify \
+	  --threads $(THREADS) $(4) > $(1)/simulation.log 2>&1; echo $$? > $(1)/simulation.status; }
+endef
