@@ -19,8 +19,8 @@ all: group-views top-final
 # the RTL. A miss fails unless signoff/pending lists it.
 SIGNOFF := signoff
 
-ci: ci-bench ci-flow ci-slack ci-early ci-floorplan ci-equiv ci-simulation
-	@echo "ci: 7 passed, 0 failed"
+ci: ci-bench ci-flow ci-slack ci-early ci-floorplan ci-equiv ci-simulation ci-eco
+	@echo "ci: 8 passed, 0 failed"
 
 ci-bench:
 	$(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
@@ -214,6 +214,7 @@ $(SYNTH_DIR)/ftc_top/equivalence.pass: $(SYNTH_DIR)/ftc_top/netlist.v
 # =====================================================================
 include flow/group.mk
 include flow/top.mk
+include flow/eco.mk
 include flow/handoff.mk
 
 # =====================================================================
@@ -227,7 +228,8 @@ SIM_DIR       ?= $(BUILD)/simulation
 SIM_GROUP     ?= $(EQUIV_DIR)/ftc_group/placed.v
 SIM_TOP       ?= $(EQUIV_DIR)/ftc_top/placed.v
 SIM_GROUP_RPT := $(BUILD)/ftc_group/reports/scan_chains.rpt
-SIM_TOP_RPT   := $(BUILD)/ftc_top/reports/scan_chains.rpt
+SIM_TOP_RPT   ?= $(BUILD)/ftc_top/reports/scan_chains.rpt
+SIM_DESIGN    ?= design.json
 SIM_MODELS    := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -271,9 +273,9 @@ group-scan-shift-cut: $(SIM_GROUP) scripts/scan_shift.py
 	$(call simulation,$(SIM_DIR)/scan_cut,scan_shift_tb,1)
 	python3 scripts/scan_shift.py verdict --out $(SIM_DIR)/scan_cut --expect-broken 1
 
-$(SIM_DIR)/xcheck_rtl/xcheck.pass: $(TOP_RTL) design.json tb/ftc_xcheck_tb.sv scripts/xcheck.py
+$(SIM_DIR)/xcheck_rtl/xcheck.pass: $(TOP_RTL) $(SIM_DESIGN) tb/ftc_xcheck_tb.sv scripts/xcheck.py
 	rm -f $@
-	python3 scripts/xcheck.py prepare $(addprefix --model ,$(SIM_MODELS)) --out $(@D)
+	python3 scripts/xcheck.py prepare $(addprefix --model ,$(SIM_MODELS)) --design $(SIM_DESIGN) --out $(@D)
 	$(call simulation,$(@D),ftc_xcheck_tb,1)
 	python3 scripts/xcheck.py verdict --out $(@D)
 	touch $@
@@ -304,7 +306,7 @@ xcheck-undriven: tb/ftc_xcheck_tb.sv scripts/xcheck.py
 # TopMetal2 spacing, clock-path slew and the floorplan. A miss fails
 # unless signoff/pending lists its key, and a listed key with nothing
 # failing under it fails too.
-OWN_DIR            := $(BUILD)/own
+OWN_DIR            ?= $(BUILD)/own
 OWN_TOP_DB         ?= $(TOP_DIR)/final.odb
 OWN_TOP_DEF        ?= $(basename $(OWN_TOP_DB)).def
 OWN_TOP_GDS        ?= $(basename $(OWN_TOP_DB)).gds
@@ -327,26 +329,33 @@ OWN_CHECKS := own-flat-timing own-port-budgets own-taps own-insertion-delay own-
 
 .PHONY: signoff power-average own-checks $(OWN_CHECKS)
 
-# Both levels by the sign-off command, the partition first, then the
-# own checks, the simulations on the routed netlists and the whole-run
-# power, each run whatever the one before gave.
-# The sign-off runs stand on lines of their own, so that make -n, which
-# runs every line that calls make, does not start them.
-SIGNOFF_MISSES := $(OWN_DIR)/signoff.misses
+# The partition, release 1.1's top and the ECO top by the sign-off
+# command, then the own checks and the simulations on the routed netlists
+# of both tops, and the whole-run power, each run whatever the one before
+# gave. The sign-off runs stand on lines of their own, so that make -n,
+# which runs every line that calls make, does not start them.
+SIGNOFF_MISSES := $(BUILD)/signoff.misses
+ECO_OWN        := OWN_DIR=$(BUILD)/own_eco OWN_TOP_DB=$(BUILD)/eco/final.odb
+ECO_SIM        := SIM_TOP_RPT=$(BUILD)/eco/reports/scan_chains.rpt SIM_DESIGN=eco/design.json
 
 # After a change that moves the main figures, SIGNOFF_RECORD=--record
 # renews them in runs/signoff.csv, which is then committed
 SIGNOFF_RECORD ?=
 
-signoff: group-views top-final
-	@mkdir -p $(OWN_DIR) && rm -f $(SIGNOFF_MISSES) && touch $(SIGNOFF_MISSES)
+signoff: group-views top-final eco-final
+	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_MISSES) && touch $(SIGNOFF_MISSES)
 	$(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) $(SIGNOFF_RECORD) || echo ftc_group >> $(SIGNOFF_MISSES)
 	$(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) $(SIGNOFF_RECORD) || echo ftc_top >> $(SIGNOFF_MISSES)
+	$(SIGNOFF) run signoff/ftc_top_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) || echo ftc_top_eco >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory own-checks $(ECO_OWN) || echo own-checks-eco >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory simulations SIM_GROUP=$(GROUP_FINAL).v SIM_TOP=$(FLAT_TOP_NETLIST) \
 	  SIM_DIR=$(BUILD)/simulation_final || echo simulations >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory simulations SIM_GROUP=$(GROUP_FINAL).v SIM_TOP=$(BUILD)/own_eco/ftc_top/final.v \
+	  SIM_DIR=$(BUILD)/simulation_eco $(ECO_SIM) || echo simulations-eco >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory eco-rail-check || echo eco-rail-check >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory power-average || echo power-average >> $(SIGNOFF_MISSES)
-	@failed=$$(wc -l < $(SIGNOFF_MISSES)); echo "signoff: $$((5 - failed)) passed, $$failed failed"; \
+	@failed=$$(wc -l < $(SIGNOFF_MISSES)); echo "signoff: $$((10 - failed)) passed, $$failed failed"; \
 	  test $$failed -eq 0
 
 # Whole-run power of each level beside the signed-off power of the

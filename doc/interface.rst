@@ -133,6 +133,7 @@ Byte address     Name            Access  Contents
 0x000C           ``MON``         RW      3:0 ``WINDOW``; a write restarts the monitors
 0x0010           ``STATUS``      RO      3:0 ``CLEAR_DONE`` per group, 7:4 ``DRAINED`` per group
 0x0014           ``PARAM``       RO      3:0 ``FAR_TAPS``, 12:8 number of tracks (16)
+0x0018           ``RAIL``        RW1C    15:0 rail flag of track t at bit t (release 1.2)
 0x0100 + 4t      ``RESULT[t]``   RO      18:0 mean square residual of track t, t = 0 to 15
 0x4000 + ...     ``COEF``        RW      Far coefficient, see below
 0x8000 + ...     ``TABLE``       RW      Near table entry, see below
@@ -147,6 +148,22 @@ for ``o`` = -3, -2, +2, +3 in track order. Bits 13:0 hold the value, and a read
 returns it sign-extended. The table entry ``e`` of writer ``w`` lies at
 ``0x8000 + 0x400 * w + 4 * e``, with the field for reader ``w - 1`` at bits 9:0,
 ``w`` at bits 19:10 and ``w + 1`` at bits 29:20. Bits 31:30 read as zero.
+
+``RAIL`` holds one sticky flag per track. Bit t is set by every residual of
+track t that is driven on ``res_data`` with ``res_valid`` high and equals -512
+or +511, so a residual that lies exactly at a rail without clipping sets it
+too. Writing 1 to a bit clears it, and writing 0 leaves it. The core reset
+clears every flag, and neither a write of ``MON`` nor a fabric reset changes
+them. A read samples the flags, and a write clears them, in the core cycle in
+which the register file takes the synchronized request. That cycle lies two to
+three core cycles after the fabric side raises the request, by the phase of the
+two clocks. A residual driven before the ``fabric_clk`` edge that accepts the
+transfer is therefore seen by a read and cleared by a write of that transfer,
+and one driven after the transfer has ended is neither. One driven in between
+may or may not be seen by the read or survive the clear. When a set and a clear
+of one bit fall in one core cycle, the bit stays set, so that no rail event is
+lost. ``RAIL`` was added by a functional ECO in release 1.2, and in release 1.1
+its address lies in no register (ERROR).
 
 An access is answered with ERROR, and changes nothing, in each of these cases:
 
@@ -197,4 +214,15 @@ Fabric reset during a data phase                ``ahb_hreadyout`` low during res
 Transfer in the first cycle after a reset       Fabric: accepted at the end of the ERROR response.
                                                 Core: ERROR until the fabric side sees the release,
                                                 then served (table access: ERROR until the clear ends).
+Set and clear of one ``RAIL`` bit, one cycle    The bit stays set.
+Read or clear of ``RAIL`` during rail events    Residuals driven before the transfer is accepted are
+                                                seen and cleared, those driven after it ends are not,
+                                                and those in between may be either.
+Core reset with ``RAIL`` flags set              Every flag clears. Accesses during the reset get ERROR.
+Fabric reset with ``RAIL`` flags set            The flags are unchanged, and rail residuals still set
+                                                them during the reset.
+``RAIL`` access in the first cycle after reset  Core: ERROR until the fabric side sees the release,
+                                                then served, reading zero until a rail residual is
+                                                driven. Fabric: accepted at the end of the ERROR
+                                                response, and served with the flags as they stand.
 ==============================================  ==========================================================

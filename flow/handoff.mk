@@ -4,6 +4,8 @@
 # ---------------------------------------------------------------------
 
 HANDOFF_DIR     := $(BUILD)/handoff
+# Release 1.2's top is the ECO on release 1.1's routed top
+HANDOFF_TOP     := $(ECO_DIR)
 HANDOFF_WORK    := $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
@@ -34,8 +36,8 @@ handoff: $(HANDOFF_FILES) test-check-handoff
 $(HANDOFF_DIR)/ftc_group.gds: $(GROUP_FINAL).gds
 	mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF_DIR)/ftc_top.gds: $(TOP_DIR)/final.odb
-	mkdir -p $(@D) && cp $(TOP_DIR)/final.gds $@
+$(HANDOFF_DIR)/ftc_top.gds: $(HANDOFF_TOP)/final.odb
+	mkdir -p $(@D) && cp $(HANDOFF_TOP)/final.gds $@
 
 # The abstract and timing views that the top was built and signed off with
 $(HANDOFF_DIR)/ftc_group.lef: $(GROUP_VIEW_LEF)
@@ -58,13 +60,13 @@ $(HANDOFF_DIR)/ftc_group.v $(HANDOFF_DIR)/ftc_group_lvs.v $(HANDOFF_GROUP_SPEF) 
 	$(call pnr_stage,flow/common/handoff_views.tcl,$(HANDOFF_WORK)/logs/ftc_group_views.log,\
 	  VIEW_CORNERS='$(HANDOFF_CORNERS)' STAGE_IN=$(GROUP_FINAL).odb STAGE_OUT=$(HANDOFF_DIR)/ftc_group)
 
-$(HANDOFF_WORK)/ftc_top_views.sha: $(TOP_DIR)/final.odb flow/common/handoff_views.tcl FORCE
+$(HANDOFF_WORK)/ftc_top_views.sha: $(HANDOFF_TOP)/final.odb flow/common/handoff_views.tcl FORCE
 	$(call stamp,$(THREADS) $(HANDOFF_CORNERS))
 
 $(HANDOFF_DIR)/ftc_top.v $(HANDOFF_DIR)/ftc_top_lvs.v $(HANDOFF_TOP_SPEF) &: \
     $(HANDOFF_WORK)/ftc_top_views.sha
 	$(call pnr_stage,flow/common/handoff_views.tcl,$(HANDOFF_WORK)/logs/ftc_top_views.log,\
-	  VIEW_CORNERS='$(HANDOFF_CORNERS)' STAGE_IN=$(TOP_DIR)/final.odb STAGE_OUT=$(HANDOFF_DIR)/ftc_top)
+	  VIEW_CORNERS='$(HANDOFF_CORNERS)' STAGE_IN=$(HANDOFF_TOP)/final.odb STAGE_OUT=$(HANDOFF_DIR)/ftc_top)
 
 # =====================================================================
 # Top abstract and timing views
@@ -76,17 +78,17 @@ $(HANDOFF_WORK)/ftc_top.views.sdc: $(TOP_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_WORK)/ftc_top_abstract.sha: $(TOP_DIR)/final.odb $(HANDOFF_TOP_SPEF) $(HANDOFF_WORK)/ftc_top.views.sdc \
+$(HANDOFF_WORK)/ftc_top_abstract.sha: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP_SPEF) $(HANDOFF_WORK)/ftc_top.views.sdc \
     $(TOP_GROUP_LIBS) flow/top/abstract.tcl flow/common/load.tcl $(PNR_HOOKS) FORCE
 	$(call stamp,$(THREADS))
 
 HANDOFF_TOP_ENV = FLOW_LEVEL=ftc_top FLOW_SDC=$(HANDOFF_WORK)/ftc_top.views.sdc \
                   EXTRA_LIBS_SLOW=$(TOP_GROUP_LIB_SLOW) EXTRA_LIBS_TYP=$(TOP_GROUP_LIB_TYP) \
-                  EXTRA_LIBS_FAST=$(TOP_GROUP_LIB_FAST) STAGE_IN=$(TOP_DIR)/final.odb \
+                  EXTRA_LIBS_FAST=$(TOP_GROUP_LIB_FAST) STAGE_IN=$(HANDOFF_TOP)/final.odb \
                   STAGE_OUT=$(HANDOFF_DIR)/ftc_top
 
 CHECK_TOP_ABSTRACT = $(CHECK_HANDOFF) abstract --netlist $(HANDOFF_DIR)/ftc_top.v \
-                     --settings flow/top/settings.tcl --def $(TOP_DIR)/final.def
+                     --settings flow/top/settings.tcl --def $(HANDOFF_TOP)/final.def
 
 $(HANDOFF_DIR)/ftc_top.lef $(HANDOFF_DIR)/ftc_top_slow.lib &: $(HANDOFF_WORK)/ftc_top_abstract.sha \
     $(HANDOFF_DIR)/ftc_top.v scripts/check_handoff.py
@@ -103,9 +105,9 @@ $(HANDOFF_DIR)/ftc_top_%.lib: $(HANDOFF_WORK)/ftc_top_abstract.sha
 # =====================================================================
 # Taken from the clock report of the top's final stage, which times the
 # extracted layout at every corner
-$(HANDOFF_TAPS): $(TOP_DIR)/final.odb scripts/check_handoff.py
+$(HANDOFF_TAPS): $(HANDOFF_TOP)/final.odb scripts/check_handoff.py
 	mkdir -p $(HANDOFF_WORK)
-	$(CHECK_HANDOFF) taps --out $(HANDOFF_WORK)/ftc_top_taps.rpt $(TOP_DIR)/reports/final_clock.rpt
+	$(CHECK_HANDOFF) taps --out $(HANDOFF_WORK)/ftc_top_taps.rpt $(HANDOFF_TOP)/reports/final_clock.rpt
 	cp $(HANDOFF_WORK)/ftc_top_taps.rpt $@
 
 # =====================================================================
@@ -116,9 +118,9 @@ $(HANDOFF_TAPS): $(TOP_DIR)/final.odb scripts/check_handoff.py
 # an insertion delay of 5.3 ns and a clock report cut short must each fail
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 CASE_LEF      := $(HANDOFF_DIR)/ftc_top.lef
-CASE_CLOCK    := $(TOP_DIR)/reports/final_clock.rpt
+CASE_CLOCK    := $(HANDOFF_TOP)/reports/final_clock.rpt
 
-test-check-handoff: $(CASE_LEF) $(HANDOFF_DIR)/ftc_top.v $(TOP_DIR)/final.odb scripts/check_handoff.py
+test-check-handoff: $(CASE_LEF) $(HANDOFF_DIR)/ftc_top.v $(HANDOFF_TOP)/final.odb scripts/check_handoff.py
 	@mkdir -p $(HANDOFF_CASES)
 	sed '/^  PIN adc_data\[0\]$$/,/^  END adc_data\[0\]$$/s/^      LAYER Metal2 ;/      LAYER Metal4 ;/' \
 	  $(CASE_LEF) > $(HANDOFF_CASES)/pin_layer.lef

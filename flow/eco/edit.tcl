@@ -1,0 +1,562 @@
+# ---------------------------------------------------------------------
+# edit.tcl
+# Netlist edits, scan and placement of the functional ECO
+# ---------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source flow/top/settings.tcl
+source flow/top/corners.tcl
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+source flow/eco/settings.tcl
+
+# Every cell of the release with its placement status, and the nets whose
+# wires the ECO must redo
+set kept_status [dict create]
+foreach inst [$block getInsts] {
+  dict set kept_status [$inst getName] [$inst getPlacementStatus]
+}
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] 1
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The release's route capacity, so that its global routes fit again. The
+# release's routes already overflow some gcell edges in the strips, which
+# its detailed routing resolved, so the session accepts overflow.
+source flow/top/route_capacity.tcl
+global_route -start_incremental -allow_congestion
+
+# =====================================================================
+# Netlist edits
+# =====================================================================
+# New registers become their scan twins and keep their names. New gates
+# take the prefix eco_, since synthesis numbers them afresh.
+set new_insts  [dict create]
+set requests   {}
+set changed    {}
+proc eco_cell {name master} {
+  global db block new_insts
+  set twin [$db findMaster [regsub {^sg13g2_df} $master sg13g2_sdf]]
+  if {[string match sg13g2_df* $master] && $twin ne "NULL"} {
+    set cell [odb::dbInst_create $block $twin $name]
+  } elseif {[regexp {^sg13g2_(s?df|s?lgcp)} $master]} {
+    set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+  } else {
+    set cell [odb::dbInst_create $block [$db findMaster $master] "eco[string trimright $name _]"]
+  }
+  if {$cell eq "NULL"} {
+    error "eco: can't create $name ($master)"
+  }
+  dict set new_insts $name $cell
+}
+proc eco_pin {name pin args} {
+  global requests
+  lappend requests [list $name $pin $args]
+}
+proc eco_input {name pin args} {
+  global changed
+  lappend changed [list $name $pin $args]
+}
+source $::env(ECO_EDITS)
+puts "eco: [dict size $new_insts] new cells, [llength $changed] changed register inputs"
+
+# A reference of the edit list to a net of the routed top
+proc source_net {reference} {
+  global block
+  lassign $reference kind first second
+  switch $kind {
+    new {
+      set net [$block findNet "eco_$first"]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "eco_$first"]
+      }
+      return $net
+    }
+    old {
+      set inst [$block findInst $first]
+      if {$inst eq "NULL"} {
+        error "eco: the release's $first is not in the routed top"
+      }
+      set net [[$inst findITerm $second] getNet]
+      if {$net eq "NULL"} {
+        error "eco: $first/$second has no net in the routed top"
+      }
+      return $net
+    }
+    port {
+      return [[$block findBTerm $first] getNet]
+    }
+  }
+  error "eco: unknown reference $reference"
+}
+
+# =====================================================================
+# First positions
+# =====================================================================
+# Each new cell starts at the median of the kept cells that it connects
+# to: the drivers of the release's nets that it reads (nets of up to 16
+# loads, so that the clock, resets and scan enable do not pull) and the
+# registers whose inputs it now drives, counted three times. A cell that
+# connects to new cells alone takes the median of those, found in a few
+# rounds.
+set anchors [dict create]
+set links   [dict create]
+proc add_anchor {name x y} {
+  global anchors
+  dict lappend anchors $name [list $x $y]
+}
+foreach request $requests {
+  lassign $request name pin reference
+  if {[lindex $reference 0] eq "new"} {
+    dict lappend links [lindex $reference 1] $name
+    continue
+  }
+  set net [source_net $reference]
+  if {[llength [$net getITerms]] > 17} continue
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    add_anchor $name {*}[centre $driver]
+  }
+}
+foreach change $changed {
+  lassign $change name pin reference
+  if {[lindex $reference 0] eq "new"} {
+    set register [$block findInst $name]
+    set driver_name [lindex $reference 1]
+    foreach request $requests {
+      lassign $request cell request_pin request_reference
+      if {$request_reference eq [list new $driver_name]} {
+        foreach weight {1 2 3} {
+          add_anchor $cell {*}[centre $register]
+        }
+      }
+    }
+  }
+}
+
+set position [dict create]
+set all_anchors [concat {*}[dict values $anchors]]
+set mean_x [expr {[::tcl::mathop::+ {*}[lmap point $all_anchors {lindex $point 0}]] / [llength $all_anchors]}]
+set mean_y [expr {[::tcl::mathop::+ {*}[lmap point $all_anchors {lindex $point 1}]] / [llength $all_anchors]}]
+dict for {name cell} $new_insts {
+  dict set position $name [list $mean_x $mean_y]
+}
+# The median rather than the mean, so that a far input, such as a result
+# from the south strip, does not pull a cell onto the array
+proc median {values} {
+  set values [lsort -real $values]
+  set count [llength $values]
+  if {$count % 2} {
+    return [lindex $values [expr {$count / 2}]]
+  }
+  expr {([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}
+}
+
+set neighbours [dict create]
+dict for {net members} $links {
+  foreach name $members {
+    foreach other $members {
+      if {$other ne $name} {
+        dict lappend neighbours $name $other
+      }
+    }
+  }
+}
+for {set round 0} {$round < 40} {incr round} {
+  set next [dict create]
+  dict for {name cell} $new_insts {
+    set points {}
+    if {[dict exists $anchors $name]} {
+      dict set next $name [list [median [lmap point [dict get $anchors $name] {lindex $point 0}]] \
+        [median [lmap point [dict get $anchors $name] {lindex $point 1}]]]
+      continue
+    }
+    if {[dict exists $neighbours $name]} {
+      foreach other [dict get $neighbours $name] {
+        lappend points [dict get $position $other]
+      }
+    }
+    if {[llength $points] == 0} {
+      dict set next $name [dict get $position $name]
+      continue
+    }
+    dict set next $name [list [median [lmap point $points {lindex $point 0}]] \
+      [median [lmap point $points {lindex $point 1}]]]
+  }
+  set position $next
+}
+
+# The array and the SRAM have no rows, so each first position moves to
+# the nearest row
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}]]
+}
+dict for {name point} $position {
+  lassign $point x y
+  set best_distance inf
+  foreach row $rows {
+    lassign $row row_x0 row_y row_x1
+    set row_x [expr {min(max($x, $row_x0), $row_x1 - 5.0)}]
+    set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $row_x $row_y]
+    }
+  }
+  dict set position $name $best
+}
+
+# =====================================================================
+# Connections
+# =====================================================================
+# A net that reaches its loads through a buffer tree, such as the clock,
+# a reset or the scan enable, is taken from the copy whose driver lies
+# nearest the new cell, among those that drive other cells than buffers.
+# For the clock that is the nearest leaf buffer.
+proc nearest_copy {net x y} {
+  global clock_tree_cells
+  set best $net
+  set best_distance inf
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set current [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    set leaf 0
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        set output [[$load findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {![[$load getMaster] isBlock] && ![string match sg13g2_*lgcp* $master]} {
+        set leaf 1
+      }
+    }
+    set driver [driver_of $current]
+    if {!$leaf || $driver eq "NULL"} continue
+    lassign [centre $driver] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $current
+    }
+  }
+  return $best
+}
+
+set clock_leaf NULL
+set kept_loads [dict create]
+foreach request $requests {
+  lassign $request name pin reference
+  set cell [dict get $new_insts $name]
+  set net [source_net $reference]
+  if {[lindex $reference 0] ne "new"} {
+    set net [nearest_copy $net {*}[dict get $position $name]]
+  }
+  if {[lindex $reference 0] eq "port" && [lindex $reference 1] eq $htree_clock} {
+    set clock_leaf $net
+  } elseif {[lindex $reference 0] ne "new"} {
+    dict lappend kept_loads [$net getName] [list $name $pin]
+    continue
+  }
+  [$cell findITerm $pin] connect $net
+  touch $net
+}
+
+# A kept net whose new loads are many or far from its driver reaches them
+# through one new buffer beside the driver, so that the kept net gains a
+# single short branch and the repair may work on the new net alone
+set split_buffer [$db findMaster $eco_split_buffer]
+set splits 0
+dict for {net_name loads} $kept_loads {
+  set net [$block findNet $net_name]
+  set driver [driver_of $net]
+  set reach 0.0
+  if {$driver ne "NULL" && [[$driver getMaster] isBlock]} {
+    set driver NULL
+  }
+  if {$driver ne "NULL"} {
+    lassign [centre $driver] driver_x driver_y
+    foreach load $loads {
+      lassign [dict get $position [lindex $load 0]] x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+  }
+  if {$driver ne "NULL" && ([llength $loads] >= $eco_split_loads || $reach > $eco_split_reach)} {
+    set name "eco_split_$splits"
+    set buffer [odb::dbInst_create $block $split_buffer $name]
+    dict set new_insts $name $buffer
+    dict set position $name [list $driver_x $driver_y]
+    [$buffer findITerm A] connect $net
+    touch $net
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm X] connect $net
+    incr splits
+  }
+  foreach load $loads {
+    lassign $load name pin
+    [[dict get $new_insts $name] findITerm $pin] connect $net
+  }
+  touch $net
+}
+puts "eco: $splits kept nets reach their new loads through a new buffer"
+
+# Scan enables of the new flops, whose scan data the stitching gives
+set scan_enable [[$block findBTerm scan_en] getNet]
+dict for {name cell} $new_insts {
+  set enable [$cell findITerm SCE]
+  if {$enable ne "NULL" && [$enable getNet] eq "NULL"} {
+    set net [nearest_copy $scan_enable {*}[dict get $position $name]]
+    $enable connect $net
+    touch $net
+  }
+}
+
+# Changed register inputs leave their old cones
+set dropped {}
+foreach change $changed {
+  lassign $change name pin reference
+  set iterm [[$block findInst $name] findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [source_net $reference]
+  touch $old
+  touch [source_net $reference]
+  lappend dropped $old
+}
+
+# Cells that now drive nothing go, back through their inputs
+set removed {}
+while {[llength $dropped]} {
+  set net [lindex $dropped end]
+  set dropped [lrange $dropped 0 end-1]
+  if {[llength [$net getBTerms]]} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [[$driver getMaster] isBlock] \
+      || [regexp {^sg13g2_(s?df|dl|s?lgcp)} [[$driver getMaster] getName]]} continue
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {[$iterm isInputSignal] && $input ne "NULL" && ![$input isSpecial]} {
+      lappend dropped $input
+      touch $input
+    }
+  }
+  lappend removed "[$driver getName] [[$driver getMaster] getName]"
+  odb::dbInst_destroy $driver
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+}
+puts "eco: [llength $removed] cells of the old cones removed"
+
+# =====================================================================
+# Scan chain
+# =====================================================================
+# The new flops join the top's core chain at the link nearest them, in
+# the order of a path from the link's first register to its last
+proc chain_flops {chain} {
+  global block
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    set next NULL
+    set buffer NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set next [$iterm getInst]
+      } elseif {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$next ne "NULL"} {
+      lappend flops $next
+      set net [[$next findITerm Q] getNet]
+    } elseif {$buffer ne "NULL"} {
+      set net [[$buffer findITerm X] getNet]
+    } else {
+      break
+    }
+  }
+  return $flops
+}
+
+set new_flops {}
+dict for {name cell} $new_insts {
+  if {[$cell findITerm SCD] ne "NULL"} {
+    lappend new_flops [list $name [lindex [dict get $position $name] 0]]
+  }
+}
+set new_flops [lmap entry [lsort -real -index 1 $new_flops] {lindex $entry 0}]
+set flops_x [expr {[::tcl::mathop::+ {*}[lmap name $new_flops {lindex [dict get $position $name] 0}]] / [llength $new_flops]}]
+set flops_y [expr {[::tcl::mathop::+ {*}[lmap name $new_flops {lindex [dict get $position $name] 1}]] / [llength $new_flops]}]
+
+set best_distance inf
+foreach chain $eco_scan_chains {
+  set flops [chain_flops $chain]
+  for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+    lassign [centre [lindex $flops $index]] x0 y0
+    lassign [centre [lindex $flops [expr {$index + 1}]]] x1 y1
+    set distance [expr {abs(($x0 + $x1) / 2 - $flops_x) + abs(($y0 + $y1) / 2 - $flops_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set link [list $chain [lindex $flops $index] [lindex $flops [expr {$index + 1}]]]
+    }
+  }
+}
+lassign $link scan_chain scan_from scan_to
+set previous [[$scan_from findITerm Q] getNet]
+foreach name $new_flops {
+  set cell [dict get $new_insts $name]
+  [$cell findITerm SCD] connect $previous
+  touch $previous
+  set previous [[$cell findITerm Q] getNet]
+}
+set scan_data [$scan_to findITerm SCD]
+touch [$scan_data getNet]
+$scan_data disconnect
+$scan_data connect $previous
+touch $previous
+puts [format "eco: %d flops join chain %d between %s and %s" [llength $new_flops] $scan_chain \
+  [$scan_from getName] [$scan_to getName]]
+
+# =====================================================================
+# Placement
+# =====================================================================
+# Fill cells go from the rows around each new cell, every kept cell is
+# locked where it stands, and the new cells are legalized from their
+# first positions
+set reach [expr {round($eco_fill_reach * $dbu)}]
+set spots [dict create]
+dict for {name cell} $new_insts {
+  lassign [dict get $position $name] x y
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  dict lappend spots "[expr {$x / $reach}] [expr {$y / $reach}]" [list $x $y]
+}
+set fill_removed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isFiller] && ![string match $eco_decap_cells [$master getName]]} continue
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $reach}]
+  set row    [expr {[$box yMin] / $reach}]
+  set near 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+      if {![dict exists $spots $key]} continue
+      foreach spot [dict get $spots $key] {
+        lassign $spot x y
+        if {[$box xMax] >= $x - $reach && [$box xMin] <= $x + $reach && \
+            [$box yMax] >= $y - $reach && [$box yMin] <= $y + $reach} {
+          set near 1
+        }
+      }
+    }
+  }
+  if {$near} {
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+puts "eco: $fill_removed fill cells removed around the new cells"
+
+proc lock_kept {} {
+  global block new_insts kept_status
+  foreach inst [$block getInsts] {
+    if {[dict exists $kept_status [$inst getName]] && ![dict exists $new_insts [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+proc unlock_kept {} {
+  global block kept_status
+  foreach inst [$block getInsts] {
+    if {[dict exists $kept_status [$inst getName]]} {
+      $inst setPlacementStatus [dict get $kept_status [$inst getName]]
+    }
+  }
+}
+
+lock_kept
+dict for {name cell} $new_insts {
+  lassign [dict get $position $name] x y
+  $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $cell setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+check_placement
+
+global_route -end_incremental -allow_congestion
+unlock_kept
+
+# Chains as they now stand, for the scan shift simulation
+set report {}
+foreach {number clock} $scan_chains {
+  set flops [chain_flops $number]
+  lappend report [format "chain %2d  %-10s %5d flops  scan_in\[%d\] -> %s ... %s -> scan_out\[%d\]" \
+    $number $clock [llength $flops] $number [[lindex $flops 0] getName] [[lindex $flops end] getName] $number]
+}
+set channel [open $reports/scan_chains.rpt w]
+puts $channel [join $report "\n"]
+close $channel
+puts [join $report "\n"]
+
+# =====================================================================
+# Database and state
+# =====================================================================
+# The routing stage takes the kept cells, the nets to route again and the
+# clock leaf from here
+set channel [open $::env(STAGE_OUT).state.tcl w]
+puts $channel [list set kept_status $kept_status]
+puts $channel [list set touched $touched]
+puts $channel [list set clock_leaf_name [$clock_leaf getName]]
+puts $channel [list set removed $removed]
+puts $channel [list set fill_removed $fill_removed]
+puts $channel [list set scan_link [list $scan_chain [$scan_from getName] [$scan_to getName] [llength $new_flops]]]
+puts $channel [list set new_names [lmap cell [dict values $new_insts] {$cell getName}]]
+close $channel
+
+source flow/common/save.tcl
