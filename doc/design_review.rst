@@ -277,3 +277,60 @@ below gives the failing case, its severity, the fix and what covers it.
        whole in the north strip, which the area calls for.
      - Global-route overflow over the partitions (runs K2 to K4), the bench's
        ``RESULT`` reads of all 16 tracks in ``workload`` and ``monitor``
+
+4 Review of the rail-flag ECO
+=============================
+
+The functional ECO of release 1.2 (specification 7.1 and 15) was reviewed
+against its register semantics, clocking, placement and budgets. Each
+finding below gives the failing case, its severity, the fix and what covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - A first draft returned the flags as they stood in the access's first
+       cycle. The flags are in the core domain, which takes the request two
+       to three core cycles after the fabric raises it, so a residual at +511
+       one core cycle after the address phase could read as set where the
+       rule says clear, and no bit-exact model could predict a set near a read
+       or a clear. A clear that wins over a set cannot be seen at the ports.
+     - serious
+     - A read samples and a write clears in the core cycle that takes the
+       synchronized request. A set between the transfer's acceptance and its
+       end may or may not be seen or survive a clear, and the model and bench
+       accept either outcome there. A set wins over a clear in one cycle
+       (interface 3 and 4).
+     - The patched bench's ``rail`` case (reads and clears during rail
+       traffic, window sweeps on both edges); ``make eco-rail-check``, whose
+       assertion on the flag register fails a copy in which the clear wins
+   * - R18
+     - Sixteen flag flip-flops wired straight to the nearest leaf buffer add
+       16 clock pins and their wire to a leaf balanced for its own cluster, so
+       every register on that leaf clocks later, and an endpoint whose hold
+       was repaired to a few picoseconds can fail at the fast corner.
+     - medium
+     - One ``ftc_clock_gate`` for the 16 flags hangs on the nearest leaf, so
+       the leaf gains one load. The gate and flops are listed in the frozen
+       clock-tree comparison, and the data inputs of every register on that
+       leaf are open to hold repair.
+     - Sign-off hold at the fast corner on the ECO top, the skew and tap
+       figures before and after (runs/eco.rst)
+   * - R19
+     - The routed top has fill in every free site, so with every other cell
+       locked the new cells cannot be legalized, and a repair that upsizes a
+       kept driver overlaps its locked neighbour.
+     - serious
+     - Fill is removed from the rows around the new cells' first positions,
+       only new cells are placed, every kept cell is locked and marked
+       dont-touch through the repairs, which add new buffers only, and the
+       rows are filled again before the final routing.
+     - The frozen comparison's placement item and the ECO goal of no moved
+       cell (runs/eco.rst)

@@ -310,6 +310,24 @@ bank's value. The read returns the result register as it stood in the first
 cycle. Only this 19-bit value and its 3-bit select cross the partition array
 between the strips.
 
+7.1 Rail flags
+-------------
+
+Release 1.2 adds one sticky flag per track, readable and cleared by ones in
+``RAIL`` (interface, section 3). Flag t is set in the cycle after a residual of
+track t is driven on ``res_data`` with ``res_valid`` high and equals -512 or +511,
+so a residual that lies exactly at a rail without clipping sets it too. The
+compare reads the top's output registers, and the 16 flags stand beside the
+register file in the north strip, so nothing of the change crosses the
+partition array. In each core cycle a flag takes its old value, less the
+clear of a ``RAIL`` write in that cycle, or with a set of that cycle, so a set
+wins over a clear. The flags take their clock through one ``ftc_clock_gate``,
+enabled by any set or clear, and are reset by the core reset alone. A read
+samples them, and a write clears them, in the core cycle in which the
+register file takes the synchronized request, which lies two to three core
+cycles after the fabric side raises it. The flags were added to release 1.1's
+routed top by a functional ECO (section 15).
+
 8 Clocks, resets and crossings
 ==============================
 
@@ -396,8 +414,10 @@ stage. Inside a group it selects ``scan_rst_n``, which the top drives from the
 data therefore never reaches a reset.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``ftc_clock_gate``, with the test
-enable on ``scan_en``. They gate the far coefficients and the monitors'
-accumulators, and never the write history.
+enable on ``scan_en``. They gate the far coefficients, the monitors'
+accumulators and the rail flags, and never the write history. The rail flags
+of release 1.2 join top core chain 10, which is 16 flip-flops longer than in
+release 1.1.
 
 10 Memories
 ===========
@@ -619,5 +639,9 @@ Release  Change                                          Reason
          and a registered result select in each bank     wires would cross the array to the register file,
          (section 7); a ``RESULT`` read takes one more   where the free-monitor trial of run H9 already
          core cycle                                      overflowed. The select leaves 22.
+1.2      Rail flags in ``RAIL`` (section 7.1), added as   A functional change asked for after release 1.1's
+         a functional ECO on release 1.1's routed top;   sign-off. The release's RTL and bench stay frozen
+         the RTL, model and bench changes are patches    so that its routed top rebuilds exactly; review
+         applied to a copy                               findings R17 to R19 (design review, section 4).
 =======  ==============================================  ==================================================
 

@@ -121,7 +121,7 @@ proc source_net {reference} {
 # Each new cell starts at the median of the kept cells that it connects
 # to: the drivers of the release's nets that it reads (nets of up to 16
 # loads, so that the clock, resets and scan enable do not pull) and the
-# registers whose inputs it now drives, counted three times. A cell that
+# changed registers whose cones it lies in, counted three times. A cell that
 # connects to new cells alone takes the median of those, found in a few
 # rounds.
 set anchors [dict create]
@@ -143,18 +143,37 @@ foreach request $requests {
     add_anchor $name {*}[centre $driver]
   }
 }
+# Every new cell of a changed register's cone counts that register, so
+# that the cone gathers beside it as the old one did
+set drives [dict create]
+set reads  [dict create]
+foreach request $requests {
+  lassign $request name pin reference
+  if {[lindex $reference 0] ne "new"} continue
+  if {[[[dict get $new_insts $name] findITerm $pin] isOutputSignal]} {
+    dict set drives [lindex $reference 1] $name
+  } else {
+    dict lappend reads $name [lindex $reference 1]
+  }
+}
 foreach change $changed {
   lassign $change name pin reference
-  if {[lindex $reference 0] eq "new"} {
-    set register [$block findInst $name]
-    set driver_name [lindex $reference 1]
-    foreach request $requests {
-      lassign $request cell request_pin request_reference
-      if {$request_reference eq [list new $driver_name]} {
-        foreach weight {1 2 3} {
-          add_anchor $cell {*}[centre $register]
-        }
-      }
+  if {[lindex $reference 0] ne "new"} continue
+  set register [$block findInst $name]
+  set pending [list [lindex $reference 1]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {![dict exists $drives $net]} continue
+    set cell [dict get $drives $net]
+    if {[dict exists $seen $cell]} continue
+    dict set seen $cell 1
+    foreach weight {1 2 3} {
+      add_anchor $cell {*}[centre $register]
+    }
+    if {[dict exists $reads $cell]} {
+      lappend pending {*}[dict get $reads $cell]
     }
   }
 }
@@ -237,10 +256,13 @@ dict for {name point} $position {
 # =====================================================================
 # Connections
 # =====================================================================
-# A net that reaches its loads through a buffer tree, such as the clock,
-# a reset or the scan enable, is taken from the copy whose driver lies
-# nearest the new cell, among those that drive other cells than buffers.
-# For the clock that is the nearest leaf buffer.
+# A net of over 16 loads that reaches them through a buffer tree, such as
+# the clock, a reset or the scan enable, is taken from the copy whose
+# driver lies nearest the new cell, among those that drive registers. For
+# the clock that is the nearest leaf buffer: a trunk net that drives only
+# buffers, antenna diodes and clock gates gave the new gate a clock 1.1 ns
+# early in a trial. Other nets are taken at their driver, since a copy at
+# the end of a repair chain can arrive over 2 ns later.
 proc nearest_copy {net x y} {
   global clock_tree_cells
   set best $net
@@ -262,7 +284,7 @@ proc nearest_copy {net x y} {
         if {$output ne "NULL"} {
           lappend pending $output
         }
-      } elseif {![[$load getMaster] isBlock] && ![string match sg13g2_*lgcp* $master]} {
+      } elseif {[regexp {^sg13g2_s?df} $master]} {
         set leaf 1
       }
     }
@@ -284,7 +306,7 @@ foreach request $requests {
   lassign $request name pin reference
   set cell [dict get $new_insts $name]
   set net [source_net $reference]
-  if {[lindex $reference 0] ne "new"} {
+  if {[lindex $reference 0] ne "new" && [llength [$net getITerms]] > 17} {
     set net [nearest_copy $net {*}[dict get $position $name]]
   }
   if {[lindex $reference 0] eq "port" && [lindex $reference 1] eq $htree_clock} {

@@ -12,7 +12,8 @@ set eco_decap_cells  sg13g2_decap_*
 set eco_scan_chains  {8 9 10}
 
 # New loads of a kept net hang on one new buffer beside its driver when
-# there are this many or one lies this far away
+# there are this many or one lies this far away, which keeps long new
+# branches off the kept nets and out of the crowded middle of the strip
 set eco_split_buffer sg13g2_buf_2
 set eco_split_loads  4
 set eco_split_reach  1000.0
