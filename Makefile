@@ -311,7 +311,8 @@ OWN_TOP_DB         ?= $(TOP_DIR)/final.odb
 OWN_TOP_DEF        ?= $(basename $(OWN_TOP_DB)).def
 OWN_TOP_GDS        ?= $(basename $(OWN_TOP_DB)).gds
 OWN_GROUP_FINAL    ?= $(GROUP_FINAL)
-OWN_CHECK           = python3 scripts/own_checks.py --pending signoff/pending
+OWN_PENDING        ?= signoff/pending
+OWN_CHECK           = python3 scripts/own_checks.py --pending $(OWN_PENDING)
 OWN_LEFS           := --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(SRAM_LEF)
 
 FLAT_TOP_NETLIST   := $(OWN_DIR)/ftc_top/final.v
@@ -330,12 +331,14 @@ OWN_CHECKS := own-flat-timing own-port-budgets own-taps own-insertion-delay own-
 .PHONY: signoff power-average own-checks $(OWN_CHECKS)
 
 # The partition, release 1.1's top and the ECO top by the sign-off
-# command, then the own checks and the simulations on the routed netlists
-# of both tops, and the whole-run power, each run whatever the one before
-# gave. The sign-off runs stand on lines of their own, so that make -n,
-# which runs every line that calls make, does not start them.
+# command, side by side at THREADS each, with their logs in the build
+# folder, then the own checks and the simulations on the routed netlists
+# of both tops, the flag register assertion and the whole-run power, each
+# run whatever the one before gave. The sign-off runs stand on lines of
+# their own, so that make -n, which runs every line that calls make, does
+# not start them.
 SIGNOFF_MISSES := $(BUILD)/signoff.misses
-ECO_OWN        := OWN_DIR=$(BUILD)/own_eco OWN_TOP_DB=$(BUILD)/eco/final.odb
+ECO_OWN        := OWN_DIR=$(BUILD)/own_eco OWN_TOP_DB=$(BUILD)/eco/final.odb OWN_PENDING=$(BUILD)/own_eco/pending
 ECO_SIM        := SIM_TOP_RPT=$(BUILD)/eco/reports/scan_chains.rpt SIM_DESIGN=eco/design.json
 
 # After a change that moves the main figures, SIGNOFF_RECORD=--record
@@ -344,10 +347,15 @@ SIGNOFF_RECORD ?=
 
 signoff: group-views top-final eco-final
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_MISSES) && touch $(SIGNOFF_MISSES)
-	$(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) $(SIGNOFF_RECORD) || echo ftc_group >> $(SIGNOFF_MISSES)
-	$(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) $(SIGNOFF_RECORD) || echo ftc_top >> $(SIGNOFF_MISSES)
-	$(SIGNOFF) run signoff/ftc_top_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) || echo ftc_top_eco >> $(SIGNOFF_MISSES)
+	{ $(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_ftc_group.log 2>&1 \
+	    || echo ftc_group >> $(SIGNOFF_MISSES); } & \
+	{ $(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_ftc_top.log 2>&1 \
+	    || echo ftc_top >> $(SIGNOFF_MISSES); } & \
+	{ $(SIGNOFF) run signoff/ftc_top_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_ftc_top_eco.log 2>&1 \
+	    || echo ftc_top_eco >> $(SIGNOFF_MISSES); } & \
+	wait; tail -n 3 $(BUILD)/signoff_ftc_group.log $(BUILD)/signoff_ftc_top.log $(BUILD)/signoff_ftc_top_eco.log
 	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_MISSES)
+	mkdir -p $(BUILD)/own_eco && sed -n 's/^eco_//p' signoff/pending > $(BUILD)/own_eco/pending
 	$(MAKE) --no-print-directory own-checks $(ECO_OWN) || echo own-checks-eco >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory simulations SIM_GROUP=$(GROUP_FINAL).v SIM_TOP=$(FLAT_TOP_NETLIST) \
 	  SIM_DIR=$(BUILD)/simulation_final || echo simulations >> $(SIGNOFF_MISSES)
@@ -426,7 +434,7 @@ own-clock-slew: $(FLAT_ALL) scripts/own_checks.py
 # The placed levels' floorplan checks on the routed layouts. Their open
 # items stand in signoff/pending with the prefix routed_, so that the
 # placed and the routed checks keep rows of their own.
-$(OWN_DIR)/floorplan/pending: signoff/pending
+$(OWN_DIR)/floorplan/pending: $(OWN_PENDING)
 	mkdir -p $(@D)
 	sed -n 's/^routed_//p' $< > $@
 

@@ -345,13 +345,15 @@ margin.
 
 The block has full scan, with every flip-flop of both levels in one of 12
 chains. The SRAM contents are in no chain. The chains are given in the table
-below, with their lengths from the scan reports of both levels in F7.
+below, with their lengths from the scan reports of both levels in F7 and,
+for chain 10, of the ECO of release 1.2 (F8), which adds the 16 rail flags.
 
 ===========  ==========  ==============  ==========================================  ======
 Chains       Clock       Flip-flops      Registers                                   Run
 ===========  ==========  ==============  ==========================================  ======
 0 to 7       core_clk    1,884 each      Partitions, ``u_group<g>`` chain c is 2g+c  F7
-8 to 10      core_clk    773 each        Top's core registers                        F7
+8 and 9      core_clk    773 each        Top's core registers                        F7
+10           core_clk    789             Top's core registers and the rail flags     F8
 11           fabric_clk  89              AHB-Lite slave and fabric side              F7
 ===========  ==========  ==============  ==========================================  ======
 
@@ -371,7 +373,10 @@ a 16-bit byte address and 32-bit data. Only word transfers are served. Other
 sizes and unaligned addresses get the two-cycle ERROR response, and
 ``ahb_hreadyout`` stays low while the fabric side is in reset. The register
 map, the refused accesses and the transfers are given in the interface
-specification (Callandera-FTC interface, sections 3 and 4).
+specification (Callandera-FTC interface, sections 3 and 4). Release 1.2 adds
+``RAIL`` at byte address 0x0018, one sticky flag per track that a residual
+at -512 or +511 sets and a write of ones clears, which was unmapped (ERROR)
+in release 1.1.
 
 9 Metal fill and density
 ========================

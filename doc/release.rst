@@ -27,10 +27,53 @@ H-tree. Its function and ports are given in the specification
 (Callandera-FTC interface), and its views and integration rules in the
 integration notes (Callandera-FTC integration notes).
 
-2 Release 1.1
+2 Release 1.2
 =============
 
 2.1 Release
+-----------
+
+Release 1.2 is commit ``RELEASE_COMMIT``. Its release run F8 ran
+``make signoff SIGNOFF_RECORD=--record`` and then ``make handoff`` from a
+clean checkout of that commit, with an empty build folder, at four threads.
+Its records are in ``runs/``: the run table, ``eco.rst`` and
+``handoff.rst``.
+
+F8_SUMMARY
+
+2.2 Changes
+-----------
+
+Release 1.2 adds one register, ``RAIL`` (specification 7.1, interface 3), to
+release 1.1's routed top as a functional ECO. The partition and release
+1.1's top are unchanged, and release 1.1's make targets rebuild its routed
+top byte for byte.
+
+- The RTL, model and bench of release 1.1 stay as they were. The changes are
+  patches in ``eco/`` that ``make eco-sources`` applies to a copy, and the
+  rail cases of the bench stand in ``tests/cases/rail.hex``, with the host
+  case's expectation at 0x0018 changed in ``tests/cases/host_eco.hex``.
+- ``make eco`` synthesizes the patched copy with the release's script, lists
+  the changed register inputs by the equivalence check of the two
+  synthesized netlists, pairs the patched gates with the routed release
+  netlist by function, and edits, places, stitches, repairs and routes the
+  release's routed top (``flow/eco/``). The 16 flags join top core chain 10,
+  which grows from 773 to 789 flip-flops, behind one new clock gate on the
+  nearest leaf of the top's tree.
+- ``signoff/ftc_top_eco.toml`` signs off the ECO top with the top's locked
+  limits, a frozen comparison with release 1.1's routed top, and the goals
+  of no moved cell and at most twice the synthesized difference of added
+  cells.
+- ``make signoff`` signs off the partition, release 1.1's top and the ECO
+  top, and runs the own checks and simulations on both tops. ``make
+  handoff`` writes the top's views from the ECO top.
+
+F8_LIMITS
+
+3 Release 1.1
+=============
+
+3.1 Release
 -----------
 
 Release 1.1 is commit ``e632f18``. Its release run F7 ran
@@ -49,7 +92,7 @@ simulations on the routed netlists and the whole-run power. ``make handoff``
 wrote and checked the 25 views of the two levels. CI passed on the same
 commit in 13.1 minutes.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 Release 1.1 closes the top's utilization, which release 1.0 missed, and
@@ -82,7 +125,7 @@ mends the weaknesses that release 1.0 listed. The partition is unchanged.
 - The route stage sums its first global route's overflow by area (over the
   partitions, in the channels, in the SRAM's pin channel and in the strips).
 
-2.3 Measured targets
+3.3 Measured targets
 --------------------
 
 The targets of the specification are met as given in the table below, all
@@ -112,7 +155,7 @@ Power, typical corner, streaming             reported             78.4 mW partit
 Power, typical corner, whole workload run    reported             60.9 mW partition, 287.8 mW block
 ===========================================  ===================  ======================================
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
 The release has the limits below. The integration notes give the chip's
@@ -130,10 +173,10 @@ share of each.
 - Mutants that no legal input sequence can show survive, as the
   verification plan lists them.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 is commit ``3ca2b96``. Its release run F6 ran
@@ -154,7 +197,7 @@ constraints of both modes), with the H-tree's tap report. The views are built
 into ``build/handoff/`` by ``make signoff`` followed by ``make handoff`` and
 are not part of the repository.
 
-3.2 Measured targets
+4.2 Measured targets
 --------------------
 
 The targets of the specification were met as given in the table below, all
@@ -183,7 +226,7 @@ Static IR drop per rail                      3%                   0.136% partiti
 Power, typical corner, bench workload        reported             60.9 mW partition, 285.9 mW block
 ===========================================  ===================  ======================================
 
-3.3 Known limits
+4.3 Known limits
 ----------------
 
 The release has the limits below. The integration notes give the chip's

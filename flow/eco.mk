@@ -57,18 +57,22 @@ $(ECO_SYNTH)/equivalence.pass: $(ECO_SYNTH)/netlist.v
 # Netlist comparison
 # =====================================================================
 # Registers whose inputs changed, by the equivalence check of the two
-# synthesized netlists, then the new cells of their cones
+# synthesized netlists, then the new cells of their cones against the
+# routed top's netlist
 ECO_LEFS := --lef $(STDCELL_LEF) --lef $(SRAM_LEF) --lef $(GROUP_VIEW_LEF)
 
 $(ECO_DIR)/compare/changed.txt: $(SYNTH_DIR)/ftc_top/netlist.v $(ECO_SYNTH)/netlist.v tools/changed_points.py
 	$(call changed_registers,$(@D),$(SYNTH_DIR)/ftc_top/netlist.v,$(ECO_SYNTH)/netlist.v,\
 	  $(SYNTH_DIR)/ftc_top/reference.v.boxes,$@)
 
-$(ECO_DIR)/compare/edits.tcl: $(ECO_DIR)/compare/changed.txt flow/eco/netlist_diff.py $(GROUP_VIEW_LEF) \
-    $(TOP_DIR)/final.odb
+# The routed top's own netlist, whose gates the new cells may read
+$(ECO_DIR)/compare/routed.v: $(TOP_DIR)/final.odb
+	$(call netlist,$<,$@)
+
+$(ECO_DIR)/compare/edits.tcl: $(ECO_DIR)/compare/changed.txt $(ECO_DIR)/compare/routed.v flow/eco/netlist_diff.py \
+    $(GROUP_VIEW_LEF)
 	python3 flow/eco/netlist_diff.py $(ECO_LEFS) --liberty $(STDCELL_LIB_SLOW) \
-	  --release $(SYNTH_DIR)/ftc_top/netlist.v --patched $(ECO_SYNTH)/netlist.v --changed $< \
-	  --routed $(TOP_DIR)/final.def \
+	  --release $(ECO_DIR)/compare/routed.v --patched $(ECO_SYNTH)/netlist.v --changed $< \
 	  --out $@ --report $(@D)/difference.rpt
 
 # =====================================================================

@@ -114,22 +114,49 @@ to_ns   = 44186
 start  = "build/ftc_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal2", "TopVia2"]
+# Removed: the gates of the old cones of the 17 changed register inputs,
+# which drive nothing after the ECO (144 cells, listed by the ECO's cell
+# report). New: the 16 flag flip-flops and their clock gate on one leaf.
 except = [
-  "FILLER_*",           # fill cells taken out of the rows around the new logic and put back after it
-  "u_rail.*",           # the rail flags and their clock gate, new on the clock leaf
+  "_10732_", "_10861_", "_10862_", "_10871_", "_10872_", "_10875_",
+  "_10876_", "_10877_", "_10891_", "_10892_", "_10893_", "_10894_",
+  "_10896_", "_10897_", "_10904_", "_10905_", "_10914_", "_10915_",
+  "_10917_", "_10918_", "_10930_", "_10931_", "_10935_", "_10936_",
+  "_10937_", "_10940_", "_10942_", "_10943_", "_10950_", "_10955_",
+  "_10956_", "_10958_", "_10960_", "_10961_", "_10962_", "_10963_",
+  "_10964_", "_10965_", "_10966_", "_10967_", "_10979_", "_10980_",
+  "_10982_", "_10991_", "_10994_", "_10995_", "_10996_", "_10997_",
+  "_11006_", "_11007_", "_11008_", "_11009_", "_11144_", "_11145_",
+  "_11146_", "_11150_", "_11154_", "_11156_", "_11157_", "_11158_",
+  "_11159_", "_11166_", "_11168_", "_11170_", "_11171_", "_11172_",
+  "_11174_", "_11176_", "_11179_", "_11180_", "_11181_", "_11182_",
+  "_11183_", "_11184_", "_11185_", "_11186_", "_11187_", "_11188_",
+  "_11189_", "_11191_", "_11192_", "_11193_", "_11195_", "_11196_",
+  "_11197_", "_11198_", "_11200_", "_11201_", "_11202_", "_11203_",
+  "_11204_", "_11206_", "_11207_", "_11208_", "_11212_", "_11213_",
+  "_20561_", "_20562_", "_20563_", "_20564_", "load_slew5354", "load_slew6022",
+  "load_slew8512", "load_slew8513", "rebuffer2206", "rebuffer3528", "rebuffer3550", "rebuffer3552",
+  "rebuffer3555", "rebuffer4347", "rebuffer4727", "rebuffer4728", "rebuffer4729", "rebuffer4733",
+  "rebuffer4736", "rebuffer4738", "rebuffer4739", "rebuffer4740", "rebuffer7214", "rebuffer7215",
+  "rebuffer7216", "rebuffer7217", "rebuffer7218", "rebuffer7219", "rebuffer7233", "rebuffer7370",
+  "rebuffer7663", "rebuffer7664", "rebuffer8082", "rebuffer8141", "rebuffer8142", "rebuffer8182",
+  "rebuffer8183", "remap6811", "remap6870", "remap6871", "remap6874", "remap6875",
+  "remap6978", "remap6979", "remap6980", "remap7014", "remap7022", "remap7023",
+  "u_rail.*",
 ]
-reason = "FILLER_*: fill cells are removed from the rows around the new cells, which are placed in the freed sites, and the rows are filled again; u_rail.*: the sixteen new flag flip-flops and their new clock gate join the tree on one leaf"
+reason = "the listed gates formed the old cones of the changed register inputs and drive nothing after the ECO, so they are removed; u_rail.* are the sixteen new flag flip-flops and their new clock gate, which join the clock tree on one leaf"
 
 # ==================================================================
 # ECO goals
 # ==================================================================
 # No kept cell moves. The compare of the two synthesized netlists takes
-# in 362 new cells (the changed cones of 17 register inputs, the 16 flags
-# and their gate), so the layout may add at most twice that.
+# in 355 new cells (the changed cones of 17 register inputs, the rail
+# compares, the 16 flags and their gate), so the layout may add at most
+# twice that.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 724
+max = 710

@@ -121,7 +121,9 @@ proc source_net {reference} {
 # Each new cell starts at the median of the kept cells that it connects
 # to: the drivers of the release's nets that it reads (nets of up to 16
 # loads, so that the clock, resets and scan enable do not pull) and the
-# changed registers whose cones it lies in, counted three times. A cell that
+# changed register whose input it drives, counted three times. Anchoring a
+# whole cone at its register crowded the north strip's middle, where the
+# router could not finish (runs E5 and E6). A cell that
 # connects to new cells alone takes the median of those, found in a few
 # rounds.
 set anchors [dict create]
@@ -143,37 +145,17 @@ foreach request $requests {
     add_anchor $name {*}[centre $driver]
   }
 }
-# Every new cell of a changed register's cone counts that register, so
-# that the cone gathers beside it as the old one did
-set drives [dict create]
-set reads  [dict create]
-foreach request $requests {
-  lassign $request name pin reference
-  if {[lindex $reference 0] ne "new"} continue
-  if {[[[dict get $new_insts $name] findITerm $pin] isOutputSignal]} {
-    dict set drives [lindex $reference 1] $name
-  } else {
-    dict lappend reads $name [lindex $reference 1]
-  }
-}
+# The cell that drives a changed register input counts that register
 foreach change $changed {
   lassign $change name pin reference
   if {[lindex $reference 0] ne "new"} continue
   set register [$block findInst $name]
-  set pending [list [lindex $reference 1]]
-  set seen [dict create]
-  while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    if {![dict exists $drives $net]} continue
-    set cell [dict get $drives $net]
-    if {[dict exists $seen $cell]} continue
-    dict set seen $cell 1
-    foreach weight {1 2 3} {
-      add_anchor $cell {*}[centre $register]
-    }
-    if {[dict exists $reads $cell]} {
-      lappend pending {*}[dict get $reads $cell]
+  foreach request $requests {
+    lassign $request cell request_pin request_reference
+    if {$request_reference eq $reference && [[[dict get $new_insts $cell] findITerm $request_pin] isOutputSignal]} {
+      foreach weight {1 2 3} {
+        add_anchor $cell {*}[centre $register]
+      }
     }
   }
 }
@@ -256,13 +238,14 @@ dict for {name point} $position {
 # =====================================================================
 # Connections
 # =====================================================================
-# A net of over 16 loads that reaches them through a buffer tree, such as
-# the clock, a reset or the scan enable, is taken from the copy whose
-# driver lies nearest the new cell, among those that drive registers. For
-# the clock that is the nearest leaf buffer: a trunk net that drives only
-# buffers, antenna diodes and clock gates gave the new gate a clock 1.1 ns
-# early in a trial. Other nets are taken at their driver, since a copy at
-# the end of a repair chain can arrive over 2 ns later.
+# A port, such as the clock or the scan enable, or a net of over 16 loads,
+# such as a reset, reaches its loads through a buffer tree. It is taken
+# from the copy whose driver lies nearest the new cell, among those that
+# drive registers and have room for one more load within the fanout limit. For the clock that is the nearest leaf buffer: a trunk
+# net that drives only buffers, antenna diodes and clock gates gave the
+# new gate a clock 1.1 ns early in a trial. Other nets are taken at their
+# driver, since a copy at the end of a repair chain can arrive over 2 ns
+# later.
 proc nearest_copy {net x y} {
   global clock_tree_cells
   set best $net
@@ -289,7 +272,7 @@ proc nearest_copy {net x y} {
       }
     }
     set driver [driver_of $current]
-    if {!$leaf || $driver eq "NULL"} continue
+    if {!$leaf || $driver eq "NULL" || [llength [$current getITerms]] > $::eco_max_fanout} continue
     lassign [centre $driver] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance < $best_distance} {
@@ -306,7 +289,7 @@ foreach request $requests {
   lassign $request name pin reference
   set cell [dict get $new_insts $name]
   set net [source_net $reference]
-  if {[lindex $reference 0] ne "new" && [llength [$net getITerms]] > 17} {
+  if {[lindex $reference 0] eq "port" || ([lindex $reference 0] eq "old" && [llength [$net getITerms]] > 17)} {
     set net [nearest_copy $net {*}[dict get $position $name]]
   }
   if {[lindex $reference 0] eq "port" && [lindex $reference 1] eq $htree_clock} {
@@ -483,6 +466,35 @@ puts [format "eco: %d flops join chain %d between %s and %s" [llength $new_flops
   [$scan_from getName] [$scan_to getName]]
 
 # =====================================================================
+# Flag clock
+# =====================================================================
+# The new clock gate would drive 16 clock pins, twice the library's fanout
+# limit, so two buffers of eight, each at the middle of its flops, share
+# them in the order of the flops' first positions
+set gate_clock [[[dict get $new_insts $eco_clock_gate] findITerm GCLK] getNet]
+set flag_buffer [$db findMaster $eco_clock_buffer]
+set groups [expr {([llength $new_flops] + $eco_clock_fanout - 1) / $eco_clock_fanout}]
+for {set group 0} {$group < $groups} {incr group} {
+  set members [lrange $new_flops [expr {$group * $eco_clock_fanout}] [expr {($group + 1) * $eco_clock_fanout - 1}]]
+  set name "[file rootname [file rootname $eco_clock_gate]].clock_buffer_$group"
+  set buffer [odb::dbInst_create $block $flag_buffer $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $gate_clock
+  [$buffer findITerm X] connect $net
+  foreach member $members {
+    set clock_pin [[dict get $new_insts $member] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  dict set new_insts $name $buffer
+  dict set position $name [list [median [lmap member $members {lindex [dict get $position $member] 0}]] \
+    [median [lmap member $members {lindex [dict get $position $member] 1}]]]
+  touch $net
+}
+touch $gate_clock
+puts "eco: $groups buffers share the flag clock"
+
+# =====================================================================
 # Placement
 # =====================================================================
 # Fill cells go from the rows around each new cell, every kept cell is
@@ -525,9 +537,9 @@ foreach inst [$block getInsts] {
 puts "eco: $fill_removed fill cells removed around the new cells"
 
 proc lock_kept {} {
-  global block new_insts kept_status
+  global block kept_status
   foreach inst [$block getInsts] {
-    if {[dict exists $kept_status [$inst getName]] && ![dict exists $new_insts [$inst getName]]} {
+    if {[dict exists $kept_status [$inst getName]]} {
       $inst setPlacementStatus LOCKED
     }
   }

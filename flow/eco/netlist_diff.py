@@ -1,19 +1,20 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------
 # netlist_diff.py
-# Changed fan-in cones between two synthesized netlists
+# Changed fan-in cones against the release's routed netlist
 # ---------------------------------------------------------------------
-"""Compare the release's synthesized netlist with the patched one.
+"""Compare the release's routed netlist with the patched synthesized one.
 
 Registers, clock gates and macros pair by instance name. Synthesis maps
-unchanged logic a little differently each time, so gates pair by function:
-a patched net pairs with a release net that computes the same function of
-the nets already paired below it, shown by simulating both cones over every
-value of that cut, and that lies no more than two gates deeper. A register or macro input whose net does not pair with
-its own release net is a changed input, and the patched gates of its cone
-that pair with nothing are new. The changed inputs come from the
-equivalence check of the two netlists. The result is a Tcl file of new cells,
-their connections and the changed inputs, for the ECO script.
+unchanged logic a little differently each time, and the release's repairs
+rebuilt some of its cones after synthesis, so gates pair by function with
+the routed netlist's own gates. A patched net pairs with a routed net that
+computes the same function of the nets already paired below it, shown by
+simulating both cones over every value of that cut, and that lies no more
+than two gates deeper. The changed register inputs come from the
+equivalence check of the two synthesized netlists. The patched gates of
+their cones that pair with nothing are new. The result is a Tcl file of new
+cells, their connections and the changed inputs, for the ECO script.
 """
 
 import argparse
@@ -22,8 +23,8 @@ import re
 import sys
 from collections import defaultdict
 
-SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl|s?lgcp)")
-BUFFER = re.compile(r"^sg13g2_buf_")
+SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[hl]|s?lgcp)")
+BUFFER = re.compile(r"^sg13g2_(buf_|dlygate)")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 WIDTH = 256
 MASK = (1 << WIDTH) - 1
@@ -83,16 +84,6 @@ def read_liberty_functions(path):
                 text = text.replace("!", "~").replace("*", "&").replace("+", "|")
                 functions[(cell, pin)] = compile(text, cell, "eval")
     return functions
-
-
-def read_def_components(path):
-    """Instance names of a DEF's COMPONENTS section."""
-    with open(path) as layout:
-        text = layout.read()
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
-    if not section:
-        sys.exit(f"netlist_diff: no COMPONENTS section in {path}")
-    return {name.replace("\\", "") for name in re.findall(r"^\s*-\s+(\S+)\s", section.group(1), re.M)}
 
 
 # =====================================================================
@@ -406,9 +397,8 @@ def main():
     parser = argparse.ArgumentParser(description="Changed fan-in cones between two synthesized netlists")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", required=True)
-    parser.add_argument("--release", required=True, help="release's synthesized netlist")
+    parser.add_argument("--release", required=True, help="netlist of the release's routed layout")
     parser.add_argument("--patched", required=True, help="patched synthesized netlist")
-    parser.add_argument("--routed", required=True, help="DEF of the routed layout")
     parser.add_argument("--changed", required=True, help="changed register inputs, one 'INSTANCE PIN' a line")
     parser.add_argument("--out", required=True, help="Tcl file of the edits")
     parser.add_argument("--report", required=True)
@@ -420,7 +410,6 @@ def main():
     patched = Netlist(args.patched, directions, functions)
     pairing = Pairing(release, patched)
     paired = pairing.run()
-    routed = read_def_components(args.routed)
 
     def release_source(net):
         """The release's driver of a net, past its buffers."""
@@ -445,16 +434,9 @@ def main():
             name, pin = line.split()
             if name not in patched.cells or pin not in patched.cells[name][1]:
                 sys.exit(f"netlist_diff: the changed input {name}/{pin} is not in the patched netlist")
-            if name not in release.cells or release.cells[name][0] != patched.cells[name][0]:
+            if name not in release.cells or release.kind(name) != patched.kind(name):
                 sys.exit(f"netlist_diff: the changed register {name} is not the release's")
             changed.append((name, pin, patched.cells[name][1][pin]))
-
-    # A paired net whose release driver the layout no longer holds, such
-    # as a gate that timing repair restructured, is built again
-    for net in list(paired):
-        source_reference = release_source(paired[net])
-        if source_reference[0] == "old" and source_reference[1] not in routed:
-            del paired[net]
 
     # The cones behind them, down to paired nets
     pending = [net for _, _, net in changed]

@@ -98,12 +98,6 @@ check_placement
 global_route -end_incremental -allow_congestion
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added by the repair"
 
-foreach inst $held_insts {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
 
 # =====================================================================
 # Routing
@@ -141,6 +135,34 @@ for {set round 0} {$antenna_faults > 0 && $round < $antenna_rounds} {incr round}
   global_connect
   detailed_route -output_drc $reports/eco_drc.rpt -or_seed $place_seed
   set antenna_faults [check_antennas]
+}
+
+# The global routes' estimates left the new compare and enable logic late
+# on its routed wires. A repair on extracted wires, with the fill taken out
+# of the free rows again, works on the new cells and nets alone, and the
+# rows are filled once more.
+remove_fillers
+set before [llength [$block getInsts]]
+repair_extracted_in_place -rounds $eco_repair_rounds -setup_margin $setup_margin -hold_margin $hold_margin
+puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added by the repair on extracted wires"
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -output_drc $reports/eco_drc.rpt -or_seed $place_seed
+set antenna_faults [check_antennas]
+for {set round 0} {$antenna_faults > 0 && $round < $antenna_rounds} {incr round} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $reports/eco_drc.rpt -or_seed $place_seed
+  set antenna_faults [check_antennas]
+}
+
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 finish_detailed_route
 unlock_kept

@@ -1,0 +1,144 @@
+.. ---------------------------------------------------------------------
+.. eco.rst
+.. Runs E1 to E11 and F8: the rail-flag ECO of release 1.2
+.. ---------------------------------------------------------------------
+
+========================================================
+Runs E1 to E11 and F8: the rail-flag ECO of release 1.2
+========================================================
+
+Release 1.2 adds ``RAIL`` (specification 7.1, interface 3) to release 1.1's
+routed top as a functional ECO. The RTL, model and bench changes are patches
+in ``eco/`` that ``make eco-sources`` applies to a copy. ``make eco`` then
+synthesizes the patched copy with the release's script, compares the two
+synthesized netlists, and runs the edit, routing and final stages on the
+release's routed database (``flow/eco/``). Each run below is a build of those
+stages from release 1.1's routed top of run F7, at four threads. Slacks are
+the final stage's, on extracted wires, setup at the slow corner and hold at
+the fast one.
+
+1 Netlist comparison
+====================
+
+Synthesis maps unchanged logic a little differently from run to run: a
+structural compare of the cones behind the registers called 8,651 of the
+patched netlist's 12,723 cells new. The comparison therefore works in two
+steps. The equivalence check of the two synthesized netlists, with registers
+free, lists the register inputs whose function changed: the data inputs of
+``return_rdata[15:0]`` and ``return_error`` in the host core, 17 in all. Then
+each gate of the patched netlist is paired with a release gate that computes
+the same function of the nets already paired below it, shown by simulating
+both cones over every value of that cut. The cones of the changed inputs,
+down to paired nets, give the new cells: 351 gates, the 16 flag flip-flops
+and their clock gate, 368 cells, against 230 more cells in the patched
+netlist than in the release's. A pairing is kept only where the release's
+driver still stands in the routed layout, since timing repair restructured
+some gates, and only where the release's net lies no more than two gates
+deeper than the patched one (section 2).
+
+2 Runs
+======
+
+The table below gives the runs that decided the ECO's stages.
+
+=====  ======================================================  ==========  =========  ======  =======
+Run    Change                                                  Setup (ns)  Hold (ns)  Added   Router
+=====  ======================================================  ==========  =========  ======  =======
+E1     First full pass: pairing with the synthesized release,  -2.483      +0.057     497     0
+       repair on the global routes
+E2     Pairing limited to nets no more than two gates deeper   -2.512      +0.058     --      0
+E3     Cones anchored at their registers, kept nets taken at   -0.679      +0.037     885     0
+       their drivers
+E4     Setup repair left to the extracted wires, fill after    stopped     --         --      8,424
+       the routing
+E5     Clock gate's leaf among register-driving nets, ports    -1.196      +0.037     906     6,872
+       taken at their drivers
+E6     Ports taken at their nearest register-driving copy      stopped     --         --      5,752
+E7     Pairing with the routed release netlist, only the       -2.156      +0.057     682     0
+       driving cell anchored at its register
+E8     Repair on extracted wires after the routing, three      -0.732      +0.057     683     0
+       rounds
+E9     Kept cells locked by their own names, six rounds        -0.821      +0.056     720     0
+E10    Two buffers of eight on the new gate's output           -0.665      +0.056     763     0
+E11    Copies of kept nets within the fanout limit, antenna    -2.116      +0.057     588     0
+       repair after the last routing
+=====  ======================================================  ==========  =========  ======  =======
+
+The setup slack is the final stage's worst at the slow corner, and the hold
+slack its worst at the fast corner. Added counts every cell that the release
+lacks but fill, from the ECO's cell report (E1 and E7 to E9 from the frozen
+comparison). Router gives the markers that the detailed routing left.
+
+E1 routed clean, but its worst paths ran through the monitors' arithmetic.
+The pairing had found a release net in a monitor's squaring logic, 25 gates
+deep, that computes the same function of a residual's bits as a term of the
+new compare, and the compare read it there. E2 pairs no net from more than
+two gates deeper. Its worst path then started at the end of a release repair
+chain on ``res_data[17]``, 2.7 ns after the register, because the new loads
+took the copy of the net nearest them. E3 takes kept nets at their drivers,
+and a net of over 16 loads at the nearest copy that drives registers. It
+also anchors every new cell of a changed register's cone at that register,
+where the old cone stood. E3 came to -0.679 ns, with the new clock gate's
+enable from ``res_data[78]`` the worst path. E4 moved setup repair to the
+extracted wires and the fill after the routing. Its detailed routing did not
+converge (8,424 markers after nine passes), and the repair on extracted wires
+declined to act on a route that far from closing; it was stopped. E5 found
+the cause of E3's enable path: the clock gate's clock was taken from a trunk
+net of the H-tree, 0.775 ns into the tree where the leaves lie at 1.85 ns,
+because a trunk net that feeds an antenna diode counted as a leaf. E5 takes
+the leaf among nets that drive registers, but took ports at their drivers,
+so the gate hung on the clock port's own net, whose new branch across the die
+with the tree's wide rule left 6,872 router markers.
+E6 took ports at their nearest register-driving copy as well, and its
+detailed routing still did not converge (5,752 markers). The markers lay in
+the north strip between x = 1,000 and 1,500 um, around the host core, where
+E3 to E6 anchored every cell of the 17 changed cones at its register: the
+read multiplexer's new cells and their long inputs crowded the strip's
+most congested part.
+
+E7 anchors only the cell that drives a changed input at its register, and
+pairs the patched gates with the routed release netlist instead of its
+synthesized one. The routed design's repairs had rebuilt some cones after
+synthesis, so a release gate that kept its name could compute another
+function there. E5's netlist, built on the synthesized release, failed the
+equivalence check against the patched RTL on the 16 flag inputs, and E7's
+passed (``make eco-equiv``). E7 routed clean at -2.156 ns: the enable of the
+new clock gate gathers the 16 tracks' compares across the north strip, and
+its wires on the global routes' estimates were far shorter than routed.
+
+E8 adds the repair on extracted wires after the routing, with every kept
+cell and net held. Its first round took the worst slack to -0.732 ns; the
+second and third lost total slack and were undone. It also showed that a
+kept cell, ``_10973_``, had moved by 0.96 um: the edit stage locked the kept
+cells by the names of the patched netlist, and a new cell of that name had
+freed the kept one. E9 locks kept cells by their own names and allows six
+rounds of repair.
+
+In E9 the repair on extracted wires undid its first round for too little
+gain, and the worst path stayed at -0.821 ns. The frozen comparison then
+passed with no moved cell. The new clock gate drove its 16 flip-flops
+directly, twice the library's fanout limit of 8, and their clock arrived
+0.7 ns after the earliest register of the block (a skew of 0.708 ns against
+0.7 ns). E10 hangs the flops on two buffers of eight. Its repair kept four
+rounds and reached -0.665 ns, but sign-off found the chosen clock leaf at a
+fanout of 9, two antenna faults on the write-phase inputs, whose wires the
+router had moved, and the slew and load of two repair buffers of a kept net
+over their limits. E11 takes only copies with room for the new load and
+repairs antennas after the last routing. Its worst path came out of the
+routing at -2.116 ns, which the repair on extracted wires judged out of reach
+and left, so its final slack is the routed one.
+
+3 Cause of the remaining setup miss
+===================================
+
+The worst path of every run from E3 on is the enable of the new clock gate.
+It gathers the rail compares of all 16 tracks, whose output registers stand
+beside their pins along the whole 2.2 mm of the north strip, into one gate
+beside the register file, and the set inputs of the flags take the same
+way. Both strips' wires were already the most crowded of the release, and
+the router detours the long new nets round the middle of the north strip,
+so the routed wire of a single hop reached 0.86 pF. The runs show that the
+slack of this path moves by over 1 ns with small changes of the placement
+(E9 to E11), so it is not closed by the repair alone. The fixes left are a
+placement of the enable tree by timing rather than by the median of its
+neighbours, and wires kept to the upper layers, which the ECO has not tried.
