@@ -9,3 +9,10 @@ proc repair_timing_in_place {args} {
   repair_timing -skip_cell_moves -skip_placing_again -skip_remap -skip_pin_swap -skip_gate_cloning \
     -skip_last_gasp {*}$args
 }
+
+# The same on extracted parasitics, in rounds that are routed and
+# extracted again, with no late net moved to other layers
+proc repair_extracted_in_place {args} {
+  set in_place {-skip_cell_moves -skip_placing_again -skip_remap -skip_pin_swap -skip_gate_cloning -skip_last_gasp}
+  repair_routed_timing -skip_layers -repair_args $in_place -hold_args {-skip_cell_moves -skip_placing_again} {*}$args
+}
