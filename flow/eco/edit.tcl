@@ -56,6 +56,12 @@ global_route -start_incremental -allow_congestion
 # =====================================================================
 # New registers become their scan twins and keep their names. New gates
 # take the prefix eco_, since synthesis numbers them afresh.
+# Names read from Verilog keep their brackets escaped, as the release's do,
+# so that the DEF and the netlist name a new register's bits alike
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 set new_insts  [dict create]
 set requests   {}
 set changed    {}
@@ -63,9 +69,9 @@ proc eco_cell {name master} {
   global db block new_insts
   set twin [$db findMaster [regsub {^sg13g2_df} $master sg13g2_sdf]]
   if {[string match sg13g2_df* $master] && $twin ne "NULL"} {
-    set cell [odb::dbInst_create $block $twin $name]
+    set cell [odb::dbInst_create $block $twin [escaped $name]]
   } elseif {[regexp {^sg13g2_(s?df|s?lgcp)} $master]} {
-    set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+    set cell [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
   } else {
     set cell [odb::dbInst_create $block [$db findMaster $master] "eco[string trimright $name _]"]
   }
@@ -91,9 +97,9 @@ proc source_net {reference} {
   lassign $reference kind first second
   switch $kind {
     new {
-      set net [$block findNet "eco_$first"]
+      set net [$block findNet [escaped "eco_$first"]]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "eco_$first"]
+        set net [odb::dbNet_create $block [escaped "eco_$first"]]
       }
       return $net
     }
@@ -123,7 +129,7 @@ proc source_net {reference} {
 # loads, so that the clock, resets and scan enable do not pull) and the
 # changed register whose input it drives, counted three times. Anchoring a
 # whole cone at its register crowded the north strip's middle, where the
-# router could not finish (runs E5 and E6). A cell that
+# router could not finish (runs Q5 and Q6). A cell that
 # connects to new cells alone takes the median of those, found in a few
 # rounds.
 set anchors [dict create]

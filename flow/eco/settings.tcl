@@ -18,7 +18,7 @@ set eco_split_buffer sg13g2_buf_2
 set eco_split_loads  4
 set eco_split_reach  1000.0
 
-# Rounds of repair on extracted wires. In run E8 the first of three rounds
+# Rounds of repair on extracted wires. In run Q8 the first of three rounds
 # took the worst slack from -2.16 to -0.73 ns and the next two were undone.
 set eco_repair_rounds 6
 
@@ -28,5 +28,5 @@ set eco_clock_buffer sg13g2_buf_4
 set eco_clock_fanout 8
 
 # A copy of a kept net that takes a new load, the clock leaf among them,
-# keeps within the library's fanout limit (run E10 left a leaf at 9)
+# keeps within the library's fanout limit (run Q10 left a leaf at 9)
 set eco_max_fanout   7
