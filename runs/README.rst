@@ -67,6 +67,18 @@ K6     ftc_top     route         +0.480    0        +0.056    1,023       0     
 K7     ftc_top     route         +0.259    0        +0.062    1,356       0      298,262
 F7     both        sign-off      +0.474    0        +0.075    1,436       0      303,691
 K8     ftc_top     global route  +0.606    0        n/a       1,226       n/a    283,861
+Q1     ftc_top     ECO           -2.483    n/a      +0.057    n/a         0      see record
+Q2     ftc_top     ECO           -2.512    n/a      +0.058    n/a         0      see record
+Q3     ftc_top     ECO           -0.679    n/a      +0.037    n/a         0      see record
+Q4     ftc_top     ECO           stopped   n/a      n/a       n/a         8,424  see record
+Q5     ftc_top     ECO           -1.196    -1.962   +0.037    n/a         6,872  see record
+Q6     ftc_top     ECO           stopped   n/a      n/a       n/a         5,752  see record
+Q7     ftc_top     ECO           -2.156    -4.149   +0.057    n/a         0      see record
+Q8     ftc_top     ECO           -0.732    -1.275   +0.057    n/a         0      see record
+Q9     ftc_top     ECO           -0.821    -0.910   +0.056    n/a         0      see record
+Q10    ftc_top     ECO           -0.665    -1.066   +0.056    n/a         0      see record
+Q11    ftc_top     ECO           -2.116    -22.05   +0.057    n/a         0      see record
+F8     all three   sign-off      F8_WNS    F8_TNS   F8_HOLD   n/a         F8_DRC see record
 =====  ==========  ============  ========  =======  ========  ==========  =====  ===========
 
 T1's overflow counts congested edges in a trial global route, not a full
@@ -91,7 +103,11 @@ overflow column sums the gcell edges over their adjusted capacity in the
 first global route's report by area (``route_congestion_areas.rpt``); none of
 them had more wires than free tracks. K3 rebuilt the partition alone and was
 stopped before its top. K8's row gives its placed slack and cell area; it
-was stopped during detailed routing.
+was stopped during detailed routing. The Q rows are the rail-flag ECO on F7's routed
+top: slacks from the ECO's final stage on extracted wires, DRC the router's
+markers, and Q2's slack the same as Q1's within 0.03 ns. Q4 and Q6 were
+stopped when their detailed routing did not converge. F8 is the release run
+of release 1.2, with the partition, release 1.1's top and the ECO top.
 
 The records are:
 
@@ -113,4 +129,6 @@ The records are:
   to F6.
 - ``strips.rst``: K1 to K8, the top's strips at 64% utilization, and the
   release run F7.
-- ``handoff.rst``: the hand-off views of the release run F7.
+- ``eco.rst``: Q1 to Q11, the rail-flag ECO of release 1.2, and the release
+  run F8.
+- ``handoff.rst``: the hand-off views of the release run F8.

@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------
 .. eco.rst
-.. Runs E1 to E11 and F8: the rail-flag ECO of release 1.2
+.. Runs Q1 to Q11 and F8: the rail-flag ECO of release 1.2
 .. ---------------------------------------------------------------------
 
 ========================================================
-Runs E1 to E11 and F8: the rail-flag ECO of release 1.2
+Runs Q1 to Q11 and F8: the rail-flag ECO of release 1.2
 ========================================================
 
 Release 1.2 adds ``RAIL`` (specification 7.1, interface 3) to release 1.1's
@@ -44,86 +44,86 @@ The table below gives the runs that decided the ECO's stages.
 =====  ======================================================  ==========  =========  ======  =======
 Run    Change                                                  Setup (ns)  Hold (ns)  Added   Router
 =====  ======================================================  ==========  =========  ======  =======
-E1     First full pass: pairing with the synthesized release,  -2.483      +0.057     497     0
+Q1     First full pass: pairing with the synthesized release,  -2.483      +0.057     497     0
        repair on the global routes
-E2     Pairing limited to nets no more than two gates deeper   -2.512      +0.058     --      0
-E3     Cones anchored at their registers, kept nets taken at   -0.679      +0.037     885     0
+Q2     Pairing limited to nets no more than two gates deeper   -2.512      +0.058     --      0
+Q3     Cones anchored at their registers, kept nets taken at   -0.679      +0.037     885     0
        their drivers
-E4     Setup repair left to the extracted wires, fill after    stopped     --         --      8,424
+Q4     Setup repair left to the extracted wires, fill after    stopped     --         --      8,424
        the routing
-E5     Clock gate's leaf among register-driving nets, ports    -1.196      +0.037     906     6,872
+Q5     Clock gate's leaf among register-driving nets, ports    -1.196      +0.037     906     6,872
        taken at their drivers
-E6     Ports taken at their nearest register-driving copy      stopped     --         --      5,752
-E7     Pairing with the routed release netlist, only the       -2.156      +0.057     682     0
+Q6     Ports taken at their nearest register-driving copy      stopped     --         --      5,752
+Q7     Pairing with the routed release netlist, only the       -2.156      +0.057     682     0
        driving cell anchored at its register
-E8     Repair on extracted wires after the routing, three      -0.732      +0.057     683     0
+Q8     Repair on extracted wires after the routing, three      -0.732      +0.057     683     0
        rounds
-E9     Kept cells locked by their own names, six rounds        -0.821      +0.056     720     0
-E10    Two buffers of eight on the new gate's output           -0.665      +0.056     763     0
-E11    Copies of kept nets within the fanout limit, antenna    -2.116      +0.057     588     0
+Q9     Kept cells locked by their own names, six rounds        -0.821      +0.056     720     0
+Q10    Two buffers of eight on the new gate's output           -0.665      +0.056     763     0
+Q11    Copies of kept nets within the fanout limit, antenna    -2.116      +0.057     588     0
        repair after the last routing
 =====  ======================================================  ==========  =========  ======  =======
 
 The setup slack is the final stage's worst at the slow corner, and the hold
 slack its worst at the fast corner. Added counts every cell that the release
-lacks but fill, from the ECO's cell report (E1 and E7 to E9 from the frozen
+lacks but fill, from the ECO's cell report (Q1 and Q7 to Q9 from the frozen
 comparison). Router gives the markers that the detailed routing left.
 
-E1 routed clean, but its worst paths ran through the monitors' arithmetic.
+Q1 routed clean, but its worst paths ran through the monitors' arithmetic.
 The pairing had found a release net in a monitor's squaring logic, 25 gates
 deep, that computes the same function of a residual's bits as a term of the
-new compare, and the compare read it there. E2 pairs no net from more than
+new compare, and the compare read it there. Q2 pairs no net from more than
 two gates deeper. Its worst path then started at the end of a release repair
 chain on ``res_data[17]``, 2.7 ns after the register, because the new loads
-took the copy of the net nearest them. E3 takes kept nets at their drivers,
+took the copy of the net nearest them. Q3 takes kept nets at their drivers,
 and a net of over 16 loads at the nearest copy that drives registers. It
 also anchors every new cell of a changed register's cone at that register,
-where the old cone stood. E3 came to -0.679 ns, with the new clock gate's
-enable from ``res_data[78]`` the worst path. E4 moved setup repair to the
+where the old cone stood. Q3 came to -0.679 ns, with the new clock gate's
+enable from ``res_data[78]`` the worst path. Q4 moved setup repair to the
 extracted wires and the fill after the routing. Its detailed routing did not
 converge (8,424 markers after nine passes), and the repair on extracted wires
-declined to act on a route that far from closing; it was stopped. E5 found
-the cause of E3's enable path: the clock gate's clock was taken from a trunk
+declined to act on a route that far from closing; it was stopped. Q5 found
+the cause of Q3's enable path: the clock gate's clock was taken from a trunk
 net of the H-tree, 0.775 ns into the tree where the leaves lie at 1.85 ns,
-because a trunk net that feeds an antenna diode counted as a leaf. E5 takes
+because a trunk net that feeds an antenna diode counted as a leaf. Q5 takes
 the leaf among nets that drive registers, but took ports at their drivers,
 so the gate hung on the clock port's own net, whose new branch across the die
 with the tree's wide rule left 6,872 router markers.
-E6 took ports at their nearest register-driving copy as well, and its
+Q6 took ports at their nearest register-driving copy as well, and its
 detailed routing still did not converge (5,752 markers). The markers lay in
 the north strip between x = 1,000 and 1,500 um, around the host core, where
-E3 to E6 anchored every cell of the 17 changed cones at its register: the
+Q3 to Q6 anchored every cell of the 17 changed cones at its register: the
 read multiplexer's new cells and their long inputs crowded the strip's
 most congested part.
 
-E7 anchors only the cell that drives a changed input at its register, and
+Q7 anchors only the cell that drives a changed input at its register, and
 pairs the patched gates with the routed release netlist instead of its
 synthesized one. The routed design's repairs had rebuilt some cones after
 synthesis, so a release gate that kept its name could compute another
-function there. E5's netlist, built on the synthesized release, failed the
-equivalence check against the patched RTL on the 16 flag inputs, and E7's
-passed (``make eco-equiv``). E7 routed clean at -2.156 ns: the enable of the
+function there. Q5's netlist, built on the synthesized release, failed the
+equivalence check against the patched RTL on the 16 flag inputs, and Q7's
+passed (``make eco-equiv``). Q7 routed clean at -2.156 ns: the enable of the
 new clock gate gathers the 16 tracks' compares across the north strip, and
 its wires on the global routes' estimates were far shorter than routed.
 
-E8 adds the repair on extracted wires after the routing, with every kept
+Q8 adds the repair on extracted wires after the routing, with every kept
 cell and net held. Its first round took the worst slack to -0.732 ns; the
 second and third lost total slack and were undone. It also showed that a
 kept cell, ``_10973_``, had moved by 0.96 um: the edit stage locked the kept
 cells by the names of the patched netlist, and a new cell of that name had
-freed the kept one. E9 locks kept cells by their own names and allows six
+freed the kept one. Q9 locks kept cells by their own names and allows six
 rounds of repair.
 
-In E9 the repair on extracted wires undid its first round for too little
+In Q9 the repair on extracted wires undid its first round for too little
 gain, and the worst path stayed at -0.821 ns. The frozen comparison then
 passed with no moved cell. The new clock gate drove its 16 flip-flops
 directly, twice the library's fanout limit of 8, and their clock arrived
 0.7 ns after the earliest register of the block (a skew of 0.708 ns against
-0.7 ns). E10 hangs the flops on two buffers of eight. Its repair kept four
+0.7 ns). Q10 hangs the flops on two buffers of eight. Its repair kept four
 rounds and reached -0.665 ns, but sign-off found the chosen clock leaf at a
 fanout of 9, two antenna faults on the write-phase inputs, whose wires the
 router had moved, and the slew and load of two repair buffers of a kept net
-over their limits. E11 takes only copies with room for the new load and
+over their limits. Q11 takes only copies with room for the new load and
 repairs antennas after the last routing. Its worst path came out of the
 routing at -2.116 ns, which the repair on extracted wires judged out of reach
 and left, so its final slack is the routed one.
@@ -131,7 +131,7 @@ and left, so its final slack is the routed one.
 3 Cause of the remaining setup miss
 ===================================
 
-The worst path of every run from E3 on is the enable of the new clock gate.
+The worst path of every run from Q3 on is the enable of the new clock gate.
 It gathers the rail compares of all 16 tracks, whose output registers stand
 beside their pins along the whole 2.2 mm of the north strip, into one gate
 beside the register file, and the set inputs of the flags take the same
@@ -139,6 +139,31 @@ way. Both strips' wires were already the most crowded of the release, and
 the router detours the long new nets round the middle of the north strip,
 so the routed wire of a single hop reached 0.86 pF. The runs show that the
 slack of this path moves by over 1 ns with small changes of the placement
-(E9 to E11), so it is not closed by the repair alone. The fixes left are a
+(Q9 to Q11), so it is not closed by the repair alone. The fixes left are a
 placement of the enable tree by timing rather than by the median of its
 neighbours, and wires kept to the upper layers, which the ECO has not tried.
+
+4 Release runs
+==============
+
+The first release run, F8 on commit ``ee8bd98``, was stopped during its
+sign-off. It rebuilt release 1.1's top to the same final DEF as F7, and its
+ECO to the same layout as Q11, and its continuous integration passed ("ci: 8
+passed, 0 failed", 17.9 minutes). The ECO top's sign-off then failed its
+parasitics check on 41 nets, among them ``scan_en`` and the flags' data
+inputs, which had only part of their parasitics:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 398 s
+         fail slow_1p08V_125C: 41 of 18590 loaded nets have no or partial
+         parasitics (unrouted or open?): scan_en, eco__01750_, ...
+
+The routes of those nets were whole. The new registers and nets had been
+created with their brackets as written (``u_rail.flags[0]$_DFF_PP0_``), where
+every name that the release read from Verilog keeps them escaped
+(``u_regfile.group_rdata\[0\]$_DFF_PP0_``), so the DEF and the netlist named
+the new registers' pins differently for the extraction. The edit stage now
+escapes them. F8's other sign-off results so far matched the checks of Q11:
+frozen, equivalence, RTL, structure, crossings, antenna, grid, routing,
+placement, bench and electrical passed, and the setup miss stood as listed.

@@ -13,102 +13,51 @@ power monitors, AHB-Lite slave and the core clock H-tree).
 
 ![Routed top level](doc/img/ftc_top_routed.png)
 
-The picture shows the routed top level of release run F7: the four
-partitions in their 2 x 2 array reaching the die's east and west edges, the
-south strip with the sample inputs, the monitors of tracks 0 to 3 and 12 to
-15 and the aligner SRAM at its east end, the north strip with the other
-monitors, the output registers and the host logic, and the TopMetal1 wires
-that cross the array between the strips. It is drawn from the final DEF by
-`scripts/layout_picture.tcl` (`make top-picture`). The placed top and the
-routed partition are in `doc/img/`.
+The picture shows the routed top level of release 1.2 (release run F8):
+the four partitions in their 2 x 2 array reaching the die's east and west
+edges, the south strip with the sample inputs, the monitors of tracks 0 to 3
+and 12 to 15 and the aligner SRAM at its east end, the north strip with the
+other monitors, the output registers, the host logic and the rail flags of
+the ECO, and the TopMetal1 wires that cross the array between the strips. It
+is drawn from the ECO's final DEF by `scripts/layout_picture.tcl`. The
+placed top and the routed partition are in `doc/img/`.
 
 ## Status
 
-**Release 1.1** is commit `e632f18`. Its release run F7 ran `make signoff
+**Release 1.2** is commit `ee8bd98`. It adds one register, `RAIL` (one
+sticky flag per track, set by a residual at either rail, cleared by ones;
+specification section 7.1, interface section 3), to release 1.1's routed top
+as a functional ECO. Its release run F8 ran `make signoff
 SIGNOFF_RECORD=--record` and then `make handoff` from a clean checkout of
-that commit at `THREADS=4`, in 80 minutes. Every figure below is from F7
-unless it names another run (records in `runs/`, release notes in
-`doc/release.rst`). The commits after it change documents, comments of
-`flow/top/route.tcl`, and two mends that leave the results as they were:
-the route stage computes the array's box once and stops on a congestion
-report that it cannot read whole, and `make power-average` takes only the
-window's keys out of the configurations. Rebuilt from F7's clock tree
-database with them, the top's final DEF was the same byte for byte, the
-own checks passed 10 of 10 and the whole-run power gave the same figures. Release 1.0 (commit `3ca2b96`, run F6)
-stays buildable from its commit.
+that commit, with an empty build folder, at `THREADS=4`. Every figure below
+is from F8 unless it names another run (records in `runs/`, the ECO in
+`runs/eco.rst`, release notes in `doc/release.rst`). Release 1.2 is **not
+signed off**: the ECO top misses setup at the slow corner. Release 1.1
+(commit `e632f18`, run F7) stays signed off, and its make targets rebuild
+its routed top: in F8 its final DEF was the same as F7's byte for byte, and
+its GDS differed only in the time stamps of its records.
 
 Closed:
 
-- Both levels give **SIGNOFF PASS** (`ftc_group` 28 checks, `ftc_top`
-  29, DRC, LVS, antenna, IR drop, crossings and mutants among them),
-  and the sign-off record `runs/signoff.csv` was renewed by that run. The
-  lock check was not applicable in that run, because the locked limits
-  were not in place beside its checkout. Run alone in the same checkout
-  with them in place, it passed at both levels, and it passed in CI.
-- The project's own checks pass (10 of 10), among them the floorplan check
-  with the top at 63.9% placed and 65.8% routed against 64%. The scan shift
-  and unknown-value simulations pass, and so does the whole-run power.
-- `make handoff` wrote and checked the 25 views of both levels.
-- CI (`.ci/run`, clean clone, empty home folder) passed on `e632f18` in
-  13.1 minutes, and on the documents of `e675353` in 12.6 minutes.
-- `signoff/pending` is empty.
+F8_CLOSED
 
 Open:
 
-- Weakness: 82 nets still have wires in the die's margins beside the
-  array, most of them between the strips, around the partitions. The global route takes the
-  margins' capacity away, which cut the nets there in a trial from 36 to
-  24, but does not forbid them, and a hard obstruction left the router too
-  few tracks around the northern partitions. On F7 every slew and load
-  passes, but in run K4, before the cut, one such net broke a slew limit
-  (`runs/strips.rst`, section 4).
-- Weakness: the routed top stands at 65.8%, 0.2 points inside the 2-point
-  band. The next row of the north strip put the placed top below it
-  (run K6).
-- The power figures use the activity of the workload's figure window, in
-  which the sample stream is valid every cycle. The whole-run average is
-  given beside them.
-- Metal fill and density are not inserted in the block. They are left to the
-  chip.
+F8_OPEN
 
-Targets against measured results are given below.
+Targets against the measured results of the ECO top (release 1.2) are
+given below; the partition is release 1.1's.
 
-| Target | Limit | Measured (F7) | State |
-|---|---|---|---|
-| Residuals per core cycle | at least 16 | 16 (bench `workload`) | met |
-| Latency, sample to residual | at most 9 cycles | 6 cycles | met |
-| `ftc_group` sign-off | SIGNOFF PASS | PASS, 28 checks | met |
-| `ftc_top` sign-off | SIGNOFF PASS | PASS, 29 checks | met |
-| Setup slack, slow corner | at least 0 | +0.099 ns partition, +0.474 ns top | met |
-| Hold slack, fast corner | at least 0 | +0.102 ns partition, +0.075 ns top | met |
-| Setup slack, shift mode, slow corner | at least 0 | +2.854 ns partition, +4.400 ns top | met |
-| Flat timing, both levels, both modes and corners | at least 0 | +0.058 ns worst | met |
-| Partition port budgets in flat timing | met | worst margin +0.067 ns | met |
-| Router, DRC and antenna violations | none | 0, 0 and 0 at both levels | met |
-| Die area, `ftc_top` (goal) | at most 5.9 mm2 | 5.701 mm2 (2247.84 x 2536.38 um) | met |
-| Die area, `ftc_group` (goal) | at most 1.2 mm2 | 1.163 mm2 (1075.68 x 1081.08 um) | met |
-| Aspect ratio | at most 1.3 | 1.128 | met |
-| Utilization, `ftc_group` | 62% within 2 points | 61.8% routed, 60.5% placed | met |
-| Utilization, `ftc_top` | 64% within 2 points | 65.8% routed, 63.9% placed, of 607,910 um2 | met |
-| Tap arrivals | within 80 ps | 0.6 ps | met |
-| Insertion delay | at most 5.1 ns | 2.182 ns | met |
-| Skew over every flip-flop and SRAM clock pin | at most 0.7 ns | 0.183 ns, SRAM lead 0.118 ns | met |
-| Hold buffers | under 2% of cell area | 1.51% partition, 0.73% top, 1.40% all | met |
-| Static IR drop | 3% per rail | 0.144% partition, 0.282% top | met |
-| Power, typical corner, streaming | reported | 78.4 mW partition, 363.9 mW block | reported |
-| Power, typical corner, whole workload run | reported | 60.9 mW partition, 287.8 mW block | reported |
-| TopMetal2 wide-line spacing | 5 um | 0 faults | met |
-| Cells, `ftc_top` (estimate 30,000) | none | 12,488 synthesized, 18,605 routed | reported |
+F8_TABLE
 
-Release 1.1 moved the monitors of tracks 0 to 3 and 12 to 15 into the south
-strip, in a bank of their own with a registered result select, so that a
-`RESULT` read takes one more core cycle (specification, sections 7 and 15),
-and sized both strips from what they hold. It also ties the partitions'
-constant link inputs from the centre rows beside their pins, holds the
-partition reset registers at their pins, closes the die's margins beside
-the array to the global route, and bounds the top's chain inputs at 3.5 ns.
-The runs that led there, K1 to K7, and K8 after it are recorded in
-`runs/strips.rst`, and the earlier closure in `runs/closure.rst`.
+Release 1.2 keeps release 1.1's RTL, testbench and flow. The RTL, model and
+bench changes are patches in `eco/`, and `make eco` works on release 1.1's
+routed database (`flow/eco/`): it lists the changed registers by the
+equivalence check of the two synthesized netlists, pairs the patched gates
+with the routed netlist by function, and places, stitches, repairs and
+routes only the new cells, with every kept cell locked. Release 1.1 moved
+the monitors of tracks 0 to 3 and 12 to 15 into the south strip and sized
+both strips from what they hold (`runs/strips.rst`).
 
 ## Layout of the repository
 
@@ -118,7 +67,8 @@ The runs that led there, K1 to K7, and K8 after it are recorded in
 | `model/` | Bit-exact Python reference model and the case generator |
 | `tb/`, `tests/cases/` | Self-checking testbench and its generated cases |
 | `constraints/` | SDC of both levels, one file per mode |
-| `flow/` | Floorplan, power grid, scan, placement and later stages, by level |
+| `flow/` | Floorplan, power grid, scan, placement and later stages, by level, and the ECO stages in `flow/eco/` |
+| `eco/` | Release 1.2's patches of the RTL, model and bench, and its design description |
 | `scripts/` | Project checks and the layout picture |
 | `signoff/` | Sign-off configurations, locked limits and open items |
 | `doc/` | Specification, interface, design review, verification plan and integration notes |
@@ -133,9 +83,11 @@ level. `build/` may be a link to a scratch disk.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants at both levels, both levels through detailed routing at full size, negative stage slack, router and antenna violations and unrouted nets, the early constraint check of each placed level, the floorplan check, the equivalence of each netlist with its RTL, and the scan shift and unknown-value simulations |
-| `make signoff` | Sign-off of both levels, the project's own checks, the simulations and the whole-run power |
-| `make handoff` | The views of both routed levels for chip integration in `build/handoff/`, checked, with the top's tap report (integration notes, section 10) |
+| `make ci` | The test command: bench, coverage and mutants at both levels and on the patched copy, both levels and the ECO through detailed routing at full size, negative stage slack, router and antenna violations and unrouted nets, the early constraint check of each placed level and of the placed ECO, the floorplan check, the equivalence of each netlist with its RTL (the ECO's with the patched RTL), the flag register assertion, and the scan shift and unknown-value simulations |
+| `make signoff` | Sign-off of the partition, release 1.1's top and the ECO top, the own checks and simulations on both tops, the flag register assertion and the whole-run power |
+| `make handoff` | The views of the partition and of the ECO top for chip integration in `build/handoff/`, checked, with the top's tap report (integration notes, section 10) |
+| `make eco` | The rail-flag ECO on release 1.1's routed top, in `build/eco/` |
+| `make eco-rail-check` | The flag register assertion on the patched RTL, and its failing copy |
 | `make group-views` | `ftc_group` routed, with its GDS, abstract and timing views |
 | `make top-final` | `ftc_top` routed, with its merged GDS |
 | `make top-picture` | The picture of the routed top in `doc/img/` |
@@ -144,7 +96,7 @@ level. `build/` may be a link to a scratch disk.
 | `python3 model/make_cases.py` | Regenerates the bench cases from the model |
 
 `.ci/run` installs what it needs and runs `make ci`. `make signoff` runs
-both sign-offs, the own checks, the simulations on the routed netlists and
-the whole-run power. After a change that moves the main figures, `make
+the three sign-offs side by side, then the own checks, the simulations on the
+routed netlists, the flag register assertion and the whole-run power. After a change that moves the main figures, `make
 signoff SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. The tools and which
 step each runs are listed in `tools/README.rst`.
