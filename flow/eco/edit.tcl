@@ -404,7 +404,10 @@ puts "eco: [llength $removed] cells of the old cones removed"
 # Scan chain
 # =====================================================================
 # The new flops join the top's core chain at the link nearest them, in
-# the order of a path from the link's first register to its last
+# the order of a path from the link's first register to its last. The
+# link is looked for along the scan data pins only as far as the first
+# cell between two registers that is not a plain buffer, such as the
+# inverter pairs that the release's repairs put on some links.
 proc chain_flops {chain} {
   global block
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -428,6 +431,44 @@ proc chain_flops {chain} {
     } else {
       break
     }
+  }
+  return $flops
+}
+
+# The whole chain for the report, each register's successor searched for
+# through every buffer, inverter and delay cell behind its output
+proc chain_registers {chain} {
+  global block
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {$net ne "NULL"} {
+    set next NULL
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending] && $next eq "NULL"} {
+      set current [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {[dict exists $seen [$current getName]]} continue
+      dict set seen [$current getName] 1
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          set next $load
+          break
+        }
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$load getMaster] getName]]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    if {$next eq "NULL"} break
+    lappend flops $next
+    set net [[$next findITerm Q] getNet]
   }
   return $flops
 }
@@ -575,7 +616,7 @@ unlock_kept
 # Chains as they now stand, for the scan shift simulation
 set report {}
 foreach {number clock} $scan_chains {
-  set flops [chain_flops $number]
+  set flops [chain_registers $number]
   lappend report [format "chain %2d  %-10s %5d flops  scan_in\[%d\] -> %s ... %s -> scan_out\[%d\]" \
     $number $clock [llength $flops] $number [[lindex $flops 0] getName] [[lindex $flops end] getName] $number]
 }
