@@ -330,9 +330,10 @@ OWN_CHECKS := own-flat-timing own-port-budgets own-taps own-insertion-delay own-
 
 .PHONY: signoff power-average own-checks $(OWN_CHECKS)
 
-# The partition, release 1.1's top and the ECO top by the sign-off
-# command, side by side at THREADS each, with their logs in the build
-# folder, then the own checks and the simulations on the routed netlists
+# The partition by the sign-off command, then release 1.1's top and the
+# ECO top side by side at THREADS each, since a top's LVS and levels
+# checks need the partition's run to have passed, with their logs in the
+# build folder, then the own checks and the simulations on the routed netlists
 # of both tops, the flag register assertion and the whole-run power, each
 # run whatever the one before gave. The sign-off runs stand on lines of
 # their own, so that make -n, which runs every line that calls make, does
@@ -347,8 +348,8 @@ SIGNOFF_RECORD ?=
 
 signoff: group-views top-final eco-final
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_MISSES) && touch $(SIGNOFF_MISSES)
-	{ $(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_ftc_group.log 2>&1 \
-	    || echo ftc_group >> $(SIGNOFF_MISSES); } & \
+	$(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_ftc_group.log 2>&1 \
+	    || echo ftc_group >> $(SIGNOFF_MISSES)
 	{ $(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_ftc_top.log 2>&1 \
 	    || echo ftc_top >> $(SIGNOFF_MISSES); } & \
 	{ $(SIGNOFF) run signoff/ftc_top_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_ftc_top_eco.log 2>&1 \
