@@ -346,14 +346,14 @@ margin.
 The block has full scan, with every flip-flop of both levels in one of 12
 chains. The SRAM contents are in no chain. The chains are given in the table
 below, with their lengths from the scan reports of both levels in F7 and,
-for chain 10, of the ECO of release 1.2 (F8), which adds the 16 rail flags.
+for chain 10, of the ECO of release 1.2 (F9), which adds the 16 rail flags.
 
 ===========  ==========  ==============  ==========================================  ======
 Chains       Clock       Flip-flops      Registers                                   Run
 ===========  ==========  ==============  ==========================================  ======
 0 to 7       core_clk    1,884 each      Partitions, ``u_group<g>`` chain c is 2g+c  F7
 8 and 9      core_clk    773 each        Top's core registers                        F7
-10           core_clk    789             Top's core registers and the rail flags     F8
+10           core_clk    789             Top's core registers and the rail flags     F9
 11           fabric_clk  89              AHB-Lite slave and fabric side              F7
 ===========  ==========  ==============  ==========================================  ======
 

@@ -33,13 +33,22 @@ integration notes (Callandera-FTC integration notes).
 2.1 Release
 -----------
 
-Release 1.2 is commit ``RELEASE_COMMIT``. Its release run F8 ran
+Release 1.2 is commit ``RELEASE_COMMIT``. Its release run F9 ran
 ``make signoff SIGNOFF_RECORD=--record`` and then ``make handoff`` from a
 clean checkout of that commit, with an empty build folder, at four threads.
 Its records are in ``runs/``: the run table, ``eco.rst`` and
 ``handoff.rst``.
 
-F8_SUMMARY
+The partition gave SIGNOFF PASS (29 checks). Release 1.1's top and the ECO
+top were rebuilt from release 1.1's database; release 1.1's top to F7's
+layout. The ECO top is not signed off: its setup at the slow corner misses
+by 2.57 ns, the clock pins of one leaf slew 272.77 ps against 150 ps, and
+the LVS of both tops ended in an error because their runs started before
+the partition's had passed. The ECO top passed the frozen comparison, with
+no moved cell and 586 added cells against a goal of 710, and its
+equivalence, bench, parasitics, antenna and electrical checks
+(``runs/eco.rst``, section 4). CI passed on the release commit in 14.2
+minutes.
 
 2.2 Changes
 -----------
@@ -68,7 +77,24 @@ top byte for byte.
   top, and runs the own checks and simulations on both tops. ``make
   handoff`` writes the top's views from the ECO top.
 
-F8_LIMITS
+2.3 Known limits
+----------------
+
+Release 1.2 is not signed off, for the reasons below (``runs/eco.rst``
+sections 3 and 4). Release 1.1 stays signed off and buildable.
+
+- The ECO top misses setup at the slow corner by 2.57 ns (sign-off, F9) on
+  the enable of the flags' clock gate, which gathers the compares of all 16
+  tracks along the north strip; the repair on extracted wires judged the
+  miss out of reach. Flat timing shows the same path.
+- The new clock gate joined a leaf about 800 um from the leaf's registers,
+  whose clock pins then slew 272.77 ps at the typical corner against 150 ps.
+- The ECO top fills 66.7% of the area outside the array, against 64% within
+  2 points: release 1.1 stood 0.2 points inside the band.
+- The link for the new flip-flops in chain 10 was looked for only as far as
+  the first inverter pair on each chain, which repairs put on some links.
+- Release 1.1's limits stand: wires in the die's margins beside the array,
+  no metal fill, and the mutants that no legal input shows.
 
 3 Release 1.1
 =============

@@ -78,7 +78,8 @@ Q8     ftc_top     ECO           -0.732    -1.275   +0.057    n/a         0     
 Q9     ftc_top     ECO           -0.821    -0.910   +0.056    n/a         0      see record
 Q10    ftc_top     ECO           -0.665    -1.066   +0.056    n/a         0      see record
 Q11    ftc_top     ECO           -2.116    -22.05   +0.057    n/a         0      see record
-F8     all three   sign-off      F8_WNS    F8_TNS   F8_HOLD   n/a         F8_DRC see record
+F8     all three   sign-off      stopped   n/a      n/a       n/a         n/a    see record
+F9     all three   sign-off      -2.567    -30.04   +0.075    n/a         0      see record
 =====  ==========  ============  ========  =======  ========  ==========  =====  ===========
 
 T1's overflow counts congested edges in a trial global route, not a full
@@ -106,8 +107,10 @@ stopped before its top. K8's row gives its placed slack and cell area; it
 was stopped during detailed routing. The Q rows are the rail-flag ECO on F7's routed
 top: slacks from the ECO's final stage on extracted wires, DRC the router's
 markers, and Q2's slack the same as Q1's within 0.03 ns. Q4 and Q6 were
-stopped when their detailed routing did not converge. F8 is the release run
-of release 1.2, with the partition, release 1.1's top and the ECO top.
+stopped when their detailed routing did not converge. F8 and F9 are the release runs
+of release 1.2, with the partition, release 1.1's top and the ECO top; F8
+was stopped. F9's row gives the ECO top's sign-off slacks and its router's
+markers.
 
 The records are:
 
@@ -130,5 +133,5 @@ The records are:
 - ``strips.rst``: K1 to K8, the top's strips at 64% utilization, and the
   release run F7.
 - ``eco.rst``: Q1 to Q11, the rail-flag ECO of release 1.2, and the release
-  run F8.
-- ``handoff.rst``: the hand-off views of the release run F8.
+  runs F8 and F9.
+- ``handoff.rst``: the hand-off views of the release run F9.

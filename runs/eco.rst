@@ -1,11 +1,11 @@
 .. ---------------------------------------------------------------------
 .. eco.rst
-.. Runs Q1 to Q11 and F8: the rail-flag ECO of release 1.2
+.. Runs Q1 to Q11, F8 and F9: the rail-flag ECO of release 1.2
 .. ---------------------------------------------------------------------
 
-========================================================
-Runs Q1 to Q11 and F8: the rail-flag ECO of release 1.2
-========================================================
+=============================================================
+Runs Q1 to Q11, F8 and F9: the rail-flag ECO of release 1.2
+=============================================================
 
 Release 1.2 adds ``RAIL`` (specification 7.1, interface 3) to release 1.1's
 routed top as a functional ECO. The RTL, model and bench changes are patches
@@ -167,3 +167,49 @@ the new registers' pins differently for the extraction. The edit stage now
 escapes them. F8's other sign-off results so far matched the checks of Q11:
 frozen, equivalence, RTL, structure, crossings, antenna, grid, routing,
 placement, bench and electrical passed, and the setup miss stood as listed.
+
+The release run F9, on commit ``7ca962d``, ran ``make signoff
+SIGNOFF_RECORD=--record`` and ``make handoff`` from a clean checkout with an
+empty build folder, at four threads. It rebuilt the partition and release
+1.1's top to F7's layouts (final DEF the same byte for byte, the top's GDS
+the same but for its records' time stamps) and the ECO to Q11's layout. The
+partition gave SIGNOFF PASS (29 checks). The sign-off of the ECO top gave
+the results below; the figures of ``frozen`` are those of the goals.
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed
+         note: placement: frozen.except allows 144 changes
+         note: clock_tree: frozen.except allows 19 changes
+   figures: cells_added=586 cells_removed=144 cells_resized=0 cells_moved=0
+   OPEN  slack        47 of 48 items passed
+         fail setup/func/slow_1p08V_125C: -2.5673 ns (at least 0),
+         u_pipeline.res_data[88]$_DFF_PP0_/Q to u_rail.u_gate.u_cell/GATE
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 272.77 ps (at most 150),
+         u_reset_core.group_rst_n[1]$_DFF_PN0_/CLK; 6 of 2424 pins over
+   ERROR lvs          11 of 12 items passed
+         error inside/ftc_group: nothing shows that this macro is clean
+
+The worst slacks of the ECO top by mode and corner, against release 1.1's
+(F7), are given in the table below.
+
+=====  ======  ================  ================  ================  ================
+Mode   Corner  Setup, ECO (ns)   Setup, F7 (ns)    Hold, ECO (ns)    Hold, F7 (ns)
+=====  ======  ================  ================  ================  ================
+func   slow    -2.567            +0.474            +0.277            +0.269
+func   typ     +0.773            +1.796            +0.166            +0.161
+func   fast    +2.295            +2.303            +0.085            +0.081
+shift  slow    +4.353            +4.400            +0.251            +0.252
+shift  typ     +5.292            +5.318            +0.145            +0.146
+shift  fast    +5.811            +5.828            +0.075            +0.075
+=====  ======  ================  ================  ================  ================
+
+The LVS error comes from the order of the runs: F9 started the three
+sign-offs side by side, and a top's LVS needs the partition's run to have
+passed first. ``make signoff`` now runs the partition first. The clock-pin
+slew lies on the leaf ``clknet_leaf_58_htree_north_6858``, which the new
+clock gate joined about 800 um from the leaf's other registers: the copy of
+the clock was chosen by the leaf buffer's place, not by its registers'.
+R18's concern, a leaf balanced for its own cluster, stands there as a slew
+rather than a hold miss; hold at the fast corner stayed at +0.085 ns.

@@ -13,7 +13,7 @@ power monitors, AHB-Lite slave and the core clock H-tree).
 
 ![Routed top level](doc/img/ftc_top_routed.png)
 
-The picture shows the routed top level of release 1.2 (release run F8):
+The picture shows the routed top level of release 1.2 (release run F9):
 the four partitions in their 2 x 2 array reaching the die's east and west
 edges, the south strip with the sample inputs, the monitors of tracks 0 to 3
 and 12 to 15 and the aligner SRAM at its east end, the north strip with the
@@ -24,31 +24,92 @@ placed top and the routed partition are in `doc/img/`.
 
 ## Status
 
-**Release 1.2** is commit `ee8bd98`. It adds one register, `RAIL` (one
+**Release 1.2** is commit `7ca962d`. It adds one register, `RAIL` (one
 sticky flag per track, set by a residual at either rail, cleared by ones;
 specification section 7.1, interface section 3), to release 1.1's routed top
-as a functional ECO. Its release run F8 ran `make signoff
+as a functional ECO. Its release run F9 ran `make signoff
 SIGNOFF_RECORD=--record` and then `make handoff` from a clean checkout of
 that commit, with an empty build folder, at `THREADS=4`. Every figure below
-is from F8 unless it names another run (records in `runs/`, the ECO in
+is from F9 unless it names another run (records in `runs/`, the ECO in
 `runs/eco.rst`, release notes in `doc/release.rst`). Release 1.2 is **not
 signed off**: the ECO top misses setup at the slow corner. Release 1.1
 (commit `e632f18`, run F7) stays signed off, and its make targets rebuild
-its routed top: in F8 its final DEF was the same as F7's byte for byte, and
+its routed top: in F9 its final DEF was the same as F7's byte for byte, and
 its GDS differed only in the time stamps of its records.
 
 Closed:
 
-F8_CLOSED
+- `ftc_group` gives **SIGNOFF PASS** (29 checks, the lock among them) in
+  F9, unchanged since release 1.1.
+- Release 1.1's top rebuilt in F9 to the same layout as in F7, and every
+  check of its sign-off that had ended by the time of this record passed
+  but LVS (see Open).
+- The ECO top passes the frozen comparison with release 1.1's routed top:
+  ports, pin shapes and order, outline, placement (no cell moved; the 144
+  gates of the old cones removed, listed with their reason), clock tree
+  (the gate, its two buffers and the 16 flags listed) and TopMetal2. It
+  added 586 cells against a goal of at most 710, twice the 355 new cells of
+  the synthesized difference.
+- The ECO's netlist is proved equal to the patched synthesis (sign-off) and
+  to the patched RTL (eqcheck in CI). Its bench (16 runs, `rail` and
+  `host_eco` among them), equivalence, RTL, structure, crossings,
+  parasitics, antenna, electrical, power, routing, placement and grid
+  checks passed in F9.
+- The patched bench's rail cases were written from the interface
+  specification; coverage 99.41% of lines and mutants 29 of 30 on the
+  patched copy, none surviving in the new logic (`doc/verification.rst`,
+  section 8). `make eco-rail-check` shows that a set wins over a clear and
+  fails a copy in which the clear wins.
+- CI (`.ci/run`, clean clone, empty home folder) passed on `7ca962d` in
+  14.2 minutes ("ci: 8 passed, 0 failed"), with the ECO through detailed
+  routing, its early check, its equivalence proof and the listed setup
+  miss.
 
 Open:
 
-F8_OPEN
+- The ECO top misses setup at the slow corner by 2.57 ns (sign-off, listed
+  in `signoff/pending`) on the enable of the flags' clock gate, which
+  gathers the compares of all 16 tracks along the north strip. Eleven ECO
+  runs moved this path between -0.67 and -2.5 ns with the placement
+  (`runs/eco.rst`, sections 2 and 3), and the repair on extracted wires
+  judged F9's miss out of reach.
+- The new clock gate joined a leaf about 800 um from the leaf's registers,
+  whose clock pins slew 272.77 ps at the typical corner against 150 ps
+  (sign-off `clocks`, found in F9 and listed after it).
+- In F9 the two tops' LVS ended in an error because their runs started
+  beside the partition's, before it had passed; `make signoff` now signs
+  off the partition first.
+- In F9 the ECO's scan chain report counted chains 8 to 10 only as far as
+  the first inverter pair of a link, so the ECO's scan shift simulation
+  failed against it. The report is mended at the head (same layout, edit
+  DEF compared), and the simulation run again with it.
+- The ECO top fills 66.7% of the area outside the array against 64% within
+  2 points (listed).
+- Release 1.1's weaknesses stand: 82 nets with wires in the die's margins
+  beside the array, no metal fill or density check, and the mutants that
+  no legal input shows.
 
 Targets against the measured results of the ECO top (release 1.2) are
 given below; the partition is release 1.1's.
 
-F8_TABLE
+| Target | Limit | Measured (ECO top, F9) | Release 1.1 (F7) | State |
+|---|---|---|---|---|
+| Residuals per core cycle | at least 16 | 16 (bench `workload`) | 16 | met |
+| Latency, sample to residual | at most 9 cycles | 6 cycles | 6 cycles | met |
+| `ftc_group` sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 28 checks | met |
+| ECO top sign-off | SIGNOFF PASS | not signed off: slack open, clocks failed, LVS error (order of the runs); DRC, gate-level simulation and mutants running at the time of this record | (release 1.1's top: PASS, 29 checks) | not met |
+| Setup slack, functional, slow / typical / fast | at least 0 | -2.567 / +0.773 / +2.295 ns | +0.474 / +1.796 / +2.303 ns | not met |
+| Hold slack, functional, slow / typical / fast | at least 0 | +0.277 / +0.166 / +0.085 ns | +0.269 / +0.161 / +0.081 ns | met |
+| Setup slack, shift, slow / typical / fast | at least 0 | +4.353 / +5.292 / +5.811 ns | +4.400 / +5.318 / +5.828 ns | met |
+| Hold slack, shift, slow / typical / fast | at least 0 | +0.251 / +0.145 / +0.075 ns | +0.252 / +0.146 / +0.075 ns | met |
+| Frozen comparison with release 1.1's top | unchanged but the listed cells | passes: 0 moved, 0 resized, 144 removed, 586 added | | met |
+| Added cells (ECO goal) | at most 710 | 586 | | met |
+| Router, DRC and antenna violations | none | 0 router, antenna pass, DRC running at the time of this record | 0, 0 and 0 | not judged yet |
+| Die area (goal) | at most 5.9 mm2 | 5.701 mm2 (outline unchanged) | 5.701 mm2 | met |
+| Utilization, top | 64% within 2 points | 66.7% routed (405,616 of 607,910 um2, Q11) | 65.8% | not met |
+| Clock-pin slew (sign-off `clocks`) | 150 ps at the typical corner | 272.77 ps at 6 pins of one leaf | passes | not met |
+| Own checks on the ECO top (flat timing, budgets, taps, skew, hold buffers, IR) | | running at the time of this record | see `runs/own_checks.rst` for release 1.1 | not judged yet |
+| Scan chain 10 | full scan | 789 flip-flops (773 + 16 flags) | 773 | met |
 
 Release 1.2 keeps release 1.1's RTL, testbench and flow. The RTL, model and
 bench changes are patches in `eco/`, and `make eco` works on release 1.1's
