@@ -500,8 +500,13 @@ The leakage of the top's cells and SRAM was 0.004 mW (F7).
 12 Open items
 =============
 
-The design meets every target of its specification on F7. The README's status
-list gives the state of the design, and the items below are known weaknesses.
+Release 1.1 meets every target of its specification on F7. Release 1.2, the
+rail-flag ECO on release 1.1's routed top, is not signed off: its top misses
+setup at the slow corner by 2.57 ns on the enable of the flags' clock gate,
+and the clock pins of one leaf slew 272.77 ps at the typical corner against
+150 ps (F9, ``runs/eco.rst``). Its hand-off views are those of the ECO top.
+The README's status list gives the state of the design, and the items below
+are known weaknesses of release 1.1 that stand in release 1.2.
 
 The top fills 63.9% of the area outside the partition array when placed and
 65.8% once routed, against 64% within 2 points (F7). The routed figure lies

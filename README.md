@@ -84,7 +84,11 @@ Open:
   failed against it. The report is mended at the head (same layout, edit
   DEF compared), and the simulation run again with it.
 - The ECO top fills 66.7% of the area outside the array against 64% within
-  2 points (listed).
+  2 points, its skew is 0.997 ns against 0.7 ns (the flags' clock arrives
+  at 2.997 ns behind the new gate and its buffers), and two partition port
+  budgets miss by 0.043 and 0.042 ns after the router moved kept wires
+  beside the new nets (own checks on F9's layout, run by hand after F9's
+  sign-off; all listed).
 - Release 1.1's weaknesses stand: 82 nets with wires in the die's margins
   beside the array, no metal fill or density check, and the mutants that
   no legal input shows.
@@ -108,7 +112,14 @@ given below; the partition is release 1.1's.
 | Die area (goal) | at most 5.9 mm2 | 5.701 mm2 (outline unchanged) | 5.701 mm2 | met |
 | Utilization, top | 64% within 2 points | 66.7% routed (405,616 of 607,910 um2, Q11) | 65.8% | not met |
 | Clock-pin slew (sign-off `clocks`) | 150 ps at the typical corner | 272.77 ps at 6 pins of one leaf | passes | not met |
-| Own checks on the ECO top (flat timing, budgets, taps, skew, hold buffers, IR) | | running at the time of this record | see `runs/own_checks.rst` for release 1.1 | not judged yet |
+| Flat timing, both levels (ECO top) | at least 0 | -2.116 ns setup at the slow corner, the same path | +0.058 ns | not met |
+| Partition port budgets in flat timing | met | worst margin -0.043 ns (`cfg_addr`), -0.042 ns in shift | +0.067 ns | not met |
+| Tap arrivals | within 80 ps | 0.7 ps | 0.6 ps | met |
+| Insertion delay | at most 5.1 ns | 2.997 ns (the flags) | 2.182 ns | met |
+| Skew over every flip-flop and SRAM clock pin | at most 0.7 ns | 0.997 ns, the flags at 2.997 ns; SRAM lead 0.118 ns | 0.183 ns | not met |
+| Hold buffers | under 2% of cell area | 1.51% at most | 1.51% | met |
+| TopMetal2 wide-line spacing | 5 um | 0 faults | 0 faults | met |
+| Scan shift through every chain, unknown values after reset | intact, none | intact, none (with the mended chain report) | intact, none | met |
 | Scan chain 10 | full scan | 789 flip-flops (773 + 16 flags) | 773 | met |
 
 Release 1.2 keeps release 1.1's RTL, testbench and flow. The RTL, model and
