@@ -213,3 +213,17 @@ clock gate joined about 800 um from the leaf's other registers: the copy of
 the clock was chosen by the leaf buffer's place, not by its registers'.
 R18's concern, a leaf balanced for its own cluster, stands there as a slew
 rather than a hold miss; hold at the fast corner stayed at +0.085 ns.
+
+The own checks were run by hand on F9's ECO layout while its sign-off went
+on (``make own-checks`` with the ECO's database): flat timing -2.116 ns at
+the slow corner on the same path (listed), taps 0.7 ps, insertion delay
+2.997 ns, hold buffering 1.51% at most and TopMetal2 spacing passed. The
+skew was 0.997 ns against 0.7 ns, with the 16 flags clocked at 2.997 ns
+behind the new gate and its two buffers, and two partition port budgets
+missed by 0.043 ns (``cfg_addr`` into ``u_group0``) and 0.042 ns (shift
+outputs of ``u_group1``), where the router had moved kept wires beside the
+new nets. The routed top stood at 66.7% (listed). F9's scan chain report
+stopped at the first inverter pair on each link, so its scan shift
+simulation of the ECO was bound to fail against it; with the mended report
+on F9's netlists every chain of 12 shifted intact and no control output was
+unknown after reset.

@@ -82,7 +82,9 @@ Open:
 - In F9 the ECO's scan chain report counted chains 8 to 10 only as far as
   the first inverter pair of a link, so the ECO's scan shift simulation
   failed against it. The report is mended at the head (same layout, edit
-  DEF compared), and the simulation run again with it.
+  DEF compared). Run again with it on F9's routed netlists, every chain of
+  12 shifted its pattern intact, and no control output was unknown after
+  reset.
 - The ECO top fills 66.7% of the area outside the array against 64% within
   2 points, its skew is 0.997 ns against 0.7 ns (the flags' clock arrives
   at 2.997 ns behind the new gate and its buffers), and two partition port
