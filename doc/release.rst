@@ -33,11 +33,13 @@ integration notes (Callandera-FTC integration notes).
 2.1 Release
 -----------
 
-Release 1.2 is commit ``RELEASE_COMMIT``. Its release run F9 ran
-``make signoff SIGNOFF_RECORD=--record`` and then ``make handoff`` from a
-clean checkout of that commit, with an empty build folder, at four threads.
-Its records are in ``runs/``: the run table, ``eco.rst`` and
-``handoff.rst``.
+Release 1.2 is commit ``7ca962d``. Its release run F9 started ``make
+signoff SIGNOFF_RECORD=--record``, to be followed by ``make handoff``, from
+a clean checkout of that commit, with an empty build folder, at four
+threads. At the time of these notes the sign-off of both tops was still in
+its DRC decks, and the own checks, simulations and hand-off of F9 had not
+run. Its records are in ``runs/``: the run table and ``eco.rst``. The
+hand-off record ``runs/handoff.rst`` is still release 1.1's (F7).
 
 The partition gave SIGNOFF PASS (29 checks). Release 1.1's top and the ECO
 top were rebuilt from release 1.1's database; release 1.1's top to F7's

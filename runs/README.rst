@@ -134,4 +134,5 @@ The records are:
   release run F7.
 - ``eco.rst``: Q1 to Q11, the rail-flag ECO of release 1.2, and the release
   runs F8 and F9.
-- ``handoff.rst``: the hand-off views of the release run F9.
+- ``handoff.rst``: the hand-off views of the release run F7 (release 1.2's
+  were not written by the time of this record).

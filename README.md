@@ -27,9 +27,13 @@ placed top and the routed partition are in `doc/img/`.
 **Release 1.2** is commit `7ca962d`. It adds one register, `RAIL` (one
 sticky flag per track, set by a residual at either rail, cleared by ones;
 specification section 7.1, interface section 3), to release 1.1's routed top
-as a functional ECO. Its release run F9 ran `make signoff
-SIGNOFF_RECORD=--record` and then `make handoff` from a clean checkout of
-that commit, with an empty build folder, at `THREADS=4`. Every figure below
+as a functional ECO. Its release run F9 started `make signoff
+SIGNOFF_RECORD=--record`, to be followed by `make handoff`, from a clean
+checkout of that commit, with an empty build folder, at `THREADS=4`. At the
+time of this record the sign-off of both tops was still in its DRC decks,
+and F9's own checks, simulations, whole-run power and `make handoff` had not
+run; the own checks and simulations below were run by hand on F9's ECO
+layout. Every figure below
 is from F9 unless it names another run (records in `runs/`, the ECO in
 `runs/eco.rst`, release notes in `doc/release.rst`). Release 1.2 is **not
 signed off**: the ECO top misses setup at the slow corner. Release 1.1
@@ -80,8 +84,8 @@ Open:
   beside the partition's, before it had passed; `make signoff` now signs
   off the partition first.
 - In F9 the ECO's scan chain report counted chains 8 to 10 only as far as
-  the first inverter pair of a link, so the ECO's scan shift simulation
-  failed against it. The report is mended at the head (same layout, edit
+  the first inverter pair of a link, so the ECO's scan shift simulation,
+  which compares the traced lengths with the report, would fail against it. The report is mended at the head (same layout, edit
   DEF compared). Run again with it on F9's routed netlists, every chain of
   12 shifted its pattern intact, and no control output was unknown after
   reset.
@@ -89,8 +93,10 @@ Open:
   2 points, its skew is 0.997 ns against 0.7 ns (the flags' clock arrives
   at 2.997 ns behind the new gate and its buffers), and two partition port
   budgets miss by 0.043 and 0.042 ns after the router moved kept wires
-  beside the new nets (own checks on F9's layout, run by hand after F9's
+  beside the new nets (own checks on F9's layout, run by hand beside F9's
   sign-off; all listed).
+- The hand-off views of release 1.2 (`make handoff`, from the ECO top) were
+  not written in F9 by the time of this record.
 - Release 1.1's weaknesses stand: 82 nets with wires in the die's margins
   beside the array, no metal fill or density check, and the mutants that
   no legal input shows.
