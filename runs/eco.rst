@@ -168,9 +168,12 @@ escapes them. F8's other sign-off results so far matched the checks of Q11:
 frozen, equivalence, RTL, structure, crossings, antenna, grid, routing,
 placement, bench and electrical passed, and the setup miss stood as listed.
 
-The release run F9, on commit ``7ca962d``, ran ``make signoff
-SIGNOFF_RECORD=--record`` and ``make handoff`` from a clean checkout with an
-empty build folder, at four threads. It rebuilt the partition and release
+The release run F9, on commit ``7ca962d``, started ``make signoff
+SIGNOFF_RECORD=--record`` from a clean checkout with an empty build folder,
+at four threads. At the time of this record the two tops' sign-offs were
+still in their DRC decks (so ``drc``, ``gatesim``, ``mutants``, ``levels``,
+``goals`` and ``record`` had not reported), and the own checks,
+simulations, power and ``make handoff`` of F9 had not run. It rebuilt the partition and release
 1.1's top to F7's layouts (final DEF the same byte for byte, the top's GDS
 the same but for its records' time stamps) and the ECO to Q11's layout. The
 partition gave SIGNOFF PASS (29 checks). The sign-off of the ECO top gave
