@@ -65,7 +65,8 @@ Closed:
   section 8). `make eco-rail-check` shows that a set wins over a clear and
   fails a copy in which the clear wins.
 - CI (`.ci/run`, clean clone, empty home folder) passed on `7ca962d` in
-  14.2 minutes ("ci: 8 passed, 0 failed"), with the ECO through detailed
+  14.2 minutes and on `066d1de`, whose flow the later commits keep, in 19.2
+  minutes ("ci: 8 passed, 0 failed"), with the ECO through detailed
   routing, its early check, its equivalence proof and the listed setup
   miss.
 
