@@ -247,11 +247,11 @@ dict for {name point} $position {
 # A port, such as the clock or the scan enable, or a net of over 16 loads,
 # such as a reset, reaches its loads through a buffer tree. It is taken
 # from the copy whose driver lies nearest the new cell, among those that
-# drive registers and have room for one more load within the fanout limit. For the clock that is the nearest leaf buffer: a trunk
-# net that drives only buffers, antenna diodes and clock gates gave the
-# new gate a clock 1.1 ns early in a trial. Other nets are taken at their
-# driver, since a copy at the end of a repair chain can arrive over 2 ns
-# later.
+# drive registers and have room for one more load within the fanout limit.
+# For the clock that is the nearest leaf buffer: a trunk net that drives
+# only buffers, antenna diodes and clock gates gave the new gate a clock
+# 1.1 ns early in a trial. Other nets are taken at their driver, since a
+# copy at the end of a repair chain can arrive over 2 ns later.
 proc nearest_copy {net x y} {
   global clock_tree_cells
   set best $net

@@ -102,6 +102,22 @@ puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added by the rep
 # =====================================================================
 # Routing
 # =====================================================================
+# Detailed routing, then rounds of antenna repair each routed again;
+# returns the antenna faults left
+proc route_with_antennas {} {
+  global reports place_seed antenna_cell antenna_margin antenna_rounds fill_cells
+  detailed_route -output_drc $reports/eco_drc.rpt -or_seed $place_seed
+  set antenna_faults [check_antennas]
+  for {set round 0} {$antenna_faults > 0 && $round < $antenna_rounds} {incr round} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $reports/eco_drc.rpt -or_seed $place_seed
+    set antenna_faults [check_antennas]
+  }
+  return $antenna_faults
+}
+
 # Nets whose pins changed lose their wires and are routed again on their
 # new global routes
 foreach inst [$block getInsts] {
@@ -126,16 +142,7 @@ puts "eco: $rerouted nets routed again"
 filler_placement $fill_cells
 global_connect
 check_placement
-detailed_route -output_drc $reports/eco_drc.rpt -or_seed $place_seed
-
-set antenna_faults [check_antennas]
-for {set round 0} {$antenna_faults > 0 && $round < $antenna_rounds} {incr round} {
-  repair_antennas $antenna_cell -ratio_margin $antenna_margin
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $reports/eco_drc.rpt -or_seed $place_seed
-  set antenna_faults [check_antennas]
-}
+set antenna_faults [route_with_antennas]
 
 # The global routes' estimates left the new compare and enable logic late
 # on its routed wires. A repair on extracted wires, with the fill taken out
@@ -148,15 +155,7 @@ puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added by the rep
 filler_placement $fill_cells
 global_connect
 check_placement
-detailed_route -output_drc $reports/eco_drc.rpt -or_seed $place_seed
-set antenna_faults [check_antennas]
-for {set round 0} {$antenna_faults > 0 && $round < $antenna_rounds} {incr round} {
-  repair_antennas $antenna_cell -ratio_margin $antenna_margin
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $reports/eco_drc.rpt -or_seed $place_seed
-  set antenna_faults [check_antennas]
-}
+set antenna_faults [route_with_antennas]
 
 foreach inst $held_insts {
   $inst setDoNotTouch 0
