@@ -57,16 +57,18 @@ Closed:
 - The ECO's netlist is proved equal to the patched synthesis (sign-off) and
   to the patched RTL (eqcheck in CI). Its bench (16 runs, `rail` and
   `host_eco` among them), equivalence, RTL, structure, crossings,
-  parasitics, antenna, electrical, power, routing, placement and grid
-  checks passed in F9.
+  parasitics, antenna, electrical, power, IR drop, gate-level simulation,
+  coverage, routing, placement and grid checks passed in F9.
 - The patched bench's rail cases were written from the interface
   specification; coverage 99.41% of lines and mutants 29 of 30 on the
   patched copy, none surviving in the new logic (`doc/verification.rst`,
   section 8). `make eco-rail-check` shows that a set wins over a clear and
   fails a copy in which the clear wins.
 - CI (`.ci/run`, clean clone, empty home folder) passed on `7ca962d` in
-  14.2 minutes and on `066d1de`, whose flow the later commits keep, in 19.2
-  minutes ("ci: 8 passed, 0 failed"), with the ECO through detailed
+  14.2 minutes and on `066d1de` in 19.2 minutes; the later commits change
+  documents and fold the routing stage's repeated route-and-antenna loop
+  into one procedure, after which the ECO's edit, route and final DEFs were
+  rebuilt the same byte for byte as F9's ("ci: 8 passed, 0 failed"), with the ECO through detailed
   routing, its early check, its equivalence proof and the listed setup
   miss.
 
