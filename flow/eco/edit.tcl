@@ -124,14 +124,32 @@ proc source_net {reference} {
 # =====================================================================
 # First positions
 # =====================================================================
+# The new logic stays in the north strip, above every partition, where the
+# residual output registers and the register file stand
+set strip_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+set strip_bottom [expr {$strip_bottom / double($dbu)}]
+
+proc in_strip {inst} {
+  expr {[lindex [centre $inst] 1] >= $::strip_bottom}
+}
+
 # Each new cell starts at the median of the kept cells that it connects
 # to: the drivers of the release's nets that it reads (nets of up to 16
 # loads, so that the clock, resets and scan enable do not pull) and the
-# changed register whose input it drives, counted three times. Anchoring a
-# whole cone at its register crowded the north strip's middle, where the
-# router could not finish (runs Q5 and Q6). A cell that
-# connects to new cells alone takes the median of those, found in a few
-# rounds.
+# changed register whose input it drives, counted three times. A release
+# net driven from outside the strip, such as the residual valid from the
+# south strip, pulls no cell, since it is taken at a copy in the strip
+# (run Q11 put a compare gate beside the valid's register in the south
+# strip). A cell that connects to new cells alone takes the median of
+# those, found in a few rounds. Anchoring a whole cone at its register
+# crowded the north strip's middle, where the router could not finish
+# (runs Q5 and Q6), and so did a median over the new neighbours of every
+# cell (run Q12).
 set anchors [dict create]
 set links   [dict create]
 proc add_anchor {name x y} {
@@ -147,7 +165,7 @@ foreach request $requests {
   set net [source_net $reference]
   if {[llength [$net getITerms]] > 17} continue
   set driver [driver_of $net]
-  if {$driver ne "NULL"} {
+  if {$driver ne "NULL" && [in_strip $driver]} {
     add_anchor $name {*}[centre $driver]
   }
 }
@@ -219,15 +237,16 @@ for {set round 0} {$round < 40} {incr round} {
 }
 
 # The array and the SRAM have no rows, so each first position moves to
-# the nearest row
+# the nearest row of the strip
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {[$box yMin] / double($dbu) < $strip_bottom} continue
   lappend rows [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}]]
 }
-dict for {name point} $position {
-  lassign $point x y
+proc nearest_row {x y} {
+  global rows
   set best_distance inf
   foreach row $rows {
     lassign $row row_x0 row_y row_x1
@@ -238,53 +257,90 @@ dict for {name point} $position {
       set best [list $row_x $row_y]
     }
   }
-  dict set position $name $best
+  return $best
+}
+dict for {name point} $position {
+  dict set position $name [nearest_row {*}$point]
 }
 
 # =====================================================================
 # Connections
 # =====================================================================
-# A port, such as the clock or the scan enable, or a net of over 16 loads,
-# such as a reset, reaches its loads through a buffer tree. It is taken
-# from the copy whose driver lies nearest the new cell, among those that
+# A port, such as the scan enable, or a net of over 16 loads, such as a
+# reset, reaches its loads through a buffer tree. It is taken from the
+# copy in the strip with a pin nearest the new cell, among those that
 # drive registers and have room for one more load within the fanout limit.
-# For the clock that is the nearest leaf buffer: a trunk net that drives
-# only buffers, antenna diodes and clock gates gave the new gate a clock
-# 1.1 ns early in a trial. Other nets are taken at their driver, since a
-# copy at the end of a repair chain can arrive over 2 ns later.
-proc nearest_copy {net x y} {
-  global clock_tree_cells
-  set best $net
-  set best_distance inf
-  set pending [list $net]
+# The clock is taken the same way from a leaf or from a net one level
+# above the leaves. Every leaf near the flags already drives eight
+# registers, the library's limit, and the nearest leaf with room lay
+# 800 um away, where the new load broke the clock slew limit (run F9). A
+# net above the leaves clocks about 0.2 ns ahead of them, which the gate
+# and its buffers make up, whereas a trunk net gave the gate a clock 1.1
+# ns early (run Q5). A release net driven from outside the strip is taken
+# at its nearest copy in the strip, behind buffers or pairs of inverters,
+# but not on a port's own net. Other nets are taken at their driver, since
+# a copy at the end of a repair chain can arrive over 2 ns later.
+proc nearest_copy {net x y leaves} {
+  set copies {}
+  set feeds [dict create]
+  set pending [list [list $net 0]]
   set seen [dict create]
   while {[llength $pending]} {
-    set current [lindex $pending end]
+    lassign [lindex $pending end] current inverted
     set pending [lrange $pending 0 end-1]
     if {[dict exists $seen [$current getName]]} continue
     dict set seen [$current getName] 1
     set leaf 0
+    set distance inf
+    set outputs {}
     foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
+      lassign [centre $load] load_x load_y
+      set distance [expr {min($distance, abs($load_x - $x) + abs($load_y - $y))}]
+      if {![$iterm isInputSignal]} continue
       set master [[$load getMaster] getName]
-      if {[string match sg13g2_buf_* $master]} {
-        set output [[$load findITerm X] getNet]
+      if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+        set output [[$load findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
         if {$output ne "NULL"} {
-          lappend pending $output
+          lappend pending [list $output [expr {$inverted ^ ($kind eq "inv")}]]
+          lappend outputs [$output getName]
         }
       } elseif {[regexp {^sg13g2_s?df} $master]} {
         set leaf 1
       }
     }
+    lappend copies [list $current $inverted $leaf $distance $outputs]
+    foreach output $outputs {
+      dict set feeds $output [$current getName]
+    }
+  }
+
+  # Nets one level above the registers' own, for the clock
+  set above [dict create]
+  foreach copy $copies {
+    lassign $copy current inverted leaf
+    if {$leaf && [dict exists $feeds [$current getName]]} {
+      dict set above [dict get $feeds [$current getName]] 1
+    }
+  }
+
+  set best_distance inf
+  foreach copy $copies {
+    lassign $copy current inverted leaf distance
     set driver [driver_of $current]
-    if {!$leaf || $driver eq "NULL" || [llength [$current getITerms]] > $::eco_max_fanout} continue
-    lassign [centre $driver] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$inverted || $driver eq "NULL" || [llength [$current getBTerms]]
+        || [llength [$current getITerms]] > $::eco_max_fanout || ![in_strip $driver]} continue
+    switch $leaves {
+      registers { if {!$leaf} continue }
+      clock     { if {!$leaf && ![dict exists $above [$current getName]]} continue }
+    }
     if {$distance < $best_distance} {
       set best_distance $distance
       set best $current
     }
+  }
+  if {$best_distance == inf} {
+    error "eco: [$net getName] has no copy with room in the north strip"
   }
   return $best
 }
@@ -295,8 +351,12 @@ foreach request $requests {
   lassign $request name pin reference
   set cell [dict get $new_insts $name]
   set net [source_net $reference]
-  if {[lindex $reference 0] eq "port" || ([lindex $reference 0] eq "old" && [llength [$net getITerms]] > 17)} {
-    set net [nearest_copy $net {*}[dict get $position $name]]
+  if {[lindex $reference 0] eq "port" && [lindex $reference 1] eq $htree_clock} {
+    set net [nearest_copy $net {*}[dict get $position $name] clock]
+  } elseif {[lindex $reference 0] eq "port" || ([lindex $reference 0] eq "old" && [llength [$net getITerms]] > 17)} {
+    set net [nearest_copy $net {*}[dict get $position $name] registers]
+  } elseif {[lindex $reference 0] eq "old" && ![in_strip [driver_of $net]]} {
+    set net [nearest_copy $net {*}[dict get $position $name] strip]
   }
   if {[lindex $reference 0] eq "port" && [lindex $reference 1] eq $htree_clock} {
     set clock_leaf $net
@@ -351,7 +411,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 dict for {name cell} $new_insts {
   set enable [$cell findITerm SCE]
   if {$enable ne "NULL" && [$enable getNet] eq "NULL"} {
-    set net [nearest_copy $scan_enable {*}[dict get $position $name]]
+    set net [nearest_copy $scan_enable {*}[dict get $position $name] registers]
     $enable connect $net
     touch $net
   }

@@ -61,6 +61,49 @@ def read_lef_pins(paths):
     return directions
 
 
+def read_lef_sizes(paths):
+    """Width and height of each macro of class BLOCK."""
+    sizes = {}
+    for path in paths:
+        macro = None
+        block = False
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    block = False
+                elif words[0] == "CLASS" and macro:
+                    block = words[1] == "BLOCK"
+                elif words[0] == "SIZE" and macro and block:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def_places(path):
+    """Master and lower left corner in microns of each placed component."""
+    places = {}
+    units = 1000.0
+    inside = False
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = component.match(line)
+                if match:
+                    name = match.group(1).replace("\\", "")
+                    places[name] = (match.group(2), int(match.group(3)) / units, int(match.group(4)) / units)
+    return places
+
+
 def read_liberty_functions(path):
     """Output function of each combinational cell, as a Python expression."""
     functions = {}
@@ -242,9 +285,10 @@ def simulate(netlist, leaf_value):
 # Pairing
 # =====================================================================
 class Pairing:
-    def __init__(self, release, patched):
+    def __init__(self, release, patched, avoid):
         self.release = release
         self.patched = patched
+        self.avoid = avoid
         seeds = {}
 
         def leaf_value(key):
@@ -377,7 +421,8 @@ class Pairing:
                     self.paired[net] = self.paired[source]
                 continue
             candidates = [candidate for candidate in self.release_by_value.get(self.patched_values[net], [])
-                          if self.release_depth[candidate] <= self.patched_depth[net] + MAX_DEEPER]
+                          if self.release_depth[candidate] <= self.patched_depth[net] + MAX_DEEPER
+                          and candidate not in self.avoid]
             for candidate in candidates[:MAX_CANDIDATES]:
                 if self.same(net, candidate):
                     self.paired[net] = candidate
@@ -400,6 +445,7 @@ def main():
     parser.add_argument("--release", required=True, help="netlist of the release's routed layout")
     parser.add_argument("--patched", required=True, help="patched synthesized netlist")
     parser.add_argument("--changed", required=True, help="changed register inputs, one 'INSTANCE PIN' a line")
+    parser.add_argument("--placement", required=True, help="DEF of the release's routed layout")
     parser.add_argument("--out", required=True, help="Tcl file of the edits")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -408,7 +454,17 @@ def main():
     functions = read_liberty_functions(args.liberty)
     release = Netlist(args.release, directions, functions)
     patched = Netlist(args.patched, directions, functions)
-    pairing = Pairing(release, patched)
+
+    # The new logic stands in the north strip, above every partition, so no
+    # gate is paired with a release gate outside it
+    sizes = read_lef_sizes(args.lef)
+    places = read_def_places(args.placement)
+    strip_bottom = max(y + sizes[master][1] for master, x, y in places.values() if master in sizes)
+    avoid = set()
+    for net, (name, pin) in release.driver.items():
+        if name in places and places[name][2] < strip_bottom:
+            avoid.add(net)
+    pairing = Pairing(release, patched, avoid)
     paired = pairing.run()
 
     def release_source(net):
