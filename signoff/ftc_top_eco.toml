@@ -115,8 +115,9 @@ start  = "build/ftc_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal2", "TopVia2"]
 # Removed: the gates of the old cones of the 17 changed register inputs,
-# which drive nothing after the ECO (144 cells, listed by the ECO's cell
-# report). New: the 16 flag flip-flops and their clock gate on one leaf.
+# which drive nothing after the ECO (133 cells, listed by the ECO's cell
+# report). New: the 16 flag flip-flops, their clock gate and its two
+# buffers.
 except = [
   "_10732_", "_10861_", "_10862_", "_10871_", "_10872_", "_10875_",
   "_10876_", "_10877_", "_10891_", "_10892_", "_10893_", "_10894_",
@@ -135,16 +136,15 @@ except = [
   "_11197_", "_11198_", "_11200_", "_11201_", "_11202_", "_11203_",
   "_11204_", "_11206_", "_11207_", "_11208_", "_11212_", "_11213_",
   "_20561_", "_20562_", "_20563_", "_20564_", "load_slew5354", "load_slew6022",
-  "load_slew8512", "load_slew8513", "rebuffer2206", "rebuffer3528", "rebuffer3550", "rebuffer3552",
-  "rebuffer3555", "rebuffer4347", "rebuffer4727", "rebuffer4728", "rebuffer4729", "rebuffer4733",
-  "rebuffer4736", "rebuffer4738", "rebuffer4739", "rebuffer4740", "rebuffer7214", "rebuffer7215",
-  "rebuffer7216", "rebuffer7217", "rebuffer7218", "rebuffer7219", "rebuffer7233", "rebuffer7370",
-  "rebuffer7663", "rebuffer7664", "rebuffer8082", "rebuffer8141", "rebuffer8142", "rebuffer8182",
-  "rebuffer8183", "remap6811", "remap6870", "remap6871", "remap6874", "remap6875",
-  "remap6978", "remap6979", "remap6980", "remap7014", "remap7022", "remap7023",
+  "rebuffer2206", "rebuffer3528", "rebuffer3550", "rebuffer3552", "rebuffer3555", "rebuffer4347",
+  "rebuffer4727", "rebuffer4728", "rebuffer4729", "rebuffer4733", "rebuffer4736", "rebuffer4738",
+  "rebuffer4739", "rebuffer4740", "rebuffer7370", "rebuffer7663", "rebuffer7664", "rebuffer8082",
+  "rebuffer8182", "rebuffer8183", "remap6811", "remap6870", "remap6871", "remap6874",
+  "remap6875", "remap6978", "remap6979", "remap6980", "remap7014", "remap7022",
+  "remap7023",
   "u_rail.*",
 ]
-reason = "the listed gates formed the old cones of the changed register inputs and drive nothing after the ECO, so they are removed; u_rail.* are the sixteen new flag flip-flops and their new clock gate, which join the clock tree on one leaf"
+reason = "the listed gates formed the old cones of the changed register inputs and drive nothing after the ECO, so they are removed; u_rail.* are the sixteen new flag flip-flops, their new clock gate and its two buffers, which join the clock tree beside the leaf buffers of the north strip"
 
 # ==================================================================
 # ECO goals
