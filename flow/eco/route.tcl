@@ -56,14 +56,22 @@ lock_kept
 # =====================================================================
 # Only the new cells and new buffers may change. Every kept cell is held,
 # and so is every net but the new ones, the kept ones that gained or lost
-# a pin, and the data inputs of the registers on the clock leaf that the
-# new gate joins, whose arrival moves with its load.
+# a pin, and the data inputs of the registers clocked through the clock
+# net that the new gate joins, whose arrival moves with its load.
 set free_nets $touched
-foreach iterm [$clock_leaf getITerms] {
-  set load [$iterm getInst]
-  set data [$load findITerm D]
-  if {[$iterm isInputSignal] && $data ne "NULL" && [$data getNet] ne "NULL"} {
-    dict set free_nets [[$data getNet] getName] 1
+set clock_nets [list $clock_leaf]
+while {[llength $clock_nets]} {
+  set net [lindex $clock_nets end]
+  set clock_nets [lrange $clock_nets 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set data [$load findITerm D]
+    if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      lappend clock_nets [[$load findITerm X] getNet]
+    } elseif {$data ne "NULL" && [$data getNet] ne "NULL"} {
+      dict set free_nets [[$data getNet] getName] 1
+    }
   }
 }
 set held_insts {}
@@ -185,7 +193,7 @@ puts $channel [format "fill out   %6d" $fill_removed]
 puts $channel [format "rerouted   %6d" $rerouted]
 puts $channel [format "antenna    %6d" $antenna_faults]
 puts $channel "scan chain [lindex $scan_link 0]: [lindex $scan_link 3] flops between [lindex $scan_link 1] and [lindex $scan_link 2]"
-puts $channel "clock leaf [$clock_leaf getName]"
+puts $channel "clock net  [$clock_leaf getName]"
 puts $channel "\nAdded cells"
 puts $channel [join [lsort $added] "\n"]
 puts $channel "\nRemoved cells"
