@@ -317,12 +317,16 @@ it.
        every register on that leaf clocks later, and an endpoint whose hold
        was repaired to a few picoseconds can fail at the fast corner.
      - medium
-     - One ``ftc_clock_gate`` for the 16 flags hangs on the nearest leaf, so
-       the leaf gains one load. The gate and flops are listed in the frozen
-       clock-tree comparison, and the data inputs of every register on that
-       leaf are open to hold repair.
-     - Sign-off hold at the fast corner on the ECO top, the skew and tap
-       figures before and after (runs/eco.rst)
+     - One ``ftc_clock_gate`` for the 16 flags, with two buffers of eight,
+       hangs on the nearest clock net with room for one load, a leaf or a
+       net one level above the leaves, since every leaf near the flags
+       already drives eight registers, the library's fanout limit. The gate,
+       its buffers and the flops are listed in the frozen clock-tree
+       comparison, and the data inputs of every register clocked through
+       that net are open to hold repair.
+     - Sign-off hold at the fast corner and clock-pin slew on the ECO top,
+       the skew and tap figures before and after (runs/eco.rst, runs Q13
+       and Q14)
    * - R19
      - The routed top has fill in every free site, so with every other cell
        locked the new cells cannot be legalized, and a repair that upsizes a

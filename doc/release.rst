@@ -70,7 +70,8 @@ top byte for byte.
   netlist by function, and edits, places, stitches, repairs and routes the
   release's routed top (``flow/eco/``). The 16 flags join top core chain 10,
   which grows from 773 to 789 flip-flops, behind one new clock gate on the
-  nearest leaf of the top's tree.
+  nearest net of the top's tree with room, at or one level above its
+  leaves.
 - ``signoff/ftc_top_eco.toml`` signs off the ECO top with the top's locked
   limits, a frozen comparison with release 1.1's routed top, and the goals
   of no moved cell and at most twice the synthesized difference of added

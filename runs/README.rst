@@ -78,6 +78,9 @@ Q8     ftc_top     ECO           -0.732    -1.275   +0.057    n/a         0     
 Q9     ftc_top     ECO           -0.821    -0.910   +0.056    n/a         0      see record
 Q10    ftc_top     ECO           -0.665    -1.066   +0.056    n/a         0      see record
 Q11    ftc_top     ECO           -2.116    -22.05   +0.057    n/a         0      see record
+Q12    ftc_top     ECO           stopped   n/a      n/a       734         3,047  see record
+Q13    ftc_top     ECO           +0.047    0        +0.053    n/a         0      309,264
+Q14    ftc_top     ECO           +0.212    0        +0.056    n/a         0      309,228
 F8     all three   sign-off      stopped   n/a      n/a       n/a         n/a    see record
 F9     all three   sign-off      -2.567    -30.04   +0.075    n/a         0      see record
 =====  ==========  ============  ========  =======  ========  ==========  =====  ===========
@@ -106,8 +109,9 @@ them had more wires than free tracks. K3 rebuilt the partition alone and was
 stopped before its top. K8's row gives its placed slack and cell area; it
 was stopped during detailed routing. The Q rows are the rail-flag ECO on F7's routed
 top: slacks from the ECO's final stage on extracted wires, DRC the router's
-markers, and Q2's slack the same as Q1's within 0.03 ns. Q4 and Q6 were
-stopped when their detailed routing did not converge. F8 and F9 are the release runs
+markers, and Q2's slack the same as Q1's within 0.03 ns. Q4, Q6 and Q12 were
+stopped when their detailed routing did not converge; Q12's overflow is that
+of its incremental global route. F8 and F9 are the release runs
 of release 1.2, with the partition, release 1.1's top and the ECO top; F8
 was stopped. F9's row gives the ECO top's sign-off slacks and its router's
 markers.
@@ -132,7 +136,7 @@ The records are:
   to F6.
 - ``strips.rst``: K1 to K8, the top's strips at 64% utilization, and the
   release run F7.
-- ``eco.rst``: Q1 to Q11, the rail-flag ECO of release 1.2, and the release
-  runs F8 and F9.
+- ``eco.rst``: Q1 to Q14, the rail-flag ECO of release 1.2, and the release
+  runs F8 to F10.
 - ``handoff.rst``: the hand-off views of the release run F7 (release 1.2's
   were not written by the time of this record).

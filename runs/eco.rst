@@ -1,11 +1,11 @@
 .. ---------------------------------------------------------------------
 .. eco.rst
-.. Runs Q1 to Q11, F8 and F9: the rail-flag ECO of release 1.2
+.. Runs Q1 to Q14 and F8 to F10: the rail-flag ECO of release 1.2
 .. ---------------------------------------------------------------------
 
-=============================================================
-Runs Q1 to Q11, F8 and F9: the rail-flag ECO of release 1.2
-=============================================================
+===================================================================
+Runs Q1 to Q14 and F8 to F10: the rail-flag ECO of release 1.2
+===================================================================
 
 Release 1.2 adds ``RAIL`` (specification 7.1, interface 3) to release 1.1's
 routed top as a functional ECO. The RTL, model and bench changes are patches
@@ -29,12 +29,13 @@ free, lists the register inputs whose function changed: the data inputs of
 each gate of the patched netlist is paired with a release gate that computes
 the same function of the nets already paired below it, shown by simulating
 both cones over every value of that cut. The cones of the changed inputs,
-down to paired nets, give the new cells: 351 gates, the 16 flag flip-flops
-and their clock gate, 368 cells, against 230 more cells in the patched
+down to paired nets, give the new cells: 338 gates, the 16 flag flip-flops
+and their clock gate, 355 cells, against 230 more cells in the patched
 netlist than in the release's. A pairing is kept only where the release's
 driver still stands in the routed layout, since timing repair restructured
-some gates, and only where the release's net lies no more than two gates
-deeper than the patched one (section 2).
+some gates, only where the release's net lies no more than two gates
+deeper than the patched one, and only where the release's driver stands
+in the north strip (section 2).
 
 2 Runs
 ======
@@ -62,6 +63,13 @@ Q9     Kept cells locked by their own names, six rounds        -0.821      +0.05
 Q10    Two buffers of eight on the new gate's output           -0.665      +0.056     763     0
 Q11    Copies of kept nets within the fanout limit, antenna    -2.116      +0.057     588     0
        repair after the last routing
+Q12    Median over new neighbours too, new wires cut at        stopped     --         --      3,047
+       400 um
+Q13    Q11's placement with the logic kept in the north        +0.047      +0.053     620     0
+       strip: no pairing or anchor outside it, kept nets
+       taken at a copy in it
+Q14    Flags' clock gate on the nearest clock net at or one    +0.212      +0.056     612     0
+       level above the leaves with room
 =====  ======================================================  ==========  =========  ======  =======
 
 The setup slack is the final stage's worst at the slow corner, and the hold
@@ -128,20 +136,99 @@ repairs antennas after the last routing. Its worst path came out of the
 routing at -2.116 ns, which the repair on extracted wires judged out of reach
 and left, so its final slack is the routed one.
 
-3 Cause of the remaining setup miss
-===================================
+Q12 to Q14 followed the path of Q11's miss cell by cell. Its compare for
+track 8 ran from ``res_data[88]`` at x = 1,456 um to a gate at 1,350 um,
+then over 2.3 mm of wire into the south strip to ``eco_11068``, the AND
+with the residual valid, and back over 2.3 mm to the north strip, with
+buffers of 0.7 pF loads on both hops. ``res_valid`` is launched by
+``valid_stage[5]`` in the south strip and reaches the north pins through a
+buffer chain, so a cell placed at its kept drivers' median stood beside
+that register. Q12 placed every cell at the median of its kept drivers
+and new neighbours together, and asked the repair for a buffer every
+400 um of new wire. The repair judged wires under 1,704 um slower, added
+393 cells, and the flags and the read multiplexer moved to x = 1,400 to
+1,500 um, the crowded middle of the strip. Global routing then overflowed
+by 734 tracks there, and detailed routing was stopped at 3,047 violations
+after eight passes:
 
-The worst path of every run from Q3 on is the enable of the new clock gate.
-It gathers the rail compares of all 16 tracks, whose output registers stand
-beside their pins along the whole 2.2 mm of the north strip, into one gate
-beside the register file, and the set inputs of the flags take the same
-way. Both strips' wires were already the most crowded of the release, and
-the router detours the long new nets round the middle of the north strip,
-so the routed wire of a single hop reached 0.86 pF. The runs show that the
-slack of this path moves by over 1 ns with small changes of the placement
-(Q9 to Q11), so it is not closed by the repair alone. The fixes left are a
-placement of the enable tree by timing rather than by the median of its
-neighbours, and wires kept to the upper layers, which the ECO has not tried.
+.. code-block:: text
+
+   [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 734.
+   [INFO DRT-0199]   Number of violations = 9629.
+   ...
+   [INFO DRT-9983] At work: pass 50 of this start (iteration 8), 3047 violations before it
+
+Q13 went back to Q11's placement and wire settings and kept the new logic
+in the north strip, as the specification asks: the comparison pairs no
+patched gate with a release gate whose driver stands outside it (one gate
+changed, a select of the south monitor's multiplexer), a kept net driven
+from outside is taken at its nearest copy in the strip, behind buffers or
+pairs of inverters (``res_valid`` at the buffer beside the north pins),
+and such a net pulls no cell. Q13 met setup at +0.047 ns, with the enable
+path over 1 ns inside. Its worst path was kept logic of the north monitor,
+launched from ``window_start`` on the leaf ``clknet_leaf_58_htree_north_6858``,
+which the new clock gate had joined 800 um from the leaf's registers: that
+leaf's clock came 0.19 ns late with a slew of 0.385 ns. Every leaf within
+150 um of the gate already drove eight registers, the library's fanout
+limit. Q14 hangs the gate on the nearest net that drives registers or one
+level above the leaves with room, ``clknet_5_18__f_htree_north_6858``,
+beside the leaf buffers it feeds. That net clocks 0.2 ns ahead of the
+leaves, which the gate and its two buffers make up: the flags clock at
+2.364 ns, the latest register of the block. The data inputs of every
+register below that net stay free for the repair, as those of the leaf
+were.
+
+3 Closure of the setup miss
+===========================
+
+From Q3 to Q11 the worst path was the enable of the new clock gate. It
+gathers the rail compares of all 16 tracks, whose output registers stand
+along the whole 2.2 mm of the north strip, into one gate beside the
+register file, and the set inputs of the flags take the same way. Its slack
+moved by over 1 ns with small changes of the placement (Q9 to Q11), and the
+record of Q11 put that down to the router's detours round the crowded
+middle of the strip. The cause was one gate of the path in the south strip,
+placed beside the residual valid's register (section 2). With the new logic
+kept in the north strip and the flags' clock gate off the far leaf, Q14
+closed it: the enable has +0.658 ns at the slow corner in flat timing, the
+flags' data inputs +0.978 ns and the paths from the flags to the read data
++2.010 ns. The worst path of the block is now the read multiplexer from
+``access_addr[13]`` to ``return_rdata[7]``, at +0.161 ns in sign-off.
+
+A sign-off of Q14's layout with the frozen comparison, slack, clocks and
+electrical items alone passed all four:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 56 s
+         note: placement: frozen.except allows 133 changes
+         note: clock_tree: frozen.except allows 19 changes
+   PASS  electrical   19 of 19 items passed, 118 s
+   PASS  slack        48 of 48 items passed, 118 s
+   PASS  clocks       16 of 16 items passed, 199 s
+
+The own checks on the same layout passed flat timing (+0.057 ns), the
+partition port budgets (+0.067 ns), tap spread (0.6 ps), insertion delay
+(2.364 ns), skew (0.365 ns, from 1.999 ns at the aligner's write pointer to
+2.364 ns at the flags), hold buffering (1.51% at most) and TopMetal2
+spacing. The top's routed utilization, 66.7%, stays over its band (listed).
+Q14's ECO added 612 cells (goal at most 710), removed 133, resized and
+moved none, and routed 1,069 nets again; the frozen comparison counts 2,994
+nets rerouted, the router's neighbours among them.
+
+The worst slacks of Q14's layout in that sign-off, by mode and corner,
+against Q11's (F9) and release 1.1's (F7), are given in the table below.
+
+=====  ======  ==============  ==============  ==============  ==============  ==============  ==============
+Mode   Corner  Setup Q14 (ns)  Setup Q11 (ns)  Setup F7 (ns)   Hold Q14 (ns)   Hold Q11 (ns)   Hold F7 (ns)
+=====  ======  ==============  ==============  ==============  ==============  ==============  ==============
+func   slow    +0.161          -2.567          +0.474          +0.275          +0.277          +0.269
+func   typ     +1.658          +0.773          +1.796          +0.165          +0.166          +0.161
+func   fast    +2.301          +2.295          +2.303          +0.083          +0.085          +0.081
+shift  slow    +4.324          +4.353          +4.400          +0.251          +0.251          +0.252
+shift  typ     +5.279          +5.292          +5.318          +0.140          +0.145          +0.146
+shift  fast    +5.806          +5.811          +5.828          +0.075          +0.075          +0.075
+=====  ======  ==============  ==============  ==============  ==============  ==============  ==============
 
 4 Release runs
 ==============
