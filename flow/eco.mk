@@ -70,7 +70,7 @@ $(ECO_DIR)/compare/routed.v: $(TOP_DIR)/final.odb
 	$(call netlist,$<,$@)
 
 $(ECO_DIR)/compare/edits.tcl: $(ECO_DIR)/compare/changed.txt $(ECO_DIR)/compare/routed.v flow/eco/netlist_diff.py \
-    $(GROUP_VIEW_LEF) $(TOP_DIR)/final.def
+    $(GROUP_VIEW_LEF) $(TOP_DIR)/final.odb
 	python3 flow/eco/netlist_diff.py $(ECO_LEFS) --liberty $(STDCELL_LIB_SLOW) \
 	  --release $(ECO_DIR)/compare/routed.v --patched $(ECO_SYNTH)/netlist.v --changed $< \
 	  --placement $(TOP_DIR)/final.def \
