@@ -12,16 +12,20 @@ Callandera-FTC integration notes
 
 Callandera-FTC is delivered to chip integration as the hard block ``ftc_top``.
 It contains the channel-group partition ``ftc_group`` four times and the
-aligner's two-port SRAM. Both levels of the current layout were built and
-signed off as run F7 (release 1.1), and the views of section 10 were written
-from the same build by ``make handoff``. The block takes the 16 tracks' ADC samples and the
+aligner's two-port SRAM. Both levels of release 1.1 were built and signed
+off as run F7. Release 1.2 is a functional ECO on F7's routed top, which
+adds the rail flags in the north strip and keeps every other cell where it
+stood. It was signed off as run F11, and the views of section 10 were
+written from the same build by ``make handoff``. The block takes the 16 tracks' ADC samples and the
 write stream, returns the residuals, and is configured over an AHB-Lite slave.
 Its function, ports and registers are given in the specification
 (Callandera-FTC feedthrough canceller) and the interface specification
 (Callandera-FTC interface).
 
 Every figure below names the run that made it. The outline, pins, supplies,
-scan chains, clock taps, supply drop, power and slack are F7's. The partition's
+scan chains, clock taps, supply drop, power and slack are F7's, where the
+ECO left them as they were. The figures that the ECO changed, chain 10, the
+latest clock arrival and skew, and the top's timing views, are F11's. The partition's
 port budgets of section 6.2 were derived on earlier runs, which that section
 names, and were checked on F7. The partition's layout is the same as in
 release 1.0 (run F6).
@@ -205,7 +209,12 @@ timing of both levels on F7 put it at 2.182 ns, at a coefficient register of
 ``u_group3``. The skew over every flip-flop and SRAM clock pin of both levels
 was 0.183 ns at the slow corner and 0.099 ns at the fast against 0.7 ns, in
 both modes, and no SRAM led the registers around it by more than 0.118 ns
-against 0.2 ns (F7). The timing views give the clock tree delays of
+against 0.2 ns (F7). In release 1.2 the 16 rail flags are clocked through
+their own gate and two buffers, which hang on a net one level above the
+leaves of the north strip. They are the latest registers of the block, at
+2.364 ns at the slow corner, so flat timing of F11 puts the insertion
+delay at 2.364 ns and the skew at 0.365 ns at the slow corner and 0.172 ns
+at the fast. The timing views give the clock tree delays of
 ``core_clk`` and ``fabric_clk`` as minimum and maximum tables against the
 clock's slew at the pin.
 
@@ -216,8 +225,8 @@ chip's registers on the ``core_clk`` ports must see their clock edge at about
 the same time, or the budgets must be moved by the difference.
 
 The slow timing view of the top gives ``core_clk`` a minimum period of
-6.259 ns, and that of the partition 6.490 ns (F7). The typical and fast views
-give 4.304 and 3.319 ns for the top and 4.228 and 2.872 ns for the partition.
+6.454 ns, and that of the partition 6.490 ns (F11). The typical and fast views
+give 4.399 and 3.404 ns for the top and 4.228 and 2.872 ns for the partition.
 The top's view does not carry the partition's own limit, so the block's
 minimum period at each corner is the larger of the two.
 
@@ -230,8 +239,8 @@ slave and the fabric side of its crossing. Every crossing between the two
 clocks lies inside the block (specification, section 8.3), so the chip need
 not relate the two clocks. The mean clock arrival at the fabric port registers
 was 0.334 ns at the slow corner, 0.211 ns at the typical and 0.142 ns at the
-fast in the sign-off of F7, and the slow timing view of F7 gives a minimum
-period of 4.047 ns. The fabric side samples the core reset status on both
+fast in the sign-off of F7, and the slow timing view of F11 gives a minimum
+period of 4.058 ns. The fabric side samples the core reset status on both
 edges of ``fabric_clk``, so the clock must keep the 50% duty cycle that it was
 timed with.
 
@@ -346,14 +355,14 @@ margin.
 The block has full scan, with every flip-flop of both levels in one of 12
 chains. The SRAM contents are in no chain. The chains are given in the table
 below, with their lengths from the scan reports of both levels in F7 and,
-for chain 10, of the ECO of release 1.2 (F9), which adds the 16 rail flags.
+for chain 10, of the ECO of release 1.2 (F11), which adds the 16 rail flags.
 
 ===========  ==========  ==============  ==========================================  ======
 Chains       Clock       Flip-flops      Registers                                   Run
 ===========  ==========  ==============  ==========================================  ======
 0 to 7       core_clk    1,884 each      Partitions, ``u_group<g>`` chain c is 2g+c  F7
 8 and 9      core_clk    773 each        Top's core registers                        F7
-10           core_clk    789             Top's core registers and the rail flags     F9
+10           core_clk    789             Top's core registers and the rail flags     F11
 11           fabric_clk  89              AHB-Lite slave and fabric side              F7
 ===========  ==========  ==============  ==========================================  ======
 
@@ -394,7 +403,8 @@ fast corner at the top, and 0.099 ns and 0.102 ns in the partition (F7).
 ========
 
 Every view is built by ``make handoff`` into ``build/handoff/`` from the routed
-databases of both levels. On F7 it wrote 25 files and passed its own checks.
+databases of both levels, the top's from the ECO top. On F11 it wrote 25
+files and passed its own checks (``runs/handoff.rst``).
 The views are given at the corners in the table below.
 
 ======  ================  ==================  ==========================
@@ -501,17 +511,17 @@ The leakage of the top's cells and SRAM was 0.004 mW (F7).
 =============
 
 Release 1.1 meets every target of its specification on F7. Release 1.2, the
-rail-flag ECO on release 1.1's routed top, is not signed off: its top misses
-setup at the slow corner by 2.57 ns on the enable of the flags' clock gate,
-and the clock pins of one leaf slew 272.77 ps at the typical corner against
-150 ps (F9, ``runs/eco.rst``). Its hand-off views are those of the ECO top.
-The README's status list gives the state of the design, and the items below
-are known weaknesses of release 1.1 that stand in release 1.2.
+rail-flag ECO on release 1.1's routed top, gave SIGNOFF PASS at both levels
+in F11 and meets every target but the top's utilization (``runs/eco.rst``).
+Its hand-off views are those of the ECO top. The README's status list gives
+the state of the design, and the items below are its known weaknesses.
 
 The top fills 63.9% of the area outside the partition array when placed and
-65.8% once routed, against 64% within 2 points (F7). The routed figure lies
-0.2 points inside the band. One more row in the north strip put the placed
-top at 61.9%, outside it (run K6).
+65.8% once routed in release 1.1, against 64% within 2 points (F7). The
+routed figure lies 0.2 points inside the band. One more row in the north
+strip put the placed top at 61.9%, outside it (run K6). The ECO adds
+5,537 um2 of new cells and repair buffers within the frozen outline, so
+release 1.2's top stands at 66.7% routed, outside the band (F11).
 
 There are 82 nets that still have wires in the die's margins beside the
 array, most of them between the strips, around the partitions, where no

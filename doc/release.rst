@@ -33,24 +33,20 @@ integration notes (Callandera-FTC integration notes).
 2.1 Release
 -----------
 
-Release 1.2 is commit ``7ca962d``. Its release run F9 started ``make
-signoff SIGNOFF_RECORD=--record``, to be followed by ``make handoff``, from
-a clean checkout of that commit, with an empty build folder, at four
-threads. At the time of these notes the sign-off of both tops was still in
-its DRC decks, and the own checks, simulations and hand-off of F9 had not
-run. Its records are in ``runs/``: the run table and ``eco.rst``. The
-hand-off record ``runs/handoff.rst`` is still release 1.1's (F7).
+Release 1.2 is commit ``4151d72``. Its release run F11 ran ``make signoff
+SIGNOFF_RECORD=--record`` and then ``make handoff`` from a clean checkout of
+that commit, with an empty build folder, at four threads. Its records are in
+``runs/``: the run table, ``eco.rst`` and ``handoff.rst``.
 
-The partition gave SIGNOFF PASS (29 checks). Release 1.1's top and the ECO
-top were rebuilt from release 1.1's database; release 1.1's top to F7's
-layout. The ECO top is not signed off: its setup at the slow corner misses
-by 2.57 ns, the clock pins of one leaf slew 272.77 ps against 150 ps, and
-the LVS of both tops ended in an error because their runs started before
-the partition's had passed. The ECO top passed the frozen comparison, with
-no moved cell and 586 added cells against a goal of 710, and its
-equivalence, bench, parasitics, antenna and electrical checks
-(``runs/eco.rst``, section 4). CI passed on the release commit in 14.2
-minutes.
+The partition, release 1.1's top and the ECO top each gave SIGNOFF PASS
+(29, 30 and 31 checks). The partition and release 1.1's top were rebuilt to
+F7's layouts, and the ECO top to the layout of ECO run Q14, each the same
+byte for byte. The ECO top passed the frozen comparison with no moved or
+resized cell and 612 added cells against a goal of 710. The own checks and
+the scan shift and unknown-value simulations passed on both tops, the flag
+register assertion passed, and the hand-off views were written and checked.
+The one miss of the own checks is listed: the ECO top's routed utilization
+of 66.7%. CI passed on the release commit in 12.5 minutes.
 
 2.2 Changes
 -----------
@@ -83,19 +79,17 @@ top byte for byte.
 2.3 Known limits
 ----------------
 
-Release 1.2 is not signed off, for the reasons below (``runs/eco.rst``
-sections 3 and 4). Release 1.1 stays signed off and buildable.
+The limits below stand in release 1.2 (``runs/eco.rst`` sections 3 and 4).
 
-- The ECO top misses setup at the slow corner by 2.57 ns (sign-off, F9) on
-  the enable of the flags' clock gate, which gathers the compares of all 16
-  tracks along the north strip; the repair on extracted wires judged the
-  miss out of reach. Flat timing shows the same path.
-- The new clock gate joined a leaf about 800 um from the leaf's registers,
-  whose clock pins then slew 272.77 ps at the typical corner against 150 ps.
 - The ECO top fills 66.7% of the area outside the array, against 64% within
-  2 points: release 1.1 stood 0.2 points inside the band.
+  2 points: release 1.1 stood 0.2 points inside the band, and the new
+  cells and repair buffers add 5,537 um2 within the frozen outline.
 - The link for the new flip-flops in chain 10 was looked for only as far as
   the first inverter pair on each chain, which repairs put on some links.
+- The flags' clock gate hangs on a net one level above the leaves, since
+  every leaf near the flags drives the library's limit of eight registers,
+  so the flags are the block's latest registers (2.364 ns at the slow
+  corner, skew 0.365 ns against 0.7 ns).
 - Release 1.1's limits stand: wires in the die's margins beside the array,
   no metal fill, and the mutants that no legal input shows.
 

@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------
 .. eco.rst
-.. Runs Q1 to Q14 and F8 to F10: the rail-flag ECO of release 1.2
+.. Runs Q1 to Q14 and F8 to F11: the rail-flag ECO of release 1.2
 .. ---------------------------------------------------------------------
 
 ===================================================================
-Runs Q1 to Q14 and F8 to F10: the rail-flag ECO of release 1.2
+Runs Q1 to Q14 and F8 to F11: the rail-flag ECO of release 1.2
 ===================================================================
 
 Release 1.2 adds ``RAIL`` (specification 7.1, interface 3) to release 1.1's
@@ -214,7 +214,9 @@ partition port budgets (+0.067 ns), tap spread (0.6 ps), insertion delay
 spacing. The top's routed utilization, 66.7%, stays over its band (listed).
 Q14's ECO added 612 cells (goal at most 710), removed 133, resized and
 moved none, and routed 1,069 nets again; the frozen comparison counts 2,994
-nets rerouted, the router's neighbours among them.
+nets rerouted, the router's neighbours among them. The sign-off's DRC
+item, run alone on the same layout, passed in 1,234 s (the partition and
+the SRAM as black boxes, density not checked).
 
 The worst slacks of Q14's layout in that sign-off, by mode and corner,
 against Q11's (F9) and release 1.1's (F7), are given in the table below.
@@ -257,10 +259,11 @@ placement, bench and electrical passed, and the setup miss stood as listed.
 
 The release run F9, on commit ``7ca962d``, started ``make signoff
 SIGNOFF_RECORD=--record`` from a clean checkout with an empty build folder,
-at four threads. At the time of this record the two tops' sign-offs were
-still in their DRC decks (so ``drc``, ``gatesim``, ``mutants``, ``levels``,
-``goals`` and ``record`` had not reported), and the own checks,
-simulations, power and ``make handoff`` of F9 had not run. It rebuilt the partition and release
+at four threads. It was stopped with the session that started it, while
+the two tops' sign-offs were still in their DRC decks (so ``drc``,
+``mutants``, ``levels``, ``goals`` and ``record`` had not reported for the
+tops), and the own checks, simulations, power and ``make handoff`` of F9
+never ran. It rebuilt the partition and release
 1.1's top to F7's layouts (final DEF the same byte for byte, the top's GDS
 the same but for its records' time stamps) and the ECO to Q11's layout. The
 partition gave SIGNOFF PASS (29 checks). The sign-off of the ECO top gave
@@ -317,3 +320,58 @@ stopped at the first inverter pair on each link, so its scan shift
 simulation of the ECO was bound to fail against it; with the mended report
 on F9's netlists every chain of 12 shifted intact and no control output was
 unknown after reset.
+
+The release run F10, on commit ``80fe6f9``, was stopped 23 minutes in,
+during the partition's sign-off, because the continuous integration of the
+same commit failed at once: ``make -j 3 ci`` found no rule for the routed
+top's DEF, which the netlist comparison read as a prerequisite and which
+only the top's final stage writes, beside its database. A serial ``make
+signoff`` builds the top first and would have passed that step. Commit
+``4151d72`` makes the comparison wait for the database, and its
+continuous integration passed ("ci: 8 passed, 0 failed", 12.5 minutes).
+
+The release run F11, on commit ``4151d72``, ran ``make signoff
+SIGNOFF_RECORD=--record`` and then ``make handoff`` from a clean checkout
+with an empty build folder, at four threads, in 77 minutes.
+It rebuilt the partition and release 1.1's top to F7's final DEFs and the
+ECO to Q14's, each the same byte for byte. Every sign-off passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS ftc_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ftc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  frozen       9 of 9 items passed, 214 s
+         note: placement: frozen.except allows 133 changes
+         note: clock_tree: frozen.except allows 19 changes
+   PASS  mutants      2 of 2 items passed, 1767 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... cell_area_um2=3.0923e+05 ... power_mw=364.54 period_ns=6.666
+            setup_slack_ns=0.16073 hold_slack_ns=0.074676
+   SIGNOFF PASS ftc_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   signoff: 10 passed, 0 failed
+
+The ECO top's slacks by mode and corner were those of Q14's sign-off subset
+(section 3), and so were the frozen figures: 612 cells added, 133 removed,
+none resized or moved, 2,994 nets rerouted. The own checks passed on both
+tops; on the ECO top flat timing gave +0.057 ns, the port budgets +0.067
+ns, the taps 0.6 ps, the insertion delay 2.364 ns, the skew 0.365 ns and
+hold buffering 1.51% at most, and the floorplan check's one miss, the top's
+routed utilization of 66.7%, was the listed one. The scan shift simulation
+of the ECO's netlists shifted every chain of 12 intact, chain 10 at 789
+flip-flops, and found the cut of its damaged copy, and no control output was
+unknown after reset. On the patched copy, coverage was 99.41% of lines and
+99.57% of branches, and mutants 29 of 30 (17 of 20 in the control logic):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1767 s
+         note: survivor 8 (all): ftc_far_bank.sv:106: u_group0.g_far[3].u_filter.
+               g_bank[3].u_bank.coef_sum[14] stuck at 0
+         note: survivor 101 (control): ftc_group.sv:74: u_group0.history[14] inverted
+         note: survivor 103 (control): ftc_group_access.sv:49:
+               u_group0.u_access.request_space is never reset
+         note: survivor 108 (control): ftc_group.sv:74: u_group3.history[14] stuck at 1
+
+None of the survivors lies in the new logic: they are in the partition's
+far filter, link history and access logic, which the ECO does not touch. ``make handoff``
+wrote release 1.2's views from the ECO top (``handoff.rst``).

@@ -13,7 +13,7 @@ power monitors, AHB-Lite slave and the core clock H-tree).
 
 ![Routed top level](doc/img/ftc_top_routed.png)
 
-The picture shows the routed top level of release 1.2 (release run F9):
+The picture shows the routed top level of release 1.2 (release run F11):
 the four partitions in their 2 x 2 array reaching the die's east and west
 edges, the south strip with the sample inputs, the monitors of tracks 0 to 3
 and 12 to 15 and the aligner SRAM at its east end, the north strip with the
@@ -24,82 +24,62 @@ placed top and the routed partition are in `doc/img/`.
 
 ## Status
 
-**Release 1.2** is commit `7ca962d`. It adds one register, `RAIL` (one
+**Release 1.2** is commit `4151d72`. It adds one register, `RAIL` (one
 sticky flag per track, set by a residual at either rail, cleared by ones;
 specification section 7.1, interface section 3), to release 1.1's routed top
-as a functional ECO. Its release run F9 started `make signoff
-SIGNOFF_RECORD=--record`, to be followed by `make handoff`, from a clean
-checkout of that commit, with an empty build folder, at `THREADS=4`. At the
-time of this record the sign-off of both tops was still in its DRC decks,
-and F9's own checks, simulations, whole-run power and `make handoff` had not
-run; the own checks and simulations below were run by hand on F9's ECO
-layout. Every figure below
-is from F9 unless it names another run (records in `runs/`, the ECO in
-`runs/eco.rst`, release notes in `doc/release.rst`). Release 1.2 is **not
-signed off**: the ECO top misses setup at the slow corner. Release 1.1
-(commit `e632f18`, run F7) stays signed off, and its make targets rebuild
-its routed top: in F9 its final DEF was the same as F7's byte for byte, and
-its GDS differed only in the time stamps of its records.
+as a functional ECO. Its release run F11 ran `make signoff
+SIGNOFF_RECORD=--record` and then `make handoff` from a clean checkout of
+that commit, with an empty build folder, at `THREADS=4`. All three
+sign-offs gave **SIGNOFF PASS** (`ftc_group`, release 1.1's top and the ECO
+top), `make signoff` ended with "signoff: 10 passed, 0 failed", and the
+hand-off views were written and checked. Release 1.2 is therefore signed
+off; one target that the own checks measure, the top's utilization, is not
+met and stays listed (see Open). Every figure below is from F11 unless it
+names another run (records in `runs/`, the ECO in `runs/eco.rst`, release
+notes in `doc/release.rst`, hand-off in `runs/handoff.rst`); the commits
+after `4151d72` change documents and records only. Release 1.1 (commit
+`e632f18`, run F7) stays signed off, and its make targets rebuild its
+routed top: in F11 its final DEF was the same byte for byte as F7's.
 
 Closed:
 
-- `ftc_group` gives **SIGNOFF PASS** (29 checks, the lock among them) in
-  F9, unchanged since release 1.1.
-- Release 1.1's top rebuilt in F9 to the same layout as in F7, and every
-  check of its sign-off that had ended by the time of this record passed
-  but LVS (see Open).
-- The ECO top passes the frozen comparison with release 1.1's routed top:
-  ports, pin shapes and order, outline, placement (no cell moved; the 144
-  gates of the old cones removed, listed with their reason), clock tree
-  (the gate, its two buffers and the 16 flags listed) and TopMetal2. It
-  added 586 cells against a goal of at most 710, twice the 355 new cells of
+- `ftc_group` gives **SIGNOFF PASS** (29 checks, the lock among them),
+  unchanged since release 1.1.
+- Release 1.1's top rebuilt to the same layout as in F7 and gives
+  **SIGNOFF PASS** (30 checks).
+- The ECO top gives **SIGNOFF PASS** (31 checks), the frozen comparison
+  with release 1.1's routed top and the ECO's goals among them: ports, pin
+  shapes and order, outline, placement (no cell moved or resized; the 133
+  gates of the old cones removed, listed with their reason), clock tree (the
+  new gate, its two buffers and the 16 flags listed) and TopMetal2 kept. It
+  added 612 cells against a goal of at most 710, twice the 355 new cells of
   the synthesized difference.
 - The ECO's netlist is proved equal to the patched synthesis (sign-off) and
-  to the patched RTL (eqcheck in CI). Its bench (16 runs, `rail` and
-  `host_eco` among them), equivalence, RTL, structure, crossings,
-  parasitics, antenna, electrical, power, IR drop, gate-level simulation,
-  coverage, routing, placement and grid checks passed in F9.
-- The patched bench's rail cases were written from the interface
-  specification; coverage 99.41% of lines and mutants 29 of 30 on the
-  patched copy, none surviving in the new logic (`doc/verification.rst`,
-  section 8). `make eco-rail-check` shows that a set wins over a clear and
-  fails a copy in which the clear wins.
-- CI (`.ci/run`, clean clone, empty home folder) passed on `7ca962d` in
-  14.2 minutes and on `066d1de` in 19.2 minutes; the later commits change
-  documents and fold the routing stage's repeated route-and-antenna loop
-  into one procedure, after which the ECO's edit, route and final DEFs were
-  rebuilt the same byte for byte as F9's ("ci: 8 passed, 0 failed"), with the ECO through detailed
-  routing, its early check, its equivalence proof and the listed setup
-  miss.
+  to the patched RTL (eqcheck in CI). The patched bench (16 runs, `rail` and
+  `host_eco` among them) passes on the RTL and the netlists; its rail cases
+  were written from the interface specification. Coverage on the patched
+  copy is 99.41% of lines and 99.57% of branches, and mutants 29 of 30 (17
+  of 20 in the control logic), none surviving in the new logic
+  (`doc/verification.rst`, section 8). `make eco-rail-check` shows that a
+  set wins over a clear and fails a copy in which the clear wins.
+- The setup miss of the ECO top in release run F9 (-2.57 ns) is closed:
+  ECO runs Q12 to Q14 kept the new logic in the north strip, took the
+  residual valid at its copy there, and moved the flags' clock gate off a
+  far leaf (`runs/eco.rst`, sections 2 and 3).
+- CI (`.ci/run`, clean clone, empty home folder) passed on `4151d72` in
+  12.5 minutes ("ci: 8 passed, 0 failed"), with the ECO through detailed
+  routing, its early check and its equivalence proof.
 
 Open:
 
-- The ECO top misses setup at the slow corner by 2.57 ns (sign-off, listed
-  in `signoff/pending`) on the enable of the flags' clock gate, which
-  gathers the compares of all 16 tracks along the north strip. Eleven ECO
-  runs moved this path between -0.67 and -2.5 ns with the placement
-  (`runs/eco.rst`, sections 2 and 3), and the repair on extracted wires
-  judged F9's miss out of reach.
-- The new clock gate joined a leaf about 800 um from the leaf's registers,
-  whose clock pins slew 272.77 ps at the typical corner against 150 ps
-  (sign-off `clocks`, found in F9 and listed after it).
-- In F9 the two tops' LVS ended in an error because their runs started
-  beside the partition's, before it had passed; `make signoff` now signs
-  off the partition first.
-- In F9 the ECO's scan chain report counted chains 8 to 10 only as far as
-  the first inverter pair of a link, so the ECO's scan shift simulation,
-  which compares the traced lengths with the report, would fail against it. The report is mended at the head (same layout, edit
-  DEF compared). Run again with it on F9's routed netlists, every chain of
-  12 shifted its pattern intact, and no control output was unknown after
-  reset.
-- The ECO top fills 66.7% of the area outside the array against 64% within
-  2 points, its skew is 0.997 ns against 0.7 ns (the flags' clock arrives
-  at 2.997 ns behind the new gate and its buffers), and two partition port
-  budgets miss by 0.043 and 0.042 ns after the router moved kept wires
-  beside the new nets (own checks on F9's layout, run by hand beside F9's
-  sign-off; all listed).
-- The hand-off views of release 1.2 (`make handoff`, from the ECO top) were
-  not written in F9 by the time of this record.
+- The ECO top fills 66.7% of the area outside the array (405,495 of
+  607,910 um2) against 64% within 2 points (own floorplan check, listed in
+  `signoff/pending`). Release 1.1 stood 0.2 points inside the band, and the
+  ECO adds 5,537 um2 of new cells and repair buffers within the frozen
+  outline.
+- The ECO's link search for the flags' place in chain 10 follows buffers
+  only, so it passes over a link that the release's repairs broke with an
+  inverter pair.
 - Release 1.1's weaknesses stand: 82 nets with wires in the die's margins
   beside the array, no metal fill or density check, and the mutants that
   no legal input shows.
@@ -107,30 +87,29 @@ Open:
 Targets against the measured results of the ECO top (release 1.2) are
 given below; the partition is release 1.1's.
 
-| Target | Limit | Measured (ECO top, F9) | Release 1.1 (F7) | State |
+| Target | Limit | Measured (ECO top, F11) | Release 1.1 (F7) | State |
 |---|---|---|---|---|
 | Residuals per core cycle | at least 16 | 16 (bench `workload`) | 16 | met |
 | Latency, sample to residual | at most 9 cycles | 6 cycles | 6 cycles | met |
-| `ftc_group` sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 28 checks | met |
-| ECO top sign-off | SIGNOFF PASS | not signed off: slack open, clocks failed, LVS error (order of the runs); DRC, gate-level simulation and mutants running at the time of this record | (release 1.1's top: PASS, 29 checks) | not met |
-| Setup slack, functional, slow / typical / fast | at least 0 | -2.567 / +0.773 / +2.295 ns | +0.474 / +1.796 / +2.303 ns | not met |
-| Hold slack, functional, slow / typical / fast | at least 0 | +0.277 / +0.166 / +0.085 ns | +0.269 / +0.161 / +0.081 ns | met |
-| Setup slack, shift, slow / typical / fast | at least 0 | +4.353 / +5.292 / +5.811 ns | +4.400 / +5.318 / +5.828 ns | met |
-| Hold slack, shift, slow / typical / fast | at least 0 | +0.251 / +0.145 / +0.075 ns | +0.252 / +0.146 / +0.075 ns | met |
-| Frozen comparison with release 1.1's top | unchanged but the listed cells | passes: 0 moved, 0 resized, 144 removed, 586 added | | met |
-| Added cells (ECO goal) | at most 710 | 586 | | met |
-| Router, DRC and antenna violations | none | 0 router, antenna pass, DRC running at the time of this record | 0, 0 and 0 | not judged yet |
+| Sign-off, `ftc_group` / release 1.1's top / ECO top | SIGNOFF PASS | PASS, 29 / 30 / 31 checks | PASS, 28 / 29 checks | met |
+| Setup slack, functional, slow / typical / fast | at least 0 | +0.161 / +1.658 / +2.301 ns | +0.474 / +1.796 / +2.303 ns | met |
+| Hold slack, functional, slow / typical / fast | at least 0 | +0.275 / +0.165 / +0.083 ns | +0.269 / +0.161 / +0.081 ns | met |
+| Setup slack, shift, slow / typical / fast | at least 0 | +4.324 / +5.279 / +5.806 ns | +4.400 / +5.318 / +5.828 ns | met |
+| Hold slack, shift, slow / typical / fast | at least 0 | +0.251 / +0.140 / +0.075 ns | +0.252 / +0.146 / +0.075 ns | met |
+| Frozen comparison with release 1.1's top | unchanged but the listed cells | passes: 0 moved, 0 resized, 133 removed, 612 added | | met |
+| Added cells (ECO goal) | at most 710 | 612 | | met |
+| Router, DRC and antenna violations | none | 0, 0 and 0 | 0, 0 and 0 | met |
 | Die area (goal) | at most 5.9 mm2 | 5.701 mm2 (outline unchanged) | 5.701 mm2 | met |
-| Utilization, top | 64% within 2 points | 66.7% routed (405,616 of 607,910 um2, Q11) | 65.8% | not met |
-| Clock-pin slew (sign-off `clocks`) | 150 ps at the typical corner | 272.77 ps at 6 pins of one leaf | passes | not met |
-| Flat timing, both levels (ECO top) | at least 0 | -2.116 ns setup at the slow corner, the same path | +0.058 ns | not met |
-| Partition port budgets in flat timing | met | worst margin -0.043 ns (`cfg_addr`), -0.042 ns in shift | +0.067 ns | not met |
-| Tap arrivals | within 80 ps | 0.7 ps | 0.6 ps | met |
-| Insertion delay | at most 5.1 ns | 2.997 ns (the flags) | 2.182 ns | met |
-| Skew over every flip-flop and SRAM clock pin | at most 0.7 ns | 0.997 ns, the flags at 2.997 ns; SRAM lead 0.118 ns | 0.183 ns | not met |
+| Utilization, top | 64% within 2 points | 66.7% routed (405,495 of 607,910 um2) | 65.8% | not met |
+| Clock-pin slew (sign-off `clocks`) | 150 ps at the typical corner | passes | passes | met |
+| Flat timing, both levels | at least 0 | +0.057 ns | +0.058 ns | met |
+| Partition port budgets in flat timing | met | worst margin +0.067 ns | +0.067 ns | met |
+| Tap arrivals | within 80 ps | 0.6 ps | 0.6 ps | met |
+| Insertion delay | at most 5.1 ns | 2.364 ns (the flags) | 2.182 ns | met |
+| Skew over every flip-flop and SRAM clock pin | at most 0.7 ns | 0.365 ns; SRAM lead 0.118 ns | 0.183 ns | met |
 | Hold buffers | under 2% of cell area | 1.51% at most | 1.51% | met |
 | TopMetal2 wide-line spacing | 5 um | 0 faults | 0 faults | met |
-| Scan shift through every chain, unknown values after reset | intact, none | intact, none (with the mended chain report) | intact, none | met |
+| Scan shift through every chain, unknown values after reset | intact, none | intact (12 chains), none | intact, none | met |
 | Scan chain 10 | full scan | 789 flip-flops (773 + 16 flags) | 773 | met |
 
 Release 1.2 keeps release 1.1's RTL, testbench and flow. The RTL, model and
@@ -178,8 +157,9 @@ level. `build/` may be a link to a scratch disk.
 | `make cell-count` | Cell counts of both levels |
 | `python3 model/make_cases.py` | Regenerates the bench cases from the model |
 
-`.ci/run` installs what it needs and runs `make ci`. `make signoff` runs
-the three sign-offs side by side, then the own checks, the simulations on the
-routed netlists, the flag register assertion and the whole-run power. After a change that moves the main figures, `make
-signoff SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. The tools and which
-step each runs are listed in `tools/README.rst`.
+`.ci/run` installs what it needs and runs `make ci`. `make signoff` signs
+off the partition, then both tops side by side, then runs the own checks,
+the simulations on the routed netlists, the flag register assertion and
+the whole-run power. After a change that moves the main figures, `make
+signoff SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. The tools and
+which step each runs are listed in `tools/README.rst`.
