@@ -192,7 +192,22 @@ placed beside the residual valid's register (section 2). With the new logic
 kept in the north strip and the flags' clock gate off the far leaf, Q14
 closed it: the enable has +0.658 ns at the slow corner in flat timing, the
 flags' data inputs +0.978 ns and the paths from the flags to the read data
-+2.010 ns. The worst path of the block is now the read multiplexer from
++2.010 ns. The enable's worst path now stays in the north strip, from the
+compare of track 4 to the gate:
+
+.. code-block:: text
+
+   Startpoint: u_pipeline.res_data[48]$_DFF_PP0_
+   Endpoint: u_rail.u_gate.u_cell (rising clock gating-check end-point clocked by core_clk)
+      2.068 ^ u_pipeline.res_data[48]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+      2.469 ^ u_pipeline.res_data[48]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+      4.195 v eco_10990/Y (sg13g2_nand4_1)
+      5.336 ^ eco_10991/Y (sg13g2_nor3_2)
+      6.511 ^ eco_11052/Y (sg13g2_nand4_1)
+      7.459 ^ u_rail.u_gate.u_cell/GATE (sg13g2_slgcp_1)
+      8.326 ^ u_rail.u_gate.u_cell/CLK, from clkbuf_5_18__f_htree_north_6858
+      8.117   data required time
+      0.658   slack (MET) The worst path of the block is now the read multiplexer from
 ``access_addr[13]`` to ``return_rdata[7]``, at +0.161 ns in sign-off.
 
 A sign-off of Q14's layout with the frozen comparison, slack, clocks and
