@@ -274,8 +274,8 @@ placement, bench and electrical passed, and the setup miss stood as listed.
 
 The release run F9, on commit ``7ca962d``, started ``make signoff
 SIGNOFF_RECORD=--record`` from a clean checkout with an empty build folder,
-at four threads. It was stopped with the session that started it, while
-the two tops' sign-offs were still in their DRC decks (so ``drc``,
+at four threads. It was stopped while the two tops' sign-offs were still
+in their DRC decks (so ``drc``,
 ``mutants``, ``levels``, ``goals`` and ``record`` had not reported for the
 tops), and the own checks, simulations, power and ``make handoff`` of F9
 never ran. It rebuilt the partition and release
