@@ -274,15 +274,15 @@ placement, bench and electrical passed, and the setup miss stood as listed.
 
 The release run F9, on commit ``7ca962d``, started ``make signoff
 SIGNOFF_RECORD=--record`` from a clean checkout with an empty build folder,
-at four threads. It was stopped while the two tops' sign-offs were still
-in their DRC decks (so ``drc``,
-``mutants``, ``levels``, ``goals`` and ``record`` had not reported for the
-tops), and the own checks, simulations, power and ``make handoff`` of F9
-never ran. It rebuilt the partition and release
-1.1's top to F7's layouts (final DEF the same byte for byte, the top's GDS
-the same but for its records' time stamps) and the ECO to Q11's layout. The
-partition gave SIGNOFF PASS (29 checks). The sign-off of the ECO top gave
-the results below; the figures of ``frozen`` are those of the goals.
+at four threads. It was stopped while the two tops' sign-offs were still in
+their DRC decks (so ``drc``, ``mutants``, ``levels``, ``goals`` and
+``record`` had not reported for the tops), and the own checks, simulations,
+power and ``make handoff`` of F9 never ran. It rebuilt the partition and
+release 1.1's top to F7's layouts (final DEF the same byte for byte, the
+top's GDS the same but for its records' time stamps) and the ECO to Q11's
+layout. The partition gave SIGNOFF PASS (29 checks). The sign-off of the ECO
+top gave the results below; the figures of ``frozen`` are those of the
+goals.
 
 .. code-block:: text
 
