@@ -68,7 +68,8 @@ Closed:
   far leaf (`runs/eco.rst`, sections 2 and 3).
 - CI (`.ci/run`, clean clone, empty home folder) passed on `4151d72` in
   12.5 minutes ("ci: 8 passed, 0 failed"), with the ECO through detailed
-  routing, its early check and its equivalence proof.
+  routing, its early check and its equivalence proof, and again on
+  `eed93e3`; the commit after it changes the README only.
 
 Open:
 
