@@ -40,32 +40,14 @@ MAX_DEEPER = 2
 # =====================================================================
 # Libraries
 # =====================================================================
-def read_lef_pins(paths):
+def read_lef(paths):
+    """Pin directions of each macro, and width and height of each macro of
+    class BLOCK."""
     directions = defaultdict(dict)
-    for path in paths:
-        macro = None
-        pin = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                elif words[0] == "PIN" and macro:
-                    pin = words[1]
-                elif words[0] == "DIRECTION" and macro and pin:
-                    directions[macro][pin] = words[1].upper()
-                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                    macro = None
-    return directions
-
-
-def read_lef_sizes(paths):
-    """Width and height of each macro of class BLOCK."""
     sizes = {}
     for path in paths:
         macro = None
+        pin = None
         block = False
         with open(path) as lef:
             for line in lef:
@@ -79,7 +61,13 @@ def read_lef_sizes(paths):
                     block = words[1] == "BLOCK"
                 elif words[0] == "SIZE" and macro and block:
                     sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1].upper()
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return directions, sizes
 
 
 def read_def_places(path):
@@ -450,14 +438,13 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    directions = read_lef_pins(args.lef)
+    directions, sizes = read_lef(args.lef)
     functions = read_liberty_functions(args.liberty)
     release = Netlist(args.release, directions, functions)
     patched = Netlist(args.patched, directions, functions)
 
     # The new logic stands in the north strip, above every partition, so no
     # gate is paired with a release gate outside it
-    sizes = read_lef_sizes(args.lef)
     places = read_def_places(args.placement)
     strip_bottom = max(y + sizes[master][1] for master, x, y in places.values() if master in sizes)
     avoid = set()
