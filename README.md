@@ -36,8 +36,10 @@ hand-off views were written and checked. Release 1.2 is therefore signed
 off; one target that the own checks measure, the top's utilization, is not
 met and stays listed (see Open). Every figure below is from F11 unless it
 names another run (records in `runs/`, the ECO in `runs/eco.rst`, release
-notes in `doc/release.rst`, hand-off in `runs/handoff.rst`); the commits
-after `4151d72` change documents and records only. Release 1.1 (commit
+notes in `doc/release.rst`, hand-off in `runs/handoff.rst`). The commits
+after `4151d72` change documents and records, and `0f5162e` merges the
+netlist comparison's two LEF readers into one, with the same edit list byte
+for byte. Release 1.1 (commit
 `e632f18`, run F7) stays signed off, and its make targets rebuild its
 routed top: in F11 its final DEF was the same byte for byte as F7's.
 
@@ -69,7 +71,8 @@ Closed:
 - CI (`.ci/run`, clean clone, empty home folder) passed on `4151d72` in
   12.5 minutes ("ci: 8 passed, 0 failed"), with the ECO through detailed
   routing, its early check and its equivalence proof, and again on
-  `eed93e3`; the commit after it changes the README only.
+  `eed93e3` and on `0f5162e` (16.7 minutes), whose ECO edit list and final
+  DEF were those of F11 byte for byte.
 
 Open:
 
