@@ -464,39 +464,11 @@ puts "eco: [llength $removed] cells of the old cones removed"
 # Scan chain
 # =====================================================================
 # The new flops join the top's core chain at the link nearest them, in
-# the order of a path from the link's first register to its last. The
-# link is looked for along the scan data pins only as far as the first
-# cell between two registers that is not a plain buffer, such as the
-# inverter pairs that the release's repairs put on some links.
-proc chain_flops {chain} {
-  global block
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set flops {}
-  while {1} {
-    set next NULL
-    set buffer NULL
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set next [$iterm getInst]
-      } elseif {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        set buffer [$iterm getInst]
-      }
-    }
-    if {$next ne "NULL"} {
-      lappend flops $next
-      set net [[$next findITerm Q] getNet]
-    } elseif {$buffer ne "NULL"} {
-      set net [[$buffer findITerm X] getNet]
-    } else {
-      break
-    }
-  }
-  return $flops
-}
-
-# The whole chain for the report, each register's successor searched for
-# through every buffer, inverter and delay cell behind its output
+# the order of a path from the link's first register to its last. They go
+# in ahead of the link's last register, behind any buffers and inverter
+# pairs that the release's repairs put on the link, which keep their loads.
+# Each register's successor is searched for through every buffer, inverter
+# and delay cell behind its output
 proc chain_registers {chain} {
   global block
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -545,7 +517,7 @@ set flops_y [expr {[::tcl::mathop::+ {*}[lmap name $new_flops {lindex [dict get 
 
 set best_distance inf
 foreach chain $eco_scan_chains {
-  set flops [chain_flops $chain]
+  set flops [chain_registers $chain]
   for {set index 0} {$index < [llength $flops] - 1} {incr index} {
     lassign [centre [lindex $flops $index]] x0 y0
     lassign [centre [lindex $flops [expr {$index + 1}]]] x1 y1
@@ -557,16 +529,16 @@ foreach chain $eco_scan_chains {
   }
 }
 lassign $link scan_chain scan_from scan_to
-set previous [[$scan_from findITerm Q] getNet]
+set scan_data [$scan_to findITerm SCD]
+set previous [$scan_data getNet]
+touch $previous
+$scan_data disconnect
 foreach name $new_flops {
   set cell [dict get $new_insts $name]
   [$cell findITerm SCD] connect $previous
   touch $previous
   set previous [[$cell findITerm Q] getNet]
 }
-set scan_data [$scan_to findITerm SCD]
-touch [$scan_data getNet]
-$scan_data disconnect
 $scan_data connect $previous
 touch $previous
 puts [format "eco: %d flops join chain %d between %s and %s" [llength $new_flops] $scan_chain \

@@ -96,9 +96,13 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -through [get_pins -of_objects [get_cells eco*]] -format full_clock_expanded \
   > $reports/eco_paths_before.rpt
 
+# The design repair keeps the margins of the top's route stage. Without
+# them, buffers of the smallest size drove up to 240 fF of new wire at
+# slews near 0.9 ns, where sign-off's extraction read the gate's enable
+# 0.22 ns later than the flow's did.
 set before [llength [$block getInsts]]
 global_route -start_incremental -allow_congestion
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing_in_place -setup -setup_margin $setup_margin
 repair_timing_in_place -hold -hold_margin $hold_margin
 detailed_placement
