@@ -22,11 +22,12 @@ HANDOFF_TOP_SPEF   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ftc_top
 HANDOFF_TAPS       := $(HANDOFF_DIR)/ftc_top_taps.rpt
 HANDOFF_FILES      := $(call handoff_views,ftc_group) $(call handoff_views,ftc_top) $(HANDOFF_TAPS)
 
-.PHONY: handoff test-check-handoff
+.PHONY: handoff handoff-antenna handoff-density test-check-handoff
 
-# Every view must be there and hold something, and the checks of the
-# abstract and the tap report must fail on their damaged copies
-handoff: $(HANDOFF_FILES) test-check-handoff
+# Every view must be there and hold something, the merged layout must
+# pass the stricter antenna deck, and the checks of the abstract, the tap
+# report and the antenna report must fail on their damaged copies
+handoff: $(HANDOFF_FILES) handoff-antenna test-check-handoff
 	$(CHECK_HANDOFF) views $(HANDOFF_FILES)
 
 # =====================================================================
@@ -111,16 +112,67 @@ $(HANDOFF_TAPS): $(HANDOFF_TOP)/final.odb scripts/check_handoff.py
 	cp $(HANDOFF_WORK)/ftc_top_taps.rpt $@
 
 # =====================================================================
+# Antennas of the merged layout
+# =====================================================================
+# The routed database sees a partition only through its abstract, which
+# states no gate behind its pins, so nets across a partition's edge are
+# judged here on the merged GDS. The kit's deck counts a gate as
+# protected by a diode that only a higher metal joins: the copy made at
+# run time takes a diode as protection only where it shares the layer.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_DIR  := $(HANDOFF_WORK)/antenna
+ANTENNA_RUN   = klayout -b -r $(ANTENNA_DIR)/strict.drc -rd threads=$(THREADS)
+
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECK)
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/' \
+	  -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_DECK))'|" $< > $@.part
+	grep -q "put('has_diode', 0)" $@.part
+	grep -q '{ "d" => diode, var =>' $@.part
+	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $@.part
+	grep -q "^script_dir = '/" $@.part
+	mv $@.part $@
+
+$(ANTENNA_DIR)/ftc_top.lyrdb: $(HANDOFF_DIR)/ftc_top.gds $(ANTENNA_DIR)/strict.drc
+	$(ANTENNA_RUN) -rd input=$< -rd topcell=ftc_top -rd report=$@.part > $(ANTENNA_DIR)/ftc_top.log 2>&1
+	mv $@.part $@
+
+handoff-antenna: $(ANTENNA_DIR)/ftc_top.lyrdb scripts/check_handoff.py
+	$(CHECK_HANDOFF) antenna $<
+
+# =====================================================================
+# Density of the merged layout
+# =====================================================================
+# The layout carries no fill. The kit's density deck gives the chip's
+# fill the global density of each layer, which is reported, not judged.
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+DENSITY_DIR  := $(HANDOFF_WORK)/density
+DENSITY_RPT  := $(HANDOFF_DIR)/ftc_top_density.rpt
+
+$(DENSITY_DIR)/ftc_top.log: $(HANDOFF_DIR)/ftc_top.gds
+	mkdir -p $(@D)
+	klayout -b -r $(DENSITY_DECK) -rd threads=$(THREADS) -rd input=$< -rd topcell=ftc_top \
+	  -rd report=$(DENSITY_DIR)/ftc_top.lyrdb > $@.part 2>&1
+	mv $@.part $@
+
+handoff-density: $(DENSITY_DIR)/ftc_top.log scripts/check_handoff.py
+	$(CHECK_HANDOFF) density --log $< --layout ftc_top.gds --out $(DENSITY_RPT) $(DENSITY_DIR)/ftc_top.lyrdb
+
+# =====================================================================
 # Checks on damaged inputs
 # =====================================================================
 # A pin moved to Metal4, the supply on TopMetal1, the TopMetal2 bands
 # laid over the straps, an empty and a missing view, a tap 95 ps apart,
-# an insertion delay of 5.3 ns and a clock report cut short must each fail
+# an insertion delay of 5.3 ns, a clock report cut short, an inverter on
+# 400 um of bare Metal1 and an antenna report without rules must each fail
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 CASE_LEF      := $(HANDOFF_DIR)/ftc_top.lef
 CASE_CLOCK    := $(HANDOFF_TOP)/reports/final_clock.rpt
+CASE_CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
-test-check-handoff: $(CASE_LEF) $(HANDOFF_DIR)/ftc_top.v $(HANDOFF_TOP)/final.odb scripts/check_handoff.py
+test-check-handoff: $(CASE_LEF) $(HANDOFF_DIR)/ftc_top.v $(HANDOFF_TOP)/final.odb scripts/check_handoff.py \
+    $(ANTENNA_DIR)/strict.drc scripts/antenna_case.py
 	@mkdir -p $(HANDOFF_CASES)
 	sed '/^  PIN adc_data\[0\]$$/,/^  END adc_data\[0\]$$/s/^      LAYER Metal2 ;/      LAYER Metal4 ;/' \
 	  $(CASE_LEF) > $(HANDOFF_CASES)/pin_layer.lef
@@ -153,5 +205,14 @@ test-check-handoff: $(CASE_LEF) $(HANDOFF_DIR)/ftc_top.v $(HANDOFF_TOP)/final.od
 	  > $(HANDOFF_CASES)/truncated.log
 	grep -q "^check_handoff: FAIL, can't check .* lacks the tap spread or the insertion delay" \
 	  $(HANDOFF_CASES)/truncated.log
+	klayout -zz -r scripts/antenna_case.py -rd cells=$(CASE_CELLS) -rd out=$(HANDOFF_CASES)/bare_wire.gds
+	$(ANTENNA_RUN) -rd input=$(HANDOFF_CASES)/bare_wire.gds -rd topcell=antenna_case \
+	  -rd report=$(HANDOFF_CASES)/bare_wire.lyrdb > $(HANDOFF_CASES)/bare_wire_deck.log 2>&1
+	! $(CHECK_HANDOFF) antenna $(HANDOFF_CASES)/bare_wire.lyrdb > $(HANDOFF_CASES)/bare_wire.log
+	grep -q "^check_handoff: miss: 2 markers of Ant.b_Metal1$$" $(HANDOFF_CASES)/bare_wire.log
+	echo '<report-database><categories/><items/></report-database>' > $(HANDOFF_CASES)/no_rules.lyrdb
+	! $(CHECK_HANDOFF) antenna $(HANDOFF_CASES)/no_rules.lyrdb > $(HANDOFF_CASES)/no_rules.log
+	grep -q "^check_handoff: FAIL, can't check .* lists no antenna rule$$" $(HANDOFF_CASES)/no_rules.log
 	@echo "test-check-handoff: a wrong pin layer, supply layer or TopMetal2 obstruction, an empty or" \
-	  "missing view, a late tap, a long insertion delay and a cut clock report are caught"
+	  "missing view, a late tap, a long insertion delay, a cut clock report, a bare gate wire and an" \
+	  "antenna report without rules are caught"

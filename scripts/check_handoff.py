@@ -5,10 +5,12 @@
 # ---------------------------------------------------------------------
 
 import argparse
+import collections
 import fnmatch
 import os
 import re
 import sys
+import xml.etree.ElementTree as ElementTree
 
 from check_floorplan import CORNER_REACH_UM, PIN_SIDES, Miss, read_settings
 from own_checks import INSERTION_DELAY_NS, TAP_SPREAD_NS
@@ -334,6 +336,70 @@ def check_taps(args):
                          f"insertion {max(insertion.values()):.3f} ns")
 
 
+# =====================================================================
+# Antennas and density of the merged layout
+# =====================================================================
+# Markers by rule in a report database of a kit deck, whose rules must
+# be listed
+def read_markers(path):
+    try:
+        root = ElementTree.parse(path).getroot()
+    except ElementTree.ParseError as error:
+        raise Unreadable(f"{path} is not a report database: {error}")
+    rules = [name.text for name in root.findall("categories/category/name")]
+    items = root.find("items")
+    if items is None:
+        raise Unreadable(f"{path} has no items section")
+    markers = collections.Counter()
+    for item in items.findall("item"):
+        category = item.findtext("category", "").strip("'")
+        if category not in rules:
+            raise Unreadable(f"{path} has a marker of an unlisted rule '{category}'")
+        markers[category] += 1
+    return rules, markers
+
+
+# The antenna deck made stricter, so that a diode joined only through a
+# higher metal protects nothing: any marker is a miss
+def check_antenna(args):
+    verdict = Verdict("antenna")
+    try:
+        rules, markers = read_markers(args.report)
+        if not any(rule.startswith("Ant.") for rule in rules):
+            raise Unreadable(f"{args.report} lists no antenna rule")
+    except (OSError, Unreadable) as error:
+        print(f"check_handoff: FAIL, can't check {args.report}: {error}")
+        return 1
+    for rule, count in sorted(markers.items()):
+        verdict.miss(f"{count} markers of {rule}")
+    return verdict.close(f"{sum(markers.values())} markers over {len(rules)} rules")
+
+
+# The density deck's global figures from its log and its markers by rule,
+# reported for the chip's fill and not judged
+DENSITY = re.compile(r"^.* : (\w+ +Density % = .*)$")
+DENSITY_LAYERS = 10
+
+
+def report_density(args):
+    try:
+        with open(args.log) as log:
+            figures = [found.group(1) for found in map(DENSITY.match, log) if found]
+        if len(figures) != DENSITY_LAYERS:
+            raise Unreadable(f"{args.log} gives {len(figures)} layer densities, not {DENSITY_LAYERS}")
+        rules, markers = read_markers(args.report)
+        if not rules:
+            raise Unreadable(f"{args.report} lists no rule")
+    except (OSError, Unreadable) as error:
+        print(f"check_handoff: FAIL, can't report {args.log}: {error}")
+        return 1
+    lines = [f"Density of {args.layout}, without fill", ""] + figures + ["", "Markers by rule"]
+    lines += [f"{rule:<12}{count:6d}" for rule, count in sorted(markers.items())] or ["none"]
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0
+
 def main():
     parser = argparse.ArgumentParser(description="Checks the hand-off views of the routed levels.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -352,8 +418,18 @@ def main():
     taps.add_argument("--out", required=True)
     taps.add_argument("report")
 
+    antenna = commands.add_parser("antenna", help="report of the antenna deck on the merged layout")
+    antenna.add_argument("report")
+
+    density = commands.add_parser("density", help="figures of the density deck on the merged layout")
+    density.add_argument("--log", required=True)
+    density.add_argument("--layout", required=True)
+    density.add_argument("--out", required=True)
+    density.add_argument("report")
+
     args = parser.parse_args()
-    return {"views": check_views, "abstract": check_abstract, "taps": check_taps}[args.command](args)
+    return {"views": check_views, "abstract": check_abstract, "taps": check_taps,
+            "antenna": check_antenna, "density": report_density}[args.command](args)
 
 
 if __name__ == "__main__":
