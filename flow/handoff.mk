@@ -25,10 +25,11 @@ HANDOFF_FILES      := $(call handoff_views,ftc_group) $(call handoff_views,ftc_t
 .PHONY: handoff handoff-antenna handoff-density test-check-handoff
 
 # Every view must be there and hold something, the merged layout must
-# pass the stricter antenna deck, and the checks of the abstract, the tap
-# report and the antenna report must fail on their damaged copies
-handoff: $(HANDOFF_FILES) handoff-antenna test-check-handoff
-	$(CHECK_HANDOFF) views $(HANDOFF_FILES)
+# pass the stricter antenna deck, its density is reported, and the checks
+# of the abstract, the tap report and the antenna report must fail on
+# their damaged copies
+handoff: $(HANDOFF_FILES) handoff-antenna handoff-density test-check-handoff
+	$(CHECK_HANDOFF) views $(HANDOFF_FILES) $(DENSITY_RPT)
 
 # =====================================================================
 # Layouts, partition views and constraints
