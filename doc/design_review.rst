@@ -325,8 +325,8 @@ it.
        comparison, and the data inputs of every register clocked through
        that net are open to hold repair.
      - Sign-off hold at the fast corner and clock-pin slew on the ECO top,
-       the skew and tap figures before and after (runs/eco.rst, runs Q13
-       and Q14)
+       the skew and tap figures before and after (runs/eco.rst, runs Q13,
+       Q14 and Q18)
    * - R19
      - The routed top has fill in every free site, so with every other cell
        locked the new cells cannot be legalized, and a repair that upsizes a

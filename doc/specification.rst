@@ -416,7 +416,7 @@ data therefore never reaches a reset.
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``ftc_clock_gate``, with the test
 enable on ``scan_en``. They gate the far coefficients, the monitors'
 accumulators and the rail flags, and never the write history. The rail flags
-of release 1.2 join top core chain 10, which is 16 flip-flops longer than in
+of release 1.2 join top core chain 9, which is 16 flip-flops longer than in
 release 1.1.
 
 10 Memories

@@ -81,6 +81,10 @@ Q11    ftc_top     ECO           -2.116    -22.05   +0.057    n/a         0     
 Q12    ftc_top     ECO           stopped   n/a      n/a       734         3,047  see record
 Q13    ftc_top     ECO           +0.047    0        +0.053    n/a         0      309,264
 Q14    ftc_top     ECO           +0.212    0        +0.056    n/a         0      309,228
+Q15    ftc_top     ECO           -0.095    -0.095   +0.057    n/a         0      309,130
+Q16    ftc_top     ECO           +0.344    0        +0.056    n/a         0      309,796
+Q17    ftc_top     ECO           +0.211    0        +0.055    n/a         0      309,252
+Q18    ftc_top     ECO           +0.341    0        +0.054    n/a         0      309,145
 F8     all three   sign-off      stopped   n/a      n/a       n/a         n/a    see record
 F9     all three   sign-off      -2.567    -30.04   +0.075    n/a         0      see record
 F10    all three   sign-off      stopped   n/a      n/a       n/a         n/a    see record
@@ -138,7 +142,7 @@ The records are:
   to F6.
 - ``strips.rst``: K1 to K8, the top's strips at 64% utilization, and the
   release run F7.
-- ``eco.rst``: Q1 to Q14, the rail-flag ECO of release 1.2, and the release
-  runs F8 to F11.
+- ``eco.rst``: Q1 to Q18, the rail-flag ECO of release 1.2, and the release
+  runs F8 to F12.
 - ``handoff.rst``: the hand-off views of release 1.2, from the release run
   F11.

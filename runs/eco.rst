@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------
 .. eco.rst
-.. Runs Q1 to Q14 and F8 to F11: the rail-flag ECO of release 1.2
+.. Runs Q1 to Q18 and F8 to F12: the rail-flag ECO of release 1.2
 .. ---------------------------------------------------------------------
 
 ===================================================================
-Runs Q1 to Q14 and F8 to F11: the rail-flag ECO of release 1.2
+Runs Q1 to Q18 and F8 to F12: the rail-flag ECO of release 1.2
 ===================================================================
 
 Release 1.2 adds ``RAIL`` (specification 7.1, interface 3) to release 1.1's
@@ -70,6 +70,13 @@ Q13    Q11's placement with the logic kept in the north        +0.047      +0.05
        taken at a copy in it
 Q14    Flags' clock gate on the nearest clock net at or one    +0.212      +0.056     612     0
        level above the leaves with room
+Q15    Chain links searched through every buffer, inverter     -0.095      +0.057     590     0
+       and delay cell, flags behind the link's repair cells
+Q16    Q14's edit, setup repair on the global routes going     +0.344      +0.056     637     0
+       on with the ends within reach
+Q17    Q15 and Q16 together                                    +0.211      +0.055     592     0
+Q18    Q17 with the design repair at the top's route-stage     +0.341      +0.054     577     0
+       margins
 =====  ======================================================  ==========  =========  ======  =======
 
 The setup slack is the final stage's worst at the slow corner, and the hold
@@ -149,14 +156,7 @@ and new neighbours together, and asked the repair for a buffer every
 393 cells, and the flags and the read multiplexer moved to x = 1,400 to
 1,500 um, the crowded middle of the strip. Global routing then overflowed
 by 734 tracks there, and detailed routing was stopped at 3,047 violations
-after eight passes:
-
-.. code-block:: text
-
-   [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 734.
-   [INFO DRT-0199]   Number of violations = 9629.
-   ...
-   [INFO DRT-9983] At work: pass 50 of this start (iteration 8), 3047 violations before it
+after eight passes (the router's lines are in ``tools/logs.rst``, section 1).
 
 Q13 went back to Q11's placement and wire settings and kept the new logic
 in the north strip, as the specification asks: the comparison pairs no
@@ -177,6 +177,36 @@ leaves, which the gate and its two buffers make up: the flags clock at
 2.364 ns, the latest register of the block. The data inputs of every
 register below that net stay free for the repair, as those of the leaf
 were.
+
+Q14's search for the flags' place in a chain followed each chain from its
+input only through plain buffers, so it stopped at the first pair of
+inverters that the release's hold repair had put on a link, and it found
+the nearest link among the first registers of each chain alone: in chain
+10, about 300 um from the flags. Q15 follows each chain through every buffer,
+inverter and delay cell, as the scan chain report does, and puts the flags
+behind the cells of the link, just ahead of the link's last register, so
+that those cells keep their loads. The nearest link is then in chain 9,
+between ``res_transport[117]`` and ``result_wait``, about 65 um from the flags.
+The edit was otherwise Q14's, but the repair differed, and Q15 missed setup
+by 0.095 ns on the read multiplexer into ``return_rdata[9]``, whose input
+from ``remap6821`` at x = 315 um crosses the strip to the new gates at
+1,600 um. The repair's log gave the reason (``tools/logs.rst``, section
+2): it judged its worst end out of reach and took fewer steps on the others.
+That worst end was a monitor path that the global routes' estimates read
+0.7 ns late and the extracted wires meet, so the read multiplexer and the
+enable got less repair than they could have. Q16 and Q17 let that repair
+go on with the ends within reach (the ECO's repair hook in ``tools/``).
+On Q14's edit (Q16) the slack rose from +0.212 to +0.344 ns for 25 more
+cells, and with the new link (Q17) it came to +0.211 ns. A sign-off of
+Q17 then found the clock gate's enable at -0.012 ns, where the flow read
++0.211 ns: the design repair had left ``sg13g2_buf_1`` and ``sg13g2_buf_2``
+slew buffers on 142 to 238 fF of new wire, with slews of 0.7 to 0.9 ns, and
+sign-off's extraction read those loads 8 to 10% heavier. Q18 repairs design
+rules with the 10% slew and capacitance margins of the top's own route
+stage. It met setup at +0.341 ns in the flow, with 15 fewer cells than Q17.
+A copy of Q18 whose repair on extracted wires aimed at 0.25 ns in place of
+0.05 ns came out the same, since that repair found nothing within reach to
+mend, and was not kept.
 
 3 Closure of the setup miss
 ===========================
