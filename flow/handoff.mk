@@ -135,8 +135,10 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECK)
 	grep -q "^script_dir = '/" $@.part
 	mv $@.part $@
 
+# The decks take a relative report path from the layout's folder
 $(ANTENNA_DIR)/ftc_top.lyrdb: $(HANDOFF_DIR)/ftc_top.gds $(ANTENNA_DIR)/strict.drc
-	$(ANTENNA_RUN) -rd input=$< -rd topcell=ftc_top -rd report=$@.part > $(ANTENNA_DIR)/ftc_top.log 2>&1
+	$(ANTENNA_RUN) -rd input=$(abspath $<) -rd topcell=ftc_top -rd report=$(abspath $@.part) \
+	  > $(ANTENNA_DIR)/ftc_top.log 2>&1
 	mv $@.part $@
 
 handoff-antenna: $(ANTENNA_DIR)/ftc_top.lyrdb scripts/check_handoff.py
@@ -153,8 +155,8 @@ DENSITY_RPT  := $(HANDOFF_DIR)/ftc_top_density.rpt
 
 $(DENSITY_DIR)/ftc_top.log: $(HANDOFF_DIR)/ftc_top.gds
 	mkdir -p $(@D)
-	klayout -b -r $(DENSITY_DECK) -rd threads=$(THREADS) -rd input=$< -rd topcell=ftc_top \
-	  -rd report=$(DENSITY_DIR)/ftc_top.lyrdb > $@.part 2>&1
+	klayout -b -r $(DENSITY_DECK) -rd threads=$(THREADS) -rd input=$(abspath $<) -rd topcell=ftc_top \
+	  -rd report=$(abspath $(DENSITY_DIR)/ftc_top.lyrdb) > $@.part 2>&1
 	mv $@.part $@
 
 handoff-density: $(DENSITY_DIR)/ftc_top.log scripts/check_handoff.py
@@ -207,8 +209,8 @@ test-check-handoff: $(CASE_LEF) $(HANDOFF_DIR)/ftc_top.v $(HANDOFF_TOP)/final.od
 	grep -q "^check_handoff: FAIL, can't check .* lacks the tap spread or the insertion delay" \
 	  $(HANDOFF_CASES)/truncated.log
 	klayout -zz -r scripts/antenna_case.py -rd cells=$(CASE_CELLS) -rd out=$(HANDOFF_CASES)/bare_wire.gds
-	$(ANTENNA_RUN) -rd input=$(HANDOFF_CASES)/bare_wire.gds -rd topcell=antenna_case \
-	  -rd report=$(HANDOFF_CASES)/bare_wire.lyrdb > $(HANDOFF_CASES)/bare_wire_deck.log 2>&1
+	$(ANTENNA_RUN) -rd input=$(abspath $(HANDOFF_CASES)/bare_wire.gds) -rd topcell=antenna_case \
+	  -rd report=$(abspath $(HANDOFF_CASES)/bare_wire.lyrdb) > $(HANDOFF_CASES)/bare_wire_deck.log 2>&1
 	! $(CHECK_HANDOFF) antenna $(HANDOFF_CASES)/bare_wire.lyrdb > $(HANDOFF_CASES)/bare_wire.log
 	grep -q "^check_handoff: miss: 2 markers of Ant.b_Metal1$$" $(HANDOFF_CASES)/bare_wire.log
 	echo '<report-database><categories/><items/></report-database>' > $(HANDOFF_CASES)/no_rules.lyrdb
