@@ -107,13 +107,6 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/final.sha
 	  -rd lefs='$(TOP_GDS_LEFS)' -rd gds='$(TOP_GDS_CELLS)' -rd map=$(TOP_LAYER_MAP) -rd top=ftc_top \
 	  > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/gds.log; exit 1; }
 
-# Picture of the routed top for the README, drawn from its final DEF
-top-picture: $(TOP_DIR)/final.odb scripts/layout_picture.tcl
-	PICTURE_LEFS='$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(GROUP_VIEW_LEF)' PICTURE_DEF=$(TOP_DIR)/final.def \
-	  PICTURE_OUT=doc/img/ftc_top_routed.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit scripts/layout_picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
-	  || { tail -n 20 $(TOP_DIR)/logs/picture.log; exit 1; }
-
 # =====================================================================
 # Floorplan checks
 # =====================================================================
