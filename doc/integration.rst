@@ -15,7 +15,7 @@ It contains the channel-group partition ``ftc_group`` four times and the
 aligner's two-port SRAM. Both levels of release 1.1 were built and signed
 off as run F7. Release 1.2 is a functional ECO on F7's routed top, which
 adds the rail flags in the north strip and keeps every other cell where it
-stood. It was signed off as run F11, and the views of section 10 were
+stood. It was signed off as run F12, and the views of section 10 were
 written from the same build by ``make handoff``. The block takes the 16 tracks' ADC samples and the
 write stream, returns the residuals, and is configured over an AHB-Lite slave.
 Its function, ports and registers are given in the specification
@@ -24,8 +24,8 @@ Its function, ports and registers are given in the specification
 
 Every figure below names the run that made it. The outline, pins, supplies,
 scan chains, clock taps, supply drop, power and slack are F7's, where the
-ECO left them as they were. The figures that the ECO changed, chain 10, the
-latest clock arrival and skew, and the top's timing views, are F11's. The partition's
+ECO left them as they were. The figures that the ECO changed, chain 9, the
+latest clock arrival and skew, and the top's timing views, are F12's. The partition's
 port budgets of section 6.2 were derived on earlier runs, which that section
 names, and were checked on F7. The partition's layout is the same as in
 release 1.0 (run F6).
@@ -212,8 +212,8 @@ both modes, and no SRAM led the registers around it by more than 0.118 ns
 against 0.2 ns (F7). In release 1.2 the 16 rail flags are clocked through
 their own gate and two buffers, which hang on a net one level above the
 leaves of the north strip. They are the latest registers of the block, at
-2.364 ns at the slow corner, so flat timing of F11 puts the insertion
-delay at 2.364 ns and the skew at 0.365 ns at the slow corner and 0.172 ns
+2.353 ns at the slow corner, so flat timing of F12 puts the insertion
+delay at 2.353 ns and the skew at 0.354 ns at the slow corner and 0.169 ns
 at the fast. The timing views give the clock tree delays of
 ``core_clk`` and ``fabric_clk`` as minimum and maximum tables against the
 clock's slew at the pin.
@@ -225,8 +225,8 @@ chip's registers on the ``core_clk`` ports must see their clock edge at about
 the same time, or the budgets must be moved by the difference.
 
 The slow timing view of the top gives ``core_clk`` a minimum period of
-6.454 ns, and that of the partition 6.490 ns (F11). The typical and fast views
-give 4.399 and 3.404 ns for the top and 4.228 and 2.872 ns for the partition.
+6.325 ns, and that of the partition 6.490 ns (F12). The typical and fast views
+give 4.419 and 3.424 ns for the top and 4.228 and 2.872 ns for the partition.
 The top's view does not carry the partition's own limit, so the block's
 minimum period at each corner is the larger of the two.
 
@@ -239,8 +239,8 @@ slave and the fabric side of its crossing. Every crossing between the two
 clocks lies inside the block (specification, section 8.3), so the chip need
 not relate the two clocks. The mean clock arrival at the fabric port registers
 was 0.334 ns at the slow corner, 0.211 ns at the typical and 0.142 ns at the
-fast in the sign-off of F7, and the slow timing view of F11 gives a minimum
-period of 4.058 ns. The fabric side samples the core reset status on both
+fast in the sign-off of F7, and the slow timing view of F12 gives a minimum
+period of 4.057 ns. The fabric side samples the core reset status on both
 edges of ``fabric_clk``, so the clock must keep the 50% duty cycle that it was
 timed with.
 
@@ -355,14 +355,14 @@ margin.
 The block has full scan, with every flip-flop of both levels in one of 12
 chains. The SRAM contents are in no chain. The chains are given in the table
 below, with their lengths from the scan reports of both levels in F7 and,
-for chain 10, of the ECO of release 1.2 (F11), which adds the 16 rail flags.
+for chain 9, of the ECO of release 1.2 (F12), which adds the 16 rail flags.
 
 ===========  ==========  ==============  ==========================================  ======
 Chains       Clock       Flip-flops      Registers                                   Run
 ===========  ==========  ==============  ==========================================  ======
 0 to 7       core_clk    1,884 each      Partitions, ``u_group<g>`` chain c is 2g+c  F7
-8 and 9      core_clk    773 each        Top's core registers                        F7
-10           core_clk    789             Top's core registers and the rail flags     F11
+8 and 10     core_clk    773 each        Top's core registers                        F7
+9            core_clk    789             Top's core registers and the rail flags     F12
 11           fabric_clk  89              AHB-Lite slave and fabric side              F7
 ===========  ==========  ==============  ==========================================  ======
 
@@ -391,20 +391,41 @@ in release 1.1.
 ========================
 
 Neither level contains metal or active fill. Their rows are filled with the
-kit's plain fill cells, without decap cells, which break rule M1.b. Sign-off
-did not check density (F7). The chip must insert the fill over the block's
+kit's plain fill cells, without decap cells, which break rule M1.b. The
+kit's density deck on the merged top layout gives the global densities in
+the table below (``ftc_top_density.rpt`` of the hand-off, F12), and finds
+every layer but GatPoly under its minimum.
+
+==========  ===========  ===========
+Layer       Density (%)  Minimum (%)
+==========  ===========  ===========
+Activ       33.06        35
+GatPoly     17.88        15
+Metal1      28.59        35
+Metal2      18.31        35
+Metal3      22.72        35
+Metal4      20.39        35
+Metal5      13.42        35
+TopMetal1   21.15        25
+TopMetal2   22.37        25
+==========  ===========  ===========
+
+The same run marks 29, 15, 23 and 30 windows of 800 um under the local
+minimum on Metal2 to Metal5. The chip must insert the fill over the block's
 outline on every layer that the kit's density rules cover, and check density
 on the merged layout. The fill adds capacitance that the block's parasitics
 lack, so the chip's timing must be run again with it extracted. Sign-off left
-0.474 ns of setup slack at the slow corner and 0.075 ns of hold slack at the
-fast corner at the top, and 0.099 ns and 0.102 ns in the partition (F7).
+0.266 ns of setup slack at the slow corner and 0.075 ns of hold slack at the
+fast corner at the top (F12), and 0.099 ns and 0.102 ns in the partition
+(F7).
 
 10 Views
 ========
 
 Every view is built by ``make handoff`` into ``build/handoff/`` from the routed
-databases of both levels, the top's from the ECO top. On F11 it wrote 25
-files and passed its own checks (``runs/handoff.rst``).
+databases of both levels, the top's from the ECO top. On F12 it wrote 26
+files, the top's density report among them, and passed its own checks
+(``runs/handoff.rst``).
 The views are given at the corners in the table below.
 
 ======  ================  ==================  ==========================
@@ -450,6 +471,9 @@ Constraints    ``ftc_top.func.sdc``,             The committed constraints of ea
 Tap report     ``ftc_top_taps.rpt``              The clock report of the top's final stage, which times
                                                  the extracted layout at every corner, judged against
                                                  the limits of section 4.
+Density        ``ftc_top_density.rpt``           The kit's density deck on the merged top layout: global
+                                                 density by layer and windows under the local minimum
+                                                 (section 9), reported and not judged.
 =============  ================================  =========================================================
 
 The kit's extraction rules from its reference extractor are nominal only, so
@@ -467,8 +491,14 @@ The constraints source the sign-off command's SDC file for the procedure
 ``at_mean_arrival``, which places the reference of section 6 at the register
 whose clock arrival lies nearest the mean. A chip flow without that file must
 set the reference itself. The hand-off fails when a view is missing or empty,
-when the top's abstract breaks a rule of section 2 or 3, or when the tap report
-misses a limit, and each of these checks is run on a damaged copy as well.
+when the top's abstract breaks a rule of section 2 or 3, when the tap report
+misses a limit, or when the kit's antenna deck finds a marker in the merged
+top layout, and each of these checks is run on a damaged copy as well. The
+antenna deck is made stricter at run time, so that a diode protects a gate
+only where it shares the layer. The routed databases see a partition only
+through its abstract, which states no gate behind its pins, so this deck on
+the merged GDS is the check of the nets across the partitions' edges, which
+carry a diode beside each partition pin. It found no marker in F12.
 
 11 Power
 ========
@@ -512,7 +542,7 @@ The leakage of the top's cells and SRAM was 0.004 mW (F7).
 
 Release 1.1 meets every target of its specification on F7. Release 1.2, the
 rail-flag ECO on release 1.1's routed top, gave SIGNOFF PASS at both levels
-in F11 and meets every target but the top's utilization (``runs/eco.rst``).
+in F12 and meets every target but the top's utilization (``runs/eco.rst``).
 Its hand-off views are those of the ECO top. The README's status list gives
 the state of the design, and the items below are its known weaknesses.
 
@@ -520,8 +550,8 @@ The top fills 63.9% of the area outside the partition array when placed and
 65.8% once routed in release 1.1, against 64% within 2 points (F7). The
 routed figure lies 0.2 points inside the band. One more row in the north
 strip put the placed top at 61.9%, outside it (run K6). The ECO adds
-5,537 um2 of new cells and repair buffers within the frozen outline, so
-release 1.2's top stands at 66.7% routed, outside the band (F11).
+5,453 um2 of new cells and repair buffers within the frozen outline, so
+release 1.2's top stands at 66.7% routed, outside the band (F12).
 
 There are 82 nets that still have wires in the die's margins beside the
 array, most of them between the strips, around the partitions, where no

@@ -33,20 +33,24 @@ integration notes (Callandera-FTC integration notes).
 2.1 Release
 -----------
 
-Release 1.2 is commit ``4151d72``. Its release run F11 ran ``make signoff
-SIGNOFF_RECORD=--record`` and then ``make handoff`` from a clean checkout of
-that commit, with an empty build folder, at four threads. Its records are in
-``runs/``: the run table, ``eco.rst`` and ``handoff.rst``.
+Release 1.2 is commit ``d4bfd18``. Its release run F12 ran ``make signoff
+SIGNOFF_RECORD=--record`` and then ``make -j 2 handoff`` from a clean
+checkout of that commit, with an empty build folder, at four threads. Its
+records are in ``runs/``: the run table, ``eco.rst`` and ``handoff.rst``.
+An earlier release run of release 1.2, F11 on commit ``4151d72``, also
+passed; F12 replaces it because the ECO now puts the flags on the nearest
+chain link and repairs with the top's margins (ECO runs Q15 to Q18).
 
 The partition, release 1.1's top and the ECO top each gave SIGNOFF PASS
 (29, 30 and 31 checks). The partition and release 1.1's top were rebuilt to
-F7's layouts, and the ECO top to the layout of ECO run Q14, each the same
+F7's layouts, and the ECO top to the layout of ECO run Q18, each the same
 byte for byte. The ECO top passed the frozen comparison with no moved or
-resized cell and 612 added cells against a goal of 710. The own checks and
+resized cell and 577 added cells against a goal of 710. The own checks and
 the scan shift and unknown-value simulations passed on both tops, the flag
-register assertion passed, and the hand-off views were written and checked.
-The one miss of the own checks is listed: the ECO top's routed utilization
-of 66.7%. CI passed on the release commit in 12.5 minutes.
+register assertion passed, and the hand-off views were written and checked,
+the merged top's GDS against the kit's antenna deck made stricter among
+them. The one miss of the own checks is listed: the ECO top's routed
+utilization of 66.7%. CI passed on the release commit in 15.4 minutes.
 
 2.2 Changes
 -----------
@@ -64,7 +68,7 @@ top byte for byte.
   the changed register inputs by the equivalence check of the two
   synthesized netlists, pairs the patched gates with the routed release
   netlist by function, and edits, places, stitches, repairs and routes the
-  release's routed top (``flow/eco/``). The 16 flags join top core chain 10,
+  release's routed top (``flow/eco/``). The 16 flags join top core chain 9,
   which grows from 773 to 789 flip-flops, behind one new clock gate on the
   nearest net of the top's tree with room, at or one level above its
   leaves.
@@ -74,24 +78,29 @@ top byte for byte.
   cells.
 - ``make signoff`` signs off the partition, release 1.1's top and the ECO
   top, and runs the own checks and simulations on both tops. ``make
-  handoff`` writes the top's views from the ECO top.
+  handoff`` writes the top's views from the ECO top, runs the kit's antenna
+  deck, made stricter, on its merged GDS, and reports its density.
 
 2.3 Known limits
 ----------------
 
-The limits below stand in release 1.2 (``runs/eco.rst`` sections 3 and 4).
+The limits below stand in release 1.2 (``runs/eco.rst`` sections 2 to 4).
 
 - The ECO top fills 66.7% of the area outside the array, against 64% within
   2 points: release 1.1 stood 0.2 points inside the band, and the new
-  cells and repair buffers add 5,537 um2 within the frozen outline.
-- The link for the new flip-flops in chain 10 was looked for only as far as
-  the first inverter pair on each chain, which repairs put on some links.
+  cells and repair buffers add 5,453 um2 within the frozen outline.
 - The flags' clock gate hangs on a net one level above the leaves, since
   every leaf near the flags drives the library's limit of eight registers,
-  so the flags are the block's latest registers (2.364 ns at the slow
-  corner, skew 0.365 ns against 0.7 ns).
+  so the flags are the block's latest registers (2.353 ns at the slow
+  corner, skew 0.354 ns against 0.7 ns).
+- The layout carries no fill, and the kit's density deck finds Activ and
+  every metal under its minimum global density (integration notes,
+  section 9).
+- The flow's extraction reads long new wires lighter than the sign-off's,
+  so a path on weak drivers can meet in the flow and miss in sign-off (ECO
+  run Q17, 0.22 ns on one path).
 - Release 1.1's limits stand: wires in the die's margins beside the array,
-  no metal fill, and the mutants that no legal input shows.
+  and the mutants that no legal input shows.
 
 3 Release 1.1
 =============

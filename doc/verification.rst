@@ -480,7 +480,7 @@ in the ``rail`` case and fails a copy in which the clear wins. In CI and in
 
 On the patched copy the sign-off command gave, with ``--only
 design,bench,coverage,mutants`` and again in the ECO top's sign-off of the
-release run F11: every run passed, 99.41% of line points
+release runs F11 and F12: every run passed, 99.41% of line points
 (676 of 680) and 99.57% of branch points (232 of 233) covered, with the
 only uncovered branch the slave's ``default`` state code, and 29 of 30
 mutants killed, 17 of 20 of the control class. No mutant of the new logic

@@ -89,6 +89,7 @@ F8     all three   sign-off      stopped   n/a      n/a       n/a         n/a   
 F9     all three   sign-off      -2.567    -30.04   +0.075    n/a         0      see record
 F10    all three   sign-off      stopped   n/a      n/a       n/a         n/a    see record
 F11    all three   sign-off      +0.161    0        +0.075    n/a         0      309,228
+F12    all three   sign-off      +0.266    0        +0.075    n/a         0      309,145
 =====  ==========  ============  ========  =======  ========  ==========  =====  ===========
 
 T1's overflow counts congested edges in a trial global route, not a full
@@ -117,10 +118,10 @@ was stopped during detailed routing. The Q rows are the rail-flag ECO on F7's ro
 top: slacks from the ECO's final stage on extracted wires, DRC the router's
 markers, and Q2's slack the same as Q1's within 0.03 ns. Q4, Q6 and Q12 were
 stopped when their detailed routing did not converge; Q12's overflow is that
-of its incremental global route. F8 to F11 are the release runs
+of its incremental global route. F8 to F12 are the release runs
 of release 1.2, with the partition, release 1.1's top and the ECO top; F8
-and F10 were stopped. The rows of F9 and F11 give the ECO top's sign-off
-slacks, its router's markers and, for F11, its cell area.
+and F10 were stopped. The rows of F9, F11 and F12 give the ECO top's
+sign-off slacks, its router's markers and, for F11 and F12, its cell area.
 
 The records are:
 
@@ -145,4 +146,4 @@ The records are:
 - ``eco.rst``: Q1 to Q18, the rail-flag ECO of release 1.2, and the release
   runs F8 to F12.
 - ``handoff.rst``: the hand-off views of release 1.2, from the release run
-  F11.
+  F12.

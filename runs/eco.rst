@@ -277,6 +277,34 @@ shift  typ     +5.279          +5.292          +5.318          +0.140          +
 shift  fast    +5.806          +5.811          +5.828          +0.075          +0.075          +0.075
 =====  ======  ==============  ==============  ==============  ==============  ==============  ==============
 
+The sign-off of Q18's layout, run in full in the build folder before the
+release run, gave SIGNOFF PASS with the figures of F12 (section 4). Its
+worst setup path is now kept logic, ``u_regfile.cfg_addr[2]`` to the
+partition pin ``u_group0/cfg_addr[2]``, at +0.266 ns. In flat timing at the
+slow corner the new logic has +0.643 ns on the clock gate's enable (from
+``res_data[58]``), +0.885 ns on the flags' data inputs and +1.940 ns from the
+flags to the read data. The worst slacks by mode and corner of Q18, Q14 and
+release 1.1 (F7) are given in the table below.
+
+=====  ======  ==============  ==============  ==============  ==============  ==============  ==============
+Mode   Corner  Setup Q18 (ns)  Setup Q14 (ns)  Setup F7 (ns)   Hold Q18 (ns)   Hold Q14 (ns)   Hold F7 (ns)
+=====  ======  ==============  ==============  ==============  ==============  ==============  ==============
+func   slow    +0.266          +0.161          +0.474          +0.275          +0.275          +0.269
+func   typ     +1.792          +1.658          +1.796          +0.165          +0.165          +0.161
+func   fast    +2.300          +2.301          +2.303          +0.083          +0.083          +0.081
+shift  slow    +4.386          +4.324          +4.400          +0.251          +0.251          +0.252
+shift  typ     +5.312          +5.279          +5.318          +0.146          +0.140          +0.146
+shift  fast    +5.825          +5.806          +5.828          +0.075          +0.075          +0.075
+=====  ======  ==============  ==============  ==============  ==============  ==============  ==============
+
+Q18 added 577 cells (goal at most 710), removed 133, resized and moved none,
+and routed 1,034 nets again; the frozen comparison counts 2,976 nets
+rerouted, the router's neighbours among them. The own checks on Q18 gave
+flat timing +0.059 ns, port budgets +0.067 ns, taps 0.6 ps, insertion delay
+2.353 ns at the flags, skew 0.354 ns at the slow corner and 0.169 ns at the
+fast, hold buffering 1.51% at most, TopMetal2 spacing clean and the routed
+utilization at 66.7% (405,411 of 607,910 um2, listed).
+
 4 Release runs
 ==============
 
@@ -419,4 +447,33 @@ unknown after reset. On the patched copy, coverage was 99.41% of lines and
 
 None of the survivors lies in the new logic: they are in the partition's
 far filter, link history and access logic, which the ECO does not touch. ``make handoff``
-wrote release 1.2's views from the ECO top (``handoff.rst``).
+wrote release 1.2's views from the ECO top and checked them; ``handoff.rst``
+now gives those of F12.
+
+The release run F12, on commit ``d4bfd18``, repeated F11's steps with the
+ECO of runs Q15 to Q18 and the hand-off's antenna and density decks, and ran
+``make -j 2 handoff``. ``make signoff SIGNOFF_RECORD=--record`` took 92
+minutes, beside the continuous integration of the same commit, which passed
+in 15.4 minutes. It rebuilt the partition and release 1.1's top to F7's
+final DEFs and the ECO to Q18's, each the same byte for byte, and every
+sign-off passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS ftc_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ftc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  frozen       9 of 9 items passed, 269 s
+         note: placement: frozen.except allows 133 changes
+         note: clock_tree: frozen.except allows 19 changes
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... cell_area_um2=3.0914e+05 ... power_mw=364.54 period_ns=6.666
+            setup_slack_ns=0.26647 hold_slack_ns=0.074748
+   SIGNOFF PASS ftc_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   signoff: 10 passed, 0 failed
+
+The ECO top's slacks by mode and corner, its frozen figures (577 cells
+added, 133 removed, none resized or moved, 2,976 nets rerouted) and its own
+checks were those of Q18 (section 3). The scan shift simulation of the
+ECO's netlists shifted every chain of 12 intact, chain 9 at 789
+flip-flops, and no control output was unknown after reset. Coverage and
+mutants on the patched copy were F11's, with the same survivors.

@@ -31,16 +31,16 @@ ftc_top,timed_endpoints,15720
 ftc_top,wire_length_um,2.86685e+06
 ftc_top_eco,bench_latency_cycles,6
 ftc_top_eco,bench_residuals_per_cycle,16
-ftc_top_eco,cell_area_um2,309228
+ftc_top_eco,cell_area_um2,309145
 ftc_top_eco,core_area_um2,5.49898e+06
 ftc_top_eco,die_area_um2,5.70138e+06
 ftc_top_eco,excepted_endpoints,436
 ftc_top_eco,exceptions,18
-ftc_top_eco,hold_slack_ns,0.074676
+ftc_top_eco,hold_slack_ns,0.074748
 ftc_top_eco,max_delays_ns,10.166
 ftc_top_eco,period_ns,6.666
-ftc_top_eco,power_mw,364.538
-ftc_top_eco,setup_slack_ns,0.160727
+ftc_top_eco,power_mw,364.537
+ftc_top_eco,setup_slack_ns,0.266474
 ftc_top_eco,synth_cells,12718
 ftc_top_eco,timed_endpoints,15818
-ftc_top_eco,wire_length_um,2.97551e+06
+ftc_top_eco,wire_length_um,2.97694e+06
