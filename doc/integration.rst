@@ -565,8 +565,10 @@ loads again.
 The partitions' constant link inputs are tied from tie cells in the centre
 rows beside their pins, up to eight pins a cell, over 108 to 252 um of wire
 a net (F7), where release 1.0 had 1.0 to 2.9 mm. Sign-off found no antenna
-violation.
+violation, and the stricter antenna deck found no marker in the merged top
+layout (F12).
 
-Metal fill and density are not inserted in the block and are left to the chip
+Metal fill is not inserted in the block and is left to the chip, and the
+unfilled layout is under the kit's minimum density on Activ and every metal
 (section 9). Hold buffers take 0.73% of the top's cell area, 1.51% of the
 partition's and 1.40% of both levels together, against 2% (F7).
