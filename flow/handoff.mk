@@ -120,7 +120,8 @@ $(HANDOFF_TAPS): $(HANDOFF_TOP)/final.odb scripts/check_handoff.py
 # judged here on the merged GDS. The kit's deck counts a gate as
 # protected by a diode that only a higher metal joins: the copy made at
 # run time takes a diode as protection only where it shares the layer.
-ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+KIT_DECKS    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DECK := $(KIT_DECKS)/antenna.drc
 ANTENNA_DIR  := $(HANDOFF_WORK)/antenna
 ANTENNA_RUN   = klayout -b -r $(ANTENNA_DIR)/strict.drc -rd threads=$(THREADS)
 
@@ -128,7 +129,7 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECK)
 	mkdir -p $(@D)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/' \
 	  -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_DECK))'|" $< > $@.part
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@.part
 	grep -q "put('has_diode', 0)" $@.part
 	grep -q '{ "d" => diode, var =>' $@.part
 	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $@.part
@@ -149,7 +150,7 @@ handoff-antenna: $(ANTENNA_DIR)/ftc_top.lyrdb scripts/check_handoff.py
 # =====================================================================
 # The layout carries no fill. The kit's density deck gives the chip's
 # fill the global density of each layer, which is reported, not judged.
-DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+DENSITY_DECK := $(KIT_DECKS)/density.drc
 DENSITY_DIR  := $(HANDOFF_WORK)/density
 DENSITY_RPT  := $(HANDOFF_DIR)/ftc_top_density.rpt
 

@@ -400,6 +400,7 @@ def report_density(args):
     print("\n".join(lines))
     return 0
 
+
 def main():
     parser = argparse.ArgumentParser(description="Checks the hand-off views of the routed levels.")
     commands = parser.add_subparsers(dest="command", required=True)
