@@ -6,7 +6,8 @@
 # Timing repair that moves, remaps and swaps no cell that stands, for an
 # ECO on a routed layout. On global-route estimates the worst end can lie
 # out of reach, and the repair then stops short of ends that it could
-# close, so it is told to go on with those.
+# close, so it is told to go on with those. The setting is stored in the
+# design and holds for the later repairs on extracted wires too.
 proc repair_timing_in_place {args} {
   set_opt_config -close_reachable 1
   repair_timing -skip_cell_moves -skip_placing_again -skip_remap -skip_pin_swap -skip_gate_cloning \
