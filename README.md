@@ -37,8 +37,9 @@ off; one target that the own checks measure, the top's utilization, is not
 met and stays listed (see Open). Every figure below is from F12 unless it
 names another run (records in `runs/`, the ECO in `runs/eco.rst`, release
 notes in `doc/release.rst`, hand-off in `runs/handoff.rst`). The commits
-after `d4bfd18` change documents and records, and move `make top-picture`
-to the ECO's layout. F12 replaces the earlier sign-off of release 1.2 (run
+after `d4bfd18` change documents and records, move `make top-picture`
+to the ECO's layout, take the hand-off decks' folder from one variable and
+add a comment to the ECO's repair hook, none of which changes a result. F12 replaces the earlier sign-off of release 1.2 (run
 F11 on commit `4151d72`), whose ECO put the flags on a farther chain link
 (see Closed). Release 1.1 (commit `e632f18`, run F7) stays signed off, and
 its make targets rebuild its routed top: in F12 its final DEF was the same
