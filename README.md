@@ -85,8 +85,8 @@ Closed:
 - CI (`.ci/run`, clean clone, empty home folder) passed on the release
   commit `d4bfd18` in 15.4 minutes ("ci: 8 passed, 0 failed"), with the
   ECO through detailed routing, its early check and its equivalence proof,
-  on `0f71700` in 17.8 minutes and on the documents' head `63a94de` in
-  13.3 minutes; each ECO final DEF was F12's byte for byte.
+  on `0f71700` in 17.8 minutes, on `63a94de` in 13.3 minutes and on
+  `436336e` in 13.9 minutes; each ECO final DEF was F12's byte for byte.
 
 Open:
 
