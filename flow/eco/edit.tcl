@@ -468,7 +468,7 @@ puts "eco: [llength $removed] cells of the old cones removed"
 # in ahead of the link's last register, behind any buffers and inverter
 # pairs that the release's repairs put on the link, which keep their loads.
 # Each register's successor is searched for through every buffer, inverter
-# and delay cell behind its output
+# and delay cell behind its output.
 proc chain_registers {chain} {
   global block
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -531,7 +531,6 @@ foreach chain $eco_scan_chains {
 lassign $link scan_chain scan_from scan_to
 set scan_data [$scan_to findITerm SCD]
 set previous [$scan_data getNet]
-touch $previous
 $scan_data disconnect
 foreach name $new_flops {
   set cell [dict get $new_insts $name]
