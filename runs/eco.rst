@@ -237,8 +237,10 @@ compare of track 4 to the gate:
       7.459 ^ u_rail.u_gate.u_cell/GATE (sg13g2_slgcp_1)
       8.326 ^ u_rail.u_gate.u_cell/CLK, from clkbuf_5_18__f_htree_north_6858
       8.117   data required time
-      0.658   slack (MET) The worst path of the block is now the read multiplexer from
-``access_addr[13]`` to ``return_rdata[7]``, at +0.161 ns in sign-off.
+      0.658   slack (MET)
+
+The worst path of the block in Q14's sign-off was the read multiplexer from
+``access_addr[13]`` to ``return_rdata[7]``, at +0.161 ns.
 
 A sign-off of Q14's layout with the frozen comparison, slack, clocks and
 electrical items alone passed all four:
