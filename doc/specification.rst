@@ -311,7 +311,7 @@ cycle. Only this 19-bit value and its 3-bit select cross the partition array
 between the strips.
 
 7.1 Rail flags
--------------
+--------------
 
 Release 1.2 adds one sticky flag per track, readable and cleared by ones in
 ``RAIL`` (interface, section 3). Flag t is set in the cycle after a residual of
@@ -639,9 +639,9 @@ Release  Change                                          Reason
          and a registered result select in each bank     wires would cross the array to the register file,
          (section 7); a ``RESULT`` read takes one more   where the free-monitor trial of run H9 already
          core cycle                                      overflowed. The select leaves 22.
-1.2      Rail flags in ``RAIL`` (section 7.1), added as   A functional change asked for after release 1.1's
-         a functional ECO on release 1.1's routed top;   sign-off. The release's RTL and bench stay frozen
-         the RTL, model and bench changes are patches    so that its routed top rebuilds exactly; review
-         applied to a copy                               findings R17 to R19 (design review, section 4).
+1.2      Rail flags in ``RAIL`` (section 7.1), added     A functional change asked for after release 1.1's
+         as a functional ECO on release 1.1's routed     sign-off. The release's RTL and bench stay frozen
+         top; the RTL, model and bench changes are       so that its routed top rebuilds exactly; review
+         patches applied to a copy                       findings R17 to R19 (design review, section 4).
 =======  ==============================================  ==================================================
 
