@@ -118,6 +118,7 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.sha
 
 # Picture of release 1.2's routed top for the README, drawn from the
 # ECO's final DEF
+.PHONY: top-picture
 top-picture: $(ECO_DIR)/final.odb scripts/layout_picture.tcl
 	PICTURE_LEFS='$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(GROUP_VIEW_LEF)' PICTURE_DEF=$(ECO_DIR)/final.def \
 	  PICTURE_OUT=doc/img/ftc_top_routed.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \

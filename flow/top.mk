@@ -13,7 +13,7 @@ TOP_ENV = FLOW_LEVEL=ftc_top FLOW_SDC=$(TOP_SDC) STAGE_REPORTS=$(TOP_DIR)/report
           EXTRA_LEFS=$(GROUP_VIEW_LEF) EXTRA_LIBS=$(GROUP_VIEW_LIB_SLOW)
 
 .PHONY: top-floorplan top-place top-check-floorplan group-check-floorplan test-check-floorplan
-.PHONY: top-cts top-route top-final top-picture
+.PHONY: top-cts top-route top-final
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-place:     $(TOP_DIR)/place.odb
 top-cts:       $(TOP_DIR)/cts.odb
