@@ -40,8 +40,8 @@ notes in `doc/release.rst`, hand-off in `runs/handoff.rst`). The commits
 after `d4bfd18` change documents and records, move `make top-picture`
 to the ECO's layout, take the hand-off decks' folder from one variable and
 add a comment to the ECO's repair hook, drop a repeated call from the ECO's
-edit stage and mend the markup of two documents, none of which changes a
-result. F12 replaces the earlier sign-off of release 1.2 (run
+edit stage, mend the markup of two documents and move one make declaration,
+none of which changes a result. F12 replaces the earlier sign-off of release 1.2 (run
 F11 on commit `4151d72`), whose ECO put the flags on a farther chain link
 (see Closed). Release 1.1 (commit `e632f18`, run F7) stays signed off, and
 its make targets rebuild its routed top: in F12 its final DEF was the same
@@ -88,9 +88,9 @@ Closed:
   commit `d4bfd18` in 15.4 minutes ("ci: 8 passed, 0 failed"), with the
   ECO through detailed routing, its early check and its equivalence proof,
   on `0f71700` in 17.8 minutes, on `63a94de` in 13.3 minutes, on
-  `436336e` in 13.9 minutes, on `690a558` in 13.3 minutes and on `8a281c8`
-  in 12.9 minutes; each ECO final DEF was F12's byte for byte. The commit
-  after `8a281c8`, `b6ac572`, changes only the specification's markup.
+  `436336e` in 13.9 minutes, on `690a558` in 13.3 minutes, on `8a281c8`
+  in 12.9 minutes and on `97b4302` in 12.0 minutes; each ECO final DEF was
+  F12's byte for byte.
 
 Open:
 
