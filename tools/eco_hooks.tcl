@@ -20,3 +20,28 @@ proc repair_extracted_in_place {args} {
   set in_place {-skip_cell_moves -skip_placing_again -skip_remap -skip_pin_swap -skip_gate_cloning -skip_last_gasp}
   repair_routed_timing -skip_layers -repair_args $in_place -hold_args {-skip_cell_moves -skip_placing_again} {*}$args
 }
+
+# Downsizing of cells with slack for area, with no cell moved, remapped,
+# swapped or copied and no buffer added
+proc recover_in_place {args} {
+  repair_timing -recover_power 100 -skip_cell_moves -skip_placing_again -skip_pin_swap -skip_gate_cloning \
+    -skip_remap -skip_vt_swap {*}$args
+}
+
+# A trial that is kept or taken back with its wiring
+proc trial_begin {} {
+  begin_trial
+}
+proc trial_keep {} {
+  end_trial -keep
+}
+proc trial_undo {} {
+  end_trial -undo
+}
+
+# Detailed routing that ends after the given wall time with the
+# violations left, which an incremental route of a few nets can otherwise
+# chase without end
+proc detailed_route_bounded {seconds args} {
+  detailed_route -droute_time_limit $seconds {*}$args
+}
