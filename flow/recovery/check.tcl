@@ -1,0 +1,101 @@
+# ---------------------------------------------------------------------
+# check.tcl
+# Routed check and refill of the area recovery
+# ---------------------------------------------------------------------
+
+# The routed result, read afresh, is timed on sign-off's extraction. A
+# resized cell on a path that misses the keep margins, or a removed buffer
+# whose joined driver misses them, is written to the put-back list, and
+# the stage exits with 3, so that the next round sizes the start again
+# with it held. With nothing missed, the free sites are filled.
+set ::clock_tree_built 1
+source flow/top/settings.tcl
+source flow/recovery/settings.tcl
+source flow/recovery/procs.tcl
+source flow/recovery/corners.tcl
+source $::env(ECO_HOOKS)
+source $::env(CLOCK_HOOKS)
+source flow/top/shift_hold.tcl
+source [file rootname $::env(STAGE_IN)].changes.tcl
+source [file rootname $::env(STAGE_IN)].start_slacks.tcl
+set reports $::env(STAGE_REPORTS)
+set work    $::env(RECOVERY_WORK)
+file mkdir $reports $work
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+source flow/top/route_capacity.tcl
+
+correlated_parasitics $work/check
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+open_shift_paths
+
+# The recovery adds no cell but antenna diodes
+set added {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $start_slacks_masters [$inst getName]] && $master ne $antenna_cell && ![[$inst getMaster] isFiller]} {
+    lappend added "[$inst getName] $master"
+  }
+}
+if {[llength $added]} {
+  error "recovery: cells added other than antenna diodes: [join [lrange $added 0 9] {, }]"
+}
+
+set back {}
+set reasons {}
+foreach change $resized {
+  set inst [$block findInst [lindex $change 0]]
+  if {![change_keeps $inst]} {
+    lappend back $change
+    lappend reasons "[lindex $change 0]: $::keep_reason"
+  }
+}
+set removal_misses {}
+foreach record $removed {
+  foreach iterm [[joined_net $record] getITerms] {
+    if {[$iterm isOutputSignal] && ![driver_keeps [pin_name $iterm] 0.0]} {
+      lappend removal_misses "[lindex $record 0]: driver [pin_name $iterm]"
+    }
+  }
+}
+close_shift_paths
+puts "recovery: the routed check puts back [llength $back] cells"
+
+# A cell that misses is put back for the next round, which routes from
+# the sized database again; this round ends here
+if {[llength $back] || [llength $removal_misses]} {
+  set channel [open $::env(RECOVERY_PUT_BACK) a]
+  foreach change $back { puts $channel [lindex $change 0] }
+  foreach miss $removal_misses { puts $channel [lindex [split $miss :] 0] }
+  close $channel
+  set channel [open $reports/check_put_back.rpt a]
+  foreach reason [lsort [concat $reasons $removal_misses]] { puts $channel $reason }
+  close $channel
+  puts "recovery: [llength $back] cells and [llength $removal_misses] removed buffers put back for the next round"
+  exit 3
+}
+
+# The free sites are filled once the antennas are repaired
+filler_placement $fill_cells
+global_connect
+check_placement
+
+source flow/common/save.tcl
+
+set channel [open $::env(STAGE_OUT).changes.tcl w]
+puts $channel "# Changes of the recovery after its routed check, written by check.tcl"
+puts $channel [list set resized $resized]
+puts $channel [list set removed $removed]
+close $channel
+file copy -force [file rootname $::env(STAGE_IN)].start_slacks.tcl $::env(STAGE_OUT).start_slacks.tcl
+
+set channel [open $reports/check_summary.rpt w]
+puts $channel [format "resized kept       %6d" [llength $resized]]
+puts $channel [format "buffers removed    %6d" [llength $removed]]
+puts $channel [format "area               %8.1f um2" [cell_area]]
+close $channel
+puts [exec cat $reports/check_summary.rpt]
