@@ -19,8 +19,8 @@ all: group-views top-final
 # the RTL. A miss fails unless signoff/pending lists it.
 SIGNOFF := signoff
 
-ci: ci-bench ci-flow ci-slack ci-early ci-floorplan ci-equiv ci-simulation ci-eco
-	@echo "ci: 8 passed, 0 failed"
+ci: ci-bench ci-flow ci-slack ci-early ci-floorplan ci-equiv ci-simulation ci-eco ci-recovery
+	@echo "ci: 9 passed, 0 failed"
 
 ci-bench:
 	$(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
@@ -215,6 +215,7 @@ $(SYNTH_DIR)/ftc_top/equivalence.pass: $(SYNTH_DIR)/ftc_top/netlist.v
 include flow/group.mk
 include flow/top.mk
 include flow/eco.mk
+include flow/recovery.mk
 include flow/handoff.mk
 
 # =====================================================================
@@ -346,7 +347,7 @@ ECO_SIM        := SIM_TOP_RPT=$(BUILD)/eco/reports/scan_chains.rpt SIM_DESIGN=ec
 # renews them in runs/signoff.csv, which is then committed
 SIGNOFF_RECORD ?=
 
-signoff: group-views top-final eco-final
+signoff: group-views top-final eco-final recovery-final recovery-verify
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_MISSES) && touch $(SIGNOFF_MISSES)
 	$(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_ftc_group.log 2>&1 \
 	    || echo ftc_group >> $(SIGNOFF_MISSES)
@@ -354,17 +355,24 @@ signoff: group-views top-final eco-final
 	    || echo ftc_top >> $(SIGNOFF_MISSES); } & \
 	{ $(SIGNOFF) run signoff/ftc_top_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_ftc_top_eco.log 2>&1 \
 	    || echo ftc_top_eco >> $(SIGNOFF_MISSES); } & \
-	wait; tail -n 3 $(BUILD)/signoff_ftc_group.log $(BUILD)/signoff_ftc_top.log $(BUILD)/signoff_ftc_top_eco.log
+	{ $(SIGNOFF) run signoff/ftc_top_recovery.toml -j $(THREADS) $(SIGNOFF_RECORD) \
+	    > $(BUILD)/signoff_ftc_top_recovery.log 2>&1 || echo ftc_top_recovery >> $(SIGNOFF_MISSES); } & \
+	wait; tail -n 3 $(BUILD)/signoff_ftc_group.log $(BUILD)/signoff_ftc_top.log $(BUILD)/signoff_ftc_top_eco.log \
+	  $(BUILD)/signoff_ftc_top_recovery.log
 	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_MISSES)
 	mkdir -p $(BUILD)/own_eco && sed -n 's/^eco_//p' signoff/pending > $(BUILD)/own_eco/pending
 	$(MAKE) --no-print-directory own-checks $(ECO_OWN) || echo own-checks-eco >> $(SIGNOFF_MISSES)
+	mkdir -p $(BUILD)/own_recovery && sed -n 's/^recovery_//p' signoff/pending > $(BUILD)/own_recovery/pending
+	$(MAKE) --no-print-directory own-checks $(REC_OWN) || echo own-checks-recovery >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory simulations SIM_GROUP=$(GROUP_FINAL).v SIM_TOP=$(FLAT_TOP_NETLIST) \
 	  SIM_DIR=$(BUILD)/simulation_final || echo simulations >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory simulations SIM_GROUP=$(GROUP_FINAL).v SIM_TOP=$(BUILD)/own_eco/ftc_top/final.v \
 	  SIM_DIR=$(BUILD)/simulation_eco $(ECO_SIM) || echo simulations-eco >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory simulations SIM_GROUP=$(GROUP_FINAL).v SIM_TOP=$(BUILD)/own_recovery/ftc_top/final.v \
+	  SIM_DIR=$(BUILD)/simulation_recovery $(ECO_SIM) || echo simulations-recovery >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory eco-rail-check || echo eco-rail-check >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory power-average || echo power-average >> $(SIGNOFF_MISSES)
-	@failed=$$(wc -l < $(SIGNOFF_MISSES)); echo "signoff: $$((10 - failed)) passed, $$failed failed"; \
+	@failed=$$(wc -l < $(SIGNOFF_MISSES)); echo "signoff: $$((13 - failed)) passed, $$failed failed"; \
 	  test $$failed -eq 0
 
 # Whole-run power of each level beside the signed-off power of the

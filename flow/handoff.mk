@@ -4,8 +4,8 @@
 # ---------------------------------------------------------------------
 
 HANDOFF_DIR     := $(BUILD)/handoff
-# Release 1.2's top is the ECO on release 1.1's routed top
-HANDOFF_TOP     := $(ECO_DIR)
+# Release 1.3's top is the area recovery on release 1.2's routed top
+HANDOFF_TOP     := $(REC_DIR)
 HANDOFF_WORK    := $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
