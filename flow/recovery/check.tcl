@@ -14,19 +14,14 @@ source flow/recovery/settings.tcl
 source flow/recovery/procs.tcl
 source flow/recovery/corners.tcl
 source $::env(ECO_HOOKS)
-source $::env(CLOCK_HOOKS)
 source flow/top/shift_hold.tcl
 source [file rootname $::env(STAGE_IN)].changes.tcl
 source [file rootname $::env(STAGE_IN)].start_slacks.tcl
 set reports $::env(STAGE_REPORTS)
 set work    $::env(RECOVERY_WORK)
 file mkdir $reports $work
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-
 set db    [ord::get_db]
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-source flow/top/route_capacity.tcl
 
 correlated_parasitics $work/check
 read_sdc $::env(FLOW_SDC)
@@ -65,14 +60,15 @@ foreach record $removed {
 close_shift_paths
 puts "recovery: the routed check puts back [llength $back] cells"
 
-# A cell that misses is put back for the next round, which routes from
-# the sized database again; this round ends here
+# A cell that misses is put back for the next round, which sizes the
+# start again with it held; this round ends here
 if {[llength $back] || [llength $removal_misses]} {
   set channel [open $::env(RECOVERY_PUT_BACK) a]
   foreach change $back { puts $channel [lindex $change 0] }
   foreach miss $removal_misses { puts $channel [lindex [split $miss :] 0] }
   close $channel
   set channel [open $reports/check_put_back.rpt a]
+  puts $channel "# a routed check: [llength $back] cells, [llength $removal_misses] removed buffers"
   foreach reason [lsort [concat $reasons $removal_misses]] { puts $channel $reason }
   close $channel
   puts "recovery: [llength $back] cells and [llength $removal_misses] removed buffers put back for the next round"

@@ -7,8 +7,10 @@ timing run. The endpoints compared are the 100 worst setup endpoints of
 each mode at the slow corner and the 100 worst hold endpoints of each mode
 at the fast corner, both by sign-off's slack, and the endpoint of the
 flow's worst setup path through each size-1 or size-2 driver on over
-100 fF, at the slow corner. The report gives each set's spread (flow less
-sign-off) and its largest differences; with --limit, the script exits 1
+100 fF, at the slow corner, and, where the dump has them, the endpoints of
+the worst setup paths through the outputs of the cells that the recovery
+resized. The report gives each set's spread (flow less sign-off) and its
+largest differences; with --limit, the script exits 1
 when any set spreads wider than the limit, and 2 when an input can't be
 read or an endpoint is missing from either side.
 """
@@ -32,6 +34,7 @@ def clean(name):
 def read_flow(path):
     slacks = {"max": {}, "min": {}}
     drivers = []
+    throughs = []
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -42,13 +45,14 @@ def read_flow(path):
             name = clean(fields[4])
             value = float(fields[3])
             slacks[fields[1]][name] = min(value, slacks[fields[1]].get(name, value))
-        elif fields[0] == "driver" and len(fields) == 6:
-            drivers.append((clean(fields[1]), fields[2], float(fields[3]), fields[4], clean(fields[5])))
+        elif fields[0] in ("driver", "through") and len(fields) == 6:
+            entry = (clean(fields[1]), fields[2], float(fields[3]), fields[4], clean(fields[5]))
+            (drivers if fields[0] == "driver" else throughs).append(entry)
         else:
             fail(f"{path}:{number}: unread line")
     if not slacks["max"] or not slacks["min"]:
         fail(f"{path}: no endpoint slacks")
-    return slacks, drivers
+    return slacks, drivers, throughs
 
 
 def read_signoff(path, side):
@@ -95,7 +99,7 @@ def main():
     details = []
     for item in args.flow:
         mode, _, path = item.partition("=")
-        flow, drivers = read_flow(path)
+        flow, drivers, throughs = read_flow(path)
         setup = read_signoff(f"{args.signoff}/{mode}/{SLOW}/sta.tsv", "max")
         hold = read_signoff(f"{args.signoff}/{mode}/{FAST}/sta.tsv", "min")
         sets = []
@@ -113,6 +117,15 @@ def main():
             fail(f"{mode}: {len(missing)} driver endpoints not timed on both sides, such as {missing[0]}")
         sets.append((f"{mode} setup, slow, through {len(timed)} small drivers on over 100 fF",
                      [(end, flow["max"][end], setup[end]) for end in ends]))
+        resized = [entry for entry in throughs if entry[3] != "untimed"]
+        if resized:
+            ends = sorted({entry[4] for entry in resized})
+            missing = [end for end in ends if end not in setup or end not in flow["max"]]
+            if missing:
+                fail(f"{mode}: {len(missing)} endpoints through resized cells not timed on both sides, "
+                     f"such as {missing[0]}")
+            sets.append((f"{mode} setup, slow, through {len(resized)} outputs of resized cells",
+                         [(end, flow["max"][end], setup[end]) for end in ends]))
         for label, pairs in sets:
             low, high, mean, widest, inside = spread(pairs)
             rows.append((label, len(pairs), low, high, mean, widest, inside))
@@ -135,9 +148,12 @@ def main():
             for end, flow, signoff in largest:
                 out.write(f"  {flow - signoff:+8.3f}  flow {flow:8.3f}  sign-off {signoff:8.3f}  {end}\n")
         widest = max(row[5] for row in rows)
-        verdict = "within" if args.limit is None or widest <= args.limit else "outside"
-        limit = "" if args.limit is None else f" of {args.limit:.3f} ns"
-        out.write(f"\nwidest spread {widest:.3f} ns, {verdict} the limit{limit}\n")
+        inside = max(row[6] for row in rows)
+        out.write(f"\nwidest spread {widest:.3f} ns, {inside:.3f} ns without the output ports")
+        if args.limit is not None:
+            verdict = "within" if widest <= args.limit else "outside"
+            out.write(f", {verdict} the limit of {args.limit:.3f} ns")
+        out.write("\n")
     print(open(args.out).read(), end="")
     if args.limit is not None and widest > args.limit:
         sys.exit(1)

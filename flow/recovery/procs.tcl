@@ -289,28 +289,6 @@ proc write_change_report {path start_area resized removed} {
   close $channel
 }
 
-# Signal nets of the cells within reach of a cell's outline, which lose
-# their wires when the cell is put back at its larger start size
-proc nets_near {inst reach} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set grow [expr {round($reach * $dbu)}]
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $grow}]
-  set y0 [expr {[$box yMin] - $grow}]
-  set x1 [expr {[$box xMax] + $grow}]
-  set y1 [expr {[$box yMax] + $grow}]
-  set nets {}
-  foreach other [[ord::get_db_block] getInsts] {
-    set b [$other getBBox]
-    if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets [$net getName] }
-    }
-  }
-  return [lsort -unique $nets]
-}
-
 # Nets of the resized cells and the joined nets
 proc changed_nets {names} {
   set nets [dict create]
@@ -393,7 +371,6 @@ proc marker_nets {path} {
   return [lsort -unique $nets]
 }
 
-
 # Range of signal layers above Metal1 that a routed wire uses, such as
 # Metal3-Metal5, or empty; a net routed again keeps to it, since the
 # incremental global router would otherwise lead a long net on the lower
@@ -417,40 +394,6 @@ proc wire_layers {wire} {
   if {$high < 0} { return "" }
   return "[[$tech findRoutingLayer $low] getName]-[[$tech findRoutingLayer $high] getName]"
 }
-
-# Antenna diodes whose outline overlaps a cell's
-proc overlapping_diodes {inst} {
-  global antenna_cell
-  set box [$inst getBBox]
-  set found {}
-  foreach other [[ord::get_db_block] getInsts] {
-    if {$other eq $inst || [[$other getMaster] getName] ne $antenna_cell} continue
-    set b [$other getBBox]
-    if {[$b xMax] <= [$box xMin] || [$b xMin] >= [$box xMax] || [$b yMax] <= [$box yMin] || [$b yMin] >= [$box yMax]} continue
-    lappend found $other
-  }
-  return $found
-}
-
-# Signal nets whose wires reach into any of the given boxes, each a list
-# of four coordinates in database units
-proc nets_over {boxes} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set b [$wire getBBox]
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
-      lappend nets [$net getName]
-      break
-    }
-  }
-  return $nets
-}
-
 
 # A master swap that keeps the cell's placed box where it stood: odb keeps
 # the origin of the orientation's transform, which for a mirrored cell of

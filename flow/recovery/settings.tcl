@@ -54,23 +54,24 @@ set keep_setup 0.2
 set keep_hold  0.1
 
 # Guard bands on top of the keep margins, from the correlation of the
-# recovery's timing with sign-off's on release 1.2's top: within 5 ps on
-# every endpoint but the output ports, where the recovery reads setup and
-# hold up to 0.13 ns worse than sign-off
+# recovery's timing with sign-off's on release 1.2's top: within 6 ps on
+# every endpoint but the output ports, where the recovery reads setup 0.09
+# to 0.15 ns worse than sign-off, on the safe side
 set guard_setup 0.01
 set guard_hold  0.01
 
-# The sizing stage keeps this much more, since routing the changed nets
-# again moves their slack: in a trial, 147 of 1,059 resized cells missed
-# the margins once routed, most of them by under 5 ps
+# The sizing keeps this much more, since routing the changed nets again
+# moves the slack of their paths and their neighbours' through the wires'
+# coupling (run V4: 147 resized cells missed the margins once routed, 52 of
+# them below 0 ns); the rounds put back what still misses
 set route_guard_setup 0.01
 set route_guard_hold  0.005
 
 # A removed buffer's joined net is timed on estimated wires until it is
 # routed, so its driver keeps this much more, and only buffers whose
-# joined pins lie within this span (um) are taken out: in a trial that
-# took out buffers with joined spans up to 89 um, the routed wires left
-# drivers up to 1.4 ns short of what the estimates gave
+# joined pins lie within this span (um) are taken out; the rounds put back
+# a removed buffer whose joined driver misses once routed (run V9: 46 of
+# 213)
 set removal_guard 0.05
 set removal_span  80.0
 
@@ -78,11 +79,6 @@ set removal_span  80.0
 # the start may lose this much (ns), the spread of routing the same net
 # again
 set side_tolerance 0.005
-
-# Reach (um) around a cell put back at its start size within which the
-# neighbours' nets are routed again, since its larger outline covers
-# their wires
-set put_back_reach 2.0
 
 # Slew and load margins of the top's route stage, in percent, and the
 # library's fanout limit, on every changed net
@@ -116,11 +112,8 @@ set antenna_detour 1.5
 set antenna_width  0.2
 set antenna_ratio  200.0
 
-# Rounds of the check that puts changes back
+# Rounds of the sizing's check that puts changes back
 set check_rounds 8
-
-# Rounds of the routed check, each routing the nets of the cells put back
-set routed_rounds 2
 
 # Detailed routing of the changed nets is bounded in wall time (seconds),
 # and the nets of markers left are routed again for a few rounds. An
