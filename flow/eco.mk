@@ -116,15 +116,6 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.sha
 	  -rd lefs='$(TOP_GDS_LEFS)' -rd gds='$(TOP_GDS_CELLS)' -rd map=$(TOP_LAYER_MAP) -rd top=ftc_top \
 	  > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/gds.log; exit 1; }
 
-# Picture of release 1.2's routed top for the README, drawn from the
-# ECO's final DEF
-.PHONY: top-picture
-top-picture: $(ECO_DIR)/final.odb scripts/layout_picture.tcl
-	PICTURE_LEFS='$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(GROUP_VIEW_LEF)' PICTURE_DEF=$(ECO_DIR)/final.def \
-	  PICTURE_OUT=doc/img/ftc_top_routed.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit scripts/layout_picture.tcl > $(ECO_DIR)/logs/picture.log 2>&1 \
-	  || { tail -n 20 $(ECO_DIR)/logs/picture.log; exit 1; }
-
 # =====================================================================
 # Checks of the ECO in continuous integration
 # =====================================================================
