@@ -25,7 +25,7 @@ proc repair_extracted_in_place {args} {
 # swapped or copied and no buffer added
 proc recover_in_place {args} {
   repair_timing -recover_power 100 -skip_cell_moves -skip_placing_again -skip_pin_swap -skip_gate_cloning \
-    -skip_remap -skip_vt_swap {*}$args
+    -skip_remap -skip_vt_swap -skip_buffering {*}$args
 }
 
 # A trial that is kept or taken back with its wiring
