@@ -50,12 +50,12 @@ $(REC_DIR)/budgets.tsv: $(ECO_DIR)/final.odb $(GROUP_FINAL).odb signoff/ftc_grou
 # Rounds of sizing, routing and routed check: a round sizes the start with
 # the cells that earlier rounds put back held, and its routing or its
 # check exits with 3 when it puts back more
-REC_ROUNDS := 10
+REC_ROUNDS := 14
 REC_ROUND_ENV = $(REC_ENV) RECOVERY_CORNERS='slow fast' RECOVERY_WORK=$(REC_WORK) \
                 RECOVERY_BUDGETS=$(REC_DIR)/budgets.tsv RECOVERY_PUT_BACK=$(REC_DIR)/put_back.txt
 
 $(REC_DIR)/check.sha: $(ECO_DIR)/final.odb $(REC_DIR)/budgets.tsv $(REC_COMMON) flow/recovery/size.tcl \
-    flow/top/route_capacity.tcl flow/recovery/route.tcl flow/recovery/check.tcl FORCE
+    flow/top/route_capacity.tcl flow/recovery/route.tcl flow/recovery/check.tcl flow/recovery/aggressors.py FORCE
 	$(call stamp,$(THREADS) $(REC_ROUNDS))
 
 $(REC_DIR)/check.odb: $(REC_DIR)/check.sha

@@ -124,12 +124,13 @@ layers = ["TopMetal2", "TopVia2"]
 # ==================================================================
 # Downsized cells keep their placed box corner and no kept cell moves.
 # The recovery adds no cell but antenna diodes, sg13g2_antennanp named
-# ANTENNA_*, where metal bridges do not cure a rerouted net (its routed
-# check fails on any other added cell); the release run adds two.
+# ANTENNA_*, where metal bridges do not cure a rerouted net; the routed
+# check fails on any other added cell, and sign-off's count of added cells
+# leaves the diodes out (run F13: two diodes, none counted).
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 2
+max = 0

@@ -4,8 +4,10 @@
 # ---------------------------------------------------------------------
 
 # The routed result, read afresh, is timed on sign-off's extraction. A
-# resized cell on a path that misses the keep margins, or a removed buffer
-# whose joined driver misses them, is written to the put-back list, and
+# resized cell on a path that misses the keep margins, a removed buffer
+# whose joined driver misses them, and the changes on the worst paths
+# through a partition pin that lost more than its budget allows are
+# written to the put-back list, and
 # the stage exits with 3, so that the next round sizes the start again
 # with it held. With nothing missed, the free sites are filled.
 set ::clock_tree_built 1
@@ -57,8 +59,38 @@ foreach record $removed {
     }
   }
 }
+
+# A budgeted partition pin that lost more than its budget allows puts
+# back the changes on its worst paths and those whose rerouted nets couple
+# to those paths' nets, which can slow a path that no change is on
+set budget_pins [read_budget_pins $::env(RECOVERY_BUDGETS)]
+set budget_misses [budget_misses]
+set found {}
+set victims {}
+foreach pin $budget_misses {
+  puts "recovery: budget at $pin: $::budget_reasons($pin)"
+  foreach name [cone_changes $pin $resized $removed] { lappend found [list $name $pin] }
+  lappend victims {*}$::cone_nets
+}
+if {[llength $victims]} {
+  foreach name [coupled_changes $work/check [lsort -unique $victims] $resized $removed] {
+    lappend found [list $name "a budgeted path's coupling"]
+  }
+}
+foreach entry $found {
+  lassign $entry name pin
+  set change [lsearch -inline -index 0 $resized $name]
+  if {$change ne ""} {
+    if {$change ni $back} {
+      lappend back $change
+      lappend reasons "$name: budget at $pin"
+    }
+  } elseif {[lsearch -glob $removal_misses "$name: *"] < 0} {
+    lappend removal_misses "$name: at $pin"
+  }
+}
 close_shift_paths
-puts "recovery: the routed check puts back [llength $back] cells"
+puts "recovery: the routed check puts back [llength $back] cells, [llength $budget_misses] budgeted pins missed"
 
 # A cell that misses is put back for the next round, which sizes the
 # start again with it held; this round ends here

@@ -108,6 +108,46 @@ proc budget_cone {pin} {
   return [lsort -unique $cells]
 }
 
+# Budgeted pins that lost more slack than their budgets allow
+proc budget_misses {} {
+  global budget_pins budget_before
+  set misses {}
+  dict for {pin entry} $budget_pins {
+    set lost [expr {[dict get $budget_before $pin] - [pin_slack $pin [dict get $entry side]]}]
+    if {$lost > [dict get $entry allowed] + 1e-4} {
+      lappend misses $pin
+      set ::budget_reasons($pin) [format "lost %.3f ns of %s slack, %.3f ns allowed" $lost [dict get $entry side] \
+                                    [dict get $entry allowed]]
+    }
+  }
+  return $misses
+}
+
+# Resized cells and removed buffers on the worst paths through a pin: the
+# cells on them, and the buffers whose joined nets they pass
+proc cone_changes {pin resized removed} {
+  set side [dict get [dict get $::budget_pins $pin] side]
+  set cells [dict create]
+  set nets [dict create]
+  foreach end [find_timing_paths -through [get_pins $pin] -path_delay $side -group_path_count 20 -endpoint_path_count 5] {
+    foreach point [get_property $end points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || [$iterm getInst] eq "NULL"} continue
+      dict set cells [[$iterm getInst] getName] 1
+      if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] 1 }
+    }
+  }
+  set ::cone_nets [dict keys $nets]
+  set found {}
+  foreach change $resized {
+    if {[dict exists $cells [lindex $change 0]]} { lappend found [lindex $change 0] }
+  }
+  foreach record $removed {
+    if {[dict exists $nets [[joined_net $record] getName]]} { lappend found [lindex $record 0] }
+  }
+  return $found
+}
+
 # Limit slack of the net at a driver pin, as a share of its limit, for
 # slew and capacitance; fanout against the library's limit
 proc net_within_margins {driver} {
@@ -421,4 +461,31 @@ proc joined_net {record} {
     if {[lindex $other 0] eq $inst_name} { return [joined_net $other] }
   }
   error "recovery: the joined net of removed buffer [lindex $record 0] is not found"
+}
+
+# Changes whose nets couple to the given victim nets by at least
+# aggressor_ff in all, from the routed extraction's coupling
+proc coupled_changes {work victims resized removed} {
+  global aggressor_ff
+  set channel [open $work/victims.txt w]
+  puts $channel [join $victims \n]
+  close $channel
+  set channel [open $work/changes.txt w]
+  foreach change $resized {
+    set nets {}
+    foreach iterm [[[ord::get_db_block] findInst [lindex $change 0]] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend nets [[$iterm getNet] getName] }
+    }
+    puts $channel "[lindex $change 0] [join $nets { }]"
+  }
+  foreach record $removed {
+    puts $channel "[lindex $record 0] [[joined_net $record] getName]"
+  }
+  close $channel
+  set found {}
+  foreach line [split [exec python3 flow/recovery/aggressors.py --spef $work/nominal.spef \
+                         --victims $work/victims.txt --changes $work/changes.txt --min-ff $aggressor_ff] \n] {
+    if {$line ne ""} { lappend found [lindex $line 0] }
+  }
+  return $found
 }

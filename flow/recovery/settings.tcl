@@ -75,6 +75,12 @@ set route_guard_hold  0.005
 set removal_guard 0.05
 set removal_span  80.0
 
+# A change whose nets couple to the nets of a budgeted pin's worst paths
+# by this much (fF) is put back with the changes on them: the routing of
+# changed nets raised the capacitance of unchanged nets by up to 40%
+# through coupling (run V9)
+set aggressor_ff 1.0
+
 # A driver of a changed cell's input that already missed a keep margin at
 # the start may lose this much (ns), the spread of routing the same net
 # again

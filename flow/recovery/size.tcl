@@ -154,6 +154,21 @@ set_opt_config -limit_sizing_area 1.0
 # losing anything; the check below holds every change to the floor
 set aim_setup [expr {min($floor_setup, [sta::worst_slack -max] - 0.005)}]
 recover_in_place -setup_margin $aim_setup -hold_margin $floor_hold
+
+# The repair may still buffer a path that it sized down; the recovery adds
+# no cell, so such buffers are taken out again (an empty list would take
+# out every buffer)
+set inserted {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_masters [$inst getName]]} { lappend inserted [$inst getName] }
+}
+if {[llength $inserted]} {
+  remove_buffers $inserted
+  puts "recovery: [llength $inserted] buffers that the repair added taken out"
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_masters [$inst getName]]} { error "recovery: the repair added [$inst getName]" }
+}
 # A change that saves no area is put back
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -192,7 +207,7 @@ foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $candidates]] {
                 [$in_net getName] [$out_net getName] $driver]
   trial_begin
   remove_buffers $name
-  if {[$block findInst $name] ne "NULL" || ![driver_keeps $driver $removal_guard]} {
+  if {[$block findInst $name] ne "NULL" || ![driver_keeps $driver $removal_guard] || [llength [budget_misses]]} {
     trial_undo
     continue
   }
@@ -238,6 +253,7 @@ set channel [open $::env(STAGE_OUT).start_slacks.tcl w]
 puts $channel "# Slacks of the start's output pins under the recovery's timing, written by size.tcl"
 puts $channel [list set start_slacks $start_slacks]
 puts $channel [list set start_slacks_masters $start_masters]
+puts $channel [list set budget_before $budget_before]
 close $channel
 
 write_change_report $reports/size_changes.rpt $start_area $resized $removed
