@@ -338,3 +338,86 @@ it.
        rows are filled again before the final routing.
      - The frozen comparison's placement item and the ECO goal of no moved
        cell (runs/eco.rst)
+
+5 Review of the area recovery
+=============================
+
+The plan of release 1.3 (specification 9.3 and 15), an area recovery by
+downsizing and buffer removal on release 1.2's routed top, was reviewed
+against its timing, budget, antenna and base figures. Each finding below
+gives the failing case, its severity, the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - The first draft left out only cells on paths that already had under
+       0.1 ns of hold slack. A path at +0.10 ns loses about 0.09 ns when a
+       ``sg13g2_buf_2`` (0.116 ns at the fast corner) is removed and its
+       load moves to the driver before it, so it could end near +0.01 ns in
+       the flow and below zero in sign-off.
+     - serious
+     - A change is kept only if every path through it keeps 0.1 ns of hold
+       slack at the fast corner after it, in both modes (the shift mode's
+       hold paths opened in the same session), with a guard band from the
+       correlation; a driver of a changed cell's input loses nothing under
+       the margins. The check runs before routing and again on the routed
+       layout, read afresh, and a change that misses there is put back for
+       the next round.
+     - The keep rule of the sizing stage and its routed check, the
+       recovery's verify report, sign-off hold at the fast corner in both
+       modes and flat timing on the recovered top
+   * - R21
+     - The guard band was read from the top's timing against the
+       partitions' views, while the partition port budgets were judged only
+       in flat timing, where their margins stood at +0.067 ns (early) and
+       +0.290 ns (late).
+     - serious
+     - The budgets enter the recovery as a limit at each partition pin: the
+       slack that a pin may lose is its budget margin on release 1.2's flat
+       timing less the keep margin, and none where it is already under it;
+       cells on the worst paths through a pin that lost more are put back.
+       An OpenSTA maximum delay at a partition pin replaces the pin's own
+       check and adds the capture clock, so the limit is applied as a slack
+       loss, not as set_max_delay.
+     - The flat timing and port-budget own checks on the recovered top
+   * - R22
+     - Release 1.2's 100 worst endpoints hold no small driver on a heavy net,
+       so they could agree within 50 ps while a downsized driver carries a
+       larger error.
+     - serious
+     - The correlation set adds every path with a size-1 or size-2 driver on
+       over 100 fF, the route stage's 10% slew and load margins hold on
+       every changed net, and flow and sign-off are compared again on the
+       paths through the resized cells after the recovery.
+     - The correlation reports of ``make recovery`` (runs/recovery.rst) and
+       sign-off setup at the slow corner
+   * - R23
+     - The top depends on its antenna diodes, the router moves neighbours of
+       rerouted nets, and a removed buffer joins two wire segments; a refill
+       before the antenna repair leaves no site for a diode.
+     - serious
+     - Antennas are repaired before the refill, with metal bridges first
+       and diodes only for what they leave; the routed check stops on any
+       added cell but an antenna diode, and the goal on added cells allows
+       the diodes of the release run. A buffer is taken out only where the
+       joined net's pins span at most 80 um and its estimated ratio stays
+       under the limit less the antenna margin. The frozen comparison keeps
+       the logic rather than the placement, so the diodes need no exception
+       there (sign-off fails an exception that matches no change).
+     - Sign-off's antenna check, the stricter antenna deck on the merged GDS
+       and the recovery's ECO goals
+   * - R24
+     - The draft took the top's cell area from run F11 and the cell counts
+       from release 1.1.
+     - minor
+     - Every base figure is F12's: 309,145 um2 of top standard cells, 12,718
+       synthesized cells, worst setup +0.341 ns in the flow and +0.266 ns in
+       sign-off; more than 4,190 um2 must go.
+     - The recovery's run record, which gives F12's figures as its base

@@ -22,6 +22,16 @@ Its function, ports and registers are given in the specification
 (Callandera-FTC feedthrough canceller) and the interface specification
 (Callandera-FTC interface).
 
+Release 1.3 recovers cell area on release 1.2's routed top by downsizing
+cells in place and taking out buffers, with the function, partitions, pins,
+outline and clock tree unchanged, and brings the top from 66.7% to 66.0%
+routed (specification, section 11). It is not signed off yet: its release
+run F13 gave SIGNOFF PASS at every level but missed a partition port budget
+by 0.111 ns in the project's own check, which the head mends
+(``runs/recovery.rst``). ``make handoff`` writes the top's views from the recovered
+top; the views and figures below stay those of release 1.2 (F12) and
+release 1.1 (F7), the last signed-off releases, unless a figure names F13.
+
 Every figure below names the run that made it. The outline, pins, supplies,
 scan chains, clock taps, supply drop, power and slack are F7's, where the
 ECO left them as they were. The figures that the ECO changed, chain 9, the
@@ -543,7 +553,9 @@ The leakage of the top's cells and SRAM was 0.004 mW (F7).
 Release 1.1 meets every target of its specification on F7. Release 1.2, the
 rail-flag ECO on release 1.1's routed top, gave SIGNOFF PASS at both levels
 in F12 and meets every target but the top's utilization (``runs/eco.rst``).
-Its hand-off views are those of the ECO top. The README's status list gives
+Its hand-off views are those of the ECO top. Release 1.3's area recovery
+brings the top to 66.0% routed on the head (run V12) and is not signed off
+yet (section 1). The README's status list gives
 the state of the design, and the items below are its known weaknesses.
 
 The top fills 63.9% of the area outside the partition array when placed and
@@ -551,7 +563,10 @@ The top fills 63.9% of the area outside the partition array when placed and
 routed figure lies 0.2 points inside the band. One more row in the north
 strip put the placed top at 61.9%, outside it (run K6). The ECO adds
 5,453 um2 of new cells and repair buffers within the frozen outline, so
-release 1.2's top stands at 66.7% routed, outside the band (F12).
+release 1.2's top stands at 66.7% routed, outside the band (F12). Release
+1.3's recovery takes 4,311 um2 out again (66.0%, run V12), 120 um2 inside
+the band's edge; two setup paths through no changed cell lose margin to the
+coupling of rerouted nets there (+0.140 and +0.166 ns at the slow corner).
 
 There are 82 nets that still have wires in the die's margins beside the
 array, most of them between the strips, around the partitions, where no

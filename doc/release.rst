@@ -27,10 +27,73 @@ H-tree. Its function and ports are given in the specification
 (Callandera-FTC interface), and its views and integration rules in the
 integration notes (Callandera-FTC integration notes).
 
-2 Release 1.2
+2 Release 1.3
 =============
 
-2.1 Release
+2.1 State
+---------
+
+Release 1.3 is not signed off yet. Its release run F13 ran ``make signoff
+SIGNOFF_RECORD=--record`` and ``make -j 2 handoff`` from a clean checkout
+of commit ``dbbab25``, with an empty build folder, at four threads. The
+partition, release 1.1's top, release 1.2's ECO top and the recovered top
+each gave SIGNOFF PASS (29, 30, 31 and 31 checks), and the first three were
+rebuilt to F12's layouts byte for byte. The own port-budget check failed on
+the recovered top: the partitions' ``adc_*`` late budget was missed by
+0.111 ns, so ``make signoff`` ended with one miss. Later commits add the
+budgets to the recovery's removal trials and routed check (``f9eea8b``);
+the head's recovery (run V12) passes every own check, with the top at
+66.0% routed, but has had no release run. Records: ``runs/recovery.rst``.
+
+2.2 Changes
+-----------
+
+Release 1.3 recovers cell area on release 1.2's routed top, which stood
+at 66.7% against 64% within 2 points. The function, RTL, model, bench,
+partitions, pins, outline and clock tree are release 1.2's, and release
+1.1's and 1.2's make targets rebuild their routed tops byte for byte.
+
+- ``make recovery`` correlates its timing with sign-off's (sign-off's
+  Liberty views, extractor and corner scale, parasitics read before the
+  constraints), then sizes release 1.2's routed top in rounds: cells with
+  slack are downsized in place and buffers taken out, each change kept
+  only where every path through it keeps 0.2 ns of setup slack at the
+  slow corner and 0.1 ns of hold slack at the fast corner in both modes,
+  with guard bands, the partitions' port budgets, the route stage's slew
+  and load margins and the fanout limit; the changed nets are routed
+  again on their old layers, antennas are cured with metal bridges and
+  diodes, and a routed check, read afresh, puts back what misses for the
+  next round (``flow/recovery/``).
+- ``signoff/ftc_top_recovery.toml`` signs off the recovered top with the
+  top's locked limits, the patched design and synthesis, a frozen
+  comparison with release 1.2's routed top (ports, pins, order, outline,
+  logic, clock tree, TopMetal2), and the goals of no moved cell and no
+  added cell.
+- ``make signoff`` signs off all four levels and runs the own checks and
+  simulations on the three tops; ``make handoff`` writes the top's views
+  from the recovered top. CI runs the recovery through detailed routing,
+  its early check, verify stage and equivalence proof.
+
+2.3 Known limits
+----------------
+
+- The recovered top (head, V12) recovers 4,311 um2 of the 7,000 aimed at
+  and stands at 66.0% routed, 120 um2 inside the band's edge.
+- Two setup paths through no changed cell lost margin to the coupling of
+  rerouted nets (+0.140 and +0.166 ns at the slow corner on V12, against
+  +0.316 ns and more in F12); the keep rule judges the paths through a
+  change.
+- The recovery's timing reads the top's output ports 0.09 to 0.15 ns worse
+  than sign-off (the reference register's clock arrival for an output
+  budget), on the safe side.
+- Release 1.2's limits stand but the utilization: no fill, the flags'
+  clock gate one level above the leaves, wires in the die's margins, and
+  the mutants that no legal input shows.
+
+3 Release 1.2
+=============
+
+3.1 Release
 -----------
 
 Release 1.2 is commit ``d4bfd18``. Its release run F12 ran ``make signoff
@@ -52,7 +115,7 @@ the merged top's GDS against the kit's antenna deck made stricter among
 them. The one miss of the own checks is listed: the ECO top's routed
 utilization of 66.7%. CI passed on the release commit in 15.4 minutes.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 Release 1.2 adds one register, ``RAIL`` (specification 7.1, interface 3), to
@@ -81,7 +144,7 @@ top byte for byte.
   handoff`` writes the top's views from the ECO top, runs the kit's antenna
   deck, made stricter, on its merged GDS, and reports its density.
 
-2.3 Known limits
+3.3 Known limits
 ----------------
 
 The limits below stand in release 1.2 (``runs/eco.rst`` sections 2 to 4).
@@ -102,10 +165,10 @@ The limits below stand in release 1.2 (``runs/eco.rst`` sections 2 to 4).
 - Release 1.1's limits stand: wires in the die's margins beside the array,
   and the mutants that no legal input shows.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 is commit ``e632f18``. Its release run F7 ran
@@ -124,7 +187,7 @@ simulations on the routed netlists and the whole-run power. ``make handoff``
 wrote and checked the 25 views of the two levels. CI passed on the same
 commit in 13.1 minutes.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 Release 1.1 closes the top's utilization, which release 1.0 missed, and
@@ -157,7 +220,7 @@ mends the weaknesses that release 1.0 listed. The partition is unchanged.
 - The route stage sums its first global route's overflow by area (over the
   partitions, in the channels, in the SRAM's pin channel and in the strips).
 
-3.3 Measured targets
+4.3 Measured targets
 --------------------
 
 The targets of the specification are met as given in the table below, all
@@ -187,7 +250,7 @@ Power, typical corner, streaming             reported             78.4 mW partit
 Power, typical corner, whole workload run    reported             60.9 mW partition, 287.8 mW block
 ===========================================  ===================  ======================================
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
 The release has the limits below. The integration notes give the chip's
@@ -205,10 +268,10 @@ share of each.
 - Mutants that no legal input sequence can show survive, as the
   verification plan lists them.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 is commit ``3ca2b96``. Its release run F6 ran
@@ -229,7 +292,7 @@ constraints of both modes), with the H-tree's tap report. The views are built
 into ``build/handoff/`` by ``make signoff`` followed by ``make handoff`` and
 are not part of the repository.
 
-4.2 Measured targets
+5.2 Measured targets
 --------------------
 
 The targets of the specification were met as given in the table below, all
@@ -258,7 +321,7 @@ Static IR drop per rail                      3%                   0.136% partiti
 Power, typical corner, bench workload        reported             60.9 mW partition, 285.9 mW block
 ===========================================  ===================  ======================================
 
-4.3 Known limits
+5.3 Known limits
 ----------------
 
 The release has the limits below. The integration notes give the chip's

@@ -478,6 +478,18 @@ rectangular with an aspect ratio of at most 1.3 and an area of at most 7 mm2,
 and the outline at RTL freeze is held to 5.9 mm2 for the top and 1.2 mm2 for a
 group.
 
+Release 1.2's functional ECO added 5,453 um2 within the frozen outline and
+left the routed top at 66.7% (405,411 of 607,910 um2, F12), outside the band.
+Release 1.3 recovers cell area on release 1.2's routed top with the outline,
+partitions, pins, function and clock tree unchanged (design review, section
+5): cells with slack are downsized in place and buffers that no rule needs are
+taken out, each change kept only where every path through it keeps 0.2 ns of
+setup slack at the slow corner and 0.1 ns of hold slack at the fast corner in
+both modes, with the partitions' port budgets. 665 cells downsized and 167
+buffers taken out, with two antenna diodes added, bring the top's cells from
+309,145 to 304,616 um2, so the routed top fills 65.9% (400,883 of 607,910
+um2) against 65.8% in release 1.1 and 66.7% in release 1.2 (F13).
+
 A group routes signals on Metal1 to Metal5, with its grid on Metal5 and
 TopMetal1 and its supply pins on TopMetal1. The top routes signals up to
 TopMetal1 and carries its power on TopMetal2, with 5 um between TopMetal2 lines
@@ -604,7 +616,10 @@ Partition outline                           Scan cell area raised by a growth of
                                             1075.68 um x 1081.08 um, 1.163 mm2, placed at
                                             60.5% and routed at 61.8% (F6, F7)
 Top cells                                   12,488 synthesized and 18,605 routed (F7),
-                                            against the estimate of 30,000
+                                            against the estimate of 30,000; 12,718
+                                            synthesized and 19,049 routed with the
+                                            ECO (F12); 18,884 routed after the area
+                                            recovery (F13)
 Die                                         Array of 2 x 2 partitions with 40 um channels
                                             reaching the core's east and west edges. The
                                             strips share the depth that 64% calls for
@@ -616,7 +631,9 @@ Die                                         Array of 2 x 2 partitions with 40 um
                                             5.701 mm2, aspect ratio 1.128 (F7)
 Top utilization                             63.9% placed and 65.8% routed of 607,910 um2,
                                             the core outside the partitions' box grown
-                                            by the halo (F7)
+                                            by the halo (F7); 66.7% routed with the ECO
+                                            (F12); 65.9% routed after the area
+                                            recovery, 400,883 um2 (F13)
 SRAM read margin                            6.666 - 6.21 = 0.46 ns at the slow corner
 Link hold delay                             About 0.4 ns at the fast corner (section 12)
 Insertion delay margin                      5.1 - 3.8 = 1.3 ns (section 12)
@@ -643,5 +660,9 @@ Release  Change                                          Reason
          as a functional ECO on release 1.1's routed     sign-off. The release's RTL and bench stay frozen
          top; the RTL, model and bench changes are       so that its routed top rebuilds exactly; review
          patches applied to a copy                       findings R17 to R19 (design review, section 4).
+1.3      Area recovery on release 1.2's routed top:      Release 1.2's routed top at 66.7%, outside 64%
+         cells downsized in place and buffers taken      within 2 points (section 11); review findings R20
+         out, with no change of function, RTL, model     to R24 (design review, section 5).
+         or bench
 =======  ==============================================  ==================================================
 

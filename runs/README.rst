@@ -90,6 +90,19 @@ F9     all three   sign-off      -2.567    -30.04   +0.075    n/a         0     
 F10    all three   sign-off      stopped   n/a      n/a       n/a         n/a    see record
 F11    all three   sign-off      +0.161    0        +0.075    n/a         0      309,228
 F12    all three   sign-off      +0.266    0        +0.075    n/a         0      309,145
+V1     ftc_top     recovery      n/a       n/a      n/a       n/a         n/a    see record
+V2     ftc_top     recovery      n/a       n/a      n/a       n/a         n/a    see record
+V3     ftc_top     recovery      stopped   n/a      n/a       n/a         n/a    see record
+V4     ftc_top     recovery      stopped   n/a      n/a       n/a         n/a    see record
+V5     ftc_top     recovery      stopped   n/a      n/a       n/a         n/a    see record
+V6     ftc_top     recovery      n/a       n/a      n/a       n/a         0      305,463
+V7     ftc_top     recovery      stopped   n/a      n/a       n/a         n/a    see record
+V8     ftc_top     recovery      n/a       n/a      n/a       n/a         0      305,229
+V9     ftc_top     recovery      +0.105    0        +0.074    n/a         0      304,616
+V10    ftc_top     recovery      stopped   n/a      n/a       n/a         n/a    see record
+V11    ftc_top     recovery      stopped   n/a      n/a       n/a         n/a    see record
+V12    ftc_top     recovery      +0.140    0        +0.074    n/a         0      304,834
+F13    all four    sign-off      +0.105    0        +0.074    n/a         0      304,616
 =====  ==========  ============  ========  =======  ========  ==========  =====  ===========
 
 T1's overflow counts congested edges in a trial global route, not a full
@@ -122,6 +135,11 @@ of its incremental global route. F8 to F12 are the release runs
 of release 1.2, with the partition, release 1.1's top and the ECO top; F8
 and F10 were stopped. The rows of F9, F11 and F12 give the ECO top's
 sign-off slacks, its router's markers and, for F11 and F12, its cell area.
+The V rows are the area recovery of release 1.3 on F12's routed top, with
+the sign-off slacks of V9 and V12 and the area of the recovered top's cells
+where a run ended; V3 to V5, V7, V10 and V11 were stopped. F13 is the
+release run of release 1.3 on V9's layout, with the recovered top's
+figures.
 
 The records are:
 
@@ -145,5 +163,8 @@ The records are:
   release run F7.
 - ``eco.rst``: Q1 to Q18, the rail-flag ECO of release 1.2, and the release
   runs F8 to F12.
+- ``recovery.rst``: C1 to C5, the correlation of the flow's timing with
+  sign-off's, V1 to V12, the area recovery of release 1.3, and its release
+  run F13.
 - ``handoff.rst``: the hand-off views of release 1.2, from the release run
   F12.
