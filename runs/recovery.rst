@@ -299,9 +299,13 @@ leaves the two antenna diodes out of that figure), DRC, LVS, antenna, IR
 gate-level simulation, coverage and mutants. The own checks on the three
 tops and the simulations passed but one: the port budgets of the recovered
 top (``adc_*`` late, margin -0.111 ns at ``u_group2/adc_data[11]``), so
-``make signoff`` ended with "signoff: 12 passed, 1 failed". Release 1.3 is
-therefore not signed off by F13, and ``runs/signoff.csv`` holds F13's
-records, the recovered top's among them.
+``make signoff`` ended with "signoff: 12 passed, 1 failed" after 105
+minutes. ``make -j 2 handoff`` then passed in 21 minutes: 26 views from the
+recovered top and the partition, the stricter antenna deck with no marker
+on the merged recovered top, and its density (Activ 33.03%, Metal1 to
+Metal5 13.42% to 28.57%, TopMetal1 and TopMetal2 21.15% and 22.37%).
+Release 1.3 is therefore not signed off by F13, and ``runs/signoff.csv``
+holds F13's records, the recovered top's among them.
 
 5 Results
 =========
