@@ -214,42 +214,51 @@ def slug(pattern):
     return re.sub(r"[^a-z0-9]+", "_", pattern.lower().replace("*", "")).strip("_") or "all"
 
 
+def budget_uses(session, budgets, config):
+    """Budget used outside the partition by every timed bit of a session.
+
+    Yields the partition, port, direction, budget entry, the partition's
+    mean clock arrival, and the late and early pairs of the budget used
+    outside and the time at the pin: the arrival for an input, the required
+    time for an output.
+    """
+    clock = first_entry(budgets["clock"], TREE_CLOCK, session.mode, "uncertainty_ns")
+    if clock is None:
+        raise Unreadable(f"{config} gives no uncertainty of {TREE_CLOCK} in mode {session.mode}")
+    hold_uncertainty, setup_uncertainty = clock["uncertainty_ns"]
+    period = session.periods[TREE_CLOCK]
+    means = {group: session.mean_arrival(group, TREE_CLOCK) for group in session.groups}
+    for group, port, direction, pin, values in session.ports:
+        key = "input_ns" if direction == "input" else "output_ns"
+        entry = first_entry(budgets["port"], port, session.mode, key)
+        if entry is None:
+            raise Unreadable(f"{config} has no {key} budget for {port} in mode {session.mode}")
+        rise_max, fall_max, rise_min, fall_min, slack_rise_max, slack_fall_max, slack_rise_min, slack_fall_min = values
+        mean = means[group]
+        if direction == "input":
+            late = [(a - mean, a) for a in (rise_max, fall_max) if a is not None]
+            early = [(a - mean, a) for a in (rise_min, fall_min) if a is not None]
+        else:
+            late = [(period + mean - setup_uncertainty - (a + s), a + s)
+                    for a, s in ((rise_max, slack_rise_max), (fall_max, slack_fall_max))
+                    if a is not None and s is not None]
+            early = [(mean + hold_uncertainty - (a - s), a - s)
+                     for a, s in ((rise_min, slack_rise_min), (fall_min, slack_fall_min))
+                     if a is not None and s is not None]
+        yield group, port, direction, entry, mean, late, early
+
+
 def check_port_budgets(args):
     verdict = Verdict("port_budgets", ("port_budget_",), args.pending)
     budgets = read_budgets(args.config)
     sessions = read_sessions(args.data)
     worst_margin = None
     for session in sessions:
-        clock = first_entry(budgets["clock"], TREE_CLOCK, session.mode, "uncertainty_ns")
-        if clock is None:
-            raise Unreadable(f"{args.config} gives no uncertainty of {TREE_CLOCK} in mode {session.mode}")
-        hold_uncertainty, setup_uncertainty = clock["uncertainty_ns"]
-        period = session.periods[TREE_CLOCK]
-        means = {group: session.mean_arrival(group, TREE_CLOCK) for group in session.groups}
-
         # Budget used outside the partition by every timed bit, by entry
         found = {}
-        for group, port, direction, pin, values in session.ports:
+        for group, port, direction, entry, mean, late, early in budget_uses(session, budgets, args.config):
             key = "input_ns" if direction == "input" else "output_ns"
-            entry = first_entry(budgets["port"], port, session.mode, key)
-            if entry is None:
-                raise Unreadable(f"{args.config} has no {key} budget for {port} in mode {session.mode}")
             low, high = entry[key]
-            rise_max, fall_max, rise_min, fall_min, slack_rise_max, slack_fall_max, slack_rise_min, slack_fall_min = values
-            mean = means[group]
-
-            # Pairs of the budget used outside and the time at the pin:
-            # arrival for an input, required time for an output
-            if direction == "input":
-                late = [(a - mean, a) for a in (rise_max, fall_max) if a is not None]
-                early = [(a - mean, a) for a in (rise_min, fall_min) if a is not None]
-            else:
-                late = [(period + mean - setup_uncertainty - (a + s), a + s)
-                        for a, s in ((rise_max, slack_rise_max), (fall_max, slack_fall_max))
-                        if a is not None and s is not None]
-                early = [(mean + hold_uncertainty - (a - s), a - s)
-                         for a, s in ((rise_min, slack_rise_min), (fall_min, slack_fall_min))
-                         if a is not None and s is not None]
             name = f"port_budget_{session.mode}_{direction}_{slug(entry['name'])}"
             for side, pairs, budget in (("late", late, high), ("early", early, low)):
                 item = found.setdefault(f"{name}_{side}_{session.corner}",
