@@ -93,7 +93,9 @@ Closed:
   and on `f9eea8b` in 25.5 minutes, where the recovery converged in its
   ninth round to V12's final DEF byte for byte and verify found no miss
   among 828 changes. The commits after `f9eea8b` change documents and
-  records only.
+  records, and `42ced0d` lets the recovery's budget reader call the
+  port-budget check's own reading instead of a copy; its outputs were byte
+  for byte as before on both tops' flat timing, and CI was not run on it.
 
 Open:
 
