@@ -52,10 +52,12 @@ foreach change $resized {
   }
 }
 set removal_misses {}
+set missed_removals [dict create]
 foreach record $removed {
   foreach iterm [[joined_net $record] getITerms] {
     if {[$iterm isOutputSignal] && ![driver_keeps [pin_name $iterm] 0.0]} {
       lappend removal_misses "[lindex $record 0]: driver [pin_name $iterm]"
+      dict set missed_removals [lindex $record 0] 1
     }
   }
 }
@@ -85,8 +87,9 @@ foreach entry $found {
       lappend back $change
       lappend reasons "$name: budget at $pin"
     }
-  } elseif {[lsearch -glob $removal_misses "$name: *"] < 0} {
+  } elseif {![dict exists $missed_removals $name]} {
     lappend removal_misses "$name: at $pin"
+    dict set missed_removals $name 1
   }
 }
 close_shift_paths
@@ -114,12 +117,7 @@ check_placement
 
 source flow/common/save.tcl
 
-set channel [open $::env(STAGE_OUT).changes.tcl w]
-puts $channel "# Changes of the recovery after its routed check, written by check.tcl"
-puts $channel [list set resized $resized]
-puts $channel [list set removed $removed]
-close $channel
-file copy -force [file rootname $::env(STAGE_IN)].start_slacks.tcl $::env(STAGE_OUT).start_slacks.tcl
+write_stage_changes "Changes of the recovery after its routed check, written by check.tcl" 1
 
 set channel [open $reports/check_summary.rpt w]
 puts $channel [format "resized kept       %6d" [llength $resized]]

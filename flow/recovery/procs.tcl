@@ -95,17 +95,19 @@ proc read_budget_pins {path} {
   return $pins
 }
 
-# Cells on the worst paths through a pin
-proc budget_cone {pin} {
-  set cells {}
+# Cell pins on the worst paths through a budgeted pin; a point on a top
+# port has no cell and is passed over
+proc budget_path_iterms {pin} {
   set side [dict get [dict get $::budget_pins $pin] side]
+  set iterms {}
   foreach end [find_timing_paths -through [get_pins $pin] -path_delay $side -group_path_count 20 -endpoint_path_count 5] {
     foreach point [get_property $end points] {
-      set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
-      if {$inst ne "NULL"} { lappend cells $inst }
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || [$iterm getInst] eq "NULL"} continue
+      lappend iterms $iterm
     }
   }
-  return [lsort -unique $cells]
+  return $iterms
 }
 
 # Budgeted pins that lost more slack than their budgets allow
@@ -126,16 +128,11 @@ proc budget_misses {} {
 # Resized cells and removed buffers on the worst paths through a pin: the
 # cells on them, and the buffers whose joined nets they pass
 proc cone_changes {pin resized removed} {
-  set side [dict get [dict get $::budget_pins $pin] side]
   set cells [dict create]
   set nets [dict create]
-  foreach end [find_timing_paths -through [get_pins $pin] -path_delay $side -group_path_count 20 -endpoint_path_count 5] {
-    foreach point [get_property $end points] {
-      set iterm [sta::sta_to_db_pin [get_property $point pin]]
-      if {$iterm eq "NULL" || [$iterm getInst] eq "NULL"} continue
-      dict set cells [[$iterm getInst] getName] 1
-      if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] 1 }
-    }
+  foreach iterm [budget_path_iterms $pin] {
+    dict set cells [[$iterm getInst] getName] 1
+    if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] 1 }
   }
   set ::cone_nets [dict keys $nets]
   set found {}
@@ -329,6 +326,20 @@ proc write_change_report {path start_area resized removed} {
   close $channel
 }
 
+# A stage's changes, for the next stage, and with pass_slacks the start's
+# slacks passed on from the stage before
+proc write_stage_changes {what pass_slacks} {
+  global resized removed
+  set channel [open $::env(STAGE_OUT).changes.tcl w]
+  puts $channel "# $what"
+  puts $channel [list set resized $resized]
+  puts $channel [list set removed $removed]
+  close $channel
+  if {$pass_slacks} {
+    file copy -force [file rootname $::env(STAGE_IN)].start_slacks.tcl $::env(STAGE_OUT).start_slacks.tcl
+  }
+}
+
 # Nets of the resized cells and the joined nets
 proc changed_nets {names} {
   set nets [dict create]
@@ -360,15 +371,17 @@ proc route_again {nets} {
   if {$::markers_left} { return -1 }
   set antenna_faults [check_antennas]
   for {set round 0} {$antenna_faults > 0 && $round < $antenna_rounds && !$::markers_left} {incr round} {
-    # Metal bridges first, then diodes: the recovery adds no other cell
+    # Metal bridges first, then diodes (the recovery adds no other cell),
+    # routed again only where faults stay
     repair_antennas $antenna_cell -ratio_margin $antenna_margin -jumper_only
-    route_clearing_markers
-    if {[check_antennas] > 0} {
-      repair_antennas $antenna_cell -ratio_margin $antenna_margin -diode_only
-    }
-    global_connect
     set ::markers_left [route_clearing_markers]
     set antenna_faults [check_antennas]
+    if {$antenna_faults > 0 && !$::markers_left} {
+      repair_antennas $antenna_cell -ratio_margin $antenna_margin -diode_only
+      global_connect
+      set ::markers_left [route_clearing_markers]
+      set antenna_faults [check_antennas]
+    }
   }
   return $antenna_faults
 }

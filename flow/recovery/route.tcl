@@ -59,12 +59,7 @@ if {$::markers_left} {
 }
 
 source flow/common/save.tcl
-set channel [open $::env(STAGE_OUT).changes.tcl w]
-puts $channel "# Changes of the recovery, routed, written by route.tcl"
-puts $channel [list set resized $resized]
-puts $channel [list set removed $removed]
-close $channel
-file copy -force [file rootname $::env(STAGE_IN)].start_slacks.tcl $::env(STAGE_OUT).start_slacks.tcl
+write_stage_changes "Changes of the recovery, routed, written by route.tcl" 1
 
 set channel [open $reports/route_summary.rpt w]
 puts $channel [format "nets rerouted      %6d" [dict size $rerouted]]

@@ -107,7 +107,7 @@ dict for {pin entry} $budget_pins {
 # than its budget allows. Rounds repeat until nothing is put back. With
 # reread, the extracted parasitics are read back before each round.
 proc check_changes {reread} {
-  global block db start_masters start_locations budget_pins budget_before check_rounds work
+  global block db start_masters start_locations check_rounds work
   global route_guard_setup route_guard_hold
   for {set round 1} {$round <= $check_rounds} {incr round} {
     if {$reread} { read_correlated_parasitics $work/size }
@@ -122,14 +122,12 @@ proc check_changes {reread} {
         puts "recovery: put back $name: $::keep_reason"
       }
     }
-    dict for {pin entry} $budget_pins {
-      set lost [expr {[dict get $budget_before $pin] - [pin_slack $pin [dict get $entry side]]}]
-      if {$lost > [dict get $entry allowed]} {
-        foreach inst [budget_cone $pin] {
-          set name [$inst getName]
-          if {[dict exists $start_masters $name] && [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
-            dict set back $name [dict get $start_masters $name]
-          }
+    foreach pin [budget_misses] {
+      puts "recovery: budget at $pin: $::budget_reasons($pin)"
+      foreach iterm [budget_path_iterms $pin] {
+        set name [[$iterm getInst] getName]
+        if {[dict exists $start_masters $name] && [dict get $start_masters $name] ne [[[$iterm getInst] getMaster] getName]} {
+          dict set back $name [dict get $start_masters $name]
         }
       }
     }
@@ -244,11 +242,7 @@ foreach inst [$block getInsts] {
   }
 }
 source flow/common/save.tcl
-set channel [open $::env(STAGE_OUT).changes.tcl w]
-puts $channel "# Changes of the recovery's sizing stage, written by size.tcl"
-puts $channel [list set resized $resized]
-puts $channel [list set removed $removed]
-close $channel
+write_stage_changes "Changes of the recovery's sizing stage, written by size.tcl" 0
 set channel [open $::env(STAGE_OUT).start_slacks.tcl w]
 puts $channel "# Slacks of the start's output pins under the recovery's timing, written by size.tcl"
 puts $channel [list set start_slacks $start_slacks]
