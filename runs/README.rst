@@ -103,6 +103,8 @@ V10    ftc_top     recovery      stopped   n/a      n/a       n/a         n/a   
 V11    ftc_top     recovery      stopped   n/a      n/a       n/a         n/a    see record
 V12    ftc_top     recovery      +0.140    0        +0.074    n/a         0      304,834
 F13    all four    sign-off      +0.105    0        +0.074    n/a         0      304,616
+F14    all four    sign-off      +0.140    0        +0.074    n/a         0      304,834
+F15    all four    sign-off      +0.140    0        +0.074    n/a         0      304,834
 =====  ==========  ============  ========  =======  ========  ==========  =====  ===========
 
 T1's overflow counts congested edges in a trial global route, not a full
@@ -137,9 +139,10 @@ and F10 were stopped. The rows of F9, F11 and F12 give the ECO top's
 sign-off slacks, its router's markers and, for F11 and F12, its cell area.
 The V rows are the area recovery of release 1.3 on F12's routed top, with
 the sign-off slacks of V9 and V12 and the area of the recovered top's cells
-where a run ended; V3 to V5, V7, V10 and V11 were stopped. F13 is the
-release run of release 1.3 on V9's layout, with the recovered top's
-figures.
+where a run ended; V3 to V5, V7, V10 and V11 were stopped. F13 to F15 are
+the release runs of release 1.3, F13 on V9's layout and F14 and F15 on
+V12's, with the recovered top's sign-off figures; F15 is the run of the
+release commit.
 
 The records are:
 
@@ -163,8 +166,8 @@ The records are:
   release run F7.
 - ``eco.rst``: Q1 to Q18, the rail-flag ECO of release 1.2, and the release
   runs F8 to F12.
-- ``recovery.rst``: C1 to C5, the correlation of the flow's timing with
+- ``recovery.rst``: C1 to C6, the correlation of the flow's timing with
   sign-off's, V1 to V12, the area recovery of release 1.3, and its release
-  run F13.
-- ``handoff.rst``: the hand-off views of release 1.2, from the release run
-  F12.
+  runs F13 to F15.
+- ``handoff.rst``: the hand-off views of release 1.3, from the release run
+  F15, beside release 1.2's from F12.

@@ -1,11 +1,11 @@
 .. ---------------------------------------------------------------------
 .. recovery.rst
-.. Runs C1 to C5, V1 to V12 and F13: the area recovery of release 1.3
+.. Runs C1 to C6, V1 to V12 and F13 to F15: the area recovery of release 1.3
 .. ---------------------------------------------------------------------
 
-=========================================================================
-Runs C1 to C5, V1 to V12 and F13: the area recovery of release 1.3
-=========================================================================
+===============================================================================
+Runs C1 to C6, V1 to V12 and F13 to F15: the area recovery of release 1.3
+===============================================================================
 
 Release 1.3 recovers cell area on release 1.2's routed top (run F12) by
 downsizing cells in place and removing buffers (specification 9.3), with
@@ -50,8 +50,9 @@ C5     Sign-off's extractor, corner scale and Liberty views,       0.091       0
 
 The table gives the widest spread over both modes. C1 and C5 are
 ``make recovery``'s reports ``eco_flow.rpt`` and ``eco_correlated.rpt``
-(section 4); C2 to C4 were trials with the same dump and compare scripts
-on the same database.
+(section 2); C2 to C4 were trials with the same dump and compare scripts
+on the same database. C6 is the same comparison on the recovered top
+(section 6).
 
 The causes, in the order found:
 
@@ -277,35 +278,72 @@ What each run decided:
   budgeted pins that its last check found losing lost at most a few
   picoseconds, on pins without allowance, with no change on their paths
   and none coupled to them. Sign-off's timing gave the slacks of
-  section 5. This is the head's recovery, which CI repeats; ``make
-  recovery`` allows 14 rounds.
+  section 5. This is release 1.3's recovery: CI on ``f9eea8b`` and
+  ``21d821b`` and the release runs F14 and F15 repeated it to the same
+  final DEF byte for byte; ``make recovery`` allows 14 rounds.
 
 The 20 budgeted pins that V12's last check found losing lost at most 4 ps
 each, all on the early side of pins without allowance.
 
-4 Release run F13
-=================
+4 Release runs F13 to F15
+=========================
 
-F13 ran ``make signoff SIGNOFF_RECORD=--record`` and ``make -j 2 handoff``
-from a clean checkout of commit ``dbbab25`` with an empty build folder, at
-four threads. It rebuilt the partition, release 1.1's top and release 1.2's
-ECO top to F12's layouts (final DEFs equal byte for byte) and the recovery
-to run V9's layout. Sign-off gave SIGNOFF PASS on all four: ``ftc_group``
-(29 checks), release 1.1's top (30), the ECO top (31) and the recovered top
-(31). The recovered top passed the frozen comparison with release 1.2's
-routed top (665 resized, 167 removed, 0 moved, 0 counted as added: sign-off
-leaves the two antenna diodes out of that figure), DRC, LVS, antenna, IR
-(0.286%), equivalence with the patched synthesis, the patched bench and
-gate-level simulation, coverage and mutants. The own checks on the three
-tops and the simulations passed but one: the port budgets of the recovered
-top (``adc_*`` late, margin -0.111 ns at ``u_group2/adc_data[11]``), so
-``make signoff`` ended with "signoff: 12 passed, 1 failed" after 105
-minutes. ``make -j 2 handoff`` then passed in 21 minutes: 26 views from the
-recovered top and the partition, the stricter antenna deck with no marker
-on the merged recovered top, and its density (Activ 33.03%, Metal1 to
-Metal5 13.42% to 28.57%, TopMetal1 and TopMetal2 21.15% and 22.37%).
-Release 1.3 is therefore not signed off by F13, and ``runs/signoff.csv``
-holds F13's records, the recovered top's among them.
+Each release run ran ``make signoff SIGNOFF_RECORD=--record`` and then
+``make -j 2 handoff`` from a clean checkout with an empty build folder, at
+four threads, and rebuilt the partition, release 1.1's top and release
+1.2's ECO top to F12's layouts (final DEFs equal byte for byte).
+
+- **F13** (commit ``dbbab25``) built the recovery to run V9's layout.
+  Sign-off gave SIGNOFF PASS on all four: ``ftc_group`` (29 checks),
+  release 1.1's top (30), the ECO top (31) and the recovered top (31; 665
+  resized, 167 removed, 0 moved, 0 counted as added: sign-off leaves the
+  two antenna diodes out of that figure). The own checks on the three tops
+  and the simulations passed but one: the port budgets of the recovered
+  top (``adc_*`` late, margin -0.111 ns at ``u_group2/adc_data[11]``), so
+  ``make signoff`` ended with "signoff: 12 passed, 1 failed" after 105
+  minutes. ``make -j 2 handoff`` passed in 21 minutes. Release 1.3 was
+  not signed off by F13.
+- **F14** (commit ``7e5198e``) built the recovery to V12's layout (final
+  DEF byte for byte, verify 828 changes, no miss). SIGNOFF PASS on all
+  four (29, 30, 31, 31), every own check and simulation passed: "signoff:
+  13 passed, 0 failed" after 98.9 minutes; ``make -j 2 handoff`` passed in
+  19.7 minutes. The later commit ``21d821b`` merged repeated code of the
+  recovery's stages, so F14 is not the run of the release commit.
+- **F15** (commit ``731df46``, the release commit: ``21d821b`` and the
+  redrawn picture) built the recovery to V12's layout again, in nine
+  rounds. SIGNOFF PASS on all four (29, 30, 31, 31); the recovered top
+  passed the frozen comparison with release 1.2's routed top (663
+  resized, 165 removed, 0 moved, 0 added, 3,012 nets rerouted by
+  sign-off's count), DRC, LVS, antenna, IR (0.286%), equivalence with the
+  patched synthesis, the patched bench and gate-level simulation,
+  coverage (99.41% of lines, 99.57% of branches) and mutants (29 of 30).
+  The own checks on the three tops and the simulations passed: "signoff:
+  13 passed, 0 failed" after 89.9 minutes. ``make -j 2 handoff``
+  then passed in 20.3 minutes: 26 views from the recovered top and the
+  partition, the stricter antenna deck with no marker on the merged
+  recovered top, and its density (Activ 33.04%, Metal1 to Metal5 13.42% to
+  28.57%, TopMetal1 and TopMetal2 21.15% and 22.37%). ``runs/signoff.csv``
+  holds F15's records.
+
+Summary lines of F15's ``make signoff`` (the four sign-offs, the own
+checks on the recovered top, and the end):
+
+::
+
+    SIGNOFF PASS ftc_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ftc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS ftc_top_eco: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS ftc_top_recovery: 31 passed; not applicable: rebuilt, faults, record
+    flat_timing: PASS, worst slack +0.056 ns over 4 sessions, 0 misses, 0 not listed
+    port_budgets: PASS, worst margin +0.066 ns, 0 misses, 0 not listed
+    taps: PASS, tap spread 0.6 ps, 0 misses, 0 not listed
+    insertion_delay: PASS, insertion delay 2.371 ns, 0 misses, 0 not listed
+    skew: PASS, core_clk skew 0.373 ns, SRAM lead 0.118 ns over 4 sessions, 0 misses, 0 not listed
+    hold_buffers: PASS, hold buffering 1.51% at most, 4 partition copies, 0 misses, 0 not listed
+    tm2_spacing: PASS, 0 TM2.bR faults, 0 misses, 0 not listed
+    check_floorplan: utilization 66.0%: 304834 um2 of cells and 96267 um2 of SRAM over 607910 um2, ...
+    check_floorplan: PASS, top level, 0 misses, 0 not listed
+    signoff: 13 passed, 0 failed
 
 5 Results
 =========
@@ -313,7 +351,7 @@ holds F13's records, the recovered top's among them.
 Worst slack by mode and corner (ns), sign-off's timing, setup / hold:
 
 ===============  ==================  ==================  ==================
-Mode, corner     F12 (ECO top)       F13 (V9's layout)   Head (V12)
+Mode, corner     F12 (ECO top)       F13 (V9's layout)   F15 (V12's layout)
 ===============  ==================  ==================  ==================
 func, slow       +0.266 / +0.275     +0.105 / +0.275     +0.140 / +0.276
 func, typical    +1.792 / +0.165     +1.634 / +0.165     +1.568 / +0.164
@@ -323,20 +361,19 @@ shift, typical   +5.312 / +0.146     +5.080 / +0.138     +5.081 / +0.138
 shift, fast      +5.825 / +0.075     +5.686 / +0.074     +5.686 / +0.074
 ===============  ==================  ==================  ==================
 
-F12's and F13's figures are their release runs'; the head's are
-``signoff run signoff/ftc_top_recovery.toml --only timing`` on V12's layout.
-The worst setup paths of the recovered top, ``u_aligner.read_pointer[7]``
-(+0.316 ns in F12) and ``u_host_core.return_rdata[7]``, pass through no
-changed cell: their nets kept their wires, and the coupling of rerouted
+Every figure is its release run's sign-off of the top. The worst setup
+paths of the recovered top, ``u_aligner.read_pointer[7]`` (+0.316 ns in
+F12) and ``u_host_core.return_rdata[7]`` (+0.166 ns in F15), pass through
+no changed cell: their nets kept their wires, and the coupling of rerouted
 neighbours raised their capacitance by up to 40% (the Q net of
 ``u_regfile.delay[1]`` from 49.6 to 63.9 fF at nominal, its resistance
 unchanged). The keep rule does not cover them (run V10).
 
-Other figures, F12 / F13 / head:
+Other figures, F12 / F13 / F15:
 
 - Top standard cells 309,145 / 304,616 / 304,834 um2; routed utilization
-  66.7% / 65.9% / 66.0% (of 607,910 um2; the band ends at 66%).
-- Resized by type on the head (count, area before and after, um2):
+  66.7% / 65.9% / 65.98% (of 607,910 um2; the band ends at 66%).
+- Resized by type in F15 (count, area before and after, um2):
   ``sdfrbpq_2`` to ``_1`` 55, 3,592.5 to 3,492.7; ``buf_2`` to ``buf_1``
   229, 2,077.5 to 1,662.0; ``buf_8`` to ``buf_4`` 31, 731.2 to 450.0;
   ``buf_4`` to ``buf_2`` 34, 493.5 to 308.4; ``buf_8`` to ``buf_1`` 21,
@@ -346,50 +383,58 @@ Other figures, F12 / F13 / head:
   22 other kinds; 663 cells in all, 11,360.0 to 8,411.6 um2. Removed: 160
   ``buf_1``, two ``buf_16``, two ``buf_2`` and one ``buf_8``, 1,293.7 um2.
   The full lists are in ``build/recovery/reports/size_changes.rpt``.
-- Nets routed again: 1,518 by the head's last round; sign-off counts
-  3,061 rerouted nets on F13's layout, the router's neighbours included.
+- Nets routed again: 1,452 distinct nets by the last round of F15's
+  recovery (``route_summary.rpt``; its log's 1,518 counts a net once for
+  each change on it); sign-off counts 3,061 rerouted nets on F13's layout
+  and 3,012 on F15's, the router's neighbours included.
 - Flat timing, both levels: +0.059 / +0.018 / +0.056 ns; port budgets
   +0.067 / -0.111 / +0.066 ns.
 - Block power while streaming (typical, the workload's figure window):
-  364.537 mW in F12, 364.487 mW in F13 (the top's own cells about 41.7 mW
-  of it, the partitions and SRAMs the rest); the head's was not run.
+  364.537 mW in F12, 364.487 mW in F13 and 364.469 mW in F15. In F15 the
+  top's own cells drew 41.70 mW of it (clock network 8.50, registers
+  21.17, logic 12.03 mW) and the partitions and SRAMs 322.76 mW.
+- Static IR drop of the top 0.284% / 0.286% / 0.286%.
 - Insertion delay 2.353 / 2.369 / 2.371 ns; skew 0.354 / 0.368 / 0.373 ns;
   hold buffers 1.51% at most in all three.
 
 6 Correlation after the recovery
 ================================
 
-On V9's layout, the one F13 signed off, the recovery's timing against
-sign-off's (``recovery_correlated.rpt``, with the paths through the resized
-cells):
+The recovery's timing against sign-off's on the recovered top
+(``recovery_correlated.rpt``, with the paths through the resized cells),
+on V9's layout, the one F13 signed off, and in run C6 on V12's, the one
+F15 signs off: ``make recovery-correlation`` at commit ``21d821b``, whose
+recovery rebuilt V12's final DEF byte for byte, with sign-off's side from
+``signoff run signoff/ftc_top_recovery.toml --only timing`` on it.
 
-=======================================================  =====  ========  ========
-Set                                                      Ends   Spread    No port
-=======================================================  =====  ========  ========
-func setup, slow, 100 worst                              100    0.088     0.003
-func hold, fast, 100 worst                               100    0.002     0.002
-func setup, slow, through small drivers on over 100 fF   539    0.089     0.006
-func setup, slow, through the resized cells' outputs     216    0.003     0.003
-shift setup, slow, 100 worst                             100    0.003     0.003
-shift hold, fast, 100 worst                              100    0.002     0.002
-shift setup, slow, through small drivers on over 100 fF  564    0.151     0.006
-shift setup, slow, through the resized cells' outputs    215    0.122     0.003
-=======================================================  =====  ========  ========
+=======================================================  =============  ===============  ===============
+Set                                                      Ends V9/V12    Spread V9        Spread V12
+                                                                        (no port)        (no port)
+=======================================================  =============  ===============  ===============
+func setup, slow, 100 worst                              100 / 100      0.088 (0.003)    0.091 (0.004)
+func hold, fast, 100 worst                               100 / 100      0.002 (0.002)    0.001 (0.001)
+func setup, slow, through small drivers on over 100 fF   539 / 539      0.089 (0.006)    0.092 (0.006)
+func setup, slow, through the resized cells' outputs     216 / 228      0.003 (0.003)    0.006 (0.006)
+shift setup, slow, 100 worst                             100 / 100      0.003 (0.003)    0.001 (0.001)
+shift hold, fast, 100 worst                              100 / 100      0.002 (0.002)    0.001 (0.001)
+shift setup, slow, through small drivers on over 100 fF  564 / 565      0.151 (0.006)    0.154 (0.006)
+shift setup, slow, through the resized cells' outputs    215 / 228      0.122 (0.003)    0.147 (0.006)
+=======================================================  =============  ===============  ===============
 
-``make recovery`` rebuilds the report on the head's layout; it was not
-rebuilt on V12's. Without the output ports, every set agrees within 6 ps;
-the output ports keep the gap of section 1, on the safe side.
+Without the output ports, every set agrees within 6 ps on both layouts;
+the output ports keep the gap of section 1 (the flow 0.09 to 0.15 ns
+pessimistic), on the safe side. On V12's layout the paths through the
+resized cells agree within 6 ps in both modes once the output ports are
+left out.
 
 7 Not done or not met
 =====================
 
-- Release 1.3 has no passing release run: F13's recovered top missed a
-  port budget, and the head's recovery, which passes it, was checked by
-  ``make recovery``, its own checks, verify and sign-off's timing, not by
-  a whole ``make signoff``.
-- 4,311 um2 recovered on the head against the 7,000 aimed at; the top
-  stands 120 um2 inside the band's edge.
+- 4,311 um2 recovered against the 7,000 aimed at; the recovered top
+  stands 120 um2 inside the band's edge (section 3).
 - Two paths through no change lost setup margin to coupling (section 5).
-- The head's power, scan shift and unknown-value simulations and the
-  patched bench on its netlist were not run outside CI's equivalence
-  proof; they ran on F13's layout and passed.
+- The output ports' correlation gap of section 1 is listed and not added
+  to the guard bands, since the flow reads them pessimistic.
+- The timing views of the recovered top were not compared with flat
+  timing; the top's slow view gives ``core_clk`` a minimum period of
+  6.592 ns against 6.666 ns (``runs/handoff.rst``).

@@ -46,16 +46,16 @@ ftc_top_eco,timed_endpoints,15818
 ftc_top_eco,wire_length_um,2.97694e+06
 ftc_top_recovery,bench_latency_cycles,6
 ftc_top_recovery,bench_residuals_per_cycle,16
-ftc_top_recovery,cell_area_um2,304616
+ftc_top_recovery,cell_area_um2,304834
 ftc_top_recovery,core_area_um2,5.49898e+06
 ftc_top_recovery,die_area_um2,5.70138e+06
 ftc_top_recovery,excepted_endpoints,436
 ftc_top_recovery,exceptions,18
-ftc_top_recovery,hold_slack_ns,0.07391
+ftc_top_recovery,hold_slack_ns,0.073907
 ftc_top_recovery,max_delays_ns,10.166
 ftc_top_recovery,period_ns,6.666
-ftc_top_recovery,power_mw,364.487
-ftc_top_recovery,setup_slack_ns,0.104872
+ftc_top_recovery,power_mw,364.469
+ftc_top_recovery,setup_slack_ns,0.139525
 ftc_top_recovery,synth_cells,12718
 ftc_top_recovery,timed_endpoints,15818
-ftc_top_recovery,wire_length_um,2.97765e+06
+ftc_top_recovery,wire_length_um,2.97717e+06
