@@ -405,8 +405,8 @@ gives the failing case, its severity, the fix and what covers it.
      - serious
      - Antennas are repaired before the refill, with metal bridges first
        and diodes only for what they leave; the routed check stops on any
-       added cell but an antenna diode, and the goal on added cells allows
-       the diodes of the release run. A buffer is taken out only where the
+       added cell but an antenna diode, and the goal on added cells is
+       none, since sign-off leaves antenna diodes out of that count. A buffer is taken out only where the
        joined net's pins span at most 80 um and its estimated ratio stays
        under the limit less the antenna margin. The frozen comparison keeps
        the logic rather than the placement, so the diodes need no exception

@@ -15,8 +15,9 @@ It contains the channel-group partition ``ftc_group`` four times and the
 aligner's two-port SRAM. Both levels of release 1.1 were built and signed
 off as run F7. Release 1.2 is a functional ECO on F7's routed top, which
 adds the rail flags in the north strip and keeps every other cell where it
-stood. It was signed off as run F12, and the views of section 10 were
-written from the same build by ``make handoff``. The block takes the 16 tracks' ADC samples and the
+stood. It was signed off as run F12. Release 1.3 recovers cell area on
+release 1.2's routed top and was signed off as run F15, and the views of
+section 10 were written from the same build by ``make handoff``. The block takes the 16 tracks' ADC samples and the
 write stream, returns the residuals, and is configured over an AHB-Lite slave.
 Its function, ports and registers are given in the specification
 (Callandera-FTC feedthrough canceller) and the interface specification
@@ -24,18 +25,17 @@ Its function, ports and registers are given in the specification
 
 Release 1.3 recovers cell area on release 1.2's routed top by downsizing
 cells in place and taking out buffers, with the function, partitions, pins,
-outline and clock tree unchanged, and brings the top from 66.7% to 66.0%
-routed (specification, section 11). It is not signed off yet: its release
-run F13 gave SIGNOFF PASS at every level but missed a partition port budget
-by 0.111 ns in the project's own check, which the head mends
-(``runs/recovery.rst``). ``make handoff`` writes the top's views from the recovered
-top; the views and figures below stay those of release 1.2 (F12) and
-release 1.1 (F7), the last signed-off releases, unless a figure names F13.
+outline and clock tree unchanged, and brings the top from 66.7% to 65.98%
+routed (specification, section 11). Its release run F15 gave SIGNOFF PASS at
+every level with every own check passing (``runs/recovery.rst``). ``make
+handoff`` writes the top's views from the recovered top.
 
 Every figure below names the run that made it. The outline, pins, supplies,
 scan chains, clock taps, supply drop, power and slack are F7's, where the
-ECO left them as they were. The figures that the ECO changed, chain 9, the
-latest clock arrival and skew, and the top's timing views, are F12's. The partition's
+ECO left them as they were. Chain 9, which the ECO changed, is F12's; the
+figures that the recovery changed, the latest clock arrival, skew, slack,
+density, power and the top's timing views, are F15's where they name it.
+The partition's
 port budgets of section 6.2 were derived on earlier runs, which that section
 names, and were checked on F7. The partition's layout is the same as in
 release 1.0 (run F6).
@@ -224,7 +224,9 @@ their own gate and two buffers, which hang on a net one level above the
 leaves of the north strip. They are the latest registers of the block, at
 2.353 ns at the slow corner, so flat timing of F12 puts the insertion
 delay at 2.353 ns and the skew at 0.354 ns at the slow corner and 0.169 ns
-at the fast. The timing views give the clock tree delays of
+at the fast. On release 1.3's recovered top, flat timing of F15 puts them
+at 2.371 ns and 0.373 ns at the slow corner and 0.178 ns at the fast, with
+the SRAM lead at 0.118 ns. The timing views give the clock tree delays of
 ``core_clk`` and ``fabric_clk`` as minimum and maximum tables against the
 clock's slew at the pin.
 
@@ -235,10 +237,12 @@ chip's registers on the ``core_clk`` ports must see their clock edge at about
 the same time, or the budgets must be moved by the difference.
 
 The slow timing view of the top gives ``core_clk`` a minimum period of
-6.325 ns, and that of the partition 6.490 ns (F12). The typical and fast views
-give 4.419 and 3.424 ns for the top and 4.228 and 2.872 ns for the partition.
-The top's view does not carry the partition's own limit, so the block's
-minimum period at each corner is the larger of the two.
+6.592 ns, and that of the partition 6.490 ns (F15). The typical and fast views
+give 4.421 and 3.460 ns for the top and 4.228 and 2.872 ns for the partition
+(release 1.2's top: 6.325, 4.419 and 3.424 ns, F12). The top's view does not
+carry the partition's own limit, so the block's minimum period at each corner
+is the larger of the two: at the slow corner the top's, 74 ps inside the
+6.666 ns period.
 
 4.2 Fabric clock
 ----------------
@@ -249,8 +253,8 @@ slave and the fabric side of its crossing. Every crossing between the two
 clocks lies inside the block (specification, section 8.3), so the chip need
 not relate the two clocks. The mean clock arrival at the fabric port registers
 was 0.334 ns at the slow corner, 0.211 ns at the typical and 0.142 ns at the
-fast in the sign-off of F7, and the slow timing view of F12 gives a minimum
-period of 4.057 ns. The fabric side samples the core reset status on both
+fast in the sign-off of F7, and the slow timing view of F15 gives a minimum
+period of 4.058 ns (4.057 ns in F12). The fabric side samples the core reset status on both
 edges of ``fabric_clk``, so the clock must keep the 50% duty cycle that it was
 timed with.
 
@@ -403,15 +407,15 @@ in release 1.1.
 Neither level contains metal or active fill. Their rows are filled with the
 kit's plain fill cells, without decap cells, which break rule M1.b. The
 kit's density deck on the merged top layout gives the global densities in
-the table below (``ftc_top_density.rpt`` of the hand-off, F12), and finds
+the table below (``ftc_top_density.rpt`` of the hand-off, F15), and finds
 every layer but GatPoly under its minimum.
 
 ==========  ===========  ===========
 Layer       Density (%)  Minimum (%)
 ==========  ===========  ===========
-Activ       33.06        35
+Activ       33.04        35
 GatPoly     17.88        15
-Metal1      28.59        35
+Metal1      28.57        35
 Metal2      18.31        35
 Metal3      22.72        35
 Metal4      20.39        35
@@ -425,15 +429,15 @@ minimum on Metal2 to Metal5. The chip must insert the fill over the block's
 outline on every layer that the kit's density rules cover, and check density
 on the merged layout. The fill adds capacitance that the block's parasitics
 lack, so the chip's timing must be run again with it extracted. Sign-off left
-0.266 ns of setup slack at the slow corner and 0.075 ns of hold slack at the
-fast corner at the top (F12), and 0.099 ns and 0.102 ns in the partition
+0.140 ns of setup slack at the slow corner and 0.074 ns of hold slack at the
+fast corner at the top (F15), and 0.099 ns and 0.102 ns in the partition
 (F7).
 
 10 Views
 ========
 
 Every view is built by ``make handoff`` into ``build/handoff/`` from the routed
-databases of both levels, the top's from the ECO top. On F12 it wrote 26
+databases of both levels, the top's from the recovered top. On F15 it wrote 26
 files, the top's density report among them, and passed its own checks
 (``runs/handoff.rst``).
 The views are given at the corners in the table below.
@@ -508,7 +512,7 @@ antenna deck is made stricter at run time, so that a diode protects a gate
 only where it shares the layer. The routed databases see a partition only
 through its abstract, which states no gate behind its pins, so this deck on
 the merged GDS is the check of the nets across the partitions' edges, which
-carry a diode beside each partition pin. It found no marker in F12.
+carry a diode beside each partition pin. It found no marker in F15.
 
 11 Power
 ========
@@ -547,15 +551,23 @@ parasitics, and each partition counts with the power of its own run over the
 same span. Glitch power is left out, because the simulation has no delays.
 The leakage of the top's cells and SRAM was 0.004 mW (F7).
 
+On release 1.3's recovered top the block drew 364.469 mW while streaming
+(F15): the top's clock network 8.50 mW, its registers 21.17 mW, its logic
+12.03 mW, and the partitions and SRAMs 322.76 mW; release 1.2's top drew
+364.537 mW (F12). ``make power-average`` takes its whole-run figure on
+release 1.1's top, and gave 287.79 mW in F15 as in F7; it was not run on
+the recovered top.
+
 12 Open items
 =============
 
 Release 1.1 meets every target of its specification on F7. Release 1.2, the
 rail-flag ECO on release 1.1's routed top, gave SIGNOFF PASS at both levels
 in F12 and meets every target but the top's utilization (``runs/eco.rst``).
-Its hand-off views are those of the ECO top. Release 1.3's area recovery
-brings the top to 66.0% routed on the head (run V12) and is not signed off
-yet (section 1). The README's status list gives
+Release 1.3's area recovery brings the top to 65.98% routed, gave SIGNOFF
+PASS at every level with every own check passing in F15, and meets every
+target of the specification (``runs/recovery.rst``); its hand-off views are
+those of the recovered top. The README's status list gives
 the state of the design, and the items below are its known weaknesses.
 
 The top fills 63.9% of the area outside the partition array when placed and
@@ -564,9 +576,10 @@ routed figure lies 0.2 points inside the band. One more row in the north
 strip put the placed top at 61.9%, outside it (run K6). The ECO adds
 5,453 um2 of new cells and repair buffers within the frozen outline, so
 release 1.2's top stands at 66.7% routed, outside the band (F12). Release
-1.3's recovery takes 4,311 um2 out again (66.0%, run V12), 120 um2 inside
+1.3's recovery takes 4,311 um2 out again (65.98%, F15), 120 um2 inside
 the band's edge; two setup paths through no changed cell lose margin to the
-coupling of rerouted nets there (+0.140 and +0.166 ns at the slow corner).
+coupling of rerouted nets there (+0.140 and +0.166 ns at the slow corner,
+F15).
 
 There are 82 nets that still have wires in the die's margins beside the
 array, most of them between the strips, around the partitions, where no
@@ -581,7 +594,7 @@ The partitions' constant link inputs are tied from tie cells in the centre
 rows beside their pins, up to eight pins a cell, over 108 to 252 um of wire
 a net (F7), where release 1.0 had 1.0 to 2.9 mm. Sign-off found no antenna
 violation, and the stricter antenna deck found no marker in the merged top
-layout (F12).
+layout (F12, and F15 on the recovered top).
 
 Metal fill is not inserted in the block and is left to the chip, and the
 unfilled layout is under the kit's minimum density on Activ and every metal

@@ -30,20 +30,23 @@ integration notes (Callandera-FTC integration notes).
 2 Release 1.3
 =============
 
-2.1 State
----------
+2.1 Release
+-----------
 
-Release 1.3 is not signed off yet. Its release run F13 ran ``make signoff
-SIGNOFF_RECORD=--record`` and ``make -j 2 handoff`` from a clean checkout
-of commit ``dbbab25``, with an empty build folder, at four threads. The
+Release 1.3 is commit ``731df46``. Its release run F15 ran ``make signoff
+SIGNOFF_RECORD=--record`` and then ``make -j 2 handoff`` from a clean
+checkout of that commit, with an empty build folder, at four threads. The
 partition, release 1.1's top, release 1.2's ECO top and the recovered top
-each gave SIGNOFF PASS (29, 30, 31 and 31 checks), and the first three were
-rebuilt to F12's layouts byte for byte. The own port-budget check failed on
-the recovered top: the partitions' ``adc_*`` late budget was missed by
-0.111 ns, so ``make signoff`` ended with one miss. Later commits add the
-budgets to the recovery's removal trials and routed check (``f9eea8b``);
-the head's recovery (run V12) passes every own check, with the top at
-66.0% routed, but has had no release run. Records: ``runs/recovery.rst``.
+each gave SIGNOFF PASS (29, 30, 31 and 31 checks), the first three rebuilt
+to F12's layouts byte for byte; the recovered top passed its frozen
+comparison with release 1.2's routed top and its goals (663 cells
+resized, 165 buffers removed, none moved or added). Every own check and
+simulation passed ("signoff: 13 passed, 0 failed"), with the top at
+65.98% routed, inside the band, and ``make handoff`` wrote and checked the
+26 views from the recovered top. The earlier release run F13 had missed a
+partition port budget on an earlier recovery; F14, on the commit before
+the recovery's last code change, passed as F15 did. Records:
+``runs/recovery.rst`` and ``runs/handoff.rst``.
 
 2.2 Changes
 -----------
@@ -74,15 +77,29 @@ partitions, pins, outline and clock tree are release 1.2's, and release
   from the recovered top. CI runs the recovery through detailed routing,
   its early check, verify stage and equivalence proof.
 
-2.3 Known limits
+2.3 Figures
+-----------
+
+Against release 1.2 (F12), in F15: top standard cells 304,834 um2 against
+309,145 (4,311 um2 recovered), routed utilization 65.98% against 66.7%;
+worst setup slack in the functional mode +0.140 ns at the slow corner
+against +0.266 ns, worst hold slack +0.074 ns at the fast corner (shift
+mode) against +0.075 ns; flat timing of both levels +0.056 ns against
++0.059 ns, port budgets +0.066 ns against +0.067 ns; insertion delay
+2.371 ns, skew 0.373 ns; block power while streaming 364.469 mW against
+364.537 mW.
+
+2.4 Known limits
 ----------------
 
-- The recovered top (head, V12) recovers 4,311 um2 of the 7,000 aimed at
-  and stands at 66.0% routed, 120 um2 inside the band's edge.
+- The recovered top recovers 4,311 um2 of the 7,000 aimed at and stands
+  at 65.98% routed, 120 um2 inside the band's edge.
 - Two setup paths through no changed cell lost margin to the coupling of
-  rerouted nets (+0.140 and +0.166 ns at the slow corner on V12, against
+  rerouted nets (+0.140 and +0.166 ns at the slow corner in F15, against
   +0.316 ns and more in F12); the keep rule judges the paths through a
   change.
+- The top's slow timing view gives ``core_clk`` a minimum period of
+  6.592 ns against the 6.666 ns period (6.325 ns in release 1.2).
 - The recovery's timing reads the top's output ports 0.09 to 0.15 ns worse
   than sign-off (the reference register's clock arrival for an output
   budget), on the safe side.

@@ -485,10 +485,10 @@ partitions, pins, function and clock tree unchanged (design review, section
 5): cells with slack are downsized in place and buffers that no rule needs are
 taken out, each change kept only where every path through it keeps 0.2 ns of
 setup slack at the slow corner and 0.1 ns of hold slack at the fast corner in
-both modes, with the partitions' port budgets. 665 cells downsized and 167
-buffers taken out, with two antenna diodes added, bring the top's cells from
-309,145 to 304,616 um2, so the routed top fills 65.9% (400,883 of 607,910
-um2) against 65.8% in release 1.1 and 66.7% in release 1.2 (F13).
+both modes, with the partitions' port budgets. 663 cells downsized and 165
+buffers taken out, with no cell added or moved, bring the top's cells from
+309,145 to 304,834 um2, so the routed top fills 65.98% (401,101 of 607,910
+um2) against 65.8% in release 1.1 and 66.7% in release 1.2 (F15).
 
 A group routes signals on Metal1 to Metal5, with its grid on Metal5 and
 TopMetal1 and its supply pins on TopMetal1. The top routes signals up to
@@ -619,7 +619,7 @@ Top cells                                   12,488 synthesized and 18,605 routed
                                             against the estimate of 30,000; 12,718
                                             synthesized and 19,049 routed with the
                                             ECO (F12); 18,884 routed after the area
-                                            recovery (F13)
+                                            recovery (F15)
 Die                                         Array of 2 x 2 partitions with 40 um channels
                                             reaching the core's east and west edges. The
                                             strips share the depth that 64% calls for
@@ -632,8 +632,8 @@ Die                                         Array of 2 x 2 partitions with 40 um
 Top utilization                             63.9% placed and 65.8% routed of 607,910 um2,
                                             the core outside the partitions' box grown
                                             by the halo (F7); 66.7% routed with the ECO
-                                            (F12); 65.9% routed after the area
-                                            recovery, 400,883 um2 (F13)
+                                            (F12); 65.98% routed after the area
+                                            recovery, 401,101 um2 (F15)
 SRAM read margin                            6.666 - 6.21 = 0.46 ns at the slow corner
 Link hold delay                             About 0.4 ns at the fast corner (section 12)
 Insertion delay margin                      5.1 - 3.8 = 1.3 ns (section 12)
