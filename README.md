@@ -99,7 +99,10 @@ Closed:
   ("ci: 9 passed, 0 failed"), with the recovery through detailed routing,
   its early check, verify stage and equivalence proof; its recovery
   converged in the ninth round to V12's final DEF byte for byte. The
-  release commit `731df46` adds only the redrawn picture to it.
+  release commit `731df46` adds only the redrawn picture to it. CI passed
+  again on `75b66f1`, which adds F15's records and these documents, in
+  22.2 minutes with the machine to itself ("ci: 9 passed, 0 failed", the
+  same final DEF, verify no miss among 828 changes).
 
 Open:
 
