@@ -308,7 +308,12 @@ four threads, and rebuilt the partition, release 1.1's top and release
   four (29, 30, 31, 31), every own check and simulation passed: "signoff:
   13 passed, 0 failed" after 98.9 minutes; ``make -j 2 handoff`` passed in
   19.7 minutes. The later commit ``21d821b`` merged repeated code of the
-  recovery's stages, so F14 is not the run of the release commit.
+  recovery's stages and changed one branch of its antenna rounds (where
+  the route after the metal bridges leaves routing markers, the round ends
+  and puts back the resized cells on their nets instead of adding diodes
+  and routing once more; where it leaves neither faults nor markers, no
+  second route), so F14 is not the run of the release commit; F15's
+  rounds came out the same as F14's.
 - **F15** (commit ``731df46``, the release commit: ``21d821b`` and the
   redrawn picture) built the recovery to V12's layout again, in nine
   rounds. SIGNOFF PASS on all four (29, 30, 31, 31); the recovered top

@@ -39,8 +39,13 @@ are F15's unless they name another run. Runs and figures are in
 
 The release run F14, on commit `7e5198e` the same way, passed as well
 ("signoff: 13 passed, 0 failed", hand-off passed). The commits after it
-merge repeated code of the recovery's stages, whose rounds then rebuilt
-the same layout byte for byte; F15 is the run of the release commit. Release
+merge repeated code of the recovery's stages and change one branch of its
+antenna rounds: where the route after the metal bridges leaves routing
+markers, the round now ends there and puts back the resized cells on
+their nets, where it used to add diodes and route once more, and where it
+leaves neither faults nor markers it no longer routes again. The rounds
+then rebuilt the same layout byte for byte; F15 is the run of the release
+commit. Release
 run F13 (`dbbab25`) had missed the partitions' `adc_*` late port budget by
 0.111 ns on an earlier recovery; the recovery has judged the budgets in its
 removal trials and routed check since `f9eea8b`.
