@@ -254,9 +254,8 @@ clocks lies inside the block (specification, section 8.3), so the chip need
 not relate the two clocks. The mean clock arrival at the fabric port registers
 was 0.334 ns at the slow corner, 0.211 ns at the typical and 0.142 ns at the
 fast in the sign-off of F7, and the slow timing view of F15 gives a minimum
-period of 4.058 ns (4.057 ns in F12). The fabric side samples the core reset status on both
-edges of ``fabric_clk``, so the clock must keep the 50% duty cycle that it was
-timed with.
+period of 4.058 ns (4.057 ns in F12). ``fabric_clk`` may stop between transfers,
+but not during either reset.
 
 5 Resets
 ========

@@ -145,9 +145,9 @@ the other registers, and returns the result as it stood in the access's first
 core cycle. The far coefficient of reader ``r`` (track order), offset ``o`` and tap
 ``j`` lies at ``0x4000 + 0x100 * r + 0x40 * i + 4 * j``, with ``i`` = 0, 1, 2, 3
 for ``o`` = -3, -2, +2, +3 in track order. Bits 13:0 hold the value, and a read
-returns it sign-extended. The table entry ``e`` of writer ``w`` lies at
-``0x8000 + 0x400 * w + 4 * e``, with the field for reader ``w - 1`` at bits 9:0,
-``w`` at bits 19:10 and ``w + 1`` at bits 29:20. Bits 31:30 read as zero.
+returns it sign-extended to 32 bits. The table entry ``e`` of writer ``w`` lies
+at ``0x8000 + 0x400 * w + 4 * e``, with the field for reader ``w - 1`` at bits
+9:0, ``w`` at bits 19:10 and ``w + 1`` at bits 29:20. Bits 31:30 read as zero.
 
 ``RAIL`` holds one sticky flag per track. Bit t is set by every residual of
 track t that is driven on ``res_data`` with ``res_valid`` high and equals -512
@@ -179,13 +179,16 @@ An access is answered with ERROR, and changes nothing, in each of these cases:
 ====================
 
 A transfer is accepted when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are
-high at a ``fabric_clk`` edge. IDLE and BUSY transfers get a zero-wait OKAY.
+high at a ``fabric_clk`` edge. IDLE and BUSY transfers get a zero-wait OKAY,
+except in a data phase that a fabric reset interrupted, which ends with the
+two-cycle ERROR.
 A transfer that is refused by its size or alignment gets the two-cycle ERROR
 response at once. Every other transfer is passed to the core as a request with
 its address, direction and (for a write) the write data of the first data-phase
 cycle. ``ahb_hreadyout`` stays low until the core's acknowledge has been seen.
 The transfer then ends with OKAY, with the read data on ``ahb_hrdata``, or with
-the two-cycle ERROR response. Read data is zero after an ERROR.
+the two-cycle ERROR response. ``ahb_hrdata`` is zero in every cycle but the one
+that ends a read with OKAY.
 
 The outcome wherever requests meet on one resource is given in the table below.
 

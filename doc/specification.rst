@@ -52,8 +52,10 @@ a sample pair only when the ADC valid and the aligned write valid are both high,
 the group's ``ADAPT`` bit is set and the group's clear has ended. ``ADAPT`` is
 taken with the table address of the write word, at R - 1 (section 6.1). A near
 field is updated by the ``ADAPT`` bit of the group that owns its table, and a far
-coefficient by that of its reader's group. A write word
-whose aligned valid is low gives a zero replica, near and far, for every reader.
+coefficient by that of its reader's group. An update takes ``FAR_STEP`` at R + 5
+and ``NEAR_STEP`` at R + 6, not with ``ADAPT``, so a write of ``STEP`` also
+changes updates already in flight. A write word whose aligned valid is low gives
+a zero replica, near and far, for every reader.
 
 3 Number formats
 ================
@@ -112,11 +114,13 @@ setting.
 
 A restart happens at the release of the core reset and at every write of the
 ``DELAY`` register. After a restart the output valid is held low, and the bits and
-phase are output as zero, for every word written before the restart: the word
+phase are output as zero, for every word written before the restart. The word
 read at an edge is passed only when at least ``DELAY`` + 1 words have been written
-since the restart, counting the write at that edge. A fill counter of nine bits,
-cleared by the restart and saturating at 256, implements this. When the output
-valid is low for any reason, the output bits and phase are zero.
+since the restart, counting the write at that edge. The write at the restart edge
+does not count, so a restart holds the ``DELAY`` + 1 reads from its own edge on.
+A fill counter of nine bits, cleared by the restart and saturating at 256,
+implements this. When the output valid is low for any reason, the output bits
+and phase are zero.
 
 5 Write broadcast and track mapping
 ===================================
@@ -255,7 +259,9 @@ all four tables through port A, one entry per edge, in 256 cycles. The clear
 starts at the first edge after the group leaves reset. The status bit
 ``CLEAR_DONE`` is set after the last clear write. Until then near fields read as
 zero, no update is made and host table and coefficient access is answered with
-ERROR.
+ERROR. Counted from the first core edge after ``core_rst_n`` rises (edge 1), the
+top and the groups run from edge 5, ``CLEAR_DONE`` is set at edge 260, and the
+first word that can update is read at R = 261.
 
 6.7 Links
 ---------
@@ -291,8 +297,11 @@ counter counts samples with ``res_valid`` high. Each valid sample adds ``e * e``
 to the track's accumulator. The sample that completes a window of ``2^WINDOW``
 samples loads ``(sum of the window) >> WINDOW`` into the track's 19-bit result
 register and starts the next window from zero. The counter and accumulators
-restart at the core reset and at every write of the ``MON`` register. The
-accumulators are clock-gated by ``res_valid``.
+restart at the core reset and at every write of the ``MON`` register. When the
+register file takes the write at core edge A, a window completed by a residual
+driven after edge A - 2 or A - 1 loads no result, and the first valid residual
+driven after edge A opens the first new window. The accumulators are
+clock-gated by ``res_valid``.
 
 The monitors stand in two banks of eight, each with its own counter, so that
 each bank lies in the strip where its tracks' residuals are. The north bank
@@ -384,15 +393,15 @@ request flag                         synchronizer    core, two stages
 acknowledge flag                     synchronizer    fabric, two stages, reset value 1
 held address, write data, direction  qualified       core, enabled by the synchronized request
 returned read data and response      qualified       fabric, enabled by the synchronized ack
-core reset status                    synchronizer    fabric, two stages on both edges
+core reset status                    synchronizer    fabric, two stages
 ``core_rst_n``, ``fabric_rst_n``     reset           reset synchronizers
 ===================================  ==============  ==========================================
 
-The core reset status is the inverted synchronized core reset. It is passed to
-the fabric side through two fabric flip-flops on both edges before the slave uses
-it, so a core reset that starts close to a fabric edge cannot be seen by part of
-the slave's state only. The core's returned data and response registers have no
-reset, so a core reset cannot change a value that the fabric side is capturing.
+The core reset status is the inverted synchronized core reset. Both edges of
+the status pass two fabric flip-flops before the slave uses it, so a core reset
+that starts close to a fabric edge cannot be seen by part of the slave's state
+only. The core's returned data and response registers have no reset, so a core
+reset cannot change a value that the fabric side is capturing.
 
 After its own reset the core acts only on a request that it has first seen low.
 The fabric side raises a request only when its synchronized acknowledge is low
