@@ -151,14 +151,17 @@ define final_views
 	  || { tail -n 40 $(2).log; exit 1; }
 endef
 
-# $(call flat_timing,MODE,CORNER,SDC,OUT): one session of flat timing on
-# the netlists and parasitics named by FLAT_TOP_NETLIST, FLAT_TOP_SPEF,
-# FLAT_GROUP_NETLIST and FLAT_GROUP_SPEF, with OUT.txt, OUT.rpt and OUT.log
+# $(call flat_timing,MODE,CORNER,SDC,OUT[,TOP_SPEF,GROUP_SPEF,LIBS]): one
+# session of flat timing on the netlists and parasitics named by
+# FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_GROUP_NETLIST and FLAT_GROUP_SPEF,
+# with OUT.txt, OUT.rpt and OUT.log. TOP_SPEF, GROUP_SPEF and LIBS, where
+# given, take the place of the two parasitics and of the kit's Liberty.
 define flat_timing
 	mkdir -p $(dir $(4))
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_OUT=$(4) FLAT_TOP=ftc_top \
-	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	  FLAT_GROUP_NETLIST=$(FLAT_GROUP_NETLIST) FLAT_GROUP_SPEF=$(FLAT_GROUP_SPEF) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(or $(strip $(5)),$(FLAT_TOP_SPEF)) \
+	  FLAT_GROUP_NETLIST=$(FLAT_GROUP_NETLIST) FLAT_GROUP_SPEF=$(or $(strip $(6)),$(FLAT_GROUP_SPEF)) \
+	  $(if $(strip $(7)),FLAT_LIBS='$(strip $(7))') \
 	  $(PNR) scripts/flat_timing.tcl > $(4).log 2>&1 || { rm -f $(4).txt; tail -n 40 $(4).log; exit 1; }
 endef
 
