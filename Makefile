@@ -19,8 +19,8 @@ all: group-views top-final
 # the RTL. A miss fails unless signoff/pending lists it.
 SIGNOFF := signoff
 
-ci: ci-bench ci-flow ci-slack ci-early ci-floorplan ci-equiv ci-simulation ci-eco ci-recovery
-	@echo "ci: 9 passed, 0 failed"
+ci: ci-bench ci-flow ci-slack ci-early ci-floorplan ci-equiv ci-simulation ci-eco ci-recovery ci-ahb
+	@echo "ci: 10 passed, 0 failed"
 
 ci-bench:
 	$(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
@@ -133,6 +133,14 @@ export SRAM_LIB_SLOW    := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 export SRAM_LIB_TYP     := $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 export SRAM_LIB_FAST    := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 export SDC_INCLUDE_DIR  := /opt/signoff
+
+# Sign-off's Liberty views of the standard cells, which its timing, the
+# recovery, flat timing and the signed-off timing views read in place of
+# the kit's copies that the other stages read
+PLATFORM_LIB     ?= /opt/orfs/flow/platforms/ihp-sg13g2/lib
+SIGNOFF_LIB_SLOW := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
+SIGNOFF_LIB_TYP  := $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib
+SIGNOFF_LIB_FAST := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib
 export THREADS
 
 include tools/tools.mk
@@ -216,7 +224,7 @@ include flow/group.mk
 include flow/top.mk
 include flow/eco.mk
 include flow/recovery.mk
-include flow/handoff.mk
+include flow/ahb.mk
 
 # =====================================================================
 # Scan shift and four-state simulations
@@ -323,22 +331,43 @@ FLAT_GROUP_SPEF    := $(OWN_GROUP_FINAL).spef
 FLAT_INPUTS        := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_GROUP_NETLIST) $(FLAT_GROUP_SPEF) \
                       scripts/flat_timing.tcl
 FLAT_DIR           := $(OWN_DIR)/flat
-FLAT_FUNC          := $(FLAT_DIR)/func_slow.txt $(FLAT_DIR)/func_fast.txt
-FLAT_ALL           := $(FLAT_FUNC) $(FLAT_DIR)/shift_slow.txt $(FLAT_DIR)/shift_fast.txt
+FLAT_ALL           := $(foreach session,func_slow func_fast shift_slow shift_fast,$(FLAT_DIR)/$(session).txt)
+
+# Sign-off's corners: its extractor's nominal parasitics with the wire
+# capacitance scaled by the corner, and its Liberty views. The own checks
+# time both levels flat with these, and the signed-off timing views of the
+# partition and the hand-off views are written from them.
+SIGNOFF_CORNERS    := slow typ fast
+RC_SCALE_slow      := 1.12
+RC_SCALE_typ       := 1.0
+RC_SCALE_fast      := 0.88
+SIGNOFF_LIBS_slow  := $(SIGNOFF_LIB_SLOW) $(SRAM_LIB_SLOW)
+SIGNOFF_LIBS_typ   := $(SIGNOFF_LIB_TYP) $(SRAM_LIB_TYP)
+SIGNOFF_LIBS_fast  := $(SIGNOFF_LIB_FAST) $(SRAM_LIB_FAST)
+RC_GROUP           := $(GROUP_DIR)/signoff_rc/ftc_group
+RC_TOP             := $(OWN_DIR)/ftc_top/signoff_rc/ftc_top
+RC_GROUP_SPEF      := $(foreach corner,$(SIGNOFF_CORNERS),$(RC_GROUP)_$(corner).spef)
+RC_TOP_SPEF        := $(foreach corner,$(SIGNOFF_CORNERS),$(RC_TOP)_$(corner).spef)
+CORNER_DIR         := $(OWN_DIR)/flat_corners
+CORNER_FUNC        := $(CORNER_DIR)/func_slow.txt $(CORNER_DIR)/func_fast.txt
+CORNER_ALL         := $(foreach mode,func shift,$(foreach corner,$(SIGNOFF_CORNERS),$(CORNER_DIR)/$(mode)_$(corner).txt))
+CORNER_INPUTS      := $(FLAT_TOP_NETLIST) $(FLAT_GROUP_NETLIST) $(RC_TOP_SPEF) $(RC_GROUP_SPEF) scripts/flat_timing.tcl
 
 OWN_CHECKS := own-flat-timing own-port-budgets own-taps own-insertion-delay own-skew \
               own-hold-buffers own-tm2-spacing own-clock-slew own-floorplan own-cases
 
 .PHONY: signoff power-average own-checks $(OWN_CHECKS)
 
-# The partition by the sign-off command, then release 1.1's top and the
-# ECO top side by side at THREADS each, since a top's LVS and levels
-# checks need the partition's run to have passed, with their logs in the
-# build folder, then the own checks and the simulations on the routed netlists
-# of both tops, the flag register assertion and the whole-run power, each
-# run whatever the one before gave. The sign-off runs stand on lines of
-# their own, so that make -n, which runs every line that calls make, does
-# not start them.
+# The partition by the sign-off command, then release 1.4's top, whose
+# LVS and levels checks need the partition's run to have passed, with
+# their logs in the build folder, then the own checks and the simulations
+# on the routed netlists of release 1.4's top, the flag register assertion,
+# the shared-bus check and the whole-run power, each run whatever the one
+# before gave. The
+# sign-off runs stand on lines of their own, so that make -n, which runs
+# every line that calls make, does not start them. The earlier releases'
+# tops are rebuilt on the way, and make signoff-earlier signs them off
+# with their releases' configurations.
 SIGNOFF_MISSES := $(BUILD)/signoff.misses
 ECO_OWN        := OWN_DIR=$(BUILD)/own_eco OWN_TOP_DB=$(BUILD)/eco/final.odb OWN_PENDING=$(BUILD)/own_eco/pending
 ECO_SIM        := SIM_TOP_RPT=$(BUILD)/eco/reports/scan_chains.rpt SIM_DESIGN=eco/design.json
@@ -347,32 +376,36 @@ ECO_SIM        := SIM_TOP_RPT=$(BUILD)/eco/reports/scan_chains.rpt SIM_DESIGN=ec
 # renews them in runs/signoff.csv, which is then committed
 SIGNOFF_RECORD ?=
 
-signoff: group-views top-final eco-final recovery-final recovery-verify
+signoff: group-views group-signoff-views ahb-final
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_MISSES) && touch $(SIGNOFF_MISSES)
 	$(SIGNOFF) run signoff/ftc_group.toml -j $(THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_ftc_group.log 2>&1 \
 	    || echo ftc_group >> $(SIGNOFF_MISSES)
-	{ $(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_ftc_top.log 2>&1 \
-	    || echo ftc_top >> $(SIGNOFF_MISSES); } & \
-	{ $(SIGNOFF) run signoff/ftc_top_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_ftc_top_eco.log 2>&1 \
-	    || echo ftc_top_eco >> $(SIGNOFF_MISSES); } & \
-	{ $(SIGNOFF) run signoff/ftc_top_recovery.toml -j $(THREADS) $(SIGNOFF_RECORD) \
-	    > $(BUILD)/signoff_ftc_top_recovery.log 2>&1 || echo ftc_top_recovery >> $(SIGNOFF_MISSES); } & \
-	wait; tail -n 3 $(BUILD)/signoff_ftc_group.log $(BUILD)/signoff_ftc_top.log $(BUILD)/signoff_ftc_top_eco.log \
-	  $(BUILD)/signoff_ftc_top_recovery.log
-	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_MISSES)
-	mkdir -p $(BUILD)/own_eco && sed -n 's/^eco_//p' signoff/pending > $(BUILD)/own_eco/pending
-	$(MAKE) --no-print-directory own-checks $(ECO_OWN) || echo own-checks-eco >> $(SIGNOFF_MISSES)
-	mkdir -p $(BUILD)/own_recovery && sed -n 's/^recovery_//p' signoff/pending > $(BUILD)/own_recovery/pending
-	$(MAKE) --no-print-directory own-checks $(REC_OWN) || echo own-checks-recovery >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory simulations SIM_GROUP=$(GROUP_FINAL).v SIM_TOP=$(FLAT_TOP_NETLIST) \
-	  SIM_DIR=$(BUILD)/simulation_final || echo simulations >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory simulations SIM_GROUP=$(GROUP_FINAL).v SIM_TOP=$(BUILD)/own_eco/ftc_top/final.v \
-	  SIM_DIR=$(BUILD)/simulation_eco $(ECO_SIM) || echo simulations-eco >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory simulations SIM_GROUP=$(GROUP_FINAL).v SIM_TOP=$(BUILD)/own_recovery/ftc_top/final.v \
-	  SIM_DIR=$(BUILD)/simulation_recovery $(ECO_SIM) || echo simulations-recovery >> $(SIGNOFF_MISSES)
+	$(SIGNOFF) run signoff/ftc_top_ahb.toml -j $(THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_ftc_top_ahb.log 2>&1 \
+	    || echo ftc_top_ahb >> $(SIGNOFF_MISSES)
+	tail -n 3 $(BUILD)/signoff_ftc_group.log $(BUILD)/signoff_ftc_top_ahb.log
+	mkdir -p $(BUILD)/own_ahb && sed -n 's/^ahb_//p' signoff/pending > $(BUILD)/own_ahb/pending
+	$(MAKE) --no-print-directory own-checks $(AHB_OWN) || echo own-checks >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory simulations SIM_GROUP=$(GROUP_FINAL).v SIM_TOP=$(BUILD)/own_ahb/ftc_top/final.v \
+	  SIM_DIR=$(BUILD)/simulation_ahb $(AHB_SIM) || echo simulations >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory eco-rail-check || echo eco-rail-check >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory ahb-bus-check || echo ahb-bus-check >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory power-average || echo power-average >> $(SIGNOFF_MISSES)
-	@failed=$$(wc -l < $(SIGNOFF_MISSES)); echo "signoff: $$((13 - failed)) passed, $$failed failed"; \
+	@failed=$$(wc -l < $(SIGNOFF_MISSES)); echo "signoff: $$((7 - failed)) passed, $$failed failed"; \
+	  test $$failed -eq 0
+
+# Release 1.1's top, the ECO top and the recovered top side by side, by
+# their releases' sign-off configurations
+.PHONY: signoff-earlier
+signoff-earlier: group-views top-final eco-final recovery-final recovery-verify
+	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_MISSES) && touch $(SIGNOFF_MISSES)
+	{ $(SIGNOFF) run signoff/ftc_top.toml -j $(THREADS) > $(BUILD)/signoff_ftc_top.log 2>&1 \
+	    || echo ftc_top >> $(SIGNOFF_MISSES); } & \
+	{ $(SIGNOFF) run signoff/ftc_top_eco.toml -j $(THREADS) > $(BUILD)/signoff_ftc_top_eco.log 2>&1 \
+	    || echo ftc_top_eco >> $(SIGNOFF_MISSES); } & \
+	{ $(SIGNOFF) run signoff/ftc_top_recovery.toml -j $(THREADS) \
+	    > $(BUILD)/signoff_ftc_top_recovery.log 2>&1 || echo ftc_top_recovery >> $(SIGNOFF_MISSES); } & \
+	wait; tail -n 3 $(BUILD)/signoff_ftc_top.log $(BUILD)/signoff_ftc_top_eco.log $(BUILD)/signoff_ftc_top_recovery.log
+	@failed=$$(wc -l < $(SIGNOFF_MISSES)); echo "signoff-earlier: $$((3 - failed)) passed, $$failed failed"; \
 	  test $$failed -eq 0
 
 # Whole-run power of each level beside the signed-off power of the
@@ -403,27 +436,70 @@ own-checks:
 $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) &: $(OWN_TOP_DB) scripts/final_views.tcl
 	$(call final_views,$(OWN_TOP_DB),$(basename $(FLAT_TOP_NETLIST)))
 
-# One session a mode and corner, with the top's constraints of the mode
+# Sign-off's parasitics of a routed level: $(call signoff_rc,LEFS,DEF,OUT)
+# writes OUT_nominal.spef and one copy a corner with the capacitance unit
+# scaled, which must be found in each
+define signoff_rc
+	mkdir -p $(dir $(3))
+	EXTRACT_LEFS='$(1)' EXTRACT_DEF=$(2) EXTRACT_SPEF=$(3)_nominal.spef \
+	  openroad -threads $(THREADS) -no_splash -exit flow/recovery/extract.tcl > $(3)_extract.log 2>&1 \
+	  || { tail -n 20 $(3)_extract.log; exit 1; }
+	$(foreach corner,$(SIGNOFF_CORNERS),\
+	  sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(RC_SCALE_$(corner)) PF/' $(3)_nominal.spef > $(3)_$(corner).spef && \
+	  grep -q '^\*C_UNIT $(RC_SCALE_$(corner)) PF$$' $(3)_$(corner).spef &&) true
+endef
+
+$(RC_GROUP_SPEF) &: $(GROUP_FINAL).def flow/recovery/extract.tcl
+	$(call signoff_rc,$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF),$(GROUP_FINAL).def,$(RC_GROUP))
+
+$(RC_TOP_SPEF) &: $(OWN_TOP_DB) $(GROUP_VIEW_LEF) flow/recovery/extract.tcl
+	$(call signoff_rc,$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(GROUP_VIEW_LEF),$(OWN_TOP_DEF),$(RC_TOP))
+
+# Timing views of the routed partition on sign-off's parasitics and
+# Liberty, one corner a session, for the sign-off of release 1.4's top and
+# for the hand-off. The top's layout stages keep the flow's own views.
+GROUP_SIGNOFF_VIEWS := $(GROUP_DIR)/signoff_views
+GROUP_SIGNOFF_LIBS  := $(foreach corner,$(SIGNOFF_CORNERS),$(GROUP_SIGNOFF_VIEWS)/ftc_group_$(corner).lib)
+VIEW_LIB_slow       := STDCELL_LIB_SLOW=$(SIGNOFF_LIB_SLOW)
+VIEW_LIB_typ        := STDCELL_LIB_TYP=$(SIGNOFF_LIB_TYP)
+VIEW_LIB_fast       := STDCELL_LIB_FAST=$(SIGNOFF_LIB_FAST)
+
+.PHONY: group-signoff-views
+group-signoff-views: $(GROUP_SIGNOFF_LIBS)
+
+$(GROUP_SIGNOFF_VIEWS)/ftc_group_%.lib: $(GROUP_FINAL).odb $(RC_GROUP)_%.spef $(GROUP_DIR)/abstract/views.sdc \
+    $(GROUP_COMMON) flow/group/abstract.tcl
+	$(call pnr_stage,flow/group/abstract.tcl,$(GROUP_LOGS)/signoff_views_$*.log,\
+	  $(GROUP_ENV) $(VIEW_LIB_$*) FLOW_SDC=$(GROUP_DIR)/abstract/views.sdc VIEW_SPEF=$(RC_GROUP)_$*.spef \
+	  VIEW_CORNER=$* STAGE_IN=$(GROUP_FINAL).odb STAGE_OUT=$(GROUP_SIGNOFF_VIEWS)/ftc_group)
+
+# One session a mode and corner, with the top's constraints of the mode.
+# The sessions on the flow's nominal parasitics and the kit's Liberty give
+# the recovery its port budgets. The own checks read those on sign-off's.
 flat_mode   = $(word 1,$(subst _, ,$*))
 flat_corner = $(word 2,$(subst _, ,$*))
 
 $(FLAT_DIR)/%.txt: $(FLAT_INPUTS) constraints/ftc_top.func.sdc constraints/ftc_top.shift.sdc
 	$(call flat_timing,$(flat_mode),$(flat_corner),constraints/ftc_top.$(flat_mode).sdc,$(basename $@))
 
-own-flat-timing: $(FLAT_ALL) scripts/own_checks.py
-	$(OWN_CHECK) flat $(FLAT_ALL)
+$(CORNER_DIR)/%.txt: $(CORNER_INPUTS) constraints/ftc_top.func.sdc constraints/ftc_top.shift.sdc
+	$(call flat_timing,$(flat_mode),$(flat_corner),constraints/ftc_top.$(flat_mode).sdc,$(basename $@),\
+	  $(RC_TOP)_$(flat_corner).spef,$(RC_GROUP)_$(flat_corner).spef,$(SIGNOFF_LIBS_$(flat_corner)))
 
-own-port-budgets: $(FLAT_ALL) signoff/ftc_group.toml scripts/own_checks.py
-	$(OWN_CHECK) port-budgets --config signoff/ftc_group.toml $(FLAT_ALL)
+own-flat-timing: $(CORNER_ALL) scripts/own_checks.py
+	$(OWN_CHECK) flat $(CORNER_ALL)
 
-own-taps: $(FLAT_FUNC) scripts/own_checks.py
-	$(OWN_CHECK) taps $(FLAT_FUNC)
+own-port-budgets: $(CORNER_ALL) signoff/ftc_group.toml scripts/own_checks.py
+	$(OWN_CHECK) port-budgets --config signoff/ftc_group.toml $(CORNER_ALL)
 
-own-insertion-delay: $(FLAT_FUNC) scripts/own_checks.py
-	$(OWN_CHECK) insertion $(FLAT_FUNC)
+own-taps: $(CORNER_FUNC) scripts/own_checks.py
+	$(OWN_CHECK) taps $(CORNER_FUNC)
 
-own-skew: $(FLAT_ALL) scripts/own_checks.py
-	$(OWN_CHECK) skew $(FLAT_ALL)
+own-insertion-delay: $(CORNER_FUNC) scripts/own_checks.py
+	$(OWN_CHECK) insertion $(CORNER_FUNC)
+
+own-skew: $(CORNER_ALL) scripts/own_checks.py
+	$(OWN_CHECK) skew $(CORNER_ALL)
 
 own-hold-buffers: $(FLAT_TOP_NETLIST) $(FLAT_GROUP_NETLIST) scripts/own_checks.py
 	$(OWN_CHECK) hold-buffers --lef $(STDCELL_LEF) --lef $(SRAM_LEF) \
@@ -435,8 +511,8 @@ own-tm2-spacing: $(OWN_TOP_DB) scripts/own_checks.py
 	$(OWN_CHECK) tm2-spacing $(if $(wildcard $(OWN_TOP_GDS)),--gds $(OWN_TOP_GDS),\
 	  --def $(OWN_TOP_DEF) --layer-map $(OWN_LAYER_MAP) $(OWN_LEFS) --lef $(GROUP_VIEW_LEF))
 
-own-clock-slew: $(FLAT_ALL) scripts/own_checks.py
-	$(OWN_CHECK) clock-slew $(FLAT_ALL) \
+own-clock-slew: $(CORNER_ALL) scripts/own_checks.py
+	$(OWN_CHECK) clock-slew $(CORNER_ALL) \
 	  --sdc func=constraints/ftc_top.func.sdc --sdc shift=constraints/ftc_top.shift.sdc \
 	  --partition-sdc func=constraints/ftc_group.func.sdc --partition-sdc shift=constraints/ftc_group.shift.sdc
 
@@ -470,14 +546,14 @@ CASE_FAIL  = python3 scripts/own_checks.py
 
 CASE_SDCS := $(CASE_DIR)/short-period.sdc $(CASE_DIR)/late-tap.sdc $(CASE_DIR)/slew-limit.sdc
 
-own-cases: $(FLAT_DIR)/func_slow.txt $(CASE_SDCS) $(CASE_SDCS:.sdc=.txt) $(CASE_DIR)/tight.toml \
+own-cases: $(CORNER_DIR)/func_slow.txt $(CASE_SDCS) $(CASE_SDCS:.sdc=.txt) $(CASE_DIR)/tight.toml \
     $(CASE_DIR)/group_hold.v $(CASE_DIR)/close_strap.def
 	! $(CASE_FAIL) flat $(CASE_DIR)/short-period.txt > $(CASE_DIR)/flat.log
 	grep -q "flat_setup_slow_func: .*(miss)" $(CASE_DIR)/flat.log
-	head -n 100 $(FLAT_DIR)/func_slow.txt > $(CASE_DIR)/truncated.txt
+	head -n 100 $(CORNER_DIR)/func_slow.txt > $(CASE_DIR)/truncated.txt
 	! $(CASE_FAIL) flat $(CASE_DIR)/truncated.txt > $(CASE_DIR)/truncated.log
 	grep -q "can't check: .* ends before its last record" $(CASE_DIR)/truncated.log
-	! $(CASE_FAIL) port-budgets --config $(CASE_DIR)/tight.toml $(FLAT_DIR)/func_slow.txt > $(CASE_DIR)/ports.log
+	! $(CASE_FAIL) port-budgets --config $(CASE_DIR)/tight.toml $(CORNER_DIR)/func_slow.txt > $(CASE_DIR)/ports.log
 	grep -q "port_budget_func_input_lnk_in_late_slow: .*(miss)" $(CASE_DIR)/ports.log
 	! $(CASE_FAIL) taps --corners slow $(CASE_DIR)/late-tap.txt > $(CASE_DIR)/taps.log
 	grep -q "tap_spread_slow: .*(miss)" $(CASE_DIR)/taps.log
@@ -486,7 +562,7 @@ own-cases: $(FLAT_DIR)/func_slow.txt $(CASE_SDCS) $(CASE_SDCS:.sdc=.txt) $(CASE_
 	! $(CASE_FAIL) skew --modes func --corners slow $(CASE_DIR)/late-tap.txt > $(CASE_DIR)/skew.log
 	grep -q "skew_core_clk_slow_func: .*(miss)" $(CASE_DIR)/skew.log
 	grep -q "sram_lead_slow_func: .*(miss)" $(CASE_DIR)/skew.log
-	! $(CASE_FAIL) skew --corners slow $(FLAT_DIR)/func_slow.txt > $(CASE_DIR)/skew_modes.log
+	! $(CASE_FAIL) skew --corners slow $(CORNER_DIR)/func_slow.txt > $(CASE_DIR)/skew_modes.log
 	grep -q "can't check: no shift-mode session at the slow corner" $(CASE_DIR)/skew_modes.log
 	! $(CASE_FAIL) clock-slew --sdc func=$(CASE_DIR)/slew-limit.sdc $(CASE_DIR)/slew-limit.txt > $(CASE_DIR)/slew.log
 	grep -q "clock_slew_slow_func: .*(miss)" $(CASE_DIR)/slew.log
@@ -502,8 +578,8 @@ $(CASE_DIR)/%.sdc: constraints/ftc_top.func.sdc scripts/own_check_cases.py
 	mkdir -p $(@D)
 	$(CASE_MAKE) $* $< $@
 
-$(CASE_DIR)/%.txt: $(CASE_DIR)/%.sdc $(FLAT_INPUTS)
-	$(call flat_timing,func,slow,$<,$(basename $@))
+$(CASE_DIR)/%.txt: $(CASE_DIR)/%.sdc $(CORNER_INPUTS)
+	$(call flat_timing,func,slow,$<,$(basename $@),$(RC_TOP)_slow.spef,$(RC_GROUP)_slow.spef,$(SIGNOFF_LIBS_slow))
 
 $(CASE_DIR)/tight.toml: signoff/ftc_group.toml scripts/own_check_cases.py
 	mkdir -p $(@D)
@@ -516,3 +592,9 @@ $(CASE_DIR)/group_hold.v: $(FLAT_GROUP_NETLIST) scripts/own_check_cases.py
 $(CASE_DIR)/close_strap.def: $(OWN_TOP_DB) scripts/own_check_cases.py
 	mkdir -p $(@D)
 	$(CASE_MAKE) close-strap $(OWN_TOP_DEF) $@
+
+# =====================================================================
+# Hand-off
+# =====================================================================
+# Read last, since its views come from sign-off's parasitics above
+include flow/handoff.mk

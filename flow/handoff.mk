@@ -4,8 +4,8 @@
 # ---------------------------------------------------------------------
 
 HANDOFF_DIR     := $(BUILD)/handoff
-# Release 1.3's top is the area recovery on release 1.2's routed top
-HANDOFF_TOP     := $(REC_DIR)
+# Release 1.4's top is the AHB response ECO on release 1.3's routed top
+HANDOFF_TOP     := $(AHB_DIR)
 HANDOFF_WORK    := $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
@@ -41,11 +41,12 @@ $(HANDOFF_DIR)/ftc_group.gds: $(GROUP_FINAL).gds
 $(HANDOFF_DIR)/ftc_top.gds: $(HANDOFF_TOP)/final.odb
 	mkdir -p $(@D) && cp $(HANDOFF_TOP)/final.gds $@
 
-# The abstract and timing views that the top was built and signed off with
+# The abstract that the top was built with, and the timing views that
+# the top was signed off with
 $(HANDOFF_DIR)/ftc_group.lef: $(GROUP_VIEW_LEF)
 	mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF_DIR)/ftc_group_%.lib: $(GROUP_VIEWS)/ftc_group_%.lib
+$(HANDOFF_DIR)/ftc_group_%.lib: $(GROUP_SIGNOFF_VIEWS)/ftc_group_%.lib
 	mkdir -p $(@D) && cp $< $@
 
 $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
@@ -54,21 +55,33 @@ $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 # =====================================================================
 # Netlists and parasitics
 # =====================================================================
-$(HANDOFF_WORK)/ftc_group_views.sha: $(GROUP_FINAL).odb flow/common/handoff_views.tcl FORCE
-	$(call stamp,$(THREADS) $(HANDOFF_CORNERS))
+# Netlists from the routed databases, and parasitics by sign-off's
+# extractor with its capacitance scale at each corner
+HANDOFF_RC_TOP := $(HANDOFF_WORK)/signoff_rc/ftc_top
 
-$(HANDOFF_DIR)/ftc_group.v $(HANDOFF_DIR)/ftc_group_lvs.v $(HANDOFF_GROUP_SPEF) &: \
-    $(HANDOFF_WORK)/ftc_group_views.sha
+$(HANDOFF_WORK)/ftc_group_views.sha: $(GROUP_FINAL).odb flow/common/handoff_views.tcl FORCE
+	$(call stamp,$(THREADS))
+
+$(HANDOFF_DIR)/ftc_group.v $(HANDOFF_DIR)/ftc_group_lvs.v &: $(HANDOFF_WORK)/ftc_group_views.sha
 	$(call pnr_stage,flow/common/handoff_views.tcl,$(HANDOFF_WORK)/logs/ftc_group_views.log,\
-	  VIEW_CORNERS='$(HANDOFF_CORNERS)' STAGE_IN=$(GROUP_FINAL).odb STAGE_OUT=$(HANDOFF_DIR)/ftc_group)
+	  STAGE_IN=$(GROUP_FINAL).odb STAGE_OUT=$(HANDOFF_DIR)/ftc_group)
 
 $(HANDOFF_WORK)/ftc_top_views.sha: $(HANDOFF_TOP)/final.odb flow/common/handoff_views.tcl FORCE
-	$(call stamp,$(THREADS) $(HANDOFF_CORNERS))
+	$(call stamp,$(THREADS))
 
-$(HANDOFF_DIR)/ftc_top.v $(HANDOFF_DIR)/ftc_top_lvs.v $(HANDOFF_TOP_SPEF) &: \
-    $(HANDOFF_WORK)/ftc_top_views.sha
+$(HANDOFF_DIR)/ftc_top.v $(HANDOFF_DIR)/ftc_top_lvs.v &: $(HANDOFF_WORK)/ftc_top_views.sha
 	$(call pnr_stage,flow/common/handoff_views.tcl,$(HANDOFF_WORK)/logs/ftc_top_views.log,\
-	  VIEW_CORNERS='$(HANDOFF_CORNERS)' STAGE_IN=$(HANDOFF_TOP)/final.odb STAGE_OUT=$(HANDOFF_DIR)/ftc_top)
+	  STAGE_IN=$(HANDOFF_TOP)/final.odb STAGE_OUT=$(HANDOFF_DIR)/ftc_top)
+
+$(HANDOFF_DIR)/ftc_group_%.spef: $(RC_GROUP)_%.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RC_TOP)_$(corner).spef) &: $(HANDOFF_TOP)/final.odb \
+    $(GROUP_VIEW_LEF) flow/recovery/extract.tcl
+	$(call signoff_rc,$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(GROUP_VIEW_LEF),$(HANDOFF_TOP)/final.def,$(HANDOFF_RC_TOP))
+
+$(HANDOFF_DIR)/ftc_top_%.spef: $(HANDOFF_RC_TOP)_%.spef
+	mkdir -p $(@D) && cp $< $@
 
 # =====================================================================
 # Top abstract and timing views
@@ -81,13 +94,14 @@ $(HANDOFF_WORK)/ftc_top.views.sdc: $(TOP_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 $(HANDOFF_WORK)/ftc_top_abstract.sha: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP_SPEF) $(HANDOFF_WORK)/ftc_top.views.sdc \
-    $(TOP_GROUP_LIBS) flow/top/abstract.tcl flow/common/load.tcl $(PNR_HOOKS) FORCE
+    $(GROUP_SIGNOFF_LIBS) flow/top/abstract.tcl flow/common/load.tcl $(PNR_HOOKS) FORCE
 	$(call stamp,$(THREADS))
 
 HANDOFF_TOP_ENV = FLOW_LEVEL=ftc_top FLOW_SDC=$(HANDOFF_WORK)/ftc_top.views.sdc \
-                  EXTRA_LIBS_SLOW=$(TOP_GROUP_LIB_SLOW) EXTRA_LIBS_TYP=$(TOP_GROUP_LIB_TYP) \
-                  EXTRA_LIBS_FAST=$(TOP_GROUP_LIB_FAST) STAGE_IN=$(HANDOFF_TOP)/final.odb \
-                  STAGE_OUT=$(HANDOFF_DIR)/ftc_top
+                  EXTRA_LIBS_SLOW=$(GROUP_SIGNOFF_VIEWS)/ftc_group_slow.lib \
+                  EXTRA_LIBS_TYP=$(GROUP_SIGNOFF_VIEWS)/ftc_group_typ.lib \
+                  EXTRA_LIBS_FAST=$(GROUP_SIGNOFF_VIEWS)/ftc_group_fast.lib \
+                  STAGE_IN=$(HANDOFF_TOP)/final.odb STAGE_OUT=$(HANDOFF_DIR)/ftc_top
 
 CHECK_TOP_ABSTRACT = $(CHECK_HANDOFF) abstract --netlist $(HANDOFF_DIR)/ftc_top.v \
                      --settings flow/top/settings.tcl --def $(HANDOFF_TOP)/final.def
@@ -95,12 +109,12 @@ CHECK_TOP_ABSTRACT = $(CHECK_HANDOFF) abstract --netlist $(HANDOFF_DIR)/ftc_top.
 $(HANDOFF_DIR)/ftc_top.lef $(HANDOFF_DIR)/ftc_top_slow.lib &: $(HANDOFF_WORK)/ftc_top_abstract.sha \
     $(HANDOFF_DIR)/ftc_top.v scripts/check_handoff.py
 	$(call pnr_stage,flow/top/abstract.tcl,$(HANDOFF_WORK)/logs/ftc_top_abstract_slow.log,\
-	  $(HANDOFF_TOP_ENV) VIEW_CORNER=slow VIEW_SPEF=$(HANDOFF_DIR)/ftc_top_slow.spef)
+	  $(HANDOFF_TOP_ENV) $(VIEW_LIB_slow) VIEW_CORNER=slow VIEW_SPEF=$(HANDOFF_DIR)/ftc_top_slow.spef)
 	$(CHECK_TOP_ABSTRACT) --lef $(HANDOFF_DIR)/ftc_top.lef || { rm -f $(HANDOFF_DIR)/ftc_top.lef; exit 1; }
 
 $(HANDOFF_DIR)/ftc_top_%.lib: $(HANDOFF_WORK)/ftc_top_abstract.sha
 	$(call pnr_stage,flow/top/abstract.tcl,$(HANDOFF_WORK)/logs/ftc_top_abstract_$*.log,\
-	  $(HANDOFF_TOP_ENV) VIEW_CORNER=$* VIEW_SPEF=$(HANDOFF_DIR)/ftc_top_$*.spef)
+	  $(HANDOFF_TOP_ENV) $(VIEW_LIB_$*) VIEW_CORNER=$* VIEW_SPEF=$(HANDOFF_DIR)/ftc_top_$*.spef)
 
 # =====================================================================
 # Tap report

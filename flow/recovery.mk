@@ -7,13 +7,6 @@ REC_DIR     := $(BUILD)/recovery
 REC_WORK    := $(REC_DIR)/work
 CORR_DIR    := $(REC_DIR)/correlation
 
-# Sign-off's Liberty views of the standard cells, which the recovery's
-# timing reads in place of the kit's copies that the other stages read
-PLATFORM_LIB     ?= /opt/orfs/flow/platforms/ihp-sg13g2/lib
-SIGNOFF_LIB_SLOW := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
-SIGNOFF_LIB_TYP  := $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib
-SIGNOFF_LIB_FAST := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib
-
 REC_COMMON := flow/top/settings.tcl flow/recovery/settings.tcl flow/recovery/procs.tcl \
               flow/recovery/corners.tcl flow/recovery/extract.tcl flow/top/shift_hold.tcl \
               $(TOP_SDC) $(TOP_GROUP_LIBS) $(GROUP_VIEW_LEF) $(PNR_HOOKS) $(ECO_HOOKS) $(CLOCK_HOOKS)

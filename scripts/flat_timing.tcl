@@ -13,8 +13,14 @@ set group_clock  core_clk
 # =====================================================================
 # Libraries and netlists
 # =====================================================================
-read_liberty $::env(STDCELL_LIB_$corner)
-read_liberty $::env(SRAM_LIB_$corner)
+if {[info exists ::env(FLAT_LIBS)]} {
+  foreach library $::env(FLAT_LIBS) {
+    read_liberty $library
+  }
+} else {
+  read_liberty $::env(STDCELL_LIB_$corner)
+  read_liberty $::env(SRAM_LIB_$corner)
+}
 read_verilog $::env(FLAT_TOP_NETLIST)
 read_verilog $::env(FLAT_GROUP_NETLIST)
 link_design -hier $::env(FLAT_TOP)
@@ -184,9 +190,12 @@ foreach line [split $text "\n"] {
   if {$name eq "" || [string match "Found *" $name]} continue
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {$pin eq ""} {
+    set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$pin eq ""} {
     error "flat_timing: can't read the annotation report line '$line'"
   }
-  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
   if {[llength $loads]} {
     puts $data "unannotated $name"
   } else {

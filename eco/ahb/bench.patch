@@ -42,7 +42,7 @@
  
    ftc_top dut (
      .adc_data      (adc_data),
-@@ -456,6 +474,18 @@
+@@ -456,6 +474,21 @@
            fail("ahb_hreadyout high during the fabric reset");
          after_fabric_reset = 1;
          after_count = 0;
@@ -53,15 +53,18 @@
 +          fail("AHB response unknown");
 +        if (after_fabric_reset && ahb_hready === 1'b1)
 +          after_fabric_reset = 0;
-+        else if (after_fabric_reset && ++after_count > 12)
-+          fail("slave not ready after the fabric reset");
++        else if (after_fabric_reset) begin
++          after_count++;
++          if (after_count > 12)
++            fail("slave not ready after the fabric reset");
++        end
 +        last_ready = 1'b1;
 +        last_resp = 1'b0;
 +        continue;
        end else begin
          if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1 && !(last_resp && !last_ready))
            fail("ERROR response without its first cycle");
-@@ -608,6 +638,108 @@
+@@ -608,6 +641,108 @@
                          $past(dut.u_rail.set & dut.u_rail.clear)));
  `endif
  
@@ -170,7 +173,7 @@
    // ===================================================================
    // Host operations
    // ===================================================================
-@@ -701,6 +833,9 @@
+@@ -701,6 +836,9 @@
            join
          end
  

@@ -63,11 +63,10 @@
       "tests/cases/host_eco.hex",
       "tests/cases/monitor.hex",
       "tests/cases/core_reset.hex",
-      "tests/cases/fabric_reset.hex",
+      "tests/cases/fabric_reset_ahb.hex",
       "tests/cases/resets_min.hex",
       "tests/cases/test_mode.hex",
-      "tests/cases/rail.hex",
-      "tests/cases/shared_bus.hex"
+      "tests/cases/rail.hex"
     ],
     "seconds": 10,
     "plusargs": [
@@ -79,11 +78,10 @@
       "+test=host_eco",
       "+test=monitor",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=fabric_reset_ahb",
       "+test=resets_min +verilator+rand+reset+2",
       "+test=test_mode",
-      "+test=rail",
-      "+test=shared_bus"
+      "+test=rail"
     ]
   },
   "spec": "doc/specification.rst",

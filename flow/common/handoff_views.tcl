@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------
 # handoff_views.tcl
-# Netlists and parasitics of a routed level for hand-off
+# Netlists of a routed level for hand-off
 # ---------------------------------------------------------------------
 
 read_db $::env(STAGE_IN)
@@ -21,13 +21,3 @@ foreach inst [$block getInsts] {
 }
 write_verilog -remove_cells [lsort -unique $fillers] $::env(STAGE_OUT).v
 write_verilog -include_pwr_gnd $::env(STAGE_OUT)_lvs.v
-
-# =====================================================================
-# Parasitics
-# =====================================================================
-# The kit's rules from its reference extractor are nominal only, so that
-# one extraction is written under the name of every corner
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-foreach corner $::env(VIEW_CORNERS) {
-  write_spef $::env(STAGE_OUT)_$corner.spef
-}

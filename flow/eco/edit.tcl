@@ -16,6 +16,9 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 source flow/eco/settings.tcl
+if {[info exists ::env(ECO_SETTINGS)]} {
+  source $::env(ECO_SETTINGS)
+}
 
 # Every cell of the release with its placement status, and the nets whose
 # wires the ECO must redo
@@ -55,7 +58,8 @@ global_route -start_incremental -allow_congestion
 # Netlist edits
 # =====================================================================
 # New registers become their scan twins and keep their names. New gates
-# take the prefix eco_, since synthesis numbers them afresh.
+# and nets take the prefix of the settings, since synthesis numbers them
+# afresh.
 # Names read from Verilog keep their brackets escaped, as the release's do,
 # so that the DEF and the netlist name a new register's bits alike
 proc escaped {name} {
@@ -73,7 +77,7 @@ proc eco_cell {name master} {
   } elseif {[regexp {^sg13g2_(s?df|s?lgcp)} $master]} {
     set cell [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
   } else {
-    set cell [odb::dbInst_create $block [$db findMaster $master] "eco[string trimright $name _]"]
+    set cell [odb::dbInst_create $block [$db findMaster $master] "$::eco_prefix[string trimright $name _]"]
   }
   if {$cell eq "NULL"} {
     error "eco: can't create $name ($master)"
@@ -97,9 +101,9 @@ proc source_net {reference} {
   lassign $reference kind first second
   switch $kind {
     new {
-      set net [$block findNet [escaped "eco_$first"]]
+      set net [$block findNet [escaped "${::eco_prefix}_$first"]]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block [escaped "eco_$first"]]
+        set net [odb::dbNet_create $block [escaped "${::eco_prefix}_$first"]]
       }
       return $net
     }
@@ -328,8 +332,8 @@ proc nearest_copy {net x y leaves} {
   foreach copy $copies {
     lassign $copy current inverted leaf distance
     set driver [driver_of $current]
-    if {$inverted || $driver eq "NULL" || [llength [$current getBTerms]]
-        || [llength [$current getITerms]] > $::eco_max_fanout || ![in_strip $driver]} continue
+    if {$inverted || $driver eq "NULL" || [llength [$current getBTerms]] || ![in_strip $driver]
+        || ($leaves ne "input" && [llength [$current getITerms]] > $::eco_max_fanout)} continue
     switch $leaves {
       registers { if {!$leaf} continue }
       clock     { if {!$leaf && ![dict exists $above [$current getName]]} continue }
@@ -354,7 +358,13 @@ foreach request $requests {
   if {[lindex $reference 0] eq "port" && [lindex $reference 1] eq $htree_clock} {
     set net [nearest_copy $net {*}[dict get $position $name] clock]
   } elseif {[lindex $reference 0] eq "port" || ([lindex $reference 0] eq "old" && [llength [$net getITerms]] > 17)} {
-    set net [nearest_copy $net {*}[dict get $position $name] registers]
+    # A bus input whose copies drive no register, such as an address bit
+    # in front of its holding register's select, is taken at any buffered
+    # copy, and the repair splits the net if it grows past the fanout limit
+    if {[catch {nearest_copy $net {*}[dict get $position $name] registers} copy]} {
+      set copy [nearest_copy $net {*}[dict get $position $name] input]
+    }
+    set net $copy
   } elseif {[lindex $reference 0] eq "old" && ![in_strip [driver_of $net]]} {
     set net [nearest_copy $net {*}[dict get $position $name] strip]
   }
@@ -388,7 +398,7 @@ dict for {net_name loads} $kept_loads {
     }
   }
   if {$driver ne "NULL" && ([llength $loads] >= $eco_split_loads || $reach > $eco_split_reach)} {
-    set name "eco_split_$splits"
+    set name "${eco_prefix}_split_$splits"
     set buffer [odb::dbInst_create $block $split_buffer $name]
     dict set new_insts $name $buffer
     dict set position $name [list $driver_x $driver_y]
@@ -512,36 +522,40 @@ dict for {name cell} $new_insts {
   }
 }
 set new_flops [lmap entry [lsort -real -index 1 $new_flops] {lindex $entry 0}]
-set flops_x [expr {[::tcl::mathop::+ {*}[lmap name $new_flops {lindex [dict get $position $name] 0}]] / [llength $new_flops]}]
-set flops_y [expr {[::tcl::mathop::+ {*}[lmap name $new_flops {lindex [dict get $position $name] 1}]] / [llength $new_flops]}]
+set scan_link {}
+if {[llength $new_flops]} {
+  set flops_x [expr {[::tcl::mathop::+ {*}[lmap name $new_flops {lindex [dict get $position $name] 0}]] / [llength $new_flops]}]
+  set flops_y [expr {[::tcl::mathop::+ {*}[lmap name $new_flops {lindex [dict get $position $name] 1}]] / [llength $new_flops]}]
 
-set best_distance inf
-foreach chain $eco_scan_chains {
-  set flops [chain_registers $chain]
-  for {set index 0} {$index < [llength $flops] - 1} {incr index} {
-    lassign [centre [lindex $flops $index]] x0 y0
-    lassign [centre [lindex $flops [expr {$index + 1}]]] x1 y1
-    set distance [expr {abs(($x0 + $x1) / 2 - $flops_x) + abs(($y0 + $y1) / 2 - $flops_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set link [list $chain [lindex $flops $index] [lindex $flops [expr {$index + 1}]]]
+  set best_distance inf
+  foreach chain $eco_scan_chains {
+    set flops [chain_registers $chain]
+    for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+      lassign [centre [lindex $flops $index]] x0 y0
+      lassign [centre [lindex $flops [expr {$index + 1}]]] x1 y1
+      set distance [expr {abs(($x0 + $x1) / 2 - $flops_x) + abs(($y0 + $y1) / 2 - $flops_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set link [list $chain [lindex $flops $index] [lindex $flops [expr {$index + 1}]]]
+      }
     }
   }
-}
-lassign $link scan_chain scan_from scan_to
-set scan_data [$scan_to findITerm SCD]
-set previous [$scan_data getNet]
-$scan_data disconnect
-foreach name $new_flops {
-  set cell [dict get $new_insts $name]
-  [$cell findITerm SCD] connect $previous
+  lassign $link scan_chain scan_from scan_to
+  set scan_data [$scan_to findITerm SCD]
+  set previous [$scan_data getNet]
+  $scan_data disconnect
+  foreach name $new_flops {
+    set cell [dict get $new_insts $name]
+    [$cell findITerm SCD] connect $previous
+    touch $previous
+    set previous [[$cell findITerm Q] getNet]
+  }
+  $scan_data connect $previous
   touch $previous
-  set previous [[$cell findITerm Q] getNet]
+  set scan_link [list $scan_chain [$scan_from getName] [$scan_to getName] [llength $new_flops]]
+  puts [format "eco: %d flops join chain %d between %s and %s" [llength $new_flops] $scan_chain \
+    [$scan_from getName] [$scan_to getName]]
 }
-$scan_data connect $previous
-touch $previous
-puts [format "eco: %d flops join chain %d between %s and %s" [llength $new_flops] $scan_chain \
-  [$scan_from getName] [$scan_to getName]]
 
 # =====================================================================
 # Flag clock
@@ -549,28 +563,30 @@ puts [format "eco: %d flops join chain %d between %s and %s" [llength $new_flops
 # The new clock gate would drive 16 clock pins, twice the library's fanout
 # limit, so two buffers of eight, each at the middle of its flops, share
 # them in the order of the flops' first positions
-set gate_clock [[[dict get $new_insts $eco_clock_gate] findITerm GCLK] getNet]
-set flag_buffer [$db findMaster $eco_clock_buffer]
-set groups [expr {([llength $new_flops] + $eco_clock_fanout - 1) / $eco_clock_fanout}]
-for {set group 0} {$group < $groups} {incr group} {
-  set members [lrange $new_flops [expr {$group * $eco_clock_fanout}] [expr {($group + 1) * $eco_clock_fanout - 1}]]
-  set name "[file rootname [file rootname $eco_clock_gate]].clock_buffer_$group"
-  set buffer [odb::dbInst_create $block $flag_buffer $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  [$buffer findITerm A] connect $gate_clock
-  [$buffer findITerm X] connect $net
-  foreach member $members {
-    set clock_pin [[dict get $new_insts $member] findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $net
+if {$eco_clock_gate ne ""} {
+  set gate_clock [[[dict get $new_insts $eco_clock_gate] findITerm GCLK] getNet]
+  set flag_buffer [$db findMaster $eco_clock_buffer]
+  set groups [expr {([llength $new_flops] + $eco_clock_fanout - 1) / $eco_clock_fanout}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $new_flops [expr {$group * $eco_clock_fanout}] [expr {($group + 1) * $eco_clock_fanout - 1}]]
+    set name "[file rootname [file rootname $eco_clock_gate]].clock_buffer_$group"
+    set buffer [odb::dbInst_create $block $flag_buffer $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $gate_clock
+    [$buffer findITerm X] connect $net
+    foreach member $members {
+      set clock_pin [[dict get $new_insts $member] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    dict set new_insts $name $buffer
+    dict set position $name [list [median [lmap member $members {lindex [dict get $position $member] 0}]] \
+      [median [lmap member $members {lindex [dict get $position $member] 1}]]]
+    touch $net
   }
-  dict set new_insts $name $buffer
-  dict set position $name [list [median [lmap member $members {lindex [dict get $position $member] 0}]] \
-    [median [lmap member $members {lindex [dict get $position $member] 1}]]]
-  touch $net
+  touch $gate_clock
+  puts "eco: $groups buffers share the flag clock"
 }
-touch $gate_clock
-puts "eco: $groups buffers share the flag clock"
 
 # =====================================================================
 # Placement
@@ -664,10 +680,10 @@ puts [join $report "\n"]
 set channel [open $::env(STAGE_OUT).state.tcl w]
 puts $channel [list set kept_status $kept_status]
 puts $channel [list set touched $touched]
-puts $channel [list set clock_leaf_name [$clock_leaf getName]]
+puts $channel [list set clock_leaf_name [expr {$clock_leaf eq "NULL" ? "" : [$clock_leaf getName]}]]
 puts $channel [list set removed $removed]
 puts $channel [list set fill_removed $fill_removed]
-puts $channel [list set scan_link [list $scan_chain [$scan_from getName] [$scan_to getName] [llength $new_flops]]]
+puts $channel [list set scan_link $scan_link]
 puts $channel [list set new_names [lmap cell [dict values $new_insts] {$cell getName}]]
 close $channel
 

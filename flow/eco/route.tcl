@@ -16,9 +16,11 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 source flow/eco/settings.tcl
+if {[info exists ::env(ECO_SETTINGS)]} {
+  source $::env(ECO_SETTINGS)
+}
 source $::env(ECO_HOOKS)
 source [file rootname $::env(STAGE_IN)].state.tcl
-set clock_leaf [$block findNet $clock_leaf_name]
 set new_insts [dict create]
 foreach name $new_names {
   dict set new_insts $name [$block findInst $name]
@@ -59,7 +61,10 @@ lock_kept
 # a pin, and the data inputs of the registers clocked through the clock
 # net that the new gate joins, whose arrival moves with its load.
 set free_nets $touched
-set clock_nets [list $clock_leaf]
+set clock_nets {}
+if {$clock_leaf_name ne ""} {
+  lappend clock_nets [$block findNet $clock_leaf_name]
+}
 while {[llength $clock_nets]} {
   set net [lindex $clock_nets end]
   set clock_nets [lrange $clock_nets 0 end-1]
@@ -93,7 +98,7 @@ foreach net $held_nets {
 }
 
 estimate_parasitics -global_routing
-report_checks -path_delay max -through [get_pins -of_objects [get_cells eco*]] -format full_clock_expanded \
+report_checks -path_delay max -through [get_pins -of_objects [get_cells $eco_prefix*]] -format full_clock_expanded \
   > $reports/eco_paths_before.rpt
 
 # The design repair keeps the margins of the top's route stage. Without
@@ -196,8 +201,12 @@ puts $channel [format "removed    %6d" [llength $removed]]
 puts $channel [format "fill out   %6d" $fill_removed]
 puts $channel [format "rerouted   %6d" $rerouted]
 puts $channel [format "antenna    %6d" $antenna_faults]
-puts $channel "scan chain [lindex $scan_link 0]: [lindex $scan_link 3] flops between [lindex $scan_link 1] and [lindex $scan_link 2]"
-puts $channel "clock net  [$clock_leaf getName]"
+if {[llength $scan_link]} {
+  puts $channel "scan chain [lindex $scan_link 0]: [lindex $scan_link 3] flops between [lindex $scan_link 1] and [lindex $scan_link 2]"
+}
+if {$clock_leaf_name ne ""} {
+  puts $channel "clock net  $clock_leaf_name"
+}
 puts $channel "\nAdded cells"
 puts $channel [join [lsort $added] "\n"]
 puts $channel "\nRemoved cells"

@@ -8,6 +8,9 @@
 set eco_fill_reach   100.0
 set eco_decap_cells  sg13g2_decap_*
 
+# Prefix of the new gates, nets and buffers
+set eco_prefix       eco
+
 # The new flops join one of the top's core chains
 set eco_scan_chains  {8 9 10}
 
