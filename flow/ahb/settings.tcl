@@ -16,7 +16,7 @@ set eco_split_loads 1000
 set eco_split_reach 1.0e6
 
 # Drivers of long wires that sign-off's slow-corner parasitics leave
-# short of the partitions' port budgets or of flat timing (run A1), each
+# short of the partitions' port budgets or of flat timing (run A2), each
 # one size up where the row has room: the return of the scan chain from
 # u_group2 and the chain input to u_group0, both downsized by the area
 # recovery, the first two repeaters of register-access address bit 9,
