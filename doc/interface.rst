@@ -179,9 +179,12 @@ An access is answered with ERROR, and changes nothing, in each of these cases:
 ====================
 
 A transfer is accepted when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are
-high at a ``fabric_clk`` edge. IDLE and BUSY transfers get a zero-wait OKAY,
-except in a data phase that a fabric reset interrupted, which ends with the
-two-cycle ERROR.
+high at a ``fabric_clk`` edge. The slave takes every transfer that the bus
+accepts, in the first cycle of its own ERROR response too. It drives
+``ahb_hreadyout`` low in that cycle, so ``ahb_hready`` high there shows that
+the cycle belongs to another slave's data phase, and the slave's response is
+not seen. IDLE and BUSY transfers get a zero-wait OKAY, except in a data
+phase that a fabric reset interrupted, which ends with the two-cycle ERROR.
 A transfer that is refused by its size or alignment gets the two-cycle ERROR
 response at once. Every other transfer is passed to the core as a request with
 its address, direction and (for a write) the write data of the first data-phase
@@ -189,6 +192,18 @@ cycle. ``ahb_hreadyout`` stays low until the core's acknowledge has been seen.
 The transfer then ends with OKAY, with the read data on ``ahb_hrdata``, or with
 the two-cycle ERROR response. ``ahb_hrdata`` is zero in every cycle but the one
 that ends a read with OKAY.
+
+After the release of ``fabric_rst_n`` the slave holds ``ahb_hreadyout`` low for
+two cycles and then gives the two-cycle ERROR response, which ends any data
+phase that the reset interrupted. On a bus with several slaves ``ahb_hready``
+shows whether that data phase is the slave's own. Where it is high in the
+second of the two cycles, no data phase of the slave's was interrupted and it
+gives no ERROR response: an IDLE or BUSY addressed to it in that cycle gets a
+zero-wait OKAY, and a transfer accepted at the cycle's end gets the two-cycle
+ERROR, because the held request is not loaded then. A transfer accepted at
+the end of the response's first cycle gets the two-cycle ERROR too, because
+the core's reset status is seen only from the next cycle on. Transfers
+accepted later are served as usual.
 
 The outcome wherever requests meet on one resource is given in the table below.
 
@@ -214,9 +229,13 @@ Core reset during a transfer                    ERROR once the fabric side has s
 Fabric reset during a data phase                ``ahb_hreadyout`` low during reset, then two-cycle
                                                 ERROR. A request already seen by the core completes
                                                 there with its own address and data.
-Transfer in the first cycle after a reset       Fabric: accepted at the end of the ERROR response.
-                                                Core: ERROR until the fabric side sees the release,
-                                                then served (table access: ERROR until the clear ends).
+Transfer in the first cycle after a reset       Fabric: with one slave on the bus, accepted at the
+                                                end of the ERROR response and served. With several,
+                                                one accepted in the second cycle after the release
+                                                or in the first ERROR cycle gets the two-cycle ERROR,
+                                                and an IDLE there a zero-wait OKAY. Core: ERROR until
+                                                the fabric side sees the release, then served (table
+                                                access: ERROR until the clear ends).
 Set and clear of one ``RAIL`` bit, one cycle    The bit stays set.
 Read or clear of ``RAIL`` during rail events    Residuals driven before the transfer is accepted are
                                                 seen and cleared, those driven after it ends are not,

@@ -378,7 +378,12 @@ reset, so a request that has already entered the core's synchronizer completes
 with its own data. While the fabric side is in reset ``ahb_hreadyout`` is low and
 no transfer is accepted. After the release the slave answers with a two-cycle
 ERROR response, which ends any data phase that the reset interrupted, before it
-accepts a new transfer.
+accepts a new transfer. On a bus with several slaves ``ahb_hready`` high ahead
+of that response shows that no data phase of the slave's was interrupted, and
+the slave gives none. ``ahb_hready`` high in the response's first cycle shows
+that another slave's data phase ends there, and the slave takes the transfer
+accepted at that edge. Either transfer is refused with the two-cycle ERROR
+(interface specification, section 4).
 
 8.3 Crossings
 -------------
@@ -604,7 +609,12 @@ Other ports                                         shift   0 to 10.0    0 to 10
 
 The partition's constraints and its sign-off configuration hold these budgets,
 and flat timing with extracted parasitics across both levels checks the top
-against them.
+against them. Flat timing runs in both modes at the slow, typical and fast
+corners, on each level's parasitics as sign-off extracts them (the kit's
+nominal rules, with the wire capacitance times 1.12 at the slow corner and
+0.88 at the fast) and with sign-off's Liberty views. The partition's timing
+views for the top's sign-off and for the hand-off are written from the same
+parasitics, one corner at a time.
 
 14 Sizes and margins
 ====================
@@ -673,5 +683,11 @@ Release  Change                                          Reason
          cells downsized in place and buffers taken      within 2 points (section 11); review findings R20
          out, with no change of function, RTL, model     to R24 (design review, section 5).
          or bench
+1.4      The AHB slave answers every transfer that the   A failing test: on a bus with another slave, a
+         bus accepts after a fabric reset and in the     transfer in the first ERROR cycle after a fabric
+         first cycle of its ERROR response (section      reset ended in one cycle with ERROR, and an IDLE
+         8.2), as a functional ECO on release 1.3's      there got ERROR. The patches follow release 1.2's
+         routed top; RTL and bench patches applied       on the same copy.
+         after release 1.2's
 =======  ==============================================  ==================================================
 

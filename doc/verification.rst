@@ -493,3 +493,46 @@ kills.
 
 A ``RAIL`` write that a fabric reset interrupts is not tracked by the bench,
 which stops with a failure if a case tries one; no case does.
+
+9 Shared bus of release 1.4
+===========================
+
+The patched copy of release 1.4 (``make ahb-sources``) applies
+``eco/ahb/model.patch`` and ``eco/ahb/bench.patch`` after release 1.2's
+patches, and ``eco/ahb/design.json`` gives its runs: those of release 1.2
+with ``fabric_reset`` replaced by ``fabric_reset_ahb``, since the sign-off
+command takes at most twelve runs. ``fabric_reset_ahb`` is ``fabric_reset``
+with the same seed and operations, followed by the six transfers below. The
+case was written from the interface specification, section 4.
+
+The bench models a bus with a second slave. In a data phase of the block's
+own, ``ahb_hready`` is the block's ``ahb_hreadyout``, and otherwise it is the
+other slave's ready, which the bench holds low through that slave's wait
+states. Each of the six operations asserts ``fabric_rst_n`` for 25 ns just
+after a fabric edge and drives a write, a read or an IDLE to ``STEP``:
+
+- in the block's first ERROR cycle, with the other slave's data phase held
+  from before the reset and ending in that cycle, and
+- in the second cycle after the release, with the bus idle since before the
+  reset.
+
+A transfer must end with OKAY or with the two-cycle ERROR, an IDLE with a
+zero-wait OKAY, and a read of ``STEP`` afterwards must show the written value
+only where the write ended with OKAY. The bench's protocol monitor judges
+the two-cycle ERROR only in the block's own data phases, and takes a ready
+bus in the cycles after a reset as a sign that no data phase was cut short.
+
+On release 1.3's RTL the case fails with seven mismatches: the write, the
+read and the IDLE in the first ERROR cycle end in one cycle with ERROR, and
+the IDLE in the second cycle gets the two-cycle ERROR. On the patched RTL
+every run passes, and the four transfers get the two-cycle ERROR and the two
+IDLEs a zero-wait OKAY. ``make ahb-bus-check`` runs the case on the patched
+RTL and on a copy with release 1.3's slave, which must fail with those
+messages. CI and ``make signoff`` run it.
+
+With ``--only lock,design,bench,coverage,mutants`` on the patched copy the
+sign-off command gave: every run passed, 99.42% of line points (680 of 684)
+and 99.57% of branch points (234 of 235) covered, the only uncovered branch
+again the slave's ``default`` state code, and 29 of 30 mutants killed, 17 of
+20 of the control class, with the survivors in ``ftc_far_bank``,
+``ftc_group`` and ``ftc_group_access`` as before.
