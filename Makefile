@@ -408,20 +408,21 @@ signoff-earlier: group-views top-final eco-final recovery-final recovery-verify
 	@failed=$$(wc -l < $(SIGNOFF_MISSES)); echo "signoff-earlier: $$((3 - failed)) passed, $$failed failed"; \
 	  test $$failed -eq 0
 
-# Whole-run power of each level beside the signed-off power of the
-# workload's figure window, from the sign-off configuration with the
-# window's two keys taken out, for the integration notes. The top's run
-# takes each partition at the partition's whole-run power.
+# Whole-run power of the partition and of release 1.4's top beside the
+# signed-off power of the workload's figure window, from the sign-off
+# configuration with the window's two keys taken out, for the integration
+# notes. The top's run takes each partition at the partition's whole-run
+# power.
 POWER_AVERAGE := $(BUILD)/signoff/average
 POWER_WINDOW  := -e '/^from_ns *=/d' -e '/^to_ns *=/d'
-power-average: group-views top-final
+power-average: group-views group-signoff-views ahb-final
 	@mkdir -p $(POWER_AVERAGE)
 	sed $(POWER_WINDOW) signoff/ftc_group.toml > $(POWER_AVERAGE)/ftc_group_average.toml
 	$(SIGNOFF) run $(POWER_AVERAGE)/ftc_group_average.toml -j $(THREADS) --only power \
 	  --out $(POWER_AVERAGE)/ftc_group
 	group_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 	    $(POWER_AVERAGE)/ftc_group/report.json) && \
-	  sed $(POWER_WINDOW) -e "s/^\[power\]$$/[power]\nmacro_mw.ftc_group = $$group_mw/" signoff/ftc_top.toml \
+	  sed $(POWER_WINDOW) -e "s/^\[power\]$$/[power]\nmacro_mw.ftc_group = $$group_mw/" signoff/ftc_top_ahb.toml \
 	    > $(POWER_AVERAGE)/ftc_top_average.toml
 	grep -q '^macro_mw.ftc_group = ' $(POWER_AVERAGE)/ftc_top_average.toml
 	$(SIGNOFF) run $(POWER_AVERAGE)/ftc_top_average.toml -j $(THREADS) --only power \

@@ -128,6 +128,18 @@ signoff-ahb: ahb-final
 	  $(MAKE) --no-print-directory own-checks $(AHB_OWN) || status=1; test $$status -eq 0
 
 # =====================================================================
+# Picture
+# =====================================================================
+# Picture of release 1.4's routed top for the README, drawn from the
+# ECO's final DEF
+.PHONY: top-picture
+top-picture: $(AHB_DIR)/final.odb scripts/layout_picture.tcl
+	PICTURE_LEFS='$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(GROUP_VIEW_LEF)' PICTURE_DEF=$(AHB_DIR)/final.def \
+	  PICTURE_OUT=doc/img/ftc_top_routed.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(AHB_DIR)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(AHB_DIR)/logs/picture.log; exit 1; }
+
+# =====================================================================
 # Checks of the ECO in continuous integration
 # =====================================================================
 # The patched bench with coverage and mutants, the ECO through its final

@@ -151,18 +151,6 @@ signoff-recovery: recovery-final recovery-verify
 	  $(MAKE) --no-print-directory own-checks $(REC_OWN) || status=1; test $$status -eq 0
 
 # =====================================================================
-# Picture
-# =====================================================================
-# Picture of release 1.3's routed top for the README, drawn from the
-# recovery's final DEF
-.PHONY: top-picture
-top-picture: $(REC_DIR)/final.odb scripts/layout_picture.tcl
-	PICTURE_LEFS='$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(GROUP_VIEW_LEF)' PICTURE_DEF=$(REC_DIR)/final.def \
-	  PICTURE_OUT=doc/img/ftc_top_routed.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit scripts/layout_picture.tcl > $(REC_DIR)/logs/picture.log 2>&1 \
-	  || { tail -n 20 $(REC_DIR)/logs/picture.log; exit 1; }
-
-# =====================================================================
 # Checks of the recovery in continuous integration
 # =====================================================================
 # The recovery through its final stage with its slack and router checks,
