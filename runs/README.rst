@@ -105,6 +105,10 @@ V12    ftc_top     recovery      +0.140    0        +0.074    n/a         0     
 F13    all four    sign-off      +0.105    0        +0.074    n/a         0      304,616
 F14    all four    sign-off      +0.140    0        +0.074    n/a         0      304,834
 F15    all four    sign-off      +0.140    0        +0.074    n/a         0      304,834
+A1     ftc_top     ECO           +0.074    0        +0.054    n/a         0      305,042
+A2     ftc_top     ECO           +0.074    0        +0.054    n/a         0      305,022
+A3     ftc_top     ECO           +0.138    0        +0.074    n/a         0      305,033
+F16    both        sign-off      +0.138    0        +0.074    n/a         0      305,033
 =====  ==========  ============  ========  =======  ========  ==========  =====  ===========
 
 T1's overflow counts congested edges in a trial global route, not a full
@@ -142,7 +146,10 @@ the sign-off slacks of V9 and V12 and the area of the recovered top's cells
 where a run ended; V3 to V5, V7, V10 and V11 were stopped. F13 to F15 are
 the release runs of release 1.3, F13 on V9's layout and F14 and F15 on
 V12's, with the recovered top's sign-off figures; F15 is the run of the
-release commit.
+release commit. The A rows are the AHB response ECO of release 1.4 on
+F15's routed top: A1 and A2 with the ECO's final-stage slacks, A3 with its
+sign-off slacks; F16 is the release run of release 1.4, with the partition
+and release 1.4's top, and the top's sign-off figures.
 
 The records are:
 
@@ -169,5 +176,7 @@ The records are:
 - ``recovery.rst``: C1 to C6, the correlation of the flow's timing with
   sign-off's, V1 to V12, the area recovery of release 1.3, and its release
   runs F13 to F15.
-- ``handoff.rst``: the hand-off views of release 1.3, from the release run
-  F15, beside release 1.2's from F12.
+- ``ahb.rst``: A1 to A3, the AHB response ECO of release 1.4, flat timing
+  and the port budgets at sign-off's corners, and the release run F16.
+- ``handoff.rst``: the hand-off views of release 1.4, from the release run
+  F16, beside release 1.3's from F15.

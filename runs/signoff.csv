@@ -29,6 +29,21 @@ ftc_top,setup_slack_ns,0.474382
 ftc_top,synth_cells,12488
 ftc_top,timed_endpoints,15720
 ftc_top,wire_length_um,2.86685e+06
+ftc_top_ahb,bench_latency_cycles,6
+ftc_top_ahb,bench_residuals_per_cycle,16
+ftc_top_ahb,cell_area_um2,305033
+ftc_top_ahb,core_area_um2,5.49898e+06
+ftc_top_ahb,die_area_um2,5.70138e+06
+ftc_top_ahb,excepted_endpoints,436
+ftc_top_ahb,exceptions,18
+ftc_top_ahb,hold_slack_ns,0.074303
+ftc_top_ahb,max_delays_ns,10.166
+ftc_top_ahb,period_ns,6.666
+ftc_top_ahb,power_mw,364.469
+ftc_top_ahb,setup_slack_ns,0.13803
+ftc_top_ahb,synth_cells,12726
+ftc_top_ahb,timed_endpoints,15818
+ftc_top_ahb,wire_length_um,2.97938e+06
 ftc_top_eco,bench_latency_cycles,6
 ftc_top_eco,bench_residuals_per_cycle,16
 ftc_top_eco,cell_area_um2,309145
