@@ -16,8 +16,11 @@ aligner's two-port SRAM. Both levels of release 1.1 were built and signed
 off as run F7. Release 1.2 is a functional ECO on F7's routed top, which
 adds the rail flags in the north strip and keeps every other cell where it
 stood. It was signed off as run F12. Release 1.3 recovers cell area on
-release 1.2's routed top and was signed off as run F15, and the views of
-section 10 were written from the same build by ``make handoff``. The block takes the 16 tracks' ADC samples and the
+release 1.2's routed top and was signed off as run F15. Release 1.4 is a
+functional ECO on F15's routed top that mends the AHB slave's answer on a
+bus with several slaves, and was signed off as run F16, and the views of
+section 10 were written from the same build by ``make handoff``. The block
+takes the 16 tracks' ADC samples and the
 write stream, returns the residuals, and is configured over an AHB-Lite slave.
 Its function, ports and registers are given in the specification
 (Callandera-FTC feedthrough canceller) and the interface specification
@@ -27,14 +30,20 @@ Release 1.3 recovers cell area on release 1.2's routed top by downsizing
 cells in place and taking out buffers, with the function, partitions, pins,
 outline and clock tree unchanged, and brings the top from 66.7% to 65.98%
 routed (specification, section 11). Its release run F15 gave SIGNOFF PASS at
-every level with every own check passing (``runs/recovery.rst``). ``make
-handoff`` writes the top's views from the recovered top.
+every level with every own check passing (``runs/recovery.rst``). Release
+1.4 changes the AHB slave's next-state and load logic in the north strip,
+adds no register, and upsizes six drivers of long wires. Its release run
+F16 gave SIGNOFF PASS for the partition and the top, with every own check
+passing but the top's utilization, 66.01% (``runs/ahb.rst``). ``make
+handoff`` writes the top's views from release 1.4's top.
 
 Every figure below names the run that made it. The outline, pins, supplies,
 scan chains, clock taps, supply drop, power and slack are F7's, where the
 ECO left them as they were. Chain 9, which the ECO changed, is F12's; the
 figures that the recovery changed, the latest clock arrival, skew, slack,
-density, power and the top's timing views, are F15's where they name it.
+density and power, are F15's where they name it, and those of release
+1.4, its timing, the timing views, the parasitics and the whole-run power,
+are F16's.
 The partition's
 port budgets of section 6.2 were derived on earlier runs, which that section
 names, and were checked on F7. The partition's layout is the same as in
@@ -226,7 +235,9 @@ leaves of the north strip. They are the latest registers of the block, at
 delay at 2.353 ns and the skew at 0.354 ns at the slow corner and 0.169 ns
 at the fast. On release 1.3's recovered top, flat timing of F15 puts them
 at 2.371 ns and 0.373 ns at the slow corner and 0.178 ns at the fast, with
-the SRAM lead at 0.118 ns. The timing views give the clock tree delays of
+the SRAM lead at 0.118 ns. On release 1.4's top, flat timing of F16 at
+sign-off's corners puts them at 2.378 ns and 0.390 ns at the slow corner,
+with the SRAM lead at 0.129 ns. The timing views give the clock tree delays of
 ``core_clk`` and ``fabric_clk`` as minimum and maximum tables against the
 clock's slew at the pin.
 
@@ -237,12 +248,11 @@ chip's registers on the ``core_clk`` ports must see their clock edge at about
 the same time, or the budgets must be moved by the difference.
 
 The slow timing view of the top gives ``core_clk`` a minimum period of
-6.592 ns, and that of the partition 6.490 ns (F15). The typical and fast views
-give 4.421 and 3.460 ns for the top and 4.228 and 2.872 ns for the partition
-(release 1.2's top: 6.325, 4.419 and 3.424 ns, F12). The top's view does not
-carry the partition's own limit, so the block's minimum period at each corner
-is the larger of the two: at the slow corner the top's, 74 ps inside the
-6.666 ns period.
+6.529 ns, and that of the partition 6.567 ns (F16). The typical and fast views
+give 4.392 and 3.223 ns for the top and 3.963 and 2.615 ns for the partition.
+The top's view does not carry the partition's own limit, so the block's
+minimum period at each corner is the larger of the two: at the slow corner
+the partition's, 99 ps inside the 6.666 ns period.
 
 4.2 Fabric clock
 ----------------
@@ -253,8 +263,8 @@ slave and the fabric side of its crossing. Every crossing between the two
 clocks lies inside the block (specification, section 8.3), so the chip need
 not relate the two clocks. The mean clock arrival at the fabric port registers
 was 0.334 ns at the slow corner, 0.211 ns at the typical and 0.142 ns at the
-fast in the sign-off of F7, and the slow timing view of F15 gives a minimum
-period of 4.058 ns (4.057 ns in F12). ``fabric_clk`` may stop between transfers,
+fast in the sign-off of F7, and the slow timing view of F16 gives a minimum
+period of 4.647 ns. ``fabric_clk`` may stop between transfers,
 but not during either reset.
 
 5 Resets
@@ -406,7 +416,7 @@ in release 1.1.
 Neither level contains metal or active fill. Their rows are filled with the
 kit's plain fill cells, without decap cells, which break rule M1.b. The
 kit's density deck on the merged top layout gives the global densities in
-the table below (``ftc_top_density.rpt`` of the hand-off, F15), and finds
+the table below (``ftc_top_density.rpt`` of the hand-off, F16), and finds
 every layer but GatPoly under its minimum.
 
 ==========  ===========  ===========
@@ -417,7 +427,7 @@ GatPoly     17.88        15
 Metal1      28.57        35
 Metal2      18.31        35
 Metal3      22.72        35
-Metal4      20.39        35
+Metal4      20.40        35
 Metal5      13.42        35
 TopMetal1   21.15        25
 TopMetal2   22.37        25
@@ -428,26 +438,26 @@ minimum on Metal2 to Metal5. The chip must insert the fill over the block's
 outline on every layer that the kit's density rules cover, and check density
 on the merged layout. The fill adds capacitance that the block's parasitics
 lack, so the chip's timing must be run again with it extracted. Sign-off left
-0.140 ns of setup slack at the slow corner and 0.074 ns of hold slack at the
-fast corner at the top (F15), and 0.099 ns and 0.102 ns in the partition
+0.138 ns of setup slack at the slow corner and 0.074 ns of hold slack at the
+fast corner at the top (F16), and 0.099 ns and 0.102 ns in the partition
 (F7).
 
 10 Views
 ========
 
 Every view is built by ``make handoff`` into ``build/handoff/`` from the routed
-databases of both levels, the top's from the recovered top. On F15 it wrote 26
+databases of both levels, the top's from release 1.4's top. On F16 it wrote 26
 files, the top's density report among them, and passed its own checks
 (``runs/handoff.rst``).
 The views are given at the corners in the table below.
 
-======  ================  ==================  ==========================
+======  ================  ==================  ==================================
 Corner  Standard cells    SRAM                Extraction
-======  ================  ==================  ==========================
-slow    1.08 V, 125 C     1.08 V, 125 C       Nominal
+======  ================  ==================  ==================================
+slow    1.08 V, 125 C     1.08 V, 125 C       Nominal, wire capacitance x 1.12
 typ     1.20 V, 25 C      1.20 V, 25 C        Nominal
-fast    1.32 V, -40 C     1.32 V, -55 C       Nominal
-======  ================  ==================  ==========================
+fast    1.32 V, -40 C     1.32 V, -55 C       Nominal, wire capacitance x 0.88
+======  ================  ==================  ==================================
 
 The files and the way each was made are given in the table below.
 
@@ -463,17 +473,17 @@ Abstract       ``ftc_top.lef``,                  The router's abstract writer on
                                                  the netlist. The partition's is the one that the top was
                                                  built and signed off with.
 Timing         ``ftc_top_slow.lib``,             One session a corner with that corner alone loaded, on
-               ``ftc_top_typ.lib``,              the routed database and its parasitics, with propagated
-               ``ftc_top_fast.lib``,             clocks and the functional constraints without their
-               ``ftc_group_slow.lib``,           driving cells. The top's sessions take the partition's
-               ``ftc_group_typ.lib``,            view of the same corner.
-               ``ftc_group_fast.lib``
+               ``ftc_top_typ.lib``,              the routed database, the corner's parasitics below and
+               ``ftc_top_fast.lib``,             the sign-off Liberty views, with propagated clocks and
+               ``ftc_group_slow.lib``,           the functional constraints without their driving cells.
+               ``ftc_group_typ.lib``,            The top's sessions take the partition's view of the same
+               ``ftc_group_fast.lib``            corner, the one that the top was signed off with.
 Netlist        ``ftc_top.v``, ``ftc_group.v``    The routed netlists with scan, without fill cells.
 LVS netlist    ``ftc_top_lvs.v``,                Every cell of the layout, fill cells included, with
                ``ftc_group_lvs.v``               ``VDD`` and ``VSS`` connected.
-Parasitics     ``ftc_top_slow.spef``,            One extraction of the routed level by the kit's
-               ``ftc_top_typ.spef``,             nominal rules, written under each corner's name.
-               ``ftc_top_fast.spef``,
+Parasitics     ``ftc_top_slow.spef``,            The routed level's DEF extracted as sign-off extracts
+               ``ftc_top_typ.spef``,             it, by the kit's nominal rules, with the capacitance
+               ``ftc_top_fast.spef``,            unit of each corner's file scaled by the factor above.
                ``ftc_group_slow.spef``,
                ``ftc_group_typ.spef``,
                ``ftc_group_fast.spef``
@@ -490,11 +500,11 @@ Density        ``ftc_top_density.rpt``           The kit's density deck on the m
 =============  ================================  =========================================================
 
 The kit's extraction rules from its reference extractor are nominal only, so
-the three parasitics files of a level hold the same extraction. Sign-off scales
-the wire capacitance by 1.12 for the slow corner and 0.88 for the fast, which
-gave the top 561.4 pF at the slow corner, 501.2 pF at the typical and
-441.1 pF at the fast, and the partition 275.6, 246.1 and 216.5 pF (F7). The
-chip should scale the files to its own RC corners likewise. The timing views
+sign-off scales the wire capacitance by 1.12 for the slow corner and 0.88 for
+the fast, and the parasitics files carry that scale in their capacitance
+unit. Sign-off gave release 1.4's top 598.8 pF of wire at the slow corner,
+534.7 pF at the typical and 470.5 pF at the fast (F16). A chip with other
+RC corners should scale the nominal extraction to its own. The timing views
 were written without the driving cells, because these would otherwise count
 into every arc. They leave out the constraints' exceptions that are given with
 ``-to`` or ``-through``, so the paths under those are timed by the plain clock
@@ -511,7 +521,7 @@ antenna deck is made stricter at run time, so that a diode protects a gate
 only where it shares the layer. The routed databases see a partition only
 through its abstract, which states no gate behind its pins, so this deck on
 the merged GDS is the check of the nets across the partitions' edges, which
-carry a diode beside each partition pin. It found no marker in F15.
+carry a diode beside each partition pin. It found no marker in F16.
 
 11 Power
 ========
@@ -553,9 +563,9 @@ The leakage of the top's cells and SRAM was 0.004 mW (F7).
 On release 1.3's recovered top the block drew 364.469 mW while streaming
 (F15): the top's clock network 8.50 mW, its registers 21.17 mW, its logic
 12.03 mW, and the partitions and SRAMs 322.76 mW; release 1.2's top drew
-364.537 mW (F12). ``make power-average`` takes its whole-run figure on
-release 1.1's top, and gave 287.79 mW in F15 as in F7; it was not run on
-the recovered top.
+364.537 mW (F12). Release 1.4's top draws 364.469 mW while streaming and
+288.36 mW over the whole run (F16), where ``make power-average`` had given
+287.79 mW on release 1.1's top.
 
 12 Open items
 =============
@@ -565,8 +575,12 @@ rail-flag ECO on release 1.1's routed top, gave SIGNOFF PASS at both levels
 in F12 and meets every target but the top's utilization (``runs/eco.rst``).
 Release 1.3's area recovery brings the top to 65.98% routed, gave SIGNOFF
 PASS at every level with every own check passing in F15, and meets every
-target of the specification (``runs/recovery.rst``); its hand-off views are
-those of the recovered top. The README's status list gives
+target of the specification (``runs/recovery.rst``). Release 1.4's AHB
+response ECO gave SIGNOFF PASS at both levels in F16 and meets every target
+but the top's utilization, 66.01% routed, 79 um2 over the band, and the far
+filter's planned 8 taps per writer, built at 4 since release 1.0
+(``runs/ahb.rst``); its hand-off views are those of release 1.4's top. The
+README's status list gives
 the state of the design, and the items below are its known weaknesses.
 
 The top fills 63.9% of the area outside the partition array when placed and
@@ -578,7 +592,8 @@ release 1.2's top stands at 66.7% routed, outside the band (F12). Release
 1.3's recovery takes 4,311 um2 out again (65.98%, F15), 120 um2 inside
 the band's edge; two setup paths through no changed cell lose margin to the
 coupling of rerouted nets there (+0.140 and +0.166 ns at the slow corner,
-F15).
+F15). Release 1.4 adds 199 um2 and stands at 66.01%, 79 um2 over the edge
+(F16).
 
 There are 82 nets that still have wires in the die's margins beside the
 array, most of them between the strips, around the partitions, where no

@@ -27,10 +27,83 @@ H-tree. Its function and ports are given in the specification
 (Callandera-FTC interface), and its views and integration rules in the
 integration notes (Callandera-FTC integration notes).
 
-2 Release 1.3
+2 Release 1.4
 =============
 
 2.1 Release
+-----------
+
+Release 1.4 is commit ``14eb42c``. Its release run F16 ran ``make signoff
+SIGNOFF_RECORD=--record`` and then ``make -j 2 handoff`` from a clean
+checkout of that commit, with an empty build folder, at four threads. The
+partition (29 checks) and release 1.4's top (31 checks) gave SIGNOFF PASS;
+the top passed its frozen comparison with release 1.3's routed top and its
+goals (73 cells added, 49 removed, 6 resized, 3 moved by a resize). Every
+own check passed but the top's utilization, which is listed, and so did
+the simulations, the flag register assertion and the shared-bus check
+("signoff: 7 passed, 0 failed"); ``make handoff`` wrote and checked the 26
+views from release 1.4's top. The recovered top, which the build makes on
+the way, rebuilt to F15's final DEF byte for byte. Records:
+``runs/ahb.rst`` and ``runs/handoff.rst``.
+
+2.2 Changes
+-----------
+
+- The AHB slave takes a transfer that the bus accepts in the first cycle
+  of its ERROR response, where ``ahb_hready`` high shows another slave's
+  data phase, and after a fabric reset gives no ERROR response where
+  ``ahb_hready`` shows that it owns no data phase: an IDLE there gets a
+  zero-wait OKAY, and a transfer the two-cycle ERROR (interface
+  specification, section 4). On a bus with another slave such a transfer
+  used to end in one cycle with ERROR. The RTL and bench changes are
+  patches in ``eco/ahb/``, applied after release 1.2's, and the bench's
+  fabric reset case drives them on a bus with a second slave.
+- ``make ahb`` places and routes the slave's changed cones on release
+  1.3's routed top with release 1.2's ECO stages, and upsizes six drivers
+  of long wires that sign-off's corners found short (``flow/ahb/``).
+  ``signoff/ftc_top_ahb.toml`` signs it off with the top's locked limits,
+  a frozen comparison with release 1.3's routed top, and goals of at most
+  134 added cells and 3 moved.
+- Flat timing and the port budget check run in both modes at the slow,
+  typical and fast corners on sign-off's parasitics and Liberty. The
+  partition's timing views for the top's sign-off, and the hand-off's
+  timing views and parasitics, are written from the same extraction.
+- ``make signoff`` signs off the partition and release 1.4's top, with
+  the own checks and simulations on it; ``make signoff-earlier`` signs off
+  the earlier tops. ``make power-average`` takes release 1.4's top.
+
+2.3 Figures
+-----------
+
+Against release 1.3 (F15), in F16: top standard cells 305,033 um2 against
+304,834, routed utilization 66.01% against 65.98%; worst setup slack in
+the functional mode +0.138 ns at the slow corner against +0.140 ns, worst
+hold slack +0.074 ns at the fast corner (shift mode) as before; flat
+timing of both levels at sign-off's corners +0.074 ns, where release
+1.3's top gives -0.014 ns there (+0.056 ns on the flow's nominal
+parasitics), and port budgets +0.066 ns against -0.192 ns (+0.066 ns);
+insertion delay 2.378 ns, skew 0.390 ns; minimum period of ``core_clk`` in
+the slow timing views 6.567 ns (partition) and 6.529 ns (top); block power
+364.469 mW while streaming and 288.36 mW over the whole run.
+
+2.4 Known limits
+----------------
+
+- The top stands at 66.01% routed, 79 um2 over the band's edge.
+- The far filter has 4 taps per writer against the planned 8
+  (``FAR_TAPS``). The value 4 was taken to bring the partition near the
+  estimate of 21,000 cells, which is no limit, while trial synthesis at 8
+  taps gave 36,689 partition cells, within what the machine signs off.
+  Building 8 taps needs a new layout of both levels.
+- Release 1.3's limits stand but the slow view's minimum period: the two
+  setup paths that the recovery's rerouting left at +0.138 and +0.168 ns,
+  no fill, the flags' clock gate one level above the leaves, wires in the
+  die's margins, and the mutants that no legal input shows.
+
+3 Release 1.3
+=============
+
+3.1 Release
 -----------
 
 Release 1.3 is commit ``731df46``. Its release run F15 ran ``make signoff
@@ -48,7 +121,7 @@ partition port budget on an earlier recovery; F14, on the commit before
 the recovery's last code change, passed as F15 did. Records:
 ``runs/recovery.rst`` and ``runs/handoff.rst``.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 Release 1.3 recovers cell area on release 1.2's routed top, which stood
@@ -77,7 +150,7 @@ partitions, pins, outline and clock tree are release 1.2's, and release
   from the recovered top. CI runs the recovery through detailed routing,
   its early check, verify stage and equivalence proof.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 Against release 1.2 (F12), in F15: top standard cells 304,834 um2 against
@@ -89,7 +162,7 @@ mode) against +0.075 ns; flat timing of both levels +0.056 ns against
 2.371 ns, skew 0.373 ns; block power while streaming 364.469 mW against
 364.537 mW.
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
 - The recovered top recovers 4,311 um2 of the 7,000 aimed at and stands
@@ -107,10 +180,10 @@ mode) against +0.075 ns; flat timing of both levels +0.056 ns against
   clock gate one level above the leaves, wires in the die's margins, and
   the mutants that no legal input shows.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 is commit ``d4bfd18``. Its release run F12 ran ``make signoff
@@ -132,7 +205,7 @@ the merged top's GDS against the kit's antenna deck made stricter among
 them. The one miss of the own checks is listed: the ECO top's routed
 utilization of 66.7%. CI passed on the release commit in 15.4 minutes.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 Release 1.2 adds one register, ``RAIL`` (specification 7.1, interface 3), to
@@ -161,7 +234,7 @@ top byte for byte.
   handoff`` writes the top's views from the ECO top, runs the kit's antenna
   deck, made stricter, on its merged GDS, and reports its density.
 
-3.3 Known limits
+4.3 Known limits
 ----------------
 
 The limits below stand in release 1.2 (``runs/eco.rst`` sections 2 to 4).
@@ -182,10 +255,10 @@ The limits below stand in release 1.2 (``runs/eco.rst`` sections 2 to 4).
 - Release 1.1's limits stand: wires in the die's margins beside the array,
   and the mutants that no legal input shows.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 is commit ``e632f18``. Its release run F7 ran
@@ -204,7 +277,7 @@ simulations on the routed netlists and the whole-run power. ``make handoff``
 wrote and checked the 25 views of the two levels. CI passed on the same
 commit in 13.1 minutes.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 Release 1.1 closes the top's utilization, which release 1.0 missed, and
@@ -237,7 +310,7 @@ mends the weaknesses that release 1.0 listed. The partition is unchanged.
 - The route stage sums its first global route's overflow by area (over the
   partitions, in the channels, in the SRAM's pin channel and in the strips).
 
-4.3 Measured targets
+5.3 Measured targets
 --------------------
 
 The targets of the specification are met as given in the table below, all
@@ -267,7 +340,7 @@ Power, typical corner, streaming             reported             78.4 mW partit
 Power, typical corner, whole workload run    reported             60.9 mW partition, 287.8 mW block
 ===========================================  ===================  ======================================
 
-4.4 Known limits
+5.4 Known limits
 ----------------
 
 The release has the limits below. The integration notes give the chip's
@@ -285,10 +358,10 @@ share of each.
 - Mutants that no legal input sequence can show survive, as the
   verification plan lists them.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 is commit ``3ca2b96``. Its release run F6 ran
@@ -309,7 +382,7 @@ constraints of both modes), with the H-tree's tap report. The views are built
 into ``build/handoff/`` by ``make signoff`` followed by ``make handoff`` and
 are not part of the repository.
 
-5.2 Measured targets
+6.2 Measured targets
 --------------------
 
 The targets of the specification were met as given in the table below, all
@@ -338,7 +411,7 @@ Static IR drop per rail                      3%                   0.136% partiti
 Power, typical corner, bench workload        reported             60.9 mW partition, 285.9 mW block
 ===========================================  ===================  ======================================
 
-5.3 Known limits
+6.3 Known limits
 ----------------
 
 The release has the limits below. The integration notes give the chip's

@@ -502,7 +502,9 @@ setup slack at the slow corner and 0.1 ns of hold slack at the fast corner in
 both modes, with the partitions' port budgets. 663 cells downsized and 165
 buffers taken out, with no cell added or moved, bring the top's cells from
 309,145 to 304,834 um2, so the routed top fills 65.98% (401,101 of 607,910
-um2) against 65.8% in release 1.1 and 66.7% in release 1.2 (F15).
+um2) against 65.8% in release 1.1 and 66.7% in release 1.2 (F15). Release
+1.4's ECO on that top adds 199 um2 of cells and stands at 66.01% (401,300 of
+607,910 um2, F16), 79 um2 outside the band.
 
 A group routes signals on Metal1 to Metal5, with its grid on Metal5 and
 TopMetal1 and its supply pins on TopMetal1. The top routes signals up to
@@ -638,7 +640,8 @@ Top cells                                   12,488 synthesized and 18,605 routed
                                             against the estimate of 30,000; 12,718
                                             synthesized and 19,049 routed with the
                                             ECO (F12); 18,884 routed after the area
-                                            recovery (F15)
+                                            recovery (F15); 12,726 synthesized and
+                                            18,908 routed with the AHB ECO (F16)
 Die                                         Array of 2 x 2 partitions with 40 um channels
                                             reaching the core's east and west edges. The
                                             strips share the depth that 64% calls for
@@ -652,7 +655,8 @@ Top utilization                             63.9% placed and 65.8% routed of 607
                                             the core outside the partitions' box grown
                                             by the halo (F7); 66.7% routed with the ECO
                                             (F12); 65.98% routed after the area
-                                            recovery, 401,101 um2 (F15)
+                                            recovery, 401,101 um2 (F15); 66.01%
+                                            routed with the AHB ECO, 401,300 um2 (F16)
 SRAM read margin                            6.666 - 6.21 = 0.46 ns at the slow corner
 Link hold delay                             About 0.4 ns at the fast corner (section 12)
 Insertion delay margin                      5.1 - 3.8 = 1.3 ns (section 12)
