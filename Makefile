@@ -363,11 +363,10 @@ OWN_CHECKS := own-flat-timing own-port-budgets own-taps own-insertion-delay own-
 # their logs in the build folder, then the own checks and the simulations
 # on the routed netlists of release 1.4's top, the flag register assertion,
 # the shared-bus check and the whole-run power, each run whatever the one
-# before gave. The
-# sign-off runs stand on lines of their own, so that make -n, which runs
-# every line that calls make, does not start them. The earlier releases'
-# tops are rebuilt on the way, and make signoff-earlier signs them off
-# with their releases' configurations.
+# before gave. The sign-off runs stand on lines of their own, so that make
+# -n, which runs every line that calls make, does not start them. The
+# earlier releases' tops are rebuilt on the way, and make signoff-earlier
+# signs them off with their releases' configurations.
 SIGNOFF_MISSES := $(BUILD)/signoff.misses
 ECO_OWN        := OWN_DIR=$(BUILD)/own_eco OWN_TOP_DB=$(BUILD)/eco/final.odb OWN_PENDING=$(BUILD)/own_eco/pending
 ECO_SIM        := SIM_TOP_RPT=$(BUILD)/eco/reports/scan_chains.rpt SIM_DESIGN=eco/design.json
@@ -476,7 +475,8 @@ $(GROUP_SIGNOFF_VIEWS)/ftc_group_%.lib: $(GROUP_FINAL).odb $(RC_GROUP)_%.spef $(
 
 # One session a mode and corner, with the top's constraints of the mode.
 # The sessions on the flow's nominal parasitics and the kit's Liberty give
-# the recovery its port budgets. The own checks read those on sign-off's.
+# the recovery its port budgets, and the own checks read the sessions on
+# sign-off's parasitics and Liberty.
 flat_mode   = $(word 1,$(subst _, ,$*))
 flat_corner = $(word 2,$(subst _, ,$*))
 
