@@ -238,9 +238,11 @@ of both levels; the partition's equal F15's.
 6 Not run
 =========
 
-The earlier tops were not signed off in F16 (``make signoff-earlier``);
-their layouts are those that F15 signed off, which the equal DEFs of the
-recovered top show for release 1.3's. The correlation of the flow's timing
+The earlier tops were not signed off in F16. ``make signoff-earlier`` ran
+in a local build at ``af4ad05`` whose five final DEFs are F16's, not in a
+clean checkout, and gave SIGNOFF PASS for release 1.1's top (31 checks),
+release 1.2's ECO top (32) and release 1.3's recovered top (32), their
+records within ``runs/signoff.csv``. The correlation of the flow's timing
 with sign-off's (``make recovery-correlation``) was not run on release
 1.4's top, since its own checks now take sign-off's parasitics and
 Liberty themselves. The ECO's repair works on the flow's nominal

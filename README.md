@@ -43,8 +43,10 @@ Release 1.3 (commit `731df46`, run F15, `runs/recovery.rst`), release 1.2
 (commit `d4bfd18`, run F12, `runs/eco.rst`) and release 1.1 (commit
 `e632f18`, run F7) stay signed off at their commits. Release 1.4's build
 rebuilds their routed tops on the way, and in F16 the recovered top's
-final DEF equals F15's byte for byte; `make signoff-earlier` signs them
-off again with their releases' configurations, which F16 did not run.
+final DEF equals F15's byte for byte. `make signoff-earlier` signs them
+off again with their releases' configurations. F16 did not run it; a
+local build at `af4ad05`, with the same final DEFs, gave SIGNOFF PASS for
+all three ("signoff-earlier: 3 passed, 0 failed").
 
 Closed:
 
