@@ -131,7 +131,7 @@ Targets against release 1.4's top of F16 are given below beside release
 1.3's recovered top (F15). Flat timing, the budgets, taps, insertion delay
 and skew of F16 are at sign-off's corners; F15's were on the flow's nominal
 parasitics, and its top at sign-off's corners gives flat timing -0.014 ns
-and budgets -0.192 ns (run A2's checks on the same layout, `runs/ahb.rst`).
+and budgets -0.192 ns (`runs/ahb.rst`, section 3).
 
 | Target | Limit | Release 1.4 (F16) | Release 1.3 (F15) | State |
 |---|---|---|---|---|
