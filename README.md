@@ -98,7 +98,8 @@ Closed:
   release commit, in 16 minutes while F16 shared the machine ("ci: 10
   passed, 0 failed"), with release 1.4's ECO through its final stage, its
   early check, equivalence proof and shared-bus check beside the earlier
-  levels.
+  levels. It passed again on `78f242e`, which adds F16's records and these
+  documents, in 19 minutes with the machine to itself.
 
 Open:
 
