@@ -17,7 +17,6 @@ handoff_views = $(addprefix $(HANDOFF_DIR)/$(1),.gds .lef .v _lvs.v \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                   $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 
-HANDOFF_GROUP_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ftc_group_$(corner).spef)
 HANDOFF_TOP_SPEF   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ftc_top_$(corner).spef)
 HANDOFF_TAPS       := $(HANDOFF_DIR)/ftc_top_taps.rpt
 HANDOFF_FILES      := $(call handoff_views,ftc_group) $(call handoff_views,ftc_top) $(HANDOFF_TAPS)
