@@ -205,7 +205,7 @@ level. `build/` may be a link to a scratch disk.
 | `make group-signoff-views` | The partition's timing views on sign-off's parasitics and Liberty, which release 1.4's sign-off and the hand-off take |
 | `make eco` | The rail-flag ECO on release 1.1's routed top, in `build/eco/` |
 | `make recovery` | The area recovery on release 1.2's routed top, its verify stage and the correlation reports, in `build/recovery/` |
-| `make signoff-recovery` | Sign-off and own checks of the recovered top alone; the own checks, now at sign-off's corners, miss flat timing and port budgets there (`runs/ahb.rst`, section 3) |
+| `make signoff-recovery` | Sign-off and own checks of the recovered top alone; the own checks, now at sign-off's corners, miss flat timing and four port budgets there, listed in `signoff/pending` (`runs/ahb.rst`, section 3) |
 | `make eco-rail-check` | The flag register assertion on the patched RTL, and its failing copy |
 | `make group-views` | `ftc_group` routed, with its GDS, abstract and the flow's timing views |
 | `make top-final` | `ftc_top` routed, with its merged GDS |
