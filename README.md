@@ -99,7 +99,9 @@ Closed:
   passed, 0 failed"), with release 1.4's ECO through its final stage, its
   early check, equivalence proof and shared-bus check beside the earlier
   levels. It passed again on `78f242e`, which adds F16's records and these
-  documents, in 19 minutes with the machine to itself.
+  documents, in 19 minutes, and on `1d48def`, which lists the recovered
+  top's misses at sign-off's corners, in 16 minutes, each with the machine
+  to itself.
 
 Open:
 
