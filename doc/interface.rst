@@ -193,17 +193,17 @@ The transfer then ends with OKAY, with the read data on ``ahb_hrdata``, or with
 the two-cycle ERROR response. ``ahb_hrdata`` is zero in every cycle but the one
 that ends a read with OKAY.
 
-After the release of ``fabric_rst_n`` the slave holds ``ahb_hreadyout`` low for
-two cycles and then gives the two-cycle ERROR response, which ends any data
-phase that the reset interrupted. On a bus with several slaves ``ahb_hready``
-shows whether that data phase is the slave's own. Where it is high in the
-second of the two cycles, no data phase of the slave's was interrupted and it
-gives no ERROR response: an IDLE or BUSY addressed to it in that cycle gets a
-zero-wait OKAY, and a transfer accepted at the cycle's end gets the two-cycle
-ERROR, because the held request is not loaded then. A transfer accepted at
-the end of the response's first cycle gets the two-cycle ERROR too, because
-the core's reset status is seen only from the next cycle on. Transfers
-accepted later are served as usual.
+Edges are counted from the first ``fabric_clk`` edge after the release of
+``fabric_rst_n`` (edge 1). The slave holds ``ahb_hreadyout`` low until edge 3
+and then gives the two-cycle ERROR response, which ends any data phase that
+the reset interrupted. On a bus with several slaves ``ahb_hready`` shows
+whether that data phase is the slave's own. Where it is high in the cycle that
+ends at edge 3, no data phase of the slave's was interrupted and it gives no
+ERROR response. An IDLE or BUSY addressed to the slave in the cycle that ends
+at edge 3 or 4 gets a zero-wait OKAY. A transfer accepted at edge 3 or 4 gets
+the two-cycle ERROR whether or not the response was given, because the held
+request is not loaded at edge 3 and the core's reset status is seen only from
+edge 5 on. Transfers accepted from edge 5 on are served as usual.
 
 The outcome wherever requests meet on one resource is given in the table below.
 
@@ -231,11 +231,11 @@ Fabric reset during a data phase                ``ahb_hreadyout`` low during res
                                                 there with its own address and data.
 Transfer in the first cycle after a reset       Fabric: with one slave on the bus, accepted at the
                                                 end of the ERROR response and served. With several,
-                                                one accepted in the second cycle after the release
-                                                or in the first ERROR cycle gets the two-cycle ERROR,
-                                                and an IDLE there a zero-wait OKAY. Core: ERROR until
-                                                the fabric side sees the release, then served (table
-                                                access: ERROR until the clear ends).
+                                                one accepted at edge 3 or 4 after the release gets
+                                                the two-cycle ERROR, and an IDLE there a zero-wait
+                                                OKAY. Core: ERROR until the fabric side sees the
+                                                release, then served (table access: ERROR until the
+                                                clear ends).
 Set and clear of one ``RAIL`` bit, one cycle    The bit stays set.
 Read or clear of ``RAIL`` during rail events    Residuals driven before the transfer is accepted are
                                                 seen and cleared, those driven after it ends are not,

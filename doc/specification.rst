@@ -382,8 +382,10 @@ accepts a new transfer. On a bus with several slaves ``ahb_hready`` high ahead
 of that response shows that no data phase of the slave's was interrupted, and
 the slave gives none. ``ahb_hready`` high in the response's first cycle shows
 that another slave's data phase ends there, and the slave takes the transfer
-accepted at that edge. Either transfer is refused with the two-cycle ERROR
-(interface specification, section 4).
+accepted at that edge. A transfer accepted at the third or fourth
+``fabric_clk`` edge after the release is refused with the two-cycle ERROR,
+whether or not the slave gave the response (interface specification,
+section 4).
 
 8.3 Crossings
 -------------
