@@ -368,7 +368,7 @@ OWN_CHECKS := own-flat-timing own-port-budgets own-taps own-insertion-delay own-
 # earlier releases' tops are rebuilt on the way, and make signoff-earlier
 # signs them off with their releases' configurations.
 SIGNOFF_MISSES := $(BUILD)/signoff.misses
-ECO_OWN        := OWN_DIR=$(BUILD)/own_eco OWN_TOP_DB=$(BUILD)/eco/final.odb OWN_PENDING=$(BUILD)/own_eco/pending
+ECO_OWN        := OWN_DIR=$(BUILD)/own_eco OWN_TOP_DB=$(BUILD)/eco/final.odb
 ECO_SIM        := SIM_TOP_RPT=$(BUILD)/eco/reports/scan_chains.rpt SIM_DESIGN=eco/design.json
 
 # After a change that moves the main figures, SIGNOFF_RECORD=--record
